@@ -1,0 +1,176 @@
+======================
+Howse-EQ design review
+======================
+
+The plan was reviewed before any design work, working concrete cases
+through the requirements and the plan alone: ordinary operation, limits
+with errors and mode changes, and the budgets. A second review of the same
+kind followed when the admission and configuration rules changed (R14 to
+R17). Every finding was fixed in the plan. The last column names the
+testbench run (``+test=`` name) or flow check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A fixed 40-cycle program for two bins is right only when a
+       partition's bins are exactly 40 cycles apart. With one bin every 6
+       cycles they are 48 apart, and the new bin's y and pi fall on the older
+       bin's update slots. At 66 apart a W read meets a W write-back on the
+       single-port SRAM.
+     - The newest bin's output phase has fixed slots from admission. The
+       older bin's update takes the free slots and SRAM cycles in program
+       order and its write-back may slip. A partition takes a bin only after
+       its bin before last has retired. The MAC slot table shows retirement
+       within 80 cycles at 40-cycle spacing.
+     - gaps (random gaps of 1 to 30 cycles), paced (5 to 8 cycles a bin),
+       both bit-exact against the model
+   * - R2
+     - high
+     - Returning the error powers with y needs e and four magnitudes after
+       the last accumulation, about 6 more cycles, which makes the latency 26
+       cycles.
+     - ``rt_err`` returns on its own valid, ERR_DELAY cycles after ``rt_y``,
+       and is merged on its own, off the latency path.
+     - workload (bin_latency_cycles, ERRPOW against the model)
+   * - R3
+     - high
+     - The weight update was written W + k e^H with y = W x. With W = I,
+       x = (1, 0, 0, 0) and d = (0, 1, 0, 0) it changes row 0 only, and
+       output 1 never moves toward its reference.
+     - W + e k^H.
+     - model test that training on a fixed channel lowers every lane's
+       error power, workload bit-exact against the model
+   * - R4
+     - high
+     - New lambda or an initialization at a frame start lands while the last
+       eight bins of the old frame are still updating. One update mixes the
+       old lambda in alpha with the new reciprocal, and the walk meets a
+       write-back on the SRAM port. An initialization requested while the
+       FFT is idle waits forever for a frame start.
+     - A change waits until every partition has retired every bin, lambda
+       and its reciprocal cross as one word, and an idle block applies a
+       change at once. The frame-boundary rule of R14 replaces the rest.
+     - config
+   * - R5
+     - medium
+     - Latency measured with ``bin_in_valid`` held high includes queueing.
+       Bins 8 and 9 wait 32 cycles for partition 0, and the figure becomes
+       52 cycles.
+     - The workload run offers one bin every 5 cycles and reports interval
+       and latency. A separate run holds valid high and checks loss and
+       interval.
+     - workload, saturated
+   * - R6
+     - high
+     - ``bin_in_ready`` comes from a flop, which resets only at an edge, so
+       it is still 1 in the cycle ``rst_n`` falls. The FFT counts the bin,
+       and the block loses it. ``apb_pready`` does the same.
+     - Both are ANDed after their flop with the domain's synchronized reset,
+       which asserts asynchronously. The minimum reset length is derived in
+       Howse-EQ interface (section Minimum reset length).
+     - resets (each reset alone in mid-traffic and in every cycle of a
+       crossing, an access in the first cycle after it), apb
+   * - R7
+     - high
+     - A core reset alone returns the core's copy of lambda, its reciprocal
+       and delta to reset values while the APB registers still show the
+       programmed ones, and nothing sends them again. Zero reset values
+       would empty P and freeze the weights.
+     - After a core reset the core requests the control values, and the walk
+       and admission wait for them. The reset values are legal. Both
+       crossings are four-phase and recover from a reset of either side.
+     - resets
+   * - R8
+     - medium
+     - The top learned of the walk through registered partition status two
+       or three cycles after reset release, so a bin offered in the first
+       cycle after reset was admitted while the walk was writing.
+     - The init-pending flag resets to 1 and clears only when all eight
+       partitions have pulsed ``rt_init_done``.
+     - resets (a bin in the first cycle after each reset)
+   * - R9
+     - high
+     - Eight 193-bit return buses ORed only at the gather root put about
+       1,040 wires in the west spine (801 vertical tracks on M5 and M7) and
+       1,544 at the root.
+     - Returns are ORed where they meet, so each spine segment and the trunk
+       carry one return bus.
+     - top global route without overflow, congestion map
+   * - R10
+     - high
+     - A bus register on the far partitions' return path only lets two
+       returns arrive in one cycle once back-pressure is released, and the OR
+       corrupts both.
+     - Any bus register is placed on all eight paths in its direction.
+     - backpressure, with an assertion that at most one return valid is high
+       in any cycle
+   * - R11
+     - medium
+     - The plan allowed 165 ps for uncertainty, flops and OCV. The RVT scan
+       flop at SS has up to 118 ps clock to output and 36 ps setup, so the
+       overhead is about 235 ps.
+     - Pipeline stages are sized to 940 ps of logic and wire.
+     - placed partition timing at SS before RTL freeze
+   * - R12
+     - medium
+     - The notch was 232 x 312 um in a 482 x 502 um box, 30% and not a
+       quarter.
+     - The notch floor rose to y = 245 and the corner region below it holds
+       the ingress. The notch is 232 x 257 um, 25% of a 476 x 502 um box.
+     - floorplan check script in CI (outline, notch share, pin sides)
+   * - R13
+     - low
+     - ``u_engine0`` and ``u_engine6`` stood 18 um apart, a plain channel
+       over the 12 um limit.
+     - The southeast arm moved 6 um west, so the channel is 12 um.
+     - floorplan check script in CI (channel widths)
+   * - R14
+     - high
+     - The rule after R4 held all admission until write-back and applied a
+       change at the next frame start, or at once when no bin was waiting.
+       With ``bin_in_valid`` held high a bin always waits, the frame start
+       sits behind bins that cannot be admitted, and admission hangs. A pause
+       in mid-frame applied the change at once and split the frame between
+       two sets of values.
+     - A pending change blocks only a bin that carries frame start, and
+       every bin while no frame is open. It is applied when every partition
+       has retired every bin, so always at a frame boundary.
+     - config
+   * - R15
+     - high
+     - Admission depended on write-back (the two-bin limit, the address
+       check and the change rule), but no partition port showed it, and the
+       write-back may slip.
+     - The partition pulses ``rt_wb_done`` from a flop when a bin retires,
+       in admission order, and all three rules count it.
+     - gaps, paced
+   * - R16
+     - high
+     - In a bin with no input power P grew by 1/lambda per update without
+       limit. After about 700 quiet frames the 16-bit mantissa cancels when
+       the signal returns, P stops being positive definite, and the bin is
+       lost.
+     - The division by lambda is skipped once the bin's exponent has reached
+       DELTA_EXP, which keeps P below about twice its initial value.
+     - model test of a long zero-input run followed by signal
+   * - R17
+     - high
+     - After an APB reset alone the registers showed reset values while the
+       core kept working with the programmed ones.
+     - The reset values are sent to the core as an ordinary change, applied
+       at a frame boundary without a walk.
+     - resets
+
+The first review also checked these and found them to hold: the partition
+area at 54% in about 105 x 150 um, the partition's pin count on one edge,
+the 60/40 split of the partition port budgets in all eight contexts at SS,
+the latency at one and three MAC units with both spare bus registers, and
+the SRAM read budget.

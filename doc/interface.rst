@@ -1,0 +1,688 @@
+==================
+Howse-EQ interface
+==================
+
+Howse-EQ (``howse_eq``) equalizes the 512-bin frames of an FFT with a 4x4
+complex RLS update per bin. The top scatters bins round-robin to eight
+partitions (``rls_engine``, instances ``u_engine0`` to ``u_engine7``) and
+returns the equalized outputs in the order the bins came in. Here we give
+everything that can be seen at the ports of both levels and in the APB
+registers. The arithmetic behind the data values is defined in the Howse-EQ
+specification (section Arithmetic) and in the bit-exact model.
+
+Top-level ports
+===============
+
+``clk`` is the core clock (1.176 ns) and ``apb_pclk`` the APB clock (10 ns).
+The two are asynchronous. Every port other than the clocks, the resets and
+scan belongs to the domain shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 6 10 54
+
+   * - Port
+     - Dir
+     - Width
+     - Domain
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - Core reset, active low
+   * - ``bin_in_valid``
+     - in
+     - 1
+     - clk
+     - A bin is offered
+   * - ``bin_in_ready``
+     - out
+     - 1
+     - clk
+     - The top can take a bin. Driven by a flop and ANDed after it with the
+       synchronized core reset
+   * - ``bin_in_data``
+     - in
+     - 192
+     - clk
+     - Input vector x and reference d (layout below)
+   * - ``bin_in_index``
+     - in
+     - 9
+     - clk
+     - Bin index 0 to 511
+   * - ``bin_in_frame_start``
+     - in
+     - 1
+     - clk
+     - This bin starts a frame
+   * - ``eq_out_valid``
+     - out
+     - 1
+     - clk
+     - An output is presented. Driven by a flop
+   * - ``eq_out_ready``
+     - in
+     - 1
+     - clk
+     - The sink takes the output
+   * - ``eq_out_data``
+     - out
+     - 128
+     - clk
+     - A priori output y (layout below)
+   * - ``eq_out_index``
+     - out
+     - 9
+     - clk
+     - Index of the bin the output belongs to
+   * - ``apb_pclk``
+     - in
+     - 1
+     -
+     - APB clock
+   * - ``apb_presetn``
+     - in
+     - 1
+     -
+     - APB reset, active low
+   * - ``apb_psel``
+     - in
+     - 1
+     - apb_pclk
+     - APB select
+   * - ``apb_penable``
+     - in
+     - 1
+     - apb_pclk
+     - APB access phase
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - apb_pclk
+     - 1 for a write
+   * - ``apb_paddr``
+     - in
+     - 12
+     - apb_pclk
+     - Byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - apb_pclk
+     - Write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - apb_pclk
+     - Read data, valid while ``apb_pready`` is high in a read
+   * - ``apb_pready``
+     - out
+     - 1
+     - apb_pclk
+     - Transfer completes. Driven by a flop and ANDed after it with the
+       synchronized APB reset
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - apb_pclk
+     - Error response, valid while ``apb_pready`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, also the SE input of every clock gate
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - Test mode. Held at 1 in shift mode, where the reset pins drive their
+       domains directly instead of through the reset synchronizers, and at 0
+       in functional operation
+   * - ``scan_in``
+     - in
+     - 18
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 18
+     -
+     - Scan chain outputs
+
+Chains 0 to 15 belong to the partitions (chain c of partition p is index
+2p+c), chain 16 holds the top's ``clk`` flops and chain 17 its ``apb_pclk``
+flops. The flow stitches the chains. In the RTL the top ties its own
+``scan_out[17:16]`` to 0 and passes the partitions' chains through.
+
+Bus layouts
+===========
+
+Every sample is a two's complement field with I below Q. The formats
+(12-bit samples with 11 fraction bits, 16-bit outputs and powers with 13
+fraction bits) are given in the specification (section Number formats).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bus
+     - Fields, lowest bits first
+   * - ``bin_in_data``
+     - x0.I [11:0], x0.Q [23:12], x1.I [35:24], x1.Q [47:36], x2.I [59:48],
+       x2.Q [71:60], x3.I [83:72], x3.Q [95:84], d0.I [107:96],
+       d0.Q [119:108], d1.I [131:120], d1.Q [143:132], d2.I [155:144],
+       d2.Q [167:156], d3.I [179:168], d3.Q [191:180]
+   * - ``eq_out_data``, ``rt_y``
+     - y0.I [15:0], y0.Q [31:16], y1.I [47:32], y1.Q [63:48], y2.I [79:64],
+       y2.Q [95:80], y3.I [111:96], y3.Q [127:112]
+   * - ``bc_x``, ``bc_ref``
+     - The lower and upper halves of ``bin_in_data``, each as lane 0 I and Q
+       up to lane 3 I and Q in 12-bit fields
+   * - ``rt_err``
+     - p0 [15:0], p1 [31:16], p2 [47:32], p3 [63:48], the error power of each
+       lane (not negative)
+
+Bins in and out
+===============
+
+A bin is taken at a rising edge of ``clk`` at which ``bin_in_valid`` and
+``bin_in_ready`` are both high. The top looks at ``bin_in_data``,
+``bin_in_index`` and ``bin_in_frame_start`` only at that edge, so the source
+may change them, or drop ``bin_in_valid``, while ``bin_in_ready`` is low.
+``bin_in_ready`` comes from a flop and does not depend on ``bin_in_valid`` in
+the same cycle. It can be low for many cycles while the partitions are busy,
+while the output is held back, or while an initialization or a configuration
+change is pending.
+
+An output is presented with ``eq_out_valid`` high and is taken at the first
+rising edge at which ``eq_out_ready`` is also high. Until then
+``eq_out_valid``, ``eq_out_data`` and ``eq_out_index`` hold. The sink may
+change ``eq_out_ready`` at any time. ``eq_out_data`` and ``eq_out_index``
+carry no meaning while ``eq_out_valid`` is low.
+
+Every bin that is taken produces one output, unless a core reset
+intervenes. Outputs leave in the order their bins were taken, whatever their
+indices. Without contention (empty block, ``eq_out_ready`` high) the output
+of a bin taken at edge n is presented from edge n+20 on, so
+``eq_out_valid`` is high in the 20th cycle after the cycle of the
+handshake. No bin is dropped under back-pressure. The top admits a bin to
+a partition only when an output FIFO entry is reserved for it, and once all
+eight entries are reserved (and the input skid buffer is full)
+``bin_in_ready`` falls.
+
+With bins offered in order, one every 5 cycles or slower, and
+``eq_out_ready`` high, every bin is taken in the cycle it is offered, except
+while a configuration change or a walk is pending. With
+``bin_in_valid`` held high the block takes one bin every 5 cycles on average.
+
+Frames and bin order
+--------------------
+
+Bins are expected in index order 0 to 511, with ``bin_in_frame_start`` high
+on index 0 and low otherwise. A frame is open from the admission of a bin
+with frame start until the admission of the bin with index 511, or until the
+next bin with frame start, which closes the old frame and opens a new one.
+A bin with frame start and index 511 opens and closes a frame at once.
+
+A bin that breaks the expected order sets ``STATUS.ORDER_ERR`` and is still
+processed at its own index, with that bin's own state. The order is broken by
+a frame start on any index but 0, by a frame start while a frame is open (an
+early restart), by a bin without frame start while no frame is open, and
+inside a frame by any index other than the previous one plus 1. A bin with a
+repeated index updates that bin's state a second time, in the order taken.
+The outputs keep their input order in every case.
+
+APB
+===
+
+The APB slave is 32 bits wide and has no byte strobes. Every transfer has
+one wait state: in the first cycle of the access phase ``apb_pready`` is low
+and in the second it is high, so a transfer takes three ``apb_pclk`` cycles
+from its setup phase. A write takes effect at the edge that completes the
+transfer. ``apb_prdata`` is valid in that last cycle of a read.
+``apb_pslverr`` is high in that cycle only for an unmapped address, in which
+case a read returns 0 and a write changes nothing.
+
+An address is mapped when it is one of the eight word addresses below. Any
+other address, including one whose two low bits are not zero, is unmapped.
+Writes to read-only registers and to reserved bits are ignored without an
+error, and reserved bits read 0.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 16 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CONTROL
+     - rw
+     - 0x0000_0001
+     - [0] TRAIN, [1] INIT
+   * - 0x004
+     - LAMBDA
+     - rw
+     - 0x4104_FC00
+     - [15:0] LAMBDA, [31:16] LAMBDA_INV
+   * - 0x008
+     - DELTA
+     - rw
+     - 0x0000_0002
+     - [5:0] DELTA_EXP
+   * - 0x00C
+     - STATUS
+     - ro, w1c
+     - 0x0000_0000
+     - [0] INIT_BUSY, [1] ORDER_ERR, [2] CFG_BUSY
+   * - 0x010
+     - ERRPOW0
+     - ro
+     - 0x0000_0000
+     - Error-power sum of lane 0
+   * - 0x014
+     - ERRPOW1
+     - ro
+     - 0x0000_0000
+     - Error-power sum of lane 1
+   * - 0x018
+     - ERRPOW2
+     - ro
+     - 0x0000_0000
+     - Error-power sum of lane 2
+   * - 0x01C
+     - ERRPOW3
+     - ro
+     - 0x0000_0000
+     - Error-power sum of lane 3
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Field
+     - Meaning
+   * - CONTROL.TRAIN
+     - 1 trains (every bin updates its weights and P), 0 holds (outputs are
+       formed with the stored weights and nothing is written back). The value
+       is sent to the core with the other control values and applies to whole
+       frames.
+   * - CONTROL.INIT
+     - Writing 1 requests an initialization walk, which sets P to
+       2^DELTA_EXP I and W to I for all 512 bins. The request is carried by
+       the next crossing to the core. The field reads 0.
+   * - LAMBDA.LAMBDA
+     - Forgetting factor, unsigned with 16 fraction bits. The reset value
+       0xFC00 is 0.984375.
+   * - LAMBDA.LAMBDA_INV
+     - 1/LAMBDA, unsigned with 14 fraction bits. The reset value 0x4104 is
+       1.015869. The hardware uses the two fields as written and does not check
+       that they agree. Useful values are 0.5 <= LAMBDA < 1 with LAMBDA_INV
+       its rounded reciprocal, written together in one transfer.
+   * - DELTA.DELTA_EXP
+     - Signed exponent, -32 to 31. An initialization sets P to 2^DELTA_EXP I,
+       and every update stops dividing P by lambda once the bin's exponent
+       has reached DELTA_EXP (specification, section Exponent and bounded P).
+       A new value without an initialization changes only the latter.
+   * - STATUS.INIT_BUSY
+     - 1 from a write of CONTROL.INIT (or a core reset) until all eight
+       partitions have finished the walk and this has reached the APB domain.
+   * - STATUS.ORDER_ERR
+     - Sticky. Set a few ``apb_pclk`` cycles after a bin that breaks the
+       order is admitted, cleared by writing 1. A new order error that arrives
+       in the cycle of the clearing write leaves the bit set.
+   * - STATUS.CFG_BUSY
+     - 1 while a write to CONTROL, LAMBDA or DELTA waits to be sent or a
+       crossing is open, which includes the crossings after either reset.
+       It falls a synchronizer delay after the core has applied the values,
+       so frames admitted after CFG_BUSY reads 0 use the register values.
+   * - ERRPOW0 to ERRPOW3
+     - Per lane, the unsigned 32-bit sum of the returned error powers p of
+       the last finished frame, with 13 fraction bits like p. The sum wraps
+       modulo 2^32.
+
+Control values and error powers across the clocks
+=================================================
+
+The core keeps its own copy of TRAIN, LAMBDA, LAMBDA_INV and DELTA_EXP. A
+crossing carries the four values and the INIT request from the APB domain to
+the core as one word, with a four-phase request and acknowledge handshake.
+A crossing starts when the handshake is idle and one of these is waiting:
+
+* a write to CONTROL, LAMBDA or DELTA since the last crossing started (even
+  one that writes the same values),
+* the end of an APB reset,
+* a request from the core, which it raises after a core reset.
+
+The word holds the register values at the start of the crossing. A write
+during a crossing is therefore sent by the next crossing, and a read always
+returns the register, not the core's copy. The core takes the word at once
+and keeps it pending until it is applied. A word that arrives while an
+earlier one is still pending replaces it, and an INIT request in either is
+kept, so two changes can take effect at the same frame boundary. CFG_BUSY is
+high while a write waits to be sent, while a crossing is open and while the
+core holds a word it has not applied.
+
+The core applies a word at a frame boundary, after every partition has
+retired every bin it was given. A pending word blocks only the admission of
+a bin that carries frame start, and of every bin while no frame is open.
+Bins of an open frame are still admitted, so a frame is not split between
+two sets of values and a source that keeps ``bin_in_valid`` high cannot hang
+admission. When the block is idle with no frame open, the word is applied as
+soon as the partitions have retired their bins. A change requested while a
+frame is open and the source has paused waits until that frame is finished
+or a bin with frame start arrives. When the word carries an INIT request,
+the walk starts when the word is applied and admission waits until all
+eight partitions have finished it.
+
+The error-power sums cross the other way in the same manner. The core adds
+each lane's returned error power to a running sum. A frame is finished when
+the error power of a bin with index 511 returns. The four sums, which
+include that bin, are then held for the APB side and the running sums
+restart from zero. A crossing then copies the four held sums into ERRPOW0 to
+ERRPOW3 in one ``apb_pclk`` cycle, so the four registers always belong to
+one frame. A crossing takes well under a microsecond, and a frame at full
+rate lasts about 3 us. If a frame finishes while the previous frame's sums
+are still crossing, which needs index 511 twice within that time and so
+happens only with bins out of order, its sums may be skipped. Bins of a
+frame that restarted early count toward the next frame that finishes.
+Order errors reach ORDER_ERR over the same crossing.
+
+Partition ports
+===============
+
+The partition has no ready signals. The top admits a bin to a partition only
+when the partition can take it, and the partition returns results a fixed
+time later. ``rst_n`` is the top's synchronized core reset, which the
+partition registers once and then uses as a synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 7 67
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronized core reset from the top, active low
+   * - ``bc_valid``
+     - in
+     - 1
+     - A bin for this partition, one cycle per bin. Each partition has its
+       own, the data buses are shared
+   * - ``bc_addr``
+     - in
+     - 6
+     - Local address, index[8:3]
+   * - ``bc_x``
+     - in
+     - 96
+     - Input vector x
+   * - ``bc_ref``
+     - in
+     - 96
+     - Reference d
+   * - ``bc_train``
+     - in
+     - 1
+     - 1 runs the update phase, 0 holds (no update, no write-back)
+   * - ``cfg_lambda``
+     - in
+     - 16
+     - Lambda, unsigned with 16 fraction bits
+   * - ``cfg_lambda_inv``
+     - in
+     - 16
+     - 1/lambda, unsigned with 14 fraction bits
+   * - ``cfg_delta``
+     - in
+     - 6
+     - Signed exponent DELTA_EXP
+   * - ``cfg_init``
+     - in
+     - 1
+     - One-cycle pulse that starts the initialization walk
+   * - ``rt_valid``
+     - out
+     - 1
+     - ``rt_y`` is valid, ENGINE_LATENCY cycles after ``bc_valid``
+   * - ``rt_y``
+     - out
+     - 128
+     - Output y of the bin, zero while ``rt_valid`` is low
+   * - ``rt_err_valid``
+     - out
+     - 1
+     - ``rt_err`` is valid, ERR_DELAY cycles after ``rt_valid``
+   * - ``rt_err``
+     - out
+     - 64
+     - Error powers of the bin, zero while ``rt_err_valid`` is low
+   * - ``rt_wb_done``
+     - out
+     - 1
+     - One-cycle pulse from a flop when a bin has retired: its write-back is
+       complete, or in hold it has left the partition. Bins retire in the
+       order they were admitted
+   * - ``rt_init_done``
+     - out
+     - 1
+     - One-cycle pulse from a flop when the initialization walk has finished
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``scan_in``
+     - in
+     - 2
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 2
+     - Scan chain outputs, tied to 0 in the RTL and stitched by the flow
+
+ENGINE_LATENCY and ERR_DELAY are constants of the package ``howse_pkg``. With
+two MAC units ENGINE_LATENCY is 16. ERR_DELAY is the same in every partition,
+so error-power returns, like output returns, do not arrive at the top in the
+same cycle from two partitions.
+
+The top guarantees the partition these conditions: ``bc_valid`` comes at
+least OCCUPANCY cycles after the partition's previous one (40 at two units),
+at most one earlier bin is still un-retired, no un-retired bin has the same
+address, no bin arrives during a walk, and ``cfg_*`` change only while the
+partition holds no bin. ``cfg_init`` comes no earlier than the ``cfg_*``
+values the walk uses. In return the partition retires each bin fast enough
+that a partition fed every OCCUPANCY cycles does not delay an admission (the
+specification shows this in section MAC slot table).
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two bins with the same index in flight (a frame restarted early, or a
+       repeated index)
+     - The second is not admitted until the partition has retired the first
+       (``rt_wb_done``). It then reads the state that the first wrote back,
+       as the model processes bins in input order. Bins behind it
+       wait, because admission keeps input order.
+   * - A bin for a partition that took a bin less than OCCUPANCY cycles ago,
+       or that still holds two un-retired bins
+     - The bin waits at the head of the input buffer until both conditions
+       clear.
+   * - All eight output FIFO entries reserved (sink holds
+       ``eq_out_ready`` low)
+     - Admission waits. Returns do not stall, and no bin is lost.
+   * - Configuration change or INIT request against bins in flight
+     - Applied only at a frame boundary, after every partition has retired
+       every bin. A bin with frame start, or any bin while no frame is open,
+       waits until the change is applied. Bins of the open frame go on.
+   * - Bin offered while an initialization walk runs
+     - It is not admitted until all eight partitions have pulsed
+       ``rt_init_done``. It then sees the initialized state.
+   * - APB write during a crossing
+     - The register takes the value at once. The value reaches the core with
+       the next crossing.
+   * - APB read during a crossing
+     - Returns the register value, not the core's copy.
+   * - APB read of an ERRPOW register in the cycle a crossing updates it
+     - Returns either the old or the new sum. A software read of all four
+       registers can span an update and then mixes two frames.
+   * - Write of 1 to ORDER_ERR in the cycle a new order error arrives
+     - The bit stays set.
+   * - Bins out of order
+     - Processed by index, outputs in input order, ORDER_ERR set.
+   * - Two configuration words before a frame boundary
+     - The later word replaces the earlier, and both take effect at that
+       boundary. An INIT request in either is kept.
+   * - Error power of index 511 returns while the previous sums are crossing
+     - Those sums may be skipped. ERRPOW keeps the previous frame until a
+       later frame finishes.
+
+Resets
+======
+
+Both resets are active low and asserted asynchronously. Each enters a
+synchronizer in the top (``reset_sync``) that asserts its output at once and
+releases it two edges of its own clock after the pin is released. Every
+other flop has a synchronous reset or none. The partitions register the
+synchronized core reset once more.
+
+No port accepts a transfer while the logic behind it is in reset.
+``bin_in_ready`` is the AND of its flop and the synchronized core reset, and
+``apb_pready`` the AND of its flop and the synchronized APB reset. Both fall
+as soon as their reset is asserted, without waiting for a clock edge, so no
+bin is taken and no APB transfer completes at any edge after the assertion.
+An APB transfer in progress is abandoned and must be started again with a
+setup phase. ``eq_out_valid`` falls at the first ``clk`` edge after the core
+reset is asserted. An output that is taken at that edge counts as delivered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Every bin in the block is dropped and the partitions' state is lost.
+       The APB registers keep their values. The core requests the control
+       values, the APB side sends the programmed ones, and the core applies
+       them and starts the walk. Admission resumes when all eight partitions
+       have finished it, so the first bins after the reset use the programmed
+       LAMBDA, LAMBDA_INV, TRAIN and DELTA_EXP. INIT_BUSY and CFG_BUSY read 1
+       meanwhile. ERRPOW keeps the last sums that crossed, and the running
+       sums restart from zero.
+   * - ``apb_presetn`` alone
+     - The registers return to their reset values and the reset values are
+       sent to the core as an ordinary change, without a walk. The core
+       applies them at the next frame boundary as for any change, so traffic
+       goes on and the open frame finishes with the old values. CFG_BUSY
+       reads 1 until then. ERRPOW reads 0 until the next error-power crossing,
+       which may carry a frame that finished before the reset.
+   * - Both
+     - Everything restarts. The core receives the reset values (in one or two
+       crossings) and runs one walk with them. If one reset is released later,
+       the core waits for the APB side for as long as it stays in reset.
+
+A bin or an APB transfer offered in the first cycle after a reset ends is
+handled like any other. A bin taken then is admitted after the walk.
+
+Minimum reset length
+--------------------
+
+Each reset must be held for at least four ``apb_pclk`` cycles (40 ns) with
+both clocks running at their functional periods. A shorter reset, or one with a clock stopped, can leave
+a crossing with a stale level, and its outcome is not specified.
+
+The length follows from what the reset must clear. Flops with a synchronous
+reset clear at the first edge of their clock, which the asynchronously
+asserted synchronized reset reaches at once. Partition flops clear one
+``clk`` edge later, behind the partition's local reset register. The
+handshakes need longer. Each crossing has level signals in both directions
+(request, acknowledge, and the core's request for the control values),
+each received through a two-flop synchronizer whose flops have no reset and
+keep sampling through a reset. A level that changes is seen on the other
+side after at most three edges of that side's clock, two for the
+synchronizer and one when the first sample falls in its metastable window.
+When one side is reset, its levels go to their reset values at its first
+edge. The reset must last until the other side has seen them, and until
+anything the other side sent before that has passed back through the reset
+side's own synchronizers. After release the reset side then does not act on a
+stale level. The other side's answer to the reset levels may still be on its
+way, but it can only show the other side as still busy, and both sides wait
+for that under the four-phase rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Step
+     - Edges
+     - Worst time
+   * - Core reset: core levels cleared
+     - 1 ``clk``
+     - 1.2 ns
+   * - Partition flops cleared
+     - 2 ``clk``
+     - 2.4 ns
+   * - APB side sees the cleared levels
+     - 3 ``apb_pclk``, first within 10 ns
+     - 31.2 ns
+   * - Its earlier answers reach the core
+     - 3 ``clk``
+     - 34.7 ns
+   * - APB reset: APB levels cleared
+     - 1 ``apb_pclk``
+     - 10 ns
+   * - Core sees them and answers
+     - 3 + 1 ``clk``
+     - 14.7 ns
+   * - Answers reach the APB side
+     - 3 ``apb_pclk``, counted from the clearing edge
+     - 30 ns
+
+The longer of the two is 34.7 ns, so four ``apb_pclk`` cycles leave about
+5 ns, and the release synchronizer adds at least one more ``clk`` cycle.
+With ``clk`` at 10 ns, as in shift mode, the same count gives 70 ns, so a
+reset applied with the slow core clock must last seven ``apb_pclk`` cycles.
+
+Left to the implementation
+==========================
+
+These are free, and a testbench must accept any choice within the bounds
+given above:
+
+* the exact cycle in which a configuration change is applied, and the
+  frame boundary it lands on when the crossing and a boundary are close,
+* the cycle in which ``bin_in_ready`` first rises after a reset, and its
+  pattern while bins wait,
+* the number of crossings after both resets, and the length of a crossing,
+* the delay from an event in the core to INIT_BUSY, CFG_BUSY, ORDER_ERR or
+  ERRPOW changing in the APB domain,
+* the length of the initialization walk,
+* the cycle of ``rt_wb_done`` within the bound of the MAC slot table,
+* the values of ``eq_out_data``, ``eq_out_index`` and ``apb_prdata`` while
+  they are not valid.
