@@ -1,0 +1,19 @@
+# Howse-EQ constraints for synthesis, placement and repair
+
+set core_period 1176
+set apb_period 10000
+set core_input 470
+set core_output 590
+
+# Test controls
+# scan_en stays free here, unlike in either sign-off mode, so that repair sees the functional and the shift paths together.
+# Hold scan_mode low as in operation. It only selects the reset bypass, which the shift mode bounds to one shift period, and left free it would put clk-timed inputs on paths to apb_pclk outputs.
+set_case_analysis 0 [get_ports scan_mode]
+
+# The flow reads a copy of this file from its results folder, so look for the shared files beside the flow's design folder too.
+set constraints_dir [file dirname [info script]]
+if {![file exists [file join $constraints_dir howse_eq_common.sdc]]} {
+    set constraints_dir [file join $::env(DESIGN_DIR) .. .. constraints]
+}
+source [file join $constraints_dir howse_eq_drive.sdc]
+source [file join $constraints_dir howse_eq_common.sdc]

@@ -1,0 +1,12 @@
+# rls_engine constraints for synthesis, placement and repair
+
+# scan_en stays free here, unlike in either sign-off mode, so that repair sees the functional and the shift paths together.
+set core_period 1176
+
+# The flow reads a copy of this file from its results folder, so look for the shared files beside the flow's design folder too.
+set constraints_dir [file dirname [info script]]
+if {![file exists [file join $constraints_dir rls_engine_common.sdc]]} {
+    set constraints_dir [file join $::env(DESIGN_DIR) .. .. constraints]
+}
+source [file join $constraints_dir rls_engine_drive.sdc]
+source [file join $constraints_dir rls_engine_common.sdc]

@@ -1,0 +1,73 @@
+include = "signoff/howse_eq.limits.toml"
+design = "designs/howse_eq.json"
+
+[vars]
+engine = "build/flow/rls_engine/results/asap7/rls_engine/base"
+
+[files]
+synth = "build/flow/howse_eq/results/asap7/howse_eq/base/1_2_yosys.v"
+def = "build/flow/howse_eq/results/asap7/howse_eq/base/6_final.def"
+gds = "build/flow/howse_eq/results/asap7/howse_eq/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/howse_eq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/howse_eq_shift.sdc"]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.request", "u_mon_sync.acknowledge"]
+reason = "four-phase requests and acknowledges from the APB side, each into a sync_bit in the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.acknowledge", "u_cfg_sync.word_wanted", "u_cfg_sync.pending", "u_ingress.init_busy", "u_mon_sync.request"]
+reason = "handshake levels and status levels from the core, each into a sync_bit on the APB side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.held_*", "u_mon_sync.held_*"]
+reason = "held words of the handshakes: stable from the request until the acknowledge returns, and captured only while the synchronized request is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "asserted asynchronously at the pins and released through reset_sync in their own clock domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives the resets directly and holds them inactive while shifting"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode", "scan_en"]
+reason = "test controls set by the tester for a whole mode: both low in operation, both high in shift"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement; the RTL ties the top's own scan_out bits low"
+
+# Macros
+[[macro]]
+name = "rls_engine"
+lef = "$engine/rls_engine.lef"
+gds = "$engine/6_final.gds"
+lib = { slow = "$engine/rls_engine_slow.lib", typical = "$engine/rls_engine_typical.lib", fast = "$engine/rls_engine_fast.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[power]
+macro_mw = { fakeram7_64x256 = 1.2 }
