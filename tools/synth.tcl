@@ -1,0 +1,45 @@
+# Partition synthesis at the slow corner, settings from the flow's variables
+set design $::env(DESIGN_NAME)
+set out_dir [lindex $argv 0]
+file mkdir $out_dir
+set_thread_count $::env(NUM_CORES)
+
+# Libraries: standard cells first, since the first sets the units, macros last
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+flow_source $::env(LAYER_PARASITICS_FILE)
+
+# Cells
+# The flow bars the clock gates from repair; here the hand-placed ones must stay legal.
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) ICG*]
+set_tie_cells -per_port \
+  -high [lrange $::env(TIEHI_CELL_AND_PORT) 0 1] \
+  -low [lrange $::env(TIELO_CELL_AND_PORT) 0 1]
+set_port_buffer [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
+
+# Registers as written
+# Equivalence and the sign-off register check pair flops by name and value, so
+# no register is dropped, joined or stored inverted.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+read_rtl -top $design -unit_per_file -ignore_assertions $::env(VERILOG_FILES)
+link_design $design
+
+# The clock gates are instantiated by hand and stay as they are
+set_dont_touch [get_cells -hierarchical *.u_icg]
+
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+synthesize -stages $out_dir/stages
+report_results > $out_dir/results.txt
+report_cell_usage -flat > $out_dir/cells.txt
+report_estimate > $out_dir/estimate.txt
+write_netlist $out_dir/$design.v
