@@ -1,0 +1,58 @@
+# rls_engine partition, ASAP7
+ROOT = $(abspath $(DESIGN_DIR)/../..)
+
+export DESIGN_NAME = rls_engine
+export DESIGN_NICKNAME = rls_engine
+export PLATFORM = asap7
+
+export VERILOG_FILES ?= $(addprefix $(ROOT)/rtl/, \
+  howse_pkg.sv \
+  clock_gate.sv \
+  sram_64x256.sv \
+  cmac.sv \
+  recip.sv \
+  operand_regs.sv \
+  p_normalize.sv \
+  engine_sequencer.sv \
+  rls_engine.sv)
+export SDC_FILE ?= $(ROOT)/constraints/rls_engine_flow.sdc
+
+# Libraries and corners
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/parasitics.tcl
+
+# DFFHQx4 and the falling-edge and set/reset flops have no SDFH twin. The
+# platform sets its own list after this file is read, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFL* DFFASR*
+
+# Floorplan
+# core_size.tcl turns the utilization and margin into DIE_AREA and CORE_AREA.
+export CORE_UTILIZATION = 54
+export CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/core_size.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(DESIGN_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 4.0 2.4
+export MACRO_ROWS_HALO_X = 4.0
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.15
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
