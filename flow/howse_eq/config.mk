@@ -1,0 +1,45 @@
+# Howse-EQ top level
+
+HOWSE_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+HOWSE_ROOT := $(abspath $(HOWSE_FLOW_DIR)/../..)
+
+export DESIGN_NAME = howse_eq
+export DESIGN_NICKNAME = howse_eq
+export PLATFORM = asap7
+export WORK_HOME ?= $(HOWSE_ROOT)/build/flow/howse_eq
+
+# Sources
+export VERILOG_FILES = $(addprefix $(HOWSE_ROOT)/rtl/, \
+	howse_pkg.sv reset_sync.sv sync_bit.sv clock_gate.sv \
+	bin_ingress.sv bin_gather.sv err_monitor.sv cfg_sync.sv mon_sync.sv apb_regs.sv \
+	howse_eq.sv)
+export SDC_FILE = $(HOWSE_ROOT)/constraints/howse_eq_flow.sdc
+
+# Partition abstract and timing views
+RLS_ENGINE_RESULTS ?= $(HOWSE_ROOT)/build/flow/rls_engine/results/asap7/rls_engine/base
+RLS_ENGINE_LEF ?= $(RLS_ENGINE_RESULTS)/rls_engine.lef
+RLS_ENGINE_SLOW_LIB ?= $(RLS_ENGINE_RESULTS)/rls_engine_slow.lib
+RLS_ENGINE_FAST_LIB ?= $(RLS_ENGINE_RESULTS)/rls_engine_fast.lib
+export ADDITIONAL_LEFS = $(RLS_ENGINE_LEF)
+
+# Libraries and corners, as in the partition
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RLS_ENGINE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RLS_ENGINE_FAST_LIB)
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(HOWSE_FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(HOWSE_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(HOWSE_FLOW_DIR)/partitions.tcl
+export PDN_TCL = $(HOWSE_FLOW_DIR)/pdn.tcl
+
+# Rows keep 1 um from the partitions, as the grid's partition halo does.
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# Routing
+# M8 and M9 carry only the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
