@@ -205,7 +205,8 @@ An output is presented with ``eq_out_valid`` high and is taken at the first
 rising edge at which ``eq_out_ready`` is also high. Until then
 ``eq_out_valid``, ``eq_out_data`` and ``eq_out_index`` hold. The sink may
 change ``eq_out_ready`` at any time. ``eq_out_data`` and ``eq_out_index``
-carry no meaning while ``eq_out_valid`` is low.
+carry no meaning while ``eq_out_valid`` is low, although the top leaves
+the last output on them after it is taken.
 
 Every bin that is taken produces one output, unless a core reset
 intervenes. Outputs leave in the order their bins were taken, whatever their
@@ -215,7 +216,8 @@ of a bin taken at edge n is presented from edge n+20 on, so
 handshake. No bin is dropped under back-pressure. The top admits a bin to
 a partition only when an output FIFO entry is reserved for it, and once all
 eight entries are reserved (and the input skid buffer is full)
-``bin_in_ready`` falls.
+``bin_in_ready`` falls. An entry is reserved when its bin is admitted and
+freed in the cycle after its output is taken.
 
 With bins offered in order, one every 5 cycles or slower, and
 ``eq_out_ready`` high, every bin is taken in the cycle it is offered, except
@@ -227,17 +229,24 @@ Frames and bin order
 
 Bins are expected in index order 0 to 511, with ``bin_in_frame_start`` high
 on index 0 and low otherwise. A frame is open from the admission of a bin
-with frame start until the admission of the bin with index 511, or until the
-next bin with frame start, which closes the old frame and opens a new one.
-A bin with frame start and index 511 opens and closes a frame at once.
+with frame start until the admission of the bin with index 511. A bin with
+frame start while a frame is open closes the old frame and opens a new one
+(an early restart). A bin with index 511 and frame start leaves no frame
+open.
 
-A bin that breaks the expected order sets ``STATUS.ORDER_ERR`` and is still
-processed at its own index, with that bin's own state. The order is broken by
-a frame start on any index but 0, by a frame start while a frame is open (an
-early restart), by a bin without frame start while no frame is open, and
-inside a frame by any index other than the previous one plus 1. A bin with a
-repeated index updates that bin's state a second time, in the order taken.
-The outputs keep their input order in every case.
+The top expects each bin to carry the index of the bin admitted before it
+plus 1, modulo 512, and index 0 after a core reset. A bin breaks the order
+when its index is not the expected one, or when it carries frame start on
+an index other than 0 or lacks it on index 0. Such a bin sets
+``STATUS.ORDER_ERR`` and is still processed at its own index, with that
+bin's own state. The expected index then follows the bin received, so a
+source that skips from index 9 to 12 sets the flag at 12 only. The same
+rule holds outside a frame. After index 511, a bin 0 without frame start
+sets the flag and the bins 1, 2 and so on after it do not. A stray bin 7
+after index 511 sets it, and so does a bin 0 with frame start that
+follows, because index 8 is expected after the stray bin. A bin with
+a repeated index updates that bin's state a second time, in the order
+taken. The outputs keep their input order in every case.
 
 APB
 ===
@@ -248,12 +257,14 @@ and in the second it is high, so a transfer takes three ``apb_pclk`` cycles
 from its setup phase. A write takes effect at the edge that completes the
 transfer. ``apb_prdata`` is valid in that last cycle of a read.
 ``apb_pslverr`` is high in that cycle only for an unmapped address, in which
-case a read returns 0 and a write changes nothing.
+case a read returns 0 and a write changes nothing. Outside the last cycle
+of a transfer both ``apb_prdata`` and ``apb_pslverr`` are 0.
 
-An address is mapped when it is one of the eight word addresses below. Any
-other address, including one whose two low bits are not zero, is unmapped.
-Writes to read-only registers and to reserved bits are ignored without an
-error, and reserved bits read 0.
+An address is mapped when it is one of the eight word addresses below.
+Every address from 0x020 up, and every address whose two low bits are not
+zero, is unmapped. Writes to the ERRPOW registers, to the read-only STATUS
+bits and to reserved bits are ignored without an error, and reserved bits
+read 0.
 
 Registers
 ---------
@@ -339,13 +350,16 @@ Registers
    * - STATUS.INIT_BUSY
      - 1 from a write of CONTROL.INIT (or a core reset) until all eight
        partitions have finished the walk and this has reached the APB domain.
+       It covers the wait for a crossing, the crossing, the wait for a frame
+       boundary and the walk.
    * - STATUS.ORDER_ERR
      - Sticky. Set a few ``apb_pclk`` cycles after a bin that breaks the
        order is admitted, cleared by writing 1. A new order error that arrives
        in the cycle of the clearing write leaves the bit set.
    * - STATUS.CFG_BUSY
-     - 1 while a write to CONTROL, LAMBDA or DELTA waits to be sent or a
-       crossing is open, which includes the crossings after either reset.
+     - 1 while a control word waits to be sent (after a write to CONTROL,
+       LAMBDA or DELTA, an APB reset or a request from the core), while a
+       crossing is open and while the core holds a word it has not applied.
        It falls a synchronizer delay after the core has applied the values,
        so frames admitted after CFG_BUSY reads 0 use the register values.
    * - ERRPOW0 to ERRPOW3
@@ -364,7 +378,8 @@ A crossing starts when the handshake is idle and one of these is waiting:
 * a write to CONTROL, LAMBDA or DELTA since the last crossing started (even
   one that writes the same values),
 * the end of an APB reset,
-* a request from the core, which it raises after a core reset.
+* a request from the core, which it raises after a core reset and which
+  counts once, when its rising edge reaches the APB domain.
 
 The word holds the register values at the start of the crossing. A write
 during a crossing is therefore sent by the next crossing, and a read always
@@ -375,17 +390,19 @@ kept, so two changes can take effect at the same frame boundary. CFG_BUSY is
 high while a write waits to be sent, while a crossing is open and while the
 core holds a word it has not applied.
 
-The core applies a word at a frame boundary, after every partition has
-retired every bin it was given. A pending word blocks only the admission of
-a bin that carries frame start, and of every bin while no frame is open.
-Bins of an open frame are still admitted, so a frame is not split between
-two sets of values and a source that keeps ``bin_in_valid`` high cannot hang
-admission. When the block is idle with no frame open, the word is applied as
-soon as the partitions have retired their bins. A change requested while a
-frame is open and the source has paused waits until that frame is finished
-or a bin with frame start arrives. When the word carries an INIT request,
-the walk starts when the word is applied and admission waits until all
-eight partitions have finished it.
+The core applies a word at a frame boundary. It does so in the first cycle
+in which every partition has retired every bin it was given, no walk is
+running, and either no frame is open or the bin waiting at the head of the
+input buffer carries frame start. With no frame open the word does not
+wait for a bin. A pending word blocks only the admission of a bin that
+carries frame start, and of every bin while no frame is open. Bins of an
+open frame are still admitted, so a frame is not split between two sets of
+values and a source that keeps ``bin_in_valid`` high cannot hang admission.
+A change requested while a frame is open and the source has paused waits
+until that frame is finished or a bin with frame start arrives. When the
+word carries an INIT request, the walk starts when the word is applied and
+admission waits until all eight partitions have finished it. A word that
+arrives during a walk is applied after it.
 
 The error-power sums cross the other way in the same manner. The core adds
 each lane's returned error power to a running sum. A frame is finished when
@@ -394,11 +411,13 @@ include that bin, are then held for the APB side and the running sums
 restart from zero. A crossing then copies the four held sums into ERRPOW0 to
 ERRPOW3 in one ``apb_pclk`` cycle, so the four registers always belong to
 one frame. A crossing takes well under a microsecond, and a frame at full
-rate lasts about 3 us. If a frame finishes while the previous frame's sums
-are still crossing, which needs index 511 twice within that time and so
-happens only with bins out of order, its sums may be skipped. Bins of a
+rate lasts about 3 us. Order errors reach ORDER_ERR over the same crossing,
+and an order error that comes while a crossing is under way is sent by the
+next one. A frame that finishes while a crossing is under way is not sent,
+and ERRPOW keeps the frame before. That needs index 511 twice within one
+crossing, or an order error less than a crossing before the frame's last
+error power returns, so it happens only with bins out of order. Bins of a
 frame that restarted early count toward the next frame that finishes.
-Order errors reach ORDER_ERR over the same crossing.
 
 Partition ports
 ===============
@@ -500,10 +519,10 @@ partition registers once and then uses as a synchronous reset.
      - 2
      - Scan chain outputs, tied to 0 in the RTL and stitched by the flow
 
-ENGINE_LATENCY and ERR_DELAY are constants of the package ``howse_pkg``. With
-two MAC units ENGINE_LATENCY is 16. ERR_DELAY is the same in every partition,
-so error-power returns, like output returns, do not arrive at the top in the
-same cycle from two partitions.
+ENGINE_LATENCY and ERR_DELAY are constants of the package ``howse_pkg``.
+With two MAC units ENGINE_LATENCY is 16 and ERR_DELAY 24. ERR_DELAY is the
+same in every partition, so error-power returns, like output returns, do
+not arrive at the top in the same cycle from two partitions.
 
 The top guarantees the partition these conditions: ``bc_valid`` comes at
 least OCCUPANCY cycles after the partition's previous one (40 at two units),
@@ -558,9 +577,12 @@ Where requests meet
    * - Two configuration words before a frame boundary
      - The later word replaces the earlier, and both take effect at that
        boundary. An INIT request in either is kept.
-   * - Error power of index 511 returns while the previous sums are crossing
-     - Those sums may be skipped. ERRPOW keeps the previous frame until a
+   * - Error power of index 511 returns while a crossing is under way (the
+       previous sums or an order error)
+     - Those sums are not sent. ERRPOW keeps the previous frame until a
        later frame finishes.
+   * - Configuration word arrives during an initialization walk
+     - It is applied after the walk, by the same rule as any other.
 
 Resets
 ======
@@ -573,12 +595,14 @@ synchronized core reset once more.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``bin_in_ready`` is the AND of its flop and the synchronized core reset, and
-``apb_pready`` the AND of its flop and the synchronized APB reset. Both fall
-as soon as their reset is asserted, without waiting for a clock edge, so no
-bin is taken and no APB transfer completes at any edge after the assertion.
-An APB transfer in progress is abandoned and must be started again with a
-setup phase. ``eq_out_valid`` falls at the first ``clk`` edge after the core
-reset is asserted. An output that is taken at that edge counts as delivered.
+``apb_pready`` the AND of its flop and the synchronized APB reset. Both
+fall as soon as their reset is asserted, without waiting for a clock edge,
+so no bin is taken and no APB transfer completes at any edge after the
+assertion. An APB transfer in progress is abandoned and must be started
+again with a setup phase. ``eq_out_valid`` falls at the first ``clk`` edge
+after the core reset is asserted. An output that is taken at that edge
+counts as delivered. The ``bin_in_ready`` flop resets to 1, so the port
+rises as soon as the synchronized core reset is released.
 
 .. list-table::
    :header-rows: 1
@@ -669,6 +693,34 @@ The longer of the two is 34.7 ns, so four ``apb_pclk`` cycles leave about
 With ``clk`` at 10 ns, as in shift mode, the same count gives 70 ns, so a
 reset applied with the slow core clock must last seven ``apb_pclk`` cycles.
 
+Wrappers
+========
+
+Kit cells that the flow treats specially sit behind wrappers in the RTL,
+one module each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Wrapper
+     - Ports
+     - Contents
+   * - ``sram_64x256``
+     - ``clk``, ``ce``, ``we``, ``addr[5:0]``, ``wdata[255:0]``,
+       ``rdata[255:0]``
+     - One ``fakeram7_64x256``
+   * - ``clock_gate``
+     - ``clk``, ``enable``, ``scan_en``, ``clk_gated``
+     - One ``ICGx1_ASAP7_75t_R``, open while ``enable`` or ``scan_en`` is high
+   * - ``sync_bit``
+     - ``clk``, ``d``, ``q``
+     - Two flops without reset
+   * - ``reset_sync``
+     - ``clk``, ``rst_in_n``, ``scan_mode``, ``rst_out_n``
+     - Two flops, asserted asynchronously and released on ``clk``, bypassed
+       while ``scan_mode`` is 1
+
 Left to the implementation
 ==========================
 
@@ -677,12 +729,11 @@ given above:
 
 * the exact cycle in which a configuration change is applied, and the
   frame boundary it lands on when the crossing and a boundary are close,
-* the cycle in which ``bin_in_ready`` first rises after a reset, and its
-  pattern while bins wait,
+* the pattern of ``bin_in_ready`` while bins wait,
 * the number of crossings after both resets, and the length of a crossing,
 * the delay from an event in the core to INIT_BUSY, CFG_BUSY, ORDER_ERR or
   ERRPOW changing in the APB domain,
 * the length of the initialization walk,
 * the cycle of ``rt_wb_done`` within the bound of the MAC slot table,
-* the values of ``eq_out_data``, ``eq_out_index`` and ``apb_prdata`` while
-  they are not valid.
+* the values of ``eq_out_data`` and ``eq_out_index`` while
+  ``eq_out_valid`` is low.

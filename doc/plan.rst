@@ -288,9 +288,207 @@ E = ``cfg_delta`` and W = I to all 64 addresses and then pulses
 MAC slot table
 --------------
 
-This section gives the MAC slots and SRAM cycles of both bins over one
-40-cycle occupancy and shows that a bin retires within 80 cycles of its
-admission at the tightest spacing.
+A bin takes 78 complex MAC operations: 16 products for y, 16 for pi, 4 for
+the quadratic form, 4 error powers, 4 gains, 10 P entries u, 8 lambda
+multiplies and 16 W entries. Two choices keep this within the 80 slots that
+two units offer in 40 cycles. The quadratic-form sum starts from the lambda
+term L instead of zero, so alpha' needs no slot of its own. And the four
+diagonal entries of u are real, so their lambda multiplies go two to a
+complex MAC.
+
+The table shows one occupancy at two units in steady state, with bins 40
+cycles apart. Age counts from ``bc_valid`` of the newer bin. An entry marked
+"old" belongs to the bin admitted 40 cycles earlier, for which the age is
+40 more. The names follow the bin step: y_ij is x_j W_ij, pi_ij is
+x_j Pn_ij, q_i is Re(conj(x_i) pi_i), e_i is the error power of lane i, k_i
+the gain, P_ij the entry u_ij, L_ij the lambda multiply of u_ij (Ld01 is
+the pair u_00 and u_11) and W_ij the update of W_ij.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Age
+     - Unit 0
+     - Unit 1
+     - SRAMs
+   * - 0
+     - old P13
+     - old P23
+     -
+   * - 1
+     - old W00
+     - old W01
+     - read of the new bin
+   * - 2
+     - old W02
+     - old W03
+     -
+   * - 3 to 6
+     - y00, y01, y02, y03
+     - y10, y11, y12, y13
+     -
+   * - 7 to 10
+     - y20, y21, y22, y23
+     - y30, y31, y32, y33
+     -
+   * - 11 to 14
+     - pi00, pi01, pi02, pi03
+     - pi20, pi21, pi22, pi23
+     -
+   * - 15 to 18
+     - pi10, pi11, pi12, pi13
+     - pi30, pi31, pi32, pi33
+     -
+   * - 19
+     - old Ld01
+     - old Ld23
+     -
+   * - 20 to 23
+     - q0, q2, q1, q3
+     - old L01, L02, L03, L12
+     -
+   * - 24
+     - old L13
+     - old L23
+     -
+   * - 25 to 30
+     - old W10, W12, W20, W22, W30, W32
+     - old W11, W13, W21, W23, W31, W33
+     - old ``u_pmem`` and ``u_wmem0`` written at 30
+   * - 31
+     - idle
+     - idle
+     -
+   * - 32, 33
+     - k0, k2
+     - k1, k3
+     -
+   * - 34, 35
+     - e0, e2
+     - e1, e3
+     - old ``u_wmem1`` written at 34
+   * - 36 to 39
+     - P00, P22, P01, P03
+     - P11, P33, P02, P12
+     -
+
+The output phase of the new bin has fixed slots (y, pi, q and the error
+powers), and the update of the old bin fills the rest in program order.
+Only age 31 stays empty, so 78 of the 80 slots are used. The quadratic form
+starts with pi_0 and pi_2, which are ready first. The new bin's update
+begins with its gains at 32, once the reciprocal of alpha' is ready, and
+goes on in the next occupancy, where the new bin becomes the old one.
+
+The two bins in flight use the operand and result registers of two
+contexts in turn. The gains are the exception. There is one set of k
+registers, which a W update reads when it issues, and the old bin issues
+its last W update at age 30, before the new bin's gains are written.
+
+Each SRAM has a single port. The read of a new bin takes all three at age
+1, and write-back may use any other cycle, so a write slips by one cycle
+only when it meets a newer bin's read. The old bin writes ``u_pmem`` and
+``u_wmem0`` at its age 70 and ``u_wmem1`` at 74, after its last W rows.
+
+Write-back is therefore complete at age 74, and ``rt_wb_done`` pulses at
+75. The top's retire counter takes the pulse at 76, and the bin after next
+arrives at 80 at the earliest, so the two-bin limit never holds back a
+partition fed every 40 cycles. The interleaving depends on the spacing, so
+we measured the worst ``rt_wb_done`` age in RTL simulation of the partition
+over constant spacings of 40 to 90 cycles. It is 75 at 40 to 47 cycles, 74
+at 48, 73 at 49 and about 57 from 50 to 90 and in runs with random gaps.
+The same runs compared every output, error power and final state with the
+model, and the regression was bit-exact on 378,000 bins at one, two and
+three units. These figures come from simulation sweeps and are not a
+formal proof.
+
+The shorter table gives the steps of one bin at every unit count, as ages
+from its ``bc_valid`` at the tightest spacing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Step
+     - 1 unit
+     - 2 units
+     - 3 units
+   * - Spacing (OCCUPANCY)
+     - 80
+     - 40
+     - 32
+   * - SRAM read
+     - 1
+     - 1
+     - 1
+   * - y
+     - 3 to 18
+     - 3 to 10
+     - 3 to 8
+   * - pi
+     - 19 to 34
+     - 11 to 18
+     - 9 to 14
+   * - Quadratic form
+     - 35 to 38
+     - 20 to 23
+     - 16 to 21
+   * - Error powers
+     - 41 to 44
+     - 34, 35
+     - 15, 16
+   * - Gains
+     - 47 to 50
+     - 32, 33
+     - 30, 31
+   * - P entries
+     - 51 to 60
+     - 36 to 40
+     - 34 to 49
+   * - W row 0
+     - 61 to 64
+     - 41, 42
+     - 50, 51
+   * - Lambda multiplies
+     - 65 to 72
+     - 59 to 64
+     - 51 to 54
+   * - W rows 1 to 3
+     - 73 to 82, 119, 120
+     - 65 to 70
+     - 54 to 58
+   * - Writes of ``u_pmem``, ``u_wmem0``, ``u_wmem1``
+     - 78, 80, 124
+     - 70, 70, 74
+     - 60, 59, 62
+   * - ``rt_wb_done``, worst measured
+     - 125
+     - 75
+     - 63
+   * - Limit (two occupancies)
+     - 160
+     - 80
+     - 64
+   * - Slots used
+     - 78 of 80
+     - 78 of 80
+     - 78 of 96
+
+At one unit the last two W products wait for the next bin's output phase,
+and the bin retires at 125 against a limit of 160 (about 89 at spacings
+of 82 cycles and more).
+
+At three units the program splits y_3, pi_3 and the quadratic form across
+two units, the first half handing its sum to the second. The 80 slots would
+fit in 27 cycles, but the update of a bin is one chain of dependent steps
+(quadratic form, reciprocal, gains, P entries, lambda multiplies,
+renormalization and write-back), which ends at age 63 at any spacing up to
+37 cycles. Two bins must fit in that time, so the package paces three units
+at OCCUPANCY = 32 (one bin every 4 cycles), not 27. Note that the top's
+retire counter takes a pulse at age 63 only at 64, so the bin after next
+reaches the partition at 65, one cycle late. A partition at three units
+therefore takes bins 32 and 33 cycles apart in turn, about one bin every
+4.06 cycles at the top.
 
 Top level
 =========
@@ -304,8 +502,8 @@ Top level
    * - ``bin_ingress``
      - Two-entry input skid buffer, admission and the broadcast register
    * - ``bin_gather``
-     - OR-merge of the returns, gather register, eight-entry output FIFO and
-       index FIFO
+     - OR-merge of the returns, gather register, eight-slot output FIFO that
+       holds each bin's index from admission and its output from return
    * - ``err_monitor``
      - Four per-lane error-power sums over each frame
    * - ``apb_regs``
@@ -330,8 +528,8 @@ these hold:
   bin that has not retired,
 * no un-retired bin in p has the same local address (index[8:3]), which can
   happen only when a frame restarts early or an index repeats,
-* an output FIFO entry is free of reservations (an entry is reserved at
-  admission and freed when its output is taken),
+* an output FIFO slot is free of reservations (a slot is reserved at
+  admission and freed in the cycle after its output is taken),
 * the init-pending flag is clear (it resets to 1, is set when a walk
   starts and clears when all eight partitions have pulsed
   ``rt_init_done``),
@@ -340,12 +538,22 @@ these hold:
 
 The last rule settles changes against bins in flight. A pending change
 blocks the bin that starts the next frame, and every bin while no frame is
-open, but not a bin of the open frame. The change is applied once every
-partition has retired all its bins while the change blocks admission, that
-is while no frame is open or the head bin carries frame start. The ``cfg_*`` values take the new word,
-and with an INIT request ``cfg_init`` pulses to all eight partitions and the
-init-pending flag is set. ``rt_wb_done`` feeds all three rules that depend
-on write-back (the two-bin limit, the address check and the change rule).
+open, but not a bin of the open frame. The change is applied in the first
+cycle in which every partition has retired all its bins, no init walk is
+running, and either no frame is open or the head bin carries frame start.
+With no frame open it does not wait for a bin to arrive. The ``cfg_*``
+values take the new word, and with an INIT request ``cfg_init`` pulses to
+all eight partitions and the init-pending flag is set. A change that
+arrives during the walk waits for its end. ``rt_wb_done`` feeds all three
+rules that depend on write-back (the two-bin limit, the address check and
+the change rule).
+
+A frame opens when a bin with frame start is admitted and closes when the
+bin with index 511 is admitted. A bin with index 511 and frame start leaves
+it closed. The top expects every bin to carry the index of the bin before it
+plus 1 (modulo 512, and 0 after a core reset), and frame start on index 0
+only. A bin that breaks either is still admitted and sets ORDER_ERR, and
+the expected index then follows the bin received.
 
 Gather
 ------
@@ -354,9 +562,11 @@ Every partition has the same latency and every bus register sits on all
 eight paths, so returns reach the top in admission order and at most one
 per cycle. The return buses are zero when idle and are ORed where they
 meet, so each spine segment carries one return bus of 194 bits (``rt_y``,
-``rt_err`` and their valids). The gather register feeds the output FIFO,
-and the index FIFO supplies ``eq_out_index``. The error powers go to
-``err_monitor``.
+``rt_err`` and their valids). Each admitted bin writes its index into the
+next of the eight output FIFO slots, and its output fills that slot when it
+returns. No separate index FIFO is needed, because returns come back in
+admission order. When the FIFO is empty, the output register loads straight
+from the gather register. The error powers go to ``err_monitor``.
 
 Latency and throughput
 ======================
@@ -413,19 +623,25 @@ Latency and throughput
      - 24
      - 16
      - 14
+   * - ERR_DELAY (``rt_valid`` to ``rt_err_valid``)
+     - 25
+     - 24
+     - 7
    * - OCCUPANCY
      - 80
      - 40
-     - 27
+     - 32
    * - Cycles per bin (OCCUPANCY / 8)
      - 10
      - 5
-     - 3.4
+     - 4
 
 The error powers come ERR_DELAY cycles after ``rt_y`` on their own valid
-and do not count toward latency. The spare cycles pay for one more bus
-register in each direction, on all eight paths, should placed timing need
-it. Both fit at every unit count (30, 22 and 20 cycles).
+and do not count toward latency. OCCUPANCY at three units is set by the
+update chain rather than by the slots (section MAC slot table). The spare
+cycles pay for one more bus register in each direction, on all eight paths,
+should placed timing need it. Both fit at every unit count (30, 22 and 20
+cycles).
 
 Bins in index order reach each partition every eighth bin, so at one bin
 every 5 cycles a partition sees a bin every 40 cycles, which is its
@@ -436,15 +652,19 @@ occupancy. The workload run offers a bin every 5 cycles for many frames with
 Floorplan
 =========
 
-The outline is an L in a 476 x 502 um box. The northeast notch, 232 x 257 um
-(x 244 to 476, y 245 to 502), is 25% of the box and holds the FFT block,
-which must sit beside the capture-memory interface. The partitions stand in
+The outline is an L in a 558.792 x 508.950 um box. The northeast notch,
+273.402 x 260.010 um (x 285.390 to 558.792, y 248.940 to 508.950), is
+25.00% of the box and holds the FFT block, which must sit beside the
+capture-memory interface. The die and the core are drawn as the L itself,
+so no rows, power grid or routing enter the notch. The core stops one row
+below the notch floor, because a rail on an inner edge of the die would be
+dropped and the cells of that row would lose it. The partitions stand in
 three rows on the west and one row in the southeast arm, on either side of
 two vertical spines.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 20 20 16 26
+   :widths: 18 22 22 14 24
 
    * - Instance
      - x (um)
@@ -452,43 +672,43 @@ two vertical spines.
      - Orientation
      - Faces
    * - ``u_engine0``
-     - 127 to 232
-     - 22 to 172
+     - 147.690 to 273.402
+     - 21.984 to 174.264
      - R0
      - west spine
    * - ``u_engine1``
-     - 0 to 105
-     - 22 to 172
+     - 0 to 125.712
+     - 21.984 to 174.264
      - MY
      - west spine
    * - ``u_engine2``
-     - 127 to 232
-     - 190 to 340
+     - 147.690 to 273.402
+     - 192.288 to 344.568
      - R0
      - west spine
    * - ``u_engine3``
-     - 0 to 105
-     - 190 to 340
+     - 0 to 125.712
+     - 192.288 to 344.568
      - MY
      - west spine
    * - ``u_engine4``
-     - 127 to 232
-     - 352 to 502
+     - 147.690 to 273.402
+     - 356.544 to 508.824
      - R0
      - west spine
    * - ``u_engine5``
-     - 0 to 105
-     - 352 to 502
+     - 0 to 125.712
+     - 356.544 to 508.824
      - MY
      - west spine
    * - ``u_engine6``
-     - 244 to 349
-     - 22 to 172
+     - 285.390 to 411.102
+     - 21.984 to 174.264
      - MY
      - southeast spine
    * - ``u_engine7``
-     - 371 to 476
-     - 22 to 172
+     - 433.080 to 558.792
+     - 21.984 to 174.264
      - R0
      - southeast spine
 
@@ -497,15 +717,24 @@ their pins facing west into the logic (``u_pmem`` in the middle) and all
 its ports on the west edge. Partitions left of a spine are placed MY, so
 every port edge faces a spine. Only R0 and MY are used.
 
-The west spine (x 105 to 127, 22 um) and the southeast spine (x 349 to 371,
-22 um) carry the broadcast bus and the merged returns and hold their
-repeaters. The trunk channel (y 172 to 190, 18 um) joins both spines and
-the output pins on the west edge. The other channels (y 340 to 352 and
-x 232 to 244) are 12 um, the limit for a plain channel. The south strip
-(y 0 to 22) holds the pins for APB, scan, clocks and resets, and the APB
-logic. The corner region under the notch (x 244 to 476, y 190 to 245) holds
-the ingress, admission and the broadcast root next to the ``bin_in`` pins.
-The gather root and the output FIFO sit at the west end of the trunk.
+The four columns start at x = 0, 147.690, 285.390 and 433.080 um and the
+three rows at y = 21.984, 192.288 and 356.544 um. A column steps by the
+partition width plus its channel, rounded to the placement site, and a row
+by the partition height plus its channel, rounded to the pitch of the
+partition's port layer, so that every port lies on a track of the top.
+Spines and the trunk are rounded either way, and a plain channel is always
+rounded down so that it stays within its limit of 12 um.
+
+The west spine (x 125.712 to 147.690) and the southeast spine (x 411.102 to
+433.080) are 21.978 um wide. They carry the broadcast bus and the merged
+returns and hold their repeaters. The trunk channel (y 174.264 to 192.288,
+18.024 um) joins both spines and the output pins on the west edge. The
+plain channels are 11.976 um (y 344.568 to 356.544) and 11.988 um (x
+273.402 to 285.390). The south strip (y 0 to 21.984) holds the pins for
+APB, scan, clocks and resets, and the APB logic. The corner region under
+the notch (x 285.390 to 558.792, y 192.288 to 248.940) holds the ingress,
+admission and the broadcast root next to the ``bin_in`` pins. The gather
+root and the output FIFO sit at the west end of the trunk.
 
 .. list-table::
    :header-rows: 1
@@ -516,7 +745,8 @@ The gather root and the output FIFO sit at the west end of the trunk.
      - Edge
    * - ``bin_in_*``
      - 204
-     - inner vertical edge of the notch (x 244, y 245 to 502), facing the FFT
+     - inner vertical edge of the notch (x 285.390, y 248.940 to 508.950),
+       facing the FFT
    * - ``eq_out_*``
      - 139
      - west
@@ -525,14 +755,17 @@ The gather root and the output FIFO sit at the west end of the trunk.
      - south
    * - Partition ports
      - 442
-     - the partition's west edge in R0, 150 um
+     - the partition's west edge in R0, 152.28 um
 
-The partition is 105 x 150 um (15,750 um²) at a starting utilization of 54%
-(cells, taps and SRAMs over the core), to be set from the first synthesis.
-The three SRAMs (33.25 x 46.8 um each) take 4,668 um², 30% of the area and
-140.4 um of the 150 um height. At 54% that leaves about 3,840 um² for about
-26,000 cells and taps, or 0.15 um² a cell. These figures are estimates until
-synthesis.
+The partition is 125.712 x 152.28 um, sized from the synthesized netlist.
+The SRAM column sets the height. Three macros of 46.8 um with 4.8 um of
+halo between neighbours make 150.0 um, the core takes 556 rows of 0.27 um
+(150.12 um), and a margin of 1.08 um on each side brings the outline to
+152.28 um. The width then brings the cells (flops counted at the area of
+their scan twins), the taps and the SRAMs to 54% of the core. The three
+SRAMs (33.25 x 46.8 um each) take 4,668 um², 24% of the partition. The
+first estimate was 105 x 150 um, and the top grew with the partition to the
+outline above.
 
 Partitions route on M1 to M5. The top routes on M1 to M7, and over the
 partitions only on M6 and M7. M8 and M9 carry power.
@@ -629,5 +862,61 @@ scan ports the same in shift mode.
 Cell counts
 ===========
 
-This section gives the cell count of every unit and level from synthesis
-against the planned 26,000 cells per partition and 11,000 in the top.
+These are the figures of the first synthesis, at ``MAC_UNITS`` = 2. They
+will move as timing is closed. Cell counts are estimates, and no function
+is cut or padded to meet them.
+
+The partition has 31,117 cells and 4,415 registers in 8,838 um², the three
+SRAMs included. The table gives its units from a run that keeps the
+hierarchy, so the rows add up to a few percent more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Cells
+   * - ``operand_regs``
+     - about 15,600
+   * - ``cmac``, each of two
+     - about 4,000
+   * - ``p_normalize``
+     - 3,200
+   * - ``recip``
+     - 1,850
+   * - ``engine_sequencer``
+     - 1,200
+   * - ``rls_engine`` outside these units
+     - 2,100
+
+About 4,400 of these cells are inverters, one per flop. ASAP7 flops have
+only an inverted output, and synthesis keeps the polarity of every
+register.
+
+We estimated 26,000 cells a partition before synthesis. One MAC unit would bring the
+partition nearer that (about 27,000 cells), but it takes a bin every 10
+cycles at the top, which misses the target of one bin every 5 cycles. So
+``MAC_UNITS`` stays 2, and the partition stands above the estimate.
+
+The top's own logic is 8,816 cells when synthesized flat, against 11,000
+estimated. The units below come from a run that keeps the hierarchy, and
+their rows add up to about 15% more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Cells
+   * - ``bin_gather``
+     - about 5,200
+   * - ``bin_ingress``
+     - 2,700
+   * - ``err_monitor``
+     - 900
+   * - ``mon_sync``
+     - 800
+   * - ``apb_regs``
+     - 300
+   * - ``cfg_sync``
+     - 300
