@@ -51,7 +51,9 @@
       "tb/howse_eq_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -63,12 +65,14 @@
       "+test=resets",
       "+test=restart",
       "+test=apb"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/rls_model.py",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "rls_engine"
   ],
   "platform": "asap7",
   "flow": {

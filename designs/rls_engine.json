@@ -39,7 +39,9 @@
       "tb/howse_eq_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_engine0",
     "plusargs": [
@@ -52,7 +54,8 @@
       "+test=resets",
       "+test=restart",
       "+test=apb"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/rls_model.py",
