@@ -254,7 +254,8 @@ APB
 The APB slave is 32 bits wide and has no byte strobes. Every transfer has
 one wait state: in the first cycle of the access phase ``apb_pready`` is low
 and in the second it is high, so a transfer takes three ``apb_pclk`` cycles
-from its setup phase. A write takes effect at the edge that completes the
+from its setup phase. The one exception follows an APB reset and is given
+under Resets. A write takes effect at the edge that completes the
 transfer. ``apb_prdata`` is valid in that last cycle of a read.
 ``apb_pslverr`` is high in that cycle only for an unmapped address, in which
 case a read returns 0 and a write changes nothing. Outside the last cycle
@@ -631,8 +632,13 @@ rises as soon as the synchronized core reset is released.
        crossings) and runs one walk with them. If one reset is released later,
        the core waits for the APB side for as long as it stays in reset.
 
-A bin or an APB transfer offered in the first cycle after a reset ends is
-handled like any other. A bin taken then is admitted after the walk.
+Each synchronized reset is released at the second edge of its clock after
+the reset pin rises, and its ports refuse transfers until then. A bin
+offered in the first cycle after ``rst_n`` rises therefore waits for
+``bin_in_ready``. An APB transfer whose setup phase starts within two
+``apb_pclk`` cycles of ``apb_presetn`` rising has up to two more wait
+states. Otherwise such a bin or transfer is handled like any other, and a
+bin taken then is admitted after the walk.
 
 Minimum reset length
 --------------------
