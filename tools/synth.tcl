@@ -1,4 +1,4 @@
-# Partition synthesis at the slow corner, settings from the flow's variables
+# Synthesis at the slow corner, settings from the flow's variables
 set design $::env(DESIGN_NAME)
 set out_dir [lindex $argv 0]
 file mkdir $out_dir
@@ -34,7 +34,10 @@ read_rtl -top $design -unit_per_file -ignore_assertions $::env(VERILOG_FILES)
 link_design $design
 
 # The clock gates are instantiated by hand and stay as they are
-set_dont_touch [get_cells -hierarchical *.u_icg]
+set clock_gates [get_cells -quiet -hierarchical *.u_icg]
+if {[llength $clock_gates]} {
+  set_dont_touch $clock_gates
+}
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 

@@ -59,6 +59,19 @@ define layout_script
 	grep -E '^(check|figure)' $(call flow_logs,$(1))/$(4).log
 endef
 
+# Abstract and timing views of a placed block, each corner in a session of its own,
+# the abstract with the first corner
+# $(1) design, $(2) script, $(3) database in the results folder, $(4) SDC, $(5) corners
+define views
+	for corner in $(5); do \
+	  $(call flow_make,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) VIEW_SOURCE=$(3) VIEW_SDC=$(CURDIR)/$(4) \
+	    CORNERS=$$corner VIEW_ABSTRACT=$$([ $$corner = $(firstword $(5)) ] && echo 1 || echo 0) \
+	    RUN_LOG_NAME_STEM=views_$$corner >/dev/null 2>&1 || \
+	    { tail -40 $(call flow_logs,$(1))/views_$$corner.log; exit 1; }; \
+	  grep -hE '^(Timing view|Abstract):' $(call flow_logs,$(1))/views_$$corner.log; \
+	done
+endef
+
 # A picture from a DEF, drawn by OpenROAD itself
 # $(1) design, $(2) script, $(3) DEF in the results folder, $(4) PNG
 define picture
