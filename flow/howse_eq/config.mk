@@ -28,12 +28,18 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RLS_ENGINE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RLS_ENGINE_FAST_LIB)
+export LAYER_PARASITICS_FILE = $(PLATFORM_DIR)/setRC.tcl
+
+# As in the partition, but the reset synchronizers keep their set/reset flops,
+# which stay out of the scan chains.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFL*
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(HOWSE_FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(HOWSE_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(HOWSE_FLOW_DIR)/partitions.tcl
 export PDN_TCL = $(HOWSE_FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(HOWSE_FLOW_DIR)/scan_swap.tcl
 
 # Rows keep 1 um from the partitions, as the grid's partition halo does.
 export MACRO_ROWS_HALO_X = 1.0
@@ -43,3 +49,10 @@ export MACRO_ROWS_HALO_Y = 1.0
 # M8 and M9 carry only the supply mesh.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOWSE_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOWSE_FLOW_DIR)/notch_clear.tcl
+export POST_DETAIL_PLACE_TCL = $(HOWSE_FLOW_DIR)/place_repair.tcl
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,30 @@
+# Cells out of the notch after global placement
+#
+# The global placer spreads cells over the die's bounding box, so port buffers
+# of the bin_in pins can straddle the notch edge until detailed placement. Each
+# such cell moves to the nearer side of the notch: west of its inner edge, or
+# under the core's top row below the notch floor.
+
+set block [ord::get_db_block]
+
+# The plan needs the site, which the flow leaves out of this stage's variables
+if {![info exists ::env(PLACE_SITE)]} {
+  set ::env(PLACE_SITE) [[[lindex [$block getRows] 0] getSite] getName]
+}
+source [file join [file dirname [info script]] plan.tcl]
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  set east [expr {[$box xMax] - $plan::notch_x}]
+  set north [expr {[$box yMax] - $plan::notch_y}]
+  if {$east <= 0 || $north <= 0} continue
+  if {$east <= $north} {
+    $inst setLocation [expr {$plan::notch_x - [$box getDX]}] [$box yMin]
+  } else {
+    $inst setLocation [$box xMin] [expr {$plan::notch_y - $plan::row_height - [$box getDY]}]
+  }
+  incr moved
+}
+puts "Notch: $moved cells moved out"
