@@ -6,7 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 .PHONY: synth-rls_engine gpl-rls_engine place-rls_engine views-rls_engine equiv-rls_engine early-rls_engine \
-  bench-rls_engine synth-howse_eq gpl-howse_eq place-howse_eq early-howse_eq bench-howse_eq \
+  bench-rls_engine mutants-howse_eq synth-howse_eq gpl-howse_eq place-howse_eq early-howse_eq bench-howse_eq \
   floorplan-check model-test ci
 
 design_files = $(shell python3 -c 'import json; print(*json.load(open("designs/$(1).json"))["files"])')
@@ -14,6 +14,7 @@ design_files = $(shell python3 -c 'import json; print(*json.load(open("designs/$
 # Sign-off runs, which exit non-zero on FAIL or ERROR; an early run says PARTIAL at best
 # $(1) design, $(2) placed DEF or netlist
 SIGNOFF_JOBS ?= 4
+MUTANT_JOBS ?= 12
 signoff_early = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --early $(2) --out build/signoff/early-$(1)
 signoff_bench = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench-$(1)
 
@@ -111,6 +112,10 @@ early-howse_eq: $(TOP_RESULTS)/3_place.def
 bench-howse_eq:
 	$(call signoff_bench,howse_eq)
 
+# Mutants drawn over every module, the partition's included
+mutants-howse_eq:
+	signoff run signoff/howse_eq.toml -j $(MUTANT_JOBS) --only mutants --out build/signoff/mutants-howse_eq
+
 # Floorplan and scan targets of the placed levels
 # Two chains a partition and the top's own chains 16 (clk) and 17 (apb_pclk)
 TOP_CHAINS = 18
@@ -131,8 +136,8 @@ model-test:
 	cd model && python3 -m unittest -v test_model test_rls_model
 
 # Continuous integration
-CI_TARGETS = model-test bench-howse_eq bench-rls_engine gpl-rls_engine equiv-rls_engine early-rls_engine \
-  gpl-howse_eq place-howse_eq floorplan-check early-howse_eq
+CI_TARGETS = model-test bench-howse_eq bench-rls_engine mutants-howse_eq gpl-rls_engine equiv-rls_engine \
+  early-rls_engine gpl-howse_eq place-howse_eq floorplan-check early-howse_eq
 
 ci:
 	bash scripts/run_checks.sh $(CI_TARGETS)
