@@ -652,9 +652,9 @@ occupancy. The workload run offers a bin every 5 cycles for many frames with
 Floorplan
 =========
 
-The outline is an L in a 558.792 x 508.950 um box. The northeast notch,
-273.402 x 260.010 um (x 285.390 to 558.792, y 248.940 to 508.950), is
-25.00% of the box and holds the FFT block, which must sit beside the
+The outline is an L in a 529.416 x 508.950 um box. The northeast notch,
+258.714 x 260.280 um (x 270.702 to 529.416, y 248.670 to 508.950), is
+24.99% of the box and holds the FFT block, which must sit beside the
 capture-memory interface. The die and the core are drawn as the L itself,
 so no rows, power grid or routing enter the notch. The core stops one row
 below the notch floor, because a rail on an inner edge of the die would be
@@ -672,42 +672,42 @@ two vertical spines.
      - Orientation
      - Faces
    * - ``u_engine0``
-     - 147.690 to 273.402
+     - 140.346 to 258.714
      - 21.984 to 174.264
      - R0
      - west spine
    * - ``u_engine1``
-     - 0 to 125.712
+     - 0 to 118.368
      - 21.984 to 174.264
      - MY
      - west spine
    * - ``u_engine2``
-     - 147.690 to 273.402
+     - 140.346 to 258.714
      - 192.288 to 344.568
      - R0
      - west spine
    * - ``u_engine3``
-     - 0 to 125.712
+     - 0 to 118.368
      - 192.288 to 344.568
      - MY
      - west spine
    * - ``u_engine4``
-     - 147.690 to 273.402
+     - 140.346 to 258.714
      - 356.544 to 508.824
      - R0
      - west spine
    * - ``u_engine5``
-     - 0 to 125.712
+     - 0 to 118.368
      - 356.544 to 508.824
      - MY
      - west spine
    * - ``u_engine6``
-     - 285.390 to 411.102
+     - 270.702 to 389.070
      - 21.984 to 174.264
      - MY
      - southeast spine
    * - ``u_engine7``
-     - 433.080 to 558.792
+     - 411.048 to 529.416
      - 21.984 to 174.264
      - R0
      - southeast spine
@@ -717,7 +717,7 @@ their pins facing west into the logic (``u_pmem`` in the middle) and all
 its ports on the west edge. Partitions left of a spine are placed MY, so
 every port edge faces a spine. Only R0 and MY are used.
 
-The four columns start at x = 0, 147.690, 285.390 and 433.080 um and the
+The four columns start at x = 0, 140.346, 270.702 and 411.048 um and the
 three rows at y = 21.984, 192.288 and 356.544 um. A column steps by the
 partition width plus its channel, rounded to the placement site, and a row
 by the partition height plus its channel, rounded to the pitch of the
@@ -725,14 +725,14 @@ partition's port layer, so that every port lies on a track of the top.
 Spines and the trunk are rounded either way, and a plain channel is always
 rounded down so that it stays within its limit of 12 um.
 
-The west spine (x 125.712 to 147.690) and the southeast spine (x 411.102 to
-433.080) are 21.978 um wide. They carry the broadcast bus and the merged
+The west spine (x 118.368 to 140.346) and the southeast spine (x 389.070 to
+411.048) are 21.978 um wide. They carry the broadcast bus and the merged
 returns and hold their repeaters. The trunk channel (y 174.264 to 192.288,
 18.024 um) joins both spines and the output pins on the west edge. The
 plain channels are 11.976 um (y 344.568 to 356.544) and 11.988 um (x
-273.402 to 285.390). The south strip (y 0 to 21.984) holds the pins for
+258.714 to 270.702). The south strip (y 0 to 21.984) holds the pins for
 APB, scan, clocks and resets, and the APB logic. The corner region under
-the notch (x 285.390 to 558.792, y 192.288 to 248.940) holds the ingress,
+the notch (x 270.702 to 529.416, y 192.288 to 248.670) holds the ingress,
 admission and the broadcast root next to the ``bin_in`` pins. The gather
 root and the output FIFO sit at the west end of the trunk.
 
@@ -745,7 +745,7 @@ root and the output FIFO sit at the west end of the trunk.
      - Edge
    * - ``bin_in_*``
      - 204
-     - inner vertical edge of the notch (x 285.390, y 248.940 to 508.950),
+     - inner vertical edge of the notch (x 270.702, y 248.670 to 508.950),
        facing the FFT
    * - ``eq_out_*``
      - 139
@@ -757,13 +757,14 @@ root and the output FIFO sit at the west end of the trunk.
      - 442
      - the partition's west edge in R0, 152.28 um
 
-The partition is 125.712 x 152.28 um, sized from the synthesized netlist.
+The partition is 118.368 x 152.28 um, sized from the synthesized netlist
+(31,117 cells).
 The SRAM column sets the height. Three macros of 46.8 um with 4.8 um of
 halo between neighbours make 150.0 um, the core takes 556 rows of 0.27 um
 (150.12 um), and a margin of 1.08 um on each side brings the outline to
 152.28 um. The width then brings the cells (flops counted at the area of
 their scan twins), the taps and the SRAMs to 54% of the core. The three
-SRAMs (33.25 x 46.8 um each) take 4,668 um², 24% of the partition. The
+SRAMs (33.25 x 46.8 um each) take 4,668 um², 26% of the partition. The
 first estimate was 105 x 150 um, and the top grew with the partition to the
 outline above.
 
