@@ -7,7 +7,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(RESULTS_DIR)/$::env(PICTURE_DEF)
 
 # Cells, macros, pins and straps; the rails would cover the cells
-save_image -width 1200 \
+save_image -width 800 \
   -display_option {Layers/M1 false} \
   -display_option {Layers/M2 false} \
   -display_option {Layers/V1 false} \

@@ -1,0 +1,99 @@
+====
+Runs
+====
+
+Every run that decided something has a record beside this table. Slacks
+are at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the
+specification's uncertainty. Until a clock tree exists they are taken with
+ideal clocks and estimated wires, so they are placement figures and not
+sign-off figures. Overflow is the global placer's final density overflow.
+No run has reached routing yet, so the DRC column is empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 11 15 9 9 9 9 6 14
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - R1
+     - before 25dc1da
+     - rls_engine
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 35,517 cells
+   * - R2
+     - 25dc1da
+     - rls_engine
+     - synthesis
+     - -38.4
+     - -1,094
+     - \-
+     - \-
+     - \-
+     - 31,117 cells, 8,838 um²
+   * - R3
+     - 2ab6862
+     - rls_engine
+     - detailed placement
+     - +48.6
+     - 0
+     - +1.0
+     - 0.0998
+     - \-
+     - 118.368 x 152.28 um, 54.9%
+   * - R4
+     - before 983fbe9
+     - howse_eq
+     - detailed placement
+     - -310
+     - -4,400
+     - \-
+     - 0.0995
+     - \-
+     - 558.792 x 508.950 um
+   * - R5
+     - 2ab6862
+     - howse_eq
+     - global placement
+     - -89.0
+     - -844
+     - +15.9
+     - 0.0992
+     - \-
+     - 529.416 x 508.950 um
+   * - R6
+     - 2ab6862
+     - howse_eq
+     - detailed placement
+     - +6.8
+     - 0
+     - +13.2
+     - 0.0992
+     - \-
+     - 15,563 cells, 4.9% of the top's rows
+
+R2 slacks are synthesis estimates with ideal clocks and fan-out wires,
+before any repair. R4 ran on an earlier partition abstract and a stand-in
+timing view of 470 ps on every partition arc, so its slack only showed
+that real views were needed. R5 and R6 use the abstract and the
+slow and fast views written from the placed partition of R3.
+
+Records
+-------
+
+- `R1 and R2, partition synthesis <r01_partition_synthesis.rst>`_
+- `R3, partition placement <r03_partition_placement.rst>`_
+- `R4 to R6, top placement <r04_top_placement.rst>`_
+- `Testbench, first runs and mutants <r07_testbench.rst>`_
