@@ -5,8 +5,8 @@ Howse-EQ design review
 The plan was reviewed before any design work, working concrete cases
 through the requirements and the plan alone: ordinary operation, limits
 with errors and mode changes, and the budgets. A second review of the same
-kind followed when the admission and configuration rules changed (R14 to
-R17). Every finding was fixed in the plan. The last column names the
+kind, by reading the plan and the requirements, gave four more cases (R14
+to R17). Every finding was fixed in the plan. The last column names the
 testbench run (``+test=`` name) or flow check that covers it.
 
 .. list-table::
