@@ -174,3 +174,8 @@ area at 54% in about 105 x 150 um, the partition's pin count on one edge,
 the 60/40 split of the partition port budgets in all eight contexts at SS,
 the latency at one and three MAC units with both spare bus registers, and
 the SRAM read budget.
+
+The partition area did not survive the first synthesis. At 31,117 cells
+the partition is 118.368 x 152.28 um at 54%, and the top grew to 529.416 x
+508.950 um. The specification's floorplan section gives the new
+coordinates.
