@@ -5,9 +5,9 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-.PHONY: synth-rls_engine gpl-rls_engine place-rls_engine views-rls_engine equiv-rls_engine early-rls_engine \
-  bench-rls_engine mutants-howse_eq synth-howse_eq gpl-howse_eq place-howse_eq early-howse_eq bench-howse_eq \
-  floorplan-check model-test ci
+.PHONY: synth-rls_engine gpl-rls_engine place-rls_engine route-rls_engine final-rls_engine views-rls_engine equiv-rls_engine early-rls_engine \
+  bench-rls_engine mutants-howse_eq mutants-rls_engine synth-howse_eq gpl-howse_eq place-howse_eq early-howse_eq bench-howse_eq \
+  floorplan-check scan-sim-rls_engine scan-sim-howse_eq xcheck-howse_eq model-test ci
 
 design_files = $(shell python3 -c 'import json; print(*json.load(open("designs/$(1).json"))["files"])')
 
@@ -51,6 +51,23 @@ $(ENGINE_RESULTS)/3_place.def: $(ENGINE_RESULTS)/1_2_yosys.v
 
 $(FLOW_BUILD)/rls_engine/placed.png: $(ENGINE_RESULTS)/3_place.def flow/rls_engine/picture.tcl
 	$(call picture,rls_engine,flow/rls_engine/picture.tcl,3_place.def,$@)
+
+# Clock tree, global and detailed route, filler, on 8 threads
+route-rls_engine final-rls_engine: FLOW_THREADS = 8
+
+route-rls_engine: $(ENGINE_RESULTS)/5_route.odb
+
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/3_place.def
+	$(call layout,rls_engine,5_route.odb 5_route.sdc)
+
+# Final report, GDS and a picture of the routed partition
+final-rls_engine: $(ENGINE_RESULTS)/6_final.gds $(FLOW_BUILD)/rls_engine/routed.png
+
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/5_route.odb
+	$(call layout,rls_engine,6_final.gds 6_final.def 6_final.v 6_final.sdc)
+
+$(FLOW_BUILD)/rls_engine/routed.png: $(ENGINE_RESULTS)/6_final.gds flow/rls_engine/picture.tcl
+	$(call picture,rls_engine,flow/rls_engine/picture.tcl,6_final.def,$@)
 
 # Abstract and timing views for the top, from the placed partition until a routed one exists
 views-rls_engine: $(ENGINE_VIEWS)
@@ -112,9 +129,12 @@ early-howse_eq: $(TOP_RESULTS)/3_place.def
 bench-howse_eq:
 	$(call signoff_bench,howse_eq)
 
-# Mutants drawn over every module, the partition's included
+# Mutants drawn over every module, and over the partition's alone
 mutants-howse_eq:
 	signoff run signoff/howse_eq.toml -j $(MUTANT_JOBS) --only mutants --out build/signoff/mutants-howse_eq
+
+mutants-rls_engine:
+	signoff run signoff/rls_engine.toml -j $(MUTANT_JOBS) --only mutants --out build/signoff/mutants-rls_engine
 
 # Floorplan and scan targets of the placed levels
 # Two chains a partition and the top's own chains 16 (clk) and 17 (apb_pclk)
@@ -131,12 +151,51 @@ $(FLOW_BUILD)/howse_eq/floorplan_%.txt: $(TOP_RESULTS)/%.def $(ENGINE_RESULTS)/3
 floorplan-check: $(TOP_RESULTS)/3_place.def $(ENGINE_RESULTS)/3_place.def
 	$(CHECK_FLOORPLAN) --top-def $<
 
+# Scan shift through every chain, from X, on the newest stitched netlist of each level
+# The top's partitions are simulated from the partition's own netlist.
+DFT_BUILD = build/dft
+SCAN_SEED ?= 1
+ENGINE_SCAN_NETLIST ?= $(ENGINE_RESULTS)/3_place_scan.v
+TOP_SCAN_NETLIST ?= $(TOP_RESULTS)/3_place_scan.v
+CELL_MODELS = $(filter-out %/dff.v,$(wildcard $(FLOW_HOME)/platforms/$(FLOW_PLATFORM)/verilog/stdcell/*.v))
+SCAN_BENCH = python3 scripts/scan_bench.py --models $(FLOW_HOME)/platforms/$(FLOW_PLATFORM)/verilog/stdcell \
+  --macro-model tb/models/fakeram7_64x256.sv --high scan_en
+
+$(ENGINE_RESULTS)/%_scan.v: export NETLIST_FILE = $@
+$(ENGINE_RESULTS)/%_scan.v: $(ENGINE_RESULTS)/%.def scripts/write_netlist.tcl
+	$(call layout_script,rls_engine,scripts/write_netlist.tcl,$*.odb,$*_scan_netlist)
+
+$(TOP_RESULTS)/%_scan.v: export NETLIST_FILE = $@
+$(TOP_RESULTS)/%_scan.v: $(TOP_RESULTS)/%.def scripts/write_netlist.tcl
+	$(call layout_script,howse_eq,scripts/write_netlist.tcl,$*.odb,$*_scan_netlist)
+
+scan-sim-rls_engine: $(ENGINE_SCAN_NETLIST) scripts/scan_bench.py
+	$(SCAN_BENCH) --netlist $< --top rls_engine --clock clk --high rst_n --out $(DFT_BUILD)/scan-rls_engine
+	$(call simulate_netlist,$(DFT_BUILD)/scan-rls_engine/files.f,scan_tb,$(SCAN_SEED),$(DFT_BUILD)/scan-rls_engine/sim.log)
+	grep -E '^(chain|scan|[0-9]+ of)' $(DFT_BUILD)/scan-rls_engine/sim.log
+
+scan-sim-howse_eq: $(TOP_SCAN_NETLIST) $(ENGINE_SCAN_NETLIST) scripts/scan_bench.py
+	$(SCAN_BENCH) --netlist $< --block $(ENGINE_SCAN_NETLIST) --top howse_eq --clock clk --clock apb_pclk \
+	  --high scan_mode --high rst_n --high apb_presetn --out $(DFT_BUILD)/scan-howse_eq
+	$(call simulate_netlist,$(DFT_BUILD)/scan-howse_eq/files.f,scan_tb,$(SCAN_SEED),$(DFT_BUILD)/scan-howse_eq/sim.log)
+	grep -E '^(chain|scan|[0-9]+ of)' $(DFT_BUILD)/scan-howse_eq/sim.log
+
+# Four-state reset check of the top's RTL, with the partitions' ports seen from the top
+XCHECK_SOURCES ?= $(TOP_SOURCES)
+
+xcheck-howse_eq:
+	mkdir -p $(DFT_BUILD)/xcheck-howse_eq
+	printf '%s\n' $(abspath $(CELL_MODELS) tb/models/fakeram7_64x256.sv $(XCHECK_SOURCES) \
+	  tests/xcheck/howse_eq_xcheck_tb.sv) >$(DFT_BUILD)/xcheck-howse_eq/files.f
+	$(call simulate,$(DFT_BUILD)/xcheck-howse_eq/files.f,howse_eq_xcheck_tb,1,$(DFT_BUILD)/xcheck-howse_eq/sim.log)
+	grep -E '^(reset|bin_in_ready|note)' $(DFT_BUILD)/xcheck-howse_eq/sim.log
+
 # Bit-exact model
 model-test:
 	cd model && python3 -m unittest -v test_model test_rls_model
 
 # Continuous integration
-CI_TARGETS = model-test bench-howse_eq bench-rls_engine mutants-howse_eq gpl-rls_engine equiv-rls_engine \
+CI_TARGETS = model-test bench-howse_eq bench-rls_engine mutants-howse_eq mutants-rls_engine gpl-rls_engine equiv-rls_engine \
   early-rls_engine gpl-howse_eq place-howse_eq floorplan-check early-howse_eq
 
 ci:
