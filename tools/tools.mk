@@ -124,3 +124,11 @@ define simulate
 	mkdir -p $(dir $(4))
 	$(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) $(5) >$(4) 2>&1 || { tail -30 $(4); exit 1; }
 endef
+
+SIM_THREADS ?= 4
+
+# Simulation of a gate-level netlist with the kit's cell models, whose timing is left out
+# $(1) file list, $(2) top module, $(3) seed, $(4) log
+define simulate_netlist
+	$(call simulate,$(1),$(2),$(3),$(4),-nospecify --threads $(SIM_THREADS))
+endef
