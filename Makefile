@@ -161,12 +161,13 @@ CELL_MODELS = $(filter-out %/dff.v,$(wildcard $(FLOW_HOME)/platforms/$(FLOW_PLAT
 SCAN_BENCH = python3 scripts/scan_bench.py --models $(FLOW_HOME)/platforms/$(FLOW_PLATFORM)/verilog/stdcell \
   --macro-model tb/models/fakeram7_64x256.sv --high scan_en
 
+# The netlists come from the databases as they stand, so that a check never starts a layout run
 $(ENGINE_RESULTS)/%_scan.v: export NETLIST_FILE = $@
-$(ENGINE_RESULTS)/%_scan.v: $(ENGINE_RESULTS)/%.def scripts/write_netlist.tcl
+$(ENGINE_RESULTS)/%_scan.v: $(ENGINE_RESULTS)/%.odb scripts/write_netlist.tcl
 	$(call layout_script,rls_engine,scripts/write_netlist.tcl,$*.odb,$*_scan_netlist)
 
 $(TOP_RESULTS)/%_scan.v: export NETLIST_FILE = $@
-$(TOP_RESULTS)/%_scan.v: $(TOP_RESULTS)/%.def scripts/write_netlist.tcl
+$(TOP_RESULTS)/%_scan.v: $(TOP_RESULTS)/%.odb scripts/write_netlist.tcl
 	$(call layout_script,howse_eq,scripts/write_netlist.tcl,$*.odb,$*_scan_netlist)
 
 scan-sim-rls_engine: $(ENGINE_SCAN_NETLIST) scripts/scan_bench.py

@@ -102,7 +102,7 @@ proc repeater {inst} {
   expr {$inputs == 1 && $outputs == 1}
 }
 
-proc repeated_nets {net {depth 8}} {
+proc repeated_nets {net {depth 32}} {
   set nets [list $net]
   if {$depth == 0} {
     return $nets
