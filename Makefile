@@ -197,7 +197,8 @@ model-test:
 
 # Continuous integration
 CI_TARGETS = model-test bench-howse_eq bench-rls_engine mutants-howse_eq mutants-rls_engine gpl-rls_engine equiv-rls_engine \
-  early-rls_engine gpl-howse_eq place-howse_eq floorplan-check early-howse_eq
+  early-rls_engine gpl-howse_eq place-howse_eq floorplan-check early-howse_eq \
+  scan-sim-rls_engine scan-sim-howse_eq xcheck-howse_eq
 
 ci:
 	bash scripts/run_checks.sh $(CI_TARGETS)
