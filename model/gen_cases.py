@@ -86,6 +86,7 @@ LAMBDA_ODD = (round((1 << 30) / 0xF6AF) + 3) << 16 | 0xF6AF
 LAMBDA_LOW = lambda_word(0.75)
 LAMBDA_HALF = lambda_word(0.5)
 LAMBDA_LAST = lambda_word(0.6)
+LAMBDA_ZERO = 1 << 30
 assert RESET_LAMBDA == 0x4104FC00
 
 
@@ -445,9 +446,43 @@ def config(folder):
     case.action(PAUSE, arg=1300)
     case.frame(last=63)
     case.action(DRAIN)
+
+    # Lane projections with LAMBDA of 0, then the reset values again
+    projection(case)
     case.write_stream(folder)
     case.write_actions(folder, "config")
     return case
+
+
+def projection(case, width=128):
+    """Four visits with LAMBDA of 0, each with one input lane, so that every update projects a lane out of P.
+
+    Most bins are left with a residue of a few LSBs in P, a quarter of them
+    with a negative diagonal entry, which renormalization scales up by as much
+    as 13 bits. Three frames at the reset values follow, each visiting every
+    bin twice.
+    """
+    case.write(LAMBDA, LAMBDA_ZERO)
+    case.write(DELTA, 12)
+    case.write(CONTROL, TRAIN | INIT)
+    case.action(WAIT_APB)
+    case.action(PAUSE, arg=1300)
+    lanes = [case.rng.sample(range(4), 4) for _ in range(width)]
+    for visit in range(4):
+        for index in range(width):
+            inputs = [(0, 0)] * 4
+            inputs[lanes[index][visit]] = (case.rng.choice((-1, 1)) * case.rng.randint(64, 2047), case.rng.randint(-64, 64))
+            case.bin(index, pack_complex(inputs + [(0, 0)] * 4, 12), index == 0)
+    case.bin(BINS - 1, case.word(BINS - 1))
+
+    case.write(LAMBDA, RESET_LAMBDA)
+    case.action(WAIT_APB)
+    case.settle()
+    for _ in range(3):
+        for index in list(range(width)) * 2:
+            case.bin(index, case.word(index, "loud"), index == 0)
+        case.bin(BINS - 1, case.word(BINS - 1))
+    case.action(DRAIN)
 
 
 def interrupted_frame(case, kind, reset_at, filler, cycles, picoseconds):
