@@ -76,8 +76,10 @@ foreach inst $macros {
   if {[$core xMax] - [$box xMax] > 0.1 * $dbu} {
     fail "macro $name is not at the east edge"
   }
-  if {([$box yMin] - $y_origin) % $y_pitch != 0} {
-    fail "macro $name is off the M4 tracks"
+  set pin_box [lindex [[lindex [[[$inst getMaster] findMTerm clk] getMPins] 0] getGeometry] 0]
+  set pin_centre [expr {[$box yMin] + ([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {($pin_centre - $y_origin) % $y_pitch != 0} {
+    fail "macro $name has its pins off the M4 tracks"
   }
   foreach other $macros {
     set other_box [$other getBBox]

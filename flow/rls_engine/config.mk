@@ -58,3 +58,19 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# Repair waits until the tree is built and the port budgets have been set again
+# from its mean arrival (cts_repair.tcl).
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -max_sink_slew 60
+export PRE_CTS_TCL = $(DESIGN_DIR)/sram_clocks.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/cts_repair.tcl
+export FLOW_SDC = $(ROOT)/constraints/rls_engine_flow.sdc
+
+# The SRAM inputs ask 50 ps of hold in their own Liberty. The margin covers the
+# few picoseconds by which flat timing at the top reads hold worse than the block.
+export HOLD_SLACK_MARGIN = 10
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_timing.tcl

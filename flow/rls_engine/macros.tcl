@@ -2,9 +2,10 @@
 #
 # The three fakeram7_64x256 stand in R0, whose pins lie on the west edge, so they
 # face the logic. u_pmem is in the middle, the weight memories above and below,
-# flush with the core's top and bottom. Corners sit on M4 tracks in y (the pins)
-# and on M5 tracks in x (the straps that cross them). Rows are cut round them by
-# MACRO_ROWS_HALO_X and _Y when the taps go in.
+# flush with the core's top and bottom. The pins' centres sit on M4 tracks in y,
+# which the router needs for access, and the corners on M5 tracks in x (the
+# straps that cross them). Rows are cut round them by MACRO_ROWS_HALO_X and _Y
+# when the taps go in.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -50,6 +51,13 @@ lassign [track_origin_pitch $block M5 x] x_origin - x_pitch
 set master [[lindex $srams 0] getMaster]
 set width [$master getWidth]
 set height [$master getHeight]
+
+# With the corner on a track the pins would miss theirs by a quarter pitch, so the
+# grid is shifted by the pins' offset from the corner.
+set clock_pin [lindex [[$master findMTerm clk] getMPins] 0]
+set pin_box [lindex [$clock_pin getGeometry] 0]
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set y_origin [expr {$y_origin - $pin_centre % $y_pitch}]
 
 set x [snap [expr {[$core xMax] - $width}] $x_origin $x_pitch down]
 set y_bottom [snap [$core yMin] $y_origin $y_pitch up]
