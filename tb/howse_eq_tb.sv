@@ -111,6 +111,14 @@ module howse_eq_tb;
 
   initial forever #(APB_PERIOD / 2.0) apb_pclk = ~apb_pclk;
 
+  // Both resets fall just after time 0, as at power-up, so that the
+  // synchronizers clear at once from any start state
+  initial begin
+    #0.01;
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+  end
+
   // Case files
   string test_name;
   string stream;
@@ -225,9 +233,16 @@ module howse_eq_tb;
     if (head_edge - taken < latency_min) latency_min = int'(head_edge - taken);
   endtask
 
+  int resets_released = 0;
+
+  // The start state is random in gate-level runs, so the ports are judged
+  // only once the first reset has been released.
   always @(posedge clk) begin
     cycle = cycle + 1;
+    if (resets_released > 0) monitor_edge();
+  end
 
+  task automatic monitor_edge();
     // Reset gating
     if (!rst_n && bin_in_ready) fail("bin_in_ready high while rst_n is low");
     if (reset_edges > 0 && eq_out_valid) fail("eq_out_valid high after the first edge of a core reset");
@@ -269,11 +284,10 @@ module howse_eq_tb;
       head_seen = 1'b0;
       last_progress_edge = cycle;
     end
-  end
+  endtask
 
   // Resets
   int resets_launched = 0;
-  int resets_released = 0;
   int core_resets = 0;
   int apb_resets = 0;
   bit core_in_reset = 1'b0;
@@ -680,6 +694,7 @@ module howse_eq_tb;
     $display("%s: %0d bins taken, %0d outputs, %0d dropped by core resets, latency %0d to %0d cycles, %0.2f cycles per bin, %0d late offers, %0d APB transfers (%0d abandoned), %0d clk edges",
              test_name, accepted, delivered, dropped, latency_min, latency_max, measured_interval(), stalled_offers,
              apb_transfers, apb_aborted, cycle);
+    if (resets_released == 0) fail("no reset was released, so no port was judged");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors, %0d of them wrong outputs", errors, mismatches);
     $finish;
