@@ -7,7 +7,9 @@ are at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the
 specification's uncertainty. Until a clock tree exists they are taken with
 ideal clocks and estimated wires, so they are placement figures and not
 sign-off figures. Overflow is the global placer's final density overflow.
-No run has reached routing yet, so the DRC column is empty.
+From R8 on, slacks are sign-off's, with extracted parasitics and a
+built clock tree, and overflow is the global router's edges short of
+tracks.
 
 .. list-table::
    :header-rows: 1
@@ -84,6 +86,37 @@ No run has reached routing yet, so the DRC column is empty.
      - \-
      - 15,563 cells, 4.9% of the top's rows
 
+   * - R7
+     - b76f912
+     - rls_engine
+     - clock tree (global route stopped)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,563 SRAM pins off track
+   * - R8
+     - b76f912
+     - rls_engine
+     - GDS, whole sign-off
+     - +49.1
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 9,837 um², 56%
+   * - R9
+     - d749165
+     - rls_engine
+     - GDS, SIGNOFF PASS
+     - +49.1
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 9,837 um², 56%
+
 R2 slacks are synthesis estimates with ideal clocks and fan-out wires,
 before any repair. R4 ran on an earlier partition abstract and a stand-in
 timing view of 470 ps on every partition arc, so its slack only showed
@@ -97,3 +130,4 @@ Records
 - `R3, partition placement <r03_partition_placement.rst>`_
 - `R4 to R6, top placement <r04_top_placement.rst>`_
 - `Testbench, first runs and mutants <r07_testbench.rst>`_
+- `R7 to R9, partition routing and sign-off <r08_partition_route.rst>`_
