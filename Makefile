@@ -6,7 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 .PHONY: synth-rls_engine gpl-rls_engine place-rls_engine route-rls_engine final-rls_engine views-rls_engine equiv-rls_engine early-rls_engine \
-  bench-rls_engine mutants-howse_eq mutants-rls_engine synth-howse_eq gpl-howse_eq place-howse_eq early-howse_eq bench-howse_eq \
+  bench-rls_engine mutants-howse_eq mutants-rls_engine synth-howse_eq gpl-howse_eq place-howse_eq route-howse_eq final-howse_eq partition-snapshot flat-timing early-howse_eq bench-howse_eq \
   floorplan-check scan-sim-rls_engine scan-sim-howse_eq xcheck-howse_eq model-test ci
 
 design_files = $(shell python3 -c 'import json; print(*json.load(open("designs/$(1).json"))["files"])')
@@ -95,11 +95,12 @@ TOP_RESULTS = $(call flow_results,howse_eq)
 
 # The top's flow finds the partition views here
 export RLS_ENGINE_RESULTS = $(ENGINE_RESULTS)
+TOP_VIEWS = $(RLS_ENGINE_RESULTS)/rls_engine.lef $(foreach corner,$(ENGINE_CORNERS),$(RLS_ENGINE_RESULTS)/rls_engine_$(corner).lib)
 
 synth-howse_eq: $(TOP_NETLIST)
 
 $(TOP_NETLIST): $(TOP_SOURCES) $(wildcard constraints/howse_eq_*.sdc) tools/synth.tcl flow/howse_eq/config.mk \
-    $(ENGINE_VIEWS)
+    $(TOP_VIEWS)
 	$(call synthesize,howse_eq)
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(filter-out %/picture.tcl,$(wildcard flow/howse_eq/*))
@@ -121,6 +122,53 @@ $(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/1_2_yosys.v
 
 $(FLOW_BUILD)/howse_eq/placed.png: $(TOP_RESULTS)/3_place.def flow/howse_eq/picture.tcl
 	$(call picture,howse_eq,flow/howse_eq/picture.tcl,3_place.def,$@)
+
+# Clock tree, global and detailed route, filler, on 6 threads
+route-howse_eq final-howse_eq: FLOW_THREADS = 6
+
+route-howse_eq: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/3_place.def
+	$(call layout,howse_eq,5_route.odb 5_route.sdc)
+
+# Final report, GDS with the partitions merged, and a picture of the routed top
+final-howse_eq: $(TOP_RESULTS)/6_final.gds $(FLOW_BUILD)/howse_eq/routed.png
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+	$(call layout,howse_eq,6_final.gds 6_final.def 6_final.v 6_final.sdc)
+
+$(FLOW_BUILD)/howse_eq/routed.png: $(TOP_RESULTS)/6_final.gds flow/howse_eq/picture.tcl
+	$(call picture,howse_eq,flow/howse_eq/picture.tcl,6_final.def,$@)
+
+# Snapshot of the routed partition for the top, with the abstract and a timing view a corner
+# written from the routed database, each corner in a session of its own. Point the top's
+# runs at it with RLS_ENGINE_RESULTS, so that they never read a partition still being rebuilt.
+PARTITION_SOURCE ?= $(ENGINE_RESULTS)
+PARTITION_SNAPSHOT ?= $(FLOW_BUILD)/partition
+
+partition-snapshot:
+	mkdir -p $(PARTITION_SNAPSHOT)
+	cp -p $(addprefix $(PARTITION_SOURCE)/6_final.,odb def gds v spef sdc) $(PARTITION_SNAPSHOT)/
+	for corner in $(ENGINE_CORNERS); do \
+	  $(call flow_make,rls_engine) WORK_HOME=$(abspath $(PARTITION_SNAPSHOT))/views run \
+	    RESULTS_DIR=$(abspath $(PARTITION_SNAPSHOT)) VIEW_DIR=$(abspath $(PARTITION_SNAPSHOT)) \
+	    RUN_SCRIPT=$(CURDIR)/scripts/routed_views.tcl VIEW_SOURCE=6_final.odb \
+	    VIEW_SDC=$(CURDIR)/constraints/rls_engine_view.sdc CORNERS=$$corner \
+	    VIEW_ABSTRACT=$$([ $$corner = $(firstword $(ENGINE_CORNERS)) ] && echo 1 || echo 0) \
+	    RUN_LOG_NAME_STEM=views_$$corner >/dev/null 2>&1 || exit 1; \
+	  grep -hE '^(Worst slack|Timing view|Abstract)' $(abspath $(PARTITION_SNAPSHOT))/views/logs/*/rls_engine/base/views_$$corner.log; \
+	done
+
+# Flat timing of the routed top with the routed partitions, one corner a session
+FLAT_SDC ?= constraints/howse_eq_func.sdc
+
+flat-timing: $(TOP_RESULTS)/6_final.gds
+	for corner in slow fast; do \
+	  $(call flow_make,howse_eq) run RUN_SCRIPT=$(CURDIR)/scripts/flat_timing.tcl FLAT_CORNER=$$corner \
+	    FLAT_SDC=$(abspath $(FLAT_SDC)) RUN_LOG_NAME_STEM=flat_timing_$$corner >/dev/null 2>&1 || \
+	    { tail -40 $(call flow_logs,howse_eq)/flat_timing_$$corner.log; exit 1; }; \
+	  grep -h '^flat' $(call flow_logs,howse_eq)/flat_timing_$$corner.log; \
+	done
 
 # Constraints and taps of the placed top
 early-howse_eq: $(TOP_RESULTS)/3_place.def

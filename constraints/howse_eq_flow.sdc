@@ -17,3 +17,8 @@ if {![file exists [file join $constraints_dir howse_eq_common.sdc]]} {
 }
 source [file join $constraints_dir howse_eq_drive.sdc]
 source [file join $constraints_dir howse_eq_common.sdc]
+
+# Test controls across the clocks
+# Each control is timed against the clock of the registers it reaches. Once the tree is built, the crossing bounds count the reference register's latency into the input delay, which would leave a clk-timed control no time to reach an apb_pclk register.
+set_false_path -from [get_clocks clk] -through [get_ports {scan_en scan_mode}] -to [get_clocks apb_pclk]
+set_false_path -from [get_clocks apb_pclk] -through [get_ports {scan_en scan_mode}] -to [get_clocks clk]

@@ -3,11 +3,12 @@ design = "designs/howse_eq.json"
 
 [vars]
 engine = "build/flow/rls_engine/results/asap7/rls_engine/base"
+top = "build/flow/howse_eq/results/asap7/howse_eq/base"
 
 [files]
-synth = "build/flow/howse_eq/results/asap7/howse_eq/base/1_2_yosys.v"
-def = "build/flow/howse_eq/results/asap7/howse_eq/base/6_final.def"
-gds = "build/flow/howse_eq/results/asap7/howse_eq/base/6_final.gds"
+synth = "$top/1_2_yosys.v"
+def = "$top/6_final.def"
+gds = "$top/6_final.gds"
 
 # Modes
 [[mode]]

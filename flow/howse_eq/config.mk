@@ -28,7 +28,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RLS_ENGINE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RLS_ENGINE_FAST_LIB)
-export LAYER_PARASITICS_FILE = $(PLATFORM_DIR)/setRC.tcl
+export LAYER_PARASITICS_FILE = $(HOWSE_FLOW_DIR)/parasitics.tcl
 
 # As in the partition, but the reset synchronizers keep their set/reset flops,
 # which stay out of the scan chains.
@@ -56,3 +56,26 @@ export POST_GLOBAL_PLACE_TCL = $(HOWSE_FLOW_DIR)/notch_clear.tcl
 export POST_DETAIL_PLACE_TCL = $(HOWSE_FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# The partitions' views carry their insertion delay (min and max clock tree
+# paths on clk), which the tree builder takes into account, so each partition's
+# clk pin is reached early by that much. Repair waits for the tree and the port
+# budgets set again from its mean arrival (cts_repair.tcl).
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -max_sink_slew 60
+export POST_CTS_TCL = $(HOWSE_FLOW_DIR)/cts_repair.tcl
+export FLOW_SDC = $(HOWSE_ROOT)/constraints/howse_eq_flow.sdc
+
+# Flat timing reads the top's own hold about 6 ps worse than the partition views
+# do, because the port budgets then count from every register's arrival, the
+# partitions' included. The margin covers that.
+export HOLD_SLACK_MARGIN = 10
+
+# Final report and GDS
+# The platform gives M8 and M9 no resistance, which stops the drop analysis of
+# the final report (PSM-0021), so layer_rc.tcl sets the extraction rules' values.
+RLS_ENGINE_GDS ?= $(RLS_ENGINE_RESULTS)/6_final.gds
+export ADDITIONAL_GDS = $(RLS_ENGINE_GDS)
+export PRE_FINAL_REPORT_TCL = $(HOWSE_FLOW_DIR)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(HOWSE_FLOW_DIR)/final_timing.tcl

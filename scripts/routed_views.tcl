@@ -1,0 +1,33 @@
+# Abstract and timing view of a routed partition for the top
+#
+# Run once a corner, with CORNERS naming that corner alone, because with several
+# corners loaded every view gets the slow clock-to-output. The clock is
+# propagated through the routed tree and the wires are the extracted ones, so the
+# view carries the partition's insertion delay on its clock pin.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE)
+
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+  error "Views are written one corner a session, not for $corner"
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/[file rootname $::env(VIEW_SOURCE)].spef
+
+report_clock_min_period
+puts [format "Worst slack %s: setup %.1f, hold %.1f" $corner [worst_slack -max] [worst_slack -min]]
+
+set view $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view
+puts "Timing view: $view"
+
+# Occupied layers are blocked whole, so the top routes over the partition only above them
+if {[env_var_equals VIEW_ABSTRACT 1]} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+  puts "Abstract: $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef"
+}
