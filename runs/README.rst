@@ -116,6 +116,16 @@ tracks.
      - 0
      - 0
      - 9,837 um², 56%
+   * - R10
+     - 79128e0
+     - howse_eq
+     - GDS merged, flat timing
+     - +16.7 (flat +8.4)
+     - 0
+     - +11.5 (flat +5.5)
+     - 0
+     - open
+     - 147,448 um², 55%
 
 R2 slacks are synthesis estimates with ideal clocks and fan-out wires,
 before any repair. R4 ran on an earlier partition abstract and a stand-in
@@ -131,3 +141,4 @@ Records
 - `R4 to R6, top placement <r04_top_placement.rst>`_
 - `Testbench, first runs and mutants <r07_testbench.rst>`_
 - `R7 to R9, partition routing and sign-off <r08_partition_route.rst>`_
+- `R10, top routing and flat timing <r09_top_route.rst>`_

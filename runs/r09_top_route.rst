@@ -1,0 +1,85 @@
+====================================================
+R10: top clock tree, routing, GDS and flat timing
+====================================================
+
+Commit 79128e0, run by hand with ``FLOW_BUILD=build/top_route`` and
+``RLS_ENGINE_RESULTS`` pointing at a snapshot of the routed partition of
+R8 (``make partition-snapshot``), six threads, about two minutes from
+placement to the merged GDS. It ran outside CI and before any whole
+sign-off of the top.
+
+.. image:: howse_eq_routed.png
+   :width: 480
+
+The partition's views are written from its routed database, one corner a
+session, with the clock propagated and its SPEF read. Each reproduces the
+partition's own slack, and the slow view carries the insertion delay as
+clock tree path arcs of 244 to 302 ps on ``clk``. The tree builder takes
+those arcs into account, so it reaches each partition's clock pin about
+one insertion delay ahead of the top's registers. The trunk and branches
+are the builder's own. The hand-placed trunk of the plan was not built.
+
+The first tree gave WNS -302.9 ps, TNS -104 ns, all on ``scan_en`` into
+``apb_pclk`` registers. The crossing bound (``set_max_delay
+-ignore_clock_latency`` of one core period) counts from the reference
+register's arrival of 666 ps plus the 470 ps input delay, which left
+40 ps. The flow SDC now cuts the test controls' paths from one clock to
+the other, with its reason above it. Their delay timed on the receiving
+clock still bounds them, and the sign-off SDCs are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Notes
+   * - placement, ideal clocks
+     - +8.5
+     - +15.6
+     - 15,576 cells
+   * - clock tree, after repair
+     - -96.9
+     - +10.6
+     - on ``scan_en`` to ``u_engine5``, 627 hold buffers
+   * - global route, after repair
+     - +8.1
+     - +10.3
+     - no edge short of tracks, 6,710 buffers on nets into or over partitions
+   * - detailed route
+     - \-
+     - \-
+     - markers 164, 87, 80, 1, 1, 0
+   * - final, extracted
+     - +16.7
+     - +11.5
+     - 147,448 um², 55% with the partitions
+
+Flat timing (``make flat-timing``) reads both netlists, the top's SPEF and
+each partition's SPEF by its instance path, one corner a session. It found
+nothing that the partition's own timing or the top's view-based timing
+missed::
+
+  func  SS: setup WNS 8.4 TNS 0, hold WNS 32.8   FF: setup WNS 251.4, hold WNS 5.5
+  shift SS: setup WNS 3998.7, hold WNS 32.8      FF: setup WNS 4743.7, hold WNS 5.5
+  setup SS +8.4  u_engine4/in_x[18] -> scan_out[8]
+  hold  FF +5.5  scan_in[16] -> u_gather.eq_out_data[16]/SI
+
+The top's own paths read 6 to 8 ps worse flat than through the views,
+because the port budgets then count from the mean arrival of every
+register, the partitions' included. At SS the top's registers arrive at
+558 to 575 ps and the partitions' at 536 to 580 ps.
+
+Partial sign-off runs on this layout passed every design item of slack,
+clocks, electrical, corners, parasitics, sdc, constrained, exceptions,
+routing, placement, macros, grid and lvs, and failed only on their pending
+rows. Sign-off's DRC was stopped after 40 of its 579 windows, which
+already showed markers of rules outside the stock list: M4.W.5 (26, short
+M4 jogs between an M3 via and M5 in the west spine), M5.W.5 (10), M7.W.5
+(2), GCUT.AUX.1 (4) and one M3 sliver. These are open. Power, IR drop and
+a whole run of the top were not run.
+
+A fresh synthesis of the top against the routed partition's views, taken
+through the same chain, ends at -0.9 ps on ``u_engine5`` to
+``scan_out[11]``. This result keeps the netlist synthesized against the
+placed partition's views.
