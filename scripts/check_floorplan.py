@@ -214,6 +214,14 @@ def bus_order(names_and_positions):
     return broken
 
 
+def repeater(inst):
+    """A cell with one signal input and one output, such as a buffer, an
+    inverter or a delay cell that repair put into a chain."""
+    inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+    outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+    return len(inputs) == 1 and len(outputs) == 1
+
+
 def count_chains(block, partition_master_name):
     """Chains that lead from a scan_in port to a scan_out port through SI pins and partitions."""
     def following(net):
@@ -223,7 +231,7 @@ def count_chains(block, partition_master_name):
             master = inst.getMaster().getName()
             if master == partition_master_name and pin.startswith("scan_in"):
                 outs = [inst.findITerm(pin.replace("scan_in", "scan_out"))]
-            elif pin == "SI" or (pin == "A" and master.startswith(("BUF", "INV", "HB"))):
+            elif pin == "SI" or repeater(inst):
                 outs = [other for other in inst.getITerms() if other.isOutputSignal()]
             else:
                 continue
