@@ -83,3 +83,34 @@ A fresh synthesis of the top against the routed partition's views, taken
 through the same chain, ends at -0.9 ps on ``u_engine5`` to
 ``scan_out[11]``. This result keeps the netlist synthesized against the
 placed partition's views.
+
+Logic checks on R10
+-------------------
+
+Sign-off's structure, equiv, rtl and gatesim checks passed every design
+item on R10 (173 outputs and 2,834 registers proved, all nine runs on the
+synthesized and the final netlist from three random starts and all ones),
+each in under two minutes. The crossings check fails on the resets::
+
+  crossings: 7 of 8, fails reset/rst_n; unlisted/func 0
+
+The bypass of each reset synchronizer, ``scan_mode ? rst_in_n :
+stages[1]``, is mapped to an OA222 that also carries the redundant
+glitch-cover term ``rst_in_n & stages[1]``. Holding ``scan_mode`` at 0
+cuts the raw reset at one input but not at that term, so the check sees
+the raw reset reaching 305 flops of the core and 247 of the APB side
+through it. Two fixes were tried in scratch copies, and each passed
+crossings, structure, equiv, rtl and gatesim:
+
+- The mux as a kit cell (``AO22x1``) kept by synthesis. Timing closed
+  (+38.4 ps setup, +10.5 ps hold by sign-off), but synthesis warns that a
+  change of ``scan_mode`` reaches the partitions' reset by two ways, so a
+  mode change outside reset could pulse it.
+- ``rst_out_n = stages[1] | (scan_mode & rst_in_n)``, which is the same
+  function because ``stages[1]`` is cleared whenever ``rst_in_n`` is low.
+  Its layout run missed setup by 120.7 ps on ``scan_en`` into the
+  partitions, a path the change does not touch, against -0.9 ps for an
+  unchanged fresh run. The top's ``scan_en`` timing swings that much with
+  small netlist changes, which needs its own fix first.
+
+Neither is applied yet. The crossing stays open.
