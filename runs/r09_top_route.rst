@@ -73,11 +73,17 @@ register, the partitions' included. At SS the top's registers arrive at
 Partial sign-off runs on this layout passed every design item of slack,
 clocks, electrical, corners, parasitics, sdc, constrained, exceptions,
 routing, placement, macros, grid and lvs, and failed only on their pending
-rows. Sign-off's DRC was stopped after 40 of its 579 windows, which
-already showed markers of rules outside the stock list: M4.W.5 (26, short
-M4 jogs between an M3 via and M5 in the west spine), M5.W.5 (10), M7.W.5
-(2), GCUT.AUX.1 (4) and one M3 sliver. These are open. Power, IR drop and
-a whole run of the top were not run.
+rows. Sign-off's DRC was stopped after 40 of its 579 windows, so it gave no
+verdict. Its window files held markers of rules outside the stock list:
+M4.W.5 (26), M5.W.5 (10), M7.W.5 (2), GCUT.AUX.1 (4) and one M3 sliver.
+Every one lies 0 to 40 nm from the outer edge of a window's 0.6 um margin,
+about 0.6 um outside the window itself. There the file holds a via pad,
+a router patch or a decap's gate cut, while the wire or gate it joins in
+the full GDS lies just beyond the margin and was left out. The flow's deck
+finds none of these rules in clips of the full GDS around every marker.
+That explains the markers, but it is not sign-off's verdict, which stays
+open until a whole DRC run. Power, IR drop and a whole run of the top were
+not run.
 
 A fresh synthesis of the top against the routed partition's views, taken
 through the same chain, ends at -0.9 ps on ``u_engine5`` to
