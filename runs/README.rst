@@ -142,3 +142,4 @@ Records
 - `Testbench, first runs and mutants <r07_testbench.rst>`_
 - `R7 to R9, partition routing and sign-off <r08_partition_route.rst>`_
 - `R10, top routing and flat timing <r09_top_route.rst>`_
+- `Own checks and their failure on bad input <r10_own_checks.rst>`_

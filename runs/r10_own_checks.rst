@@ -1,0 +1,40 @@
+=========================================
+Own checks and their failure on bad input
+=========================================
+
+Each check that the project writes was run once on an input made wrong on
+purpose, and failed as it should. The bad inputs were made by hand under
+``build/`` and are not committed.
+
+Floorplan check (``scripts/check_floorplan.py``), on a placed top DEF with
+``u_engine1`` turned to R0, ``u_engine6`` moved 3 um east and one
+``bin_in`` pin moved to the west edge. It exited 1::
+
+  FAIL  spine: 4 channels of [18.954, 21.978] um (plan 22.0 +- 0.5); off the plan: [('u_engine6-u_engine7', 18.954)]
+  FAIL  plain channels: 5 channels, widest 15.012 um (limit 12.0); over the limit: [('u_engine0-u_engine6', 15.012)]
+  FAIL  port edges face a spine: not facing a spine: {'u_engine1': ('die', 0.0), ...}
+  FAIL  top pin edges: 1 wrong, such as ['bin_in_data[0] on west, not notch']
+  FAIL  top pin order: out of order: ['bin_in_data']
+  FAIL  partitions closed to top routing on M1-M5: open on ['M1', 'M2', 'M3', 'M4', 'M5']
+  9 passed, 6 failed
+
+Its scan-chain count once missed a chain on a good layout, because
+repair had put a large clock inverter into that chain. The check now
+follows any cell with one input and one output.
+
+Scan shift simulation (``make scan-sim-rls_engine``, ``scan-sim-howse_eq``).
+The pattern is the input delayed by the traced chain length, and inverted
+when the chain has an odd count of inversions (every SDFH counts one,
+since it has only QN). With the SI wires of two flops of chain 0 swapped
+it exited 1 with five flops left unknown, and with the wires into
+``scan_out[0]`` and ``scan_out[1]`` swapped both chains failed (48 of 101
+bits wrong). One weakness is known. A swap between two chains that leaves
+both complete passes, because the expected lengths come from the netlist
+itself.
+
+Unknown-after-reset check (``make xcheck-howse_eq``). It starts from
+unknown values, holds both resets for the minimum length and runs 2,000
+cycles with idle inputs. On an RTL copy with the reset of
+``bin_in_ready``'s flop removed it exited 1 with
+``42.336 ns: bin_in_ready is x``. It covers idle inputs only, so a flop
+that clears itself under traffic would not be caught.
