@@ -82,8 +82,22 @@ a router patch or a decap's gate cut, while the wire or gate it joins in
 the full GDS lies just beyond the margin and was left out. The flow's deck
 finds none of these rules in clips of the full GDS around every marker.
 That explains the markers, but it is not sign-off's verdict, which stays
-open until a whole DRC run. Power, IR drop and a whole run of the top were
-not run.
+open until a whole DRC run.
+
+Sign-off's power, ir and levels checks then ran on R10 and passed every
+item. The first attempt stopped at the configuration, which gave the SRAM
+a macro power at the top, where the SRAMs lie inside the partitions. Each
+partition now counts with the power of its own run, which adds the 1.2 mW
+of each SRAM::
+
+  power_mw=188.3 (partitions 181.4, the top's own logic 6.9)
+  drop/VDD   1.3709 % (at most 2), 9.6 mV at u_engine3 (60.096, 268.428)
+  drop/VSS   1.4213 % (at most 2), 9.95 mV at u_engine2 (198.426, 268.428)
+  note: static, with ideal supplies: VDD over its 10 pin shapes on M9; VSS over its 11 pin shapes on M9
+
+The drop is fed over the grid's M9 pin shapes, not over bumps at a 50 um
+pitch, which the configuration does not list as sources yet. A whole run
+of the top was not made.
 
 A fresh synthesis of the top against the routed partition's views, taken
 through the same chain, ends at -0.9 ps on ``u_engine5`` to
