@@ -17,7 +17,10 @@ module reset_sync (
   end
 
   // In scan mode the port reset drives the domain directly, so the tester
-  // controls every reset while shifting.
-  assign rst_out_n = scan_mode ? rst_in_n : stages[1];
+  // controls every reset while shifting. This is the mux scan_mode ? rst_in_n :
+  // stages[1], because stages[1] is low whenever rst_in_n is. Written as an OR,
+  // the raw reset passes only through a gate that scan_mode low closes. The mux
+  // was mapped with a cover term that bypassed scan_mode.
+  assign rst_out_n = stages[1] | (scan_mode & rst_in_n);
 
 endmodule
