@@ -18,6 +18,13 @@ if {![file exists [file join $constraints_dir howse_eq_common.sdc]]} {
 source [file join $constraints_dir howse_eq_drive.sdc]
 source [file join $constraints_dir howse_eq_common.sdc]
 
+# scan_en late arrival
+# scan_en changes only in scan test, where the shift mode times it on a 10 ns clock. Timed here on clk with the bin inputs' 470 ps, its tree to the far partitions missed by 120 ps although no mode of operation asks that. It gets the whole core period instead, which is still stricter than shift mode. Its early arrival stays at 0, so shift paths keep their hold repair.
+set_input_delay {*}$core_clock -max 0 [get_ports scan_en]
+# That replaced the apb_pclk delays of scan_en as well, so they are set again.
+set_input_delay {*}$apb_clock -max $core_input -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
+
 # Test controls across the clocks
 # Each control is timed against the clock of the registers it reaches. Once the tree is built, the crossing bounds count the reference register's latency into the input delay, which would leave a clk-timed control no time to reach an apb_pclk register.
 set_false_path -from [get_clocks clk] -through [get_ports {scan_en scan_mode}] -to [get_clocks apb_pclk]

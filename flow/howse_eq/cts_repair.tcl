@@ -18,8 +18,10 @@ foreach pin [get_pins u_engine*/clk] {
   report_arrival -scene slow -digits 1 [get_full_name $pin] >> $::env(REPORTS_DIR)/4_cts_partition_clocks.rpt
 }
 
-# Setup and hold
-repair_timing_helper
+# Setup
+# Hold waits for global routing. Repaired here on estimated wires, it padded the
+# scan outputs with about 100 ps more than the routed top needed, all of it lost on setup.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
