@@ -15,8 +15,11 @@ design_files = $(shell python3 -c 'import json; print(*json.load(open("designs/$
 # $(1) design, $(2) placed DEF or netlist
 SIGNOFF_JOBS ?= 4
 MUTANT_JOBS ?= 12
-signoff_early = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --early $(2) --out build/signoff/early-$(1)
-signoff_bench = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench-$(1)
+# The top's configuration names the release build; CI's runs point it at build/flow.
+SIGNOFF_VARS_howse_eq = -D engine=$(patsubst $(CURDIR)/%,%,$(FLOW_BUILD))/rls_engine/results/$(FLOW_PLATFORM)/rls_engine/base \
+  -D top=$(patsubst $(CURDIR)/%,%,$(FLOW_BUILD))/howse_eq/results/$(FLOW_PLATFORM)/howse_eq/base
+signoff_early = signoff run signoff/$(1).toml $(SIGNOFF_VARS_$(1)) -j $(SIGNOFF_JOBS) --early $(2) --out build/signoff/early-$(1)
+signoff_bench = signoff run signoff/$(1).toml $(SIGNOFF_VARS_$(1)) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out build/signoff/bench-$(1)
 
 # Partition rls_engine
 ENGINE_SOURCES = $(or $(VERILOG_FILES),$(call design_files,rls_engine))
@@ -148,7 +151,12 @@ PARTITION_SNAPSHOT ?= $(FLOW_BUILD)/partition
 
 partition-snapshot:
 	mkdir -p $(PARTITION_SNAPSHOT)
-	cp -p $(addprefix $(PARTITION_SOURCE)/6_final.,odb def gds v spef sdc) $(PARTITION_SNAPSHOT)/
+	cd $(PARTITION_SOURCE) && md5sum $(addprefix 6_final.,def gds odb sdc spef v) >$(abspath $(PARTITION_SNAPSHOT))/source.md5
+	md5sum scripts/routed_views.tcl constraints/rls_engine_view.sdc constraints/rls_engine_common.sdc >>$(PARTITION_SNAPSHOT)/source.md5
+	if cmp -s $(PARTITION_SNAPSHOT)/source.md5 $(PARTITION_SNAPSHOT)/snapshot.md5 && \
+	  [ -f $(PARTITION_SNAPSHOT)/rls_engine_$(lastword $(ENGINE_CORNERS)).lib ]; then \
+	  echo "Snapshot up to date: $(PARTITION_SNAPSHOT)"; exit 0; fi; \
+	cp -p $(addprefix $(PARTITION_SOURCE)/6_final.,odb def gds v spef sdc) $(PARTITION_SNAPSHOT)/ && \
 	for corner in $(ENGINE_CORNERS); do \
 	  $(call flow_make,rls_engine) WORK_HOME=$(abspath $(PARTITION_SNAPSHOT))/views run \
 	    RESULTS_DIR=$(abspath $(PARTITION_SNAPSHOT)) VIEW_DIR=$(abspath $(PARTITION_SNAPSHOT)) \
@@ -157,7 +165,8 @@ partition-snapshot:
 	    VIEW_ABSTRACT=$$([ $$corner = $(firstword $(ENGINE_CORNERS)) ] && echo 1 || echo 0) \
 	    RUN_LOG_NAME_STEM=views_$$corner >/dev/null 2>&1 || exit 1; \
 	  grep -hE '^(Worst slack|Timing view|Abstract)' $(abspath $(PARTITION_SNAPSHOT))/views/logs/*/rls_engine/base/views_$$corner.log; \
-	done
+	done; \
+	mv $(PARTITION_SNAPSHOT)/source.md5 $(PARTITION_SNAPSHOT)/snapshot.md5
 
 # Flat timing of the routed top with the routed partitions, one corner a session
 FLAT_SDC ?= constraints/howse_eq_func.sdc
@@ -179,7 +188,7 @@ bench-howse_eq:
 
 # Mutants drawn over every module, and over the partition's alone
 mutants-howse_eq:
-	signoff run signoff/howse_eq.toml -j $(MUTANT_JOBS) --only mutants --out build/signoff/mutants-howse_eq
+	signoff run signoff/howse_eq.toml $(SIGNOFF_VARS_howse_eq) -j $(MUTANT_JOBS) --only mutants --out build/signoff/mutants-howse_eq
 
 mutants-rls_engine:
 	signoff run signoff/rls_engine.toml -j $(MUTANT_JOBS) --only mutants --out build/signoff/mutants-rls_engine
@@ -242,6 +251,75 @@ xcheck-howse_eq:
 # Bit-exact model
 model-test:
 	cd model && python3 -m unittest -v test_model test_rls_model
+
+# Release: both levels from the RTL to GDS, sign-off of each, and the project's own checks
+# The partition is built in build/flow and the top, against a snapshot of the routed
+# partition, in RELEASE_BUILD, where sign-off's configuration looks for both.
+RELEASE_BUILD = $(CURDIR)/build/release
+PARTITION_RELEASE = $(RELEASE_BUILD)/partition
+TOP_RELEASE = $(RELEASE_BUILD)/howse_eq/results/$(FLOW_PLATFORM)/howse_eq/base
+RELEASE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(RELEASE_BUILD) RLS_ENGINE_RESULTS=$(PARTITION_RELEASE)
+ENGINE_FINAL_SCAN = $(ENGINE_RESULTS)/6_final_scan.v
+HANDOFF = build/handoff
+SIGNOFF_TARGETS = release-partition release-top signoff-rls_engine signoff-howse_eq release-flat-timing \
+  release-scan-sim-rls_engine release-scan-sim-howse_eq xcheck-howse_eq handoff
+
+.PHONY: release-partition release-top release-flat-timing release-scan-sim-rls_engine release-scan-sim-howse_eq \
+  signoff-rls_engine signoff-howse_eq bump-sources handoff signoff
+
+release-partition: $(ENGINE_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory partition-snapshot PARTITION_SNAPSHOT=$(PARTITION_RELEASE)
+
+release-top: release-partition
+	$(RELEASE_MAKE) final-howse_eq
+
+release-flat-timing: release-top
+	$(RELEASE_MAKE) flat-timing FLAT_SDC=constraints/howse_eq_func.sdc
+	$(RELEASE_MAKE) flat-timing FLAT_SDC=constraints/howse_eq_shift.sdc
+
+release-scan-sim-rls_engine: $(ENGINE_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory scan-sim-rls_engine ENGINE_SCAN_NETLIST=$(ENGINE_FINAL_SCAN)
+
+release-scan-sim-howse_eq: release-top release-scan-sim-rls_engine
+	$(RELEASE_MAKE) scan-sim-howse_eq TOP_SCAN_NETLIST=$(TOP_RELEASE)/6_final_scan.v ENGINE_SCAN_NETLIST=$(ENGINE_FINAL_SCAN)
+
+# Bumps of the top's supply mesh for the drop analysis, from the routed top
+bump-sources: release-top
+	python3 scripts/bump_sources.py $(TOP_RELEASE)/6_final.def --out signoff/howse_eq.bumps.toml
+	git diff --exit-code signoff/howse_eq.bumps.toml
+
+signoff-rls_engine: $(ENGINE_RESULTS)/6_final.gds
+	signoff run signoff/rls_engine.toml -j $(SIGNOFF_JOBS) --out build/signoff/rls_engine
+
+signoff-howse_eq: release-top bump-sources
+	signoff run signoff/howse_eq.toml -j $(SIGNOFF_JOBS) --out build/signoff/howse_eq
+
+# Hand-off views: GDS, abstract, Liberty a corner, netlist, parasitics and constraints of the
+# top, and the partition's views as the top was built with them
+handoff: release-top
+	mkdir -p $(HANDOFF)/howse_eq $(HANDOFF)/rls_engine
+	for corner in slow fast; do \
+	  $(RELEASE_MAKE) handoff-views-$$corner || exit 1; \
+	done
+	cp $(addprefix $(TOP_RELEASE)/6_final.,gds v spef def) $(HANDOFF)/howse_eq/
+	cp constraints/howse_eq_func.sdc constraints/howse_eq_shift.sdc constraints/howse_eq_common.sdc \
+	  constraints/howse_eq_drive.sdc $(HANDOFF)/howse_eq/
+	cp $(addprefix $(PARTITION_RELEASE)/,6_final.gds 6_final.v 6_final.spef rls_engine.lef \
+	  $(foreach corner,$(ENGINE_CORNERS),rls_engine_$(corner).lib)) $(HANDOFF)/rls_engine/
+	cp constraints/rls_engine_func.sdc constraints/rls_engine_shift.sdc constraints/rls_engine_common.sdc \
+	  constraints/rls_engine_drive.sdc $(HANDOFF)/rls_engine/
+	cd $(HANDOFF) && find . -type f | sort | xargs md5sum >manifest.md5 && cat manifest.md5
+
+# The top's abstract and timing view of one corner, written from the routed top
+handoff-views-%:
+	$(call flow_make,howse_eq) run RUN_SCRIPT=$(CURDIR)/scripts/routed_views.tcl VIEW_SOURCE=6_final.odb \
+	  VIEW_SDC=$(CURDIR)/constraints/howse_eq_view.sdc VIEW_DIR=$(abspath $(HANDOFF))/howse_eq CORNERS=$* \
+	  VIEW_ABSTRACT=$$([ $* = slow ] && echo 1 || echo 0) RUN_LOG_NAME_STEM=views_$* >/dev/null 2>&1 || \
+	  { tail -40 $(call flow_logs,howse_eq)/views_$*.log; exit 1; }
+	grep -hE '^(Worst slack|Timing view|Abstract)' $(call flow_logs,howse_eq)/views_$*.log
+
+signoff:
+	bash scripts/run_checks.sh $(SIGNOFF_TARGETS)
 
 # Continuous integration
 CI_TARGETS = model-test bench-howse_eq bench-rls_engine mutants-howse_eq mutants-rls_engine gpl-rls_engine equiv-rls_engine \

@@ -19,9 +19,18 @@ read_verilog $partition_dir/6_final.v
 read_verilog $::env(RESULTS_DIR)/6_final.v
 link_design howse_eq
 
+# SLVT share of the standard cells at each level
+set instances [lsort [lmap cell [get_cells u_engine*] {get_full_name $cell}]]
+foreach {level cells} [list howse_eq [get_cells -filter "ref_name !~ rls_engine" *] \
+    rls_engine [get_cells [lindex $instances 0]/*]] {
+  set standard [lsearch -all -inline -regexp [lmap cell $cells {get_property $cell ref_name}] {_ASAP7_75t_}]
+  set slvt [llength [lsearch -all -inline -glob $standard *_ASAP7_75t_SL]]
+  puts [format "flat %s cells: %d standard, %d SLVT (%.1f%%)" $level [llength $standard] $slvt \
+    [expr {100.0 * $slvt / max(1, [llength $standard])}]]
+}
+
 # Wires
 read_spef $::env(RESULTS_DIR)/6_final.spef
-set instances [lsort [lmap cell [get_cells u_engine*] {get_full_name $cell}]]
 foreach instance $instances {
   read_spef -path $instance $partition_dir/6_final.spef
 }

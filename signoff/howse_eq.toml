@@ -1,9 +1,13 @@
-include = "signoff/howse_eq.limits.toml"
+include = ["signoff/howse_eq.limits.toml", "signoff/howse_eq.bumps.toml"]
 design = "designs/howse_eq.json"
 
+# The top is read flat with its eight partitions, some 310,000 cells, so every tool gets three times its time.
+patience = 3
+
+# The top as make signoff builds it, against a snapshot of the routed partition
 [vars]
-engine = "build/flow/rls_engine/results/asap7/rls_engine/base"
-top = "build/flow/howse_eq/results/asap7/howse_eq/base"
+engine = "build/release/partition"
+top = "build/release/howse_eq/results/asap7/howse_eq/base"
 
 [files]
 synth = "$top/1_2_yosys.v"
