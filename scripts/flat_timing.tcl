@@ -45,6 +45,17 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 puts [format "flat %s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $mode $corner \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 
+# Insertion delay and skew of clk over the registers of both levels
+foreach {what command} {latency {report_clock_latency -clock clk -digits 1} \
+    setup_skew {report_clock_skew -setup -clock clk -digits 1} hold_skew {report_clock_skew -hold -clock clk -digits 1}} {
+  with_output_to_variable text $command
+  foreach line [split $text \n] {
+    if {[string trim $line] ne ""} {
+      puts "flat $mode $corner $what: $line"
+    }
+  }
+}
+
 # Endpoints inside each partition, against the partition's own figures
 set endpoints [dict create]
 foreach pin [all_registers -data_pins] {
