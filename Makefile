@@ -170,14 +170,19 @@ partition-snapshot:
 
 # Flat timing of the routed top with the routed partitions, one corner a session
 FLAT_SDC ?= constraints/howse_eq_func.sdc
+FLAT_PORT_BUDGET ?= 60
+FLAT_MODE = $(basename $(notdir $(FLAT_SDC)))
 
+# Fails after both corners on a negative slack or on a partition port outside its budget.
 flat-timing: $(TOP_RESULTS)/6_final.gds
 	for corner in slow fast; do \
 	  $(call flow_make,howse_eq) run RUN_SCRIPT=$(CURDIR)/scripts/flat_timing.tcl FLAT_CORNER=$$corner \
-	    FLAT_SDC=$(abspath $(FLAT_SDC)) RUN_LOG_NAME_STEM=flat_timing_$$corner >/dev/null 2>&1 || \
-	    { tail -40 $(call flow_logs,howse_eq)/flat_timing_$$corner.log; exit 1; }; \
-	  grep -h '^flat' $(call flow_logs,howse_eq)/flat_timing_$$corner.log; \
+	    FLAT_SDC=$(abspath $(FLAT_SDC)) FLAT_PORT_BUDGET=$(FLAT_PORT_BUDGET) RUN_LOG_NAME_STEM=flat_$(FLAT_MODE)_$$corner >/dev/null 2>&1 || \
+	    { tail -40 $(call flow_logs,howse_eq)/flat_$(FLAT_MODE)_$$corner.log; exit 1; }; \
+	  grep -h '^flat' $(call flow_logs,howse_eq)/flat_$(FLAT_MODE)_$$corner.log; \
 	done
+	! grep -hE '^flat [^ ]+ [^ ]+: setup WNS -|hold WNS -|budgets: [1-9]' \
+	  $(addprefix $(call flow_logs,howse_eq)/flat_$(FLAT_MODE)_,slow.log fast.log)
 
 # Constraints and taps of the placed top
 early-howse_eq: $(TOP_RESULTS)/3_place.def
@@ -274,8 +279,10 @@ release-top: release-partition
 	$(RELEASE_MAKE) final-howse_eq
 
 release-flat-timing: release-top
-	$(RELEASE_MAKE) flat-timing FLAT_SDC=constraints/howse_eq_func.sdc
-	$(RELEASE_MAKE) flat-timing FLAT_SDC=constraints/howse_eq_shift.sdc
+	status=0; \
+	$(RELEASE_MAKE) flat-timing FLAT_SDC=constraints/howse_eq_func.sdc || status=1; \
+	$(RELEASE_MAKE) flat-timing FLAT_SDC=constraints/howse_eq_shift.sdc || status=1; \
+	exit $$status
 
 release-scan-sim-rls_engine: $(ENGINE_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory scan-sim-rls_engine ENGINE_SCAN_NETLIST=$(ENGINE_FINAL_SCAN)
@@ -301,10 +308,10 @@ handoff: release-top
 	for corner in slow fast; do \
 	  $(RELEASE_MAKE) handoff-views-$$corner || exit 1; \
 	done
-	cp $(addprefix $(TOP_RELEASE)/6_final.,gds v spef def) $(HANDOFF)/howse_eq/
+	cp $(addprefix $(TOP_RELEASE)/6_final.,gds v spef def sdc) $(HANDOFF)/howse_eq/
 	cp constraints/howse_eq_func.sdc constraints/howse_eq_shift.sdc constraints/howse_eq_common.sdc \
 	  constraints/howse_eq_drive.sdc $(HANDOFF)/howse_eq/
-	cp $(addprefix $(PARTITION_RELEASE)/,6_final.gds 6_final.v 6_final.spef rls_engine.lef \
+	cp $(addprefix $(PARTITION_RELEASE)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc rls_engine.lef \
 	  $(foreach corner,$(ENGINE_CORNERS),rls_engine_$(corner).lib)) $(HANDOFF)/rls_engine/
 	cp constraints/rls_engine_func.sdc constraints/rls_engine_shift.sdc constraints/rls_engine_common.sdc \
 	  constraints/rls_engine_drive.sdc $(HANDOFF)/rls_engine/

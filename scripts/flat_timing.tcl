@@ -89,3 +89,68 @@ foreach instance $instances {
   report_checks -path_delay min -to [dict get $endpoints $instance] >> ${prefix}_partition_hold.rpt
 }
 report_check_types -violators > ${prefix}_violators.rpt
+
+# Port budgets of each partition in its place
+# The partition is signed off with FLAT_PORT_BUDGET percent of the period outside
+# each port, counted from the mean clock arrival at its own registers. At the slow
+# corner an input must arrive and an output be needed within that share; at the
+# fast corner an input must not arrive, nor an output be needed, before that mean.
+# A port is read at the partition's own cells on its inner net.
+set share [expr {$::env(FLAT_PORT_BUDGET) / 100.0}]
+set period [get_property [get_clocks clk] period]
+set edge [expr {$corner eq "slow" ? "max" : "min"}]
+set over 0
+set budget_report [open ${prefix}_budgets.rpt w]
+foreach instance $instances {
+  set arrivals [lmap pin [get_pins -quiet $instance/*/* -filter "is_register_clock"] {
+    get_property $pin arrival_${edge}_rise
+  }]
+  set arrivals [lsearch -all -inline -not -regexp $arrivals {^$|INF}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set worst_in {}
+  set worst_out {}
+  foreach port [get_pins $instance/*] {
+    set name [get_property $port name]
+    if {$name eq "clk"} {
+      continue
+    }
+    set inner [get_pins -quiet -of_objects [get_nets -quiet $instance/$name] -filter "!is_hierarchical"]
+    if {[get_property $port direction] eq "input"} {
+      set times [lmap pin [get_pins -quiet $inner -filter "direction == input"] {get_property $pin arrival_$edge}]
+      set times [lsearch -all -inline -not -regexp $times {^$|INF}]
+      if {![llength $times]} {
+        continue
+      }
+      if {$edge eq "max"} {
+        set margin [expr {$mean + $share * $period - [tcl::mathfunc::max {*}$times]}]
+      } else {
+        set margin [expr {[tcl::mathfunc::min {*}$times] - $mean}]
+      }
+      set side in
+    } else {
+      set times [lmap pin [get_pins -quiet $inner -filter "direction == output"] {get_property $pin required_$edge}]
+      set times [lsearch -all -inline -not -regexp $times {^$|INF}]
+      if {![llength $times]} {
+        continue
+      }
+      if {$edge eq "max"} {
+        set margin [expr {[tcl::mathfunc::min {*}$times] - $mean - (1.0 - $share) * $period}]
+      } else {
+        set margin [expr {$mean - [tcl::mathfunc::max {*}$times]}]
+      }
+      set side out
+    }
+    puts $budget_report [format "%s %s %s %.1f" $instance $side $name $margin]
+    if {$margin < 0} {
+      incr over
+    }
+    set worst worst_$side
+    if {[set $worst] eq "" || $margin < [lindex [set $worst] 0]} {
+      set $worst [list $margin $name]
+    }
+  }
+  puts [format "flat %s %s %s budgets: mean clock %.1f, inputs %.1f at %s, outputs %.1f at %s" \
+    $mode $corner $instance $mean {*}$worst_in {*}$worst_out]
+}
+close $budget_report
+puts "flat $mode $corner budgets: $over partition ports outside their budget of $::env(FLAT_PORT_BUDGET)%"
