@@ -64,7 +64,9 @@
       "+test=config",
       "+test=resets",
       "+test=restart",
-      "+test=apb"
+      "+test=apb",
+      "+test=bypass",
+      "+test=longframe"
     ],
     "timescale": "1ns/1ps"
   },

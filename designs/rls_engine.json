@@ -53,7 +53,9 @@
       "+test=config",
       "+test=resets",
       "+test=restart",
-      "+test=apb"
+      "+test=apb",
+      "+test=bypass",
+      "+test=longframe"
     ],
     "timescale": "1ns/1ps"
   },

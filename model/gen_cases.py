@@ -45,6 +45,7 @@ FIGURES = 12
 CHECK_INTERVAL = 13
 CHECK_NO_STALL = 14
 END = 15
+SET_SCAN_MODE = 16
 
 # APB flags
 SLVERR = 0x1
@@ -54,6 +55,7 @@ ANY_SLVERR = 0x2
 CORE = 0x1
 APB = 0x2
 HOLD_SOURCE = 0x4
+CHECK_RELEASE = 0x8
 NO_JUMP = 0xFFFF
 
 # Source and sink modes
@@ -206,8 +208,8 @@ class Case:
         self.action(WAIT_APB)
 
     # Resets
-    def reset(self, kind, cycles=0, picoseconds=137, hold=False, resume=NO_JUMP):
-        flags = kind | (HOLD_SOURCE if hold else 0)
+    def reset(self, kind, cycles=0, picoseconds=137, hold=False, resume=NO_JUMP, check_release=False):
+        flags = kind | (HOLD_SOURCE if hold else 0) | (CHECK_RELEASE if check_release else 0)
         self.action(RESET, flags, 0, picoseconds, resume, cycles)
 
     def model_reset(self, kind):
@@ -771,6 +773,131 @@ def registers(folder):
     return case
 
 
+def shows_restart(case, earlier):
+    """True when the check sequence's outputs differ from those of a block that kept its earlier state."""
+    base = copy.deepcopy(case)
+    trial = copy.deepcopy(case)
+    trial.block = copy.deepcopy(earlier)
+    trial.block.config = base.block.config
+    return check_sequence(base) != check_sequence(trial)
+
+
+# Resets with scan_mode at 1, where the reset pins bypass the synchronizers
+def bypass(folder):
+    case = Case("bypass", 83)
+    case.prologue()
+    case.action(SET_MODE, value=RATE, mask=5)
+    case.program(LAMBDA_FAST, 5, TRAIN | INIT)
+    case.settle()
+    case.action(SET_SCAN_MODE, value=1)
+
+    # Core reset in mid-traffic, with outputs on their way
+    case.frame()
+    case.action(DRAIN)
+    case.action(PAUSE, arg=300)
+    case.read_errpow()
+    interrupted_frame(case, CORE, 100, 8, 2, 257)
+    case.frame(last=23)
+    case.action(DRAIN)
+    case.read_errpow()
+    case.action(WAIT_APB)
+
+    # Idle core reset
+    trained = copy.deepcopy(case.block)
+    case.reset(CORE, 7, 419, hold=True, check_release=True)
+    case.model_reset(CORE)
+    assert shows_restart(case, trained)
+    check_sequence(case)
+    case.action(DRAIN)
+
+    # APB reset alone
+    section_gap(case)
+    written = case.regs_config()
+    case.reset(APB, 11, 433, hold=True)
+    case.model_reset(APB)
+    case.after_reset_reads()
+    case.action(WAIT_APB)
+    case.action(PAUSE, arg=64)
+    case.poll(STATUS, 0, CFG_BUSY)
+    assert shows_config(case, written)
+    check_sequence(case)
+    case.action(DRAIN)
+
+    # Both resets in mid-frame
+    case.program(LAMBDA_SLOW, 3, TRAIN)
+    case.settle()
+    case.frame(last=63)
+    case.action(DRAIN)
+    programmed = case.regs_config()
+    case.reset(CORE | APB, 3, 191, hold=True, check_release=True)
+    case.model_reset(CORE | APB)
+    case.after_reset_reads(monitor=False)
+    assert shows_config(case, programmed, fresh=True)
+    check_sequence(case)
+    case.action(DRAIN)
+    case.action(WAIT_APB)
+
+    # Back in functional mode
+    case.action(SET_SCAN_MODE, value=0)
+    case.reset(CORE, 5, 347, hold=True, check_release=True)
+    case.model_reset(CORE)
+    check_sequence(case)
+    case.action(DRAIN)
+    case.write_stream(folder)
+    case.write_actions(folder, "bypass")
+    return case
+
+
+def clash_word(rng):
+    """Full-scale inputs, with lane 2's references of the other sign.
+
+    With W = I lane 2's error is then near -2 or 2 in both parts, so its
+    error power saturates at 32767 in every bin.
+    """
+    inputs = []
+    references = []
+    for lane in range(4):
+        x = [rng.choice((-2048, 2047)) for _ in range(2)]
+        if lane == 2:
+            d = [2047 if value < 0 else -2048 for value in x]
+        else:
+            d = [rng.choice((-2048, 2047)) for _ in range(2)]
+        inputs.append(tuple(x))
+        references.append(tuple(d))
+    return pack_complex(inputs + references, 12)
+
+
+# Lane sums past 2^26, from five frames' worth of bins in hold that reach index 511 only at the end
+def longframe(folder):
+    case = Case("longframe", 97)
+    case.prologue()
+    case.action(SET_MODE, value=SATURATED)
+    case.write(CONTROL, 0)
+    case.action(WAIT_APB)
+    case.settle()
+
+    # Each restart breaks the order but finishes no frame
+    for lap in range(4):
+        if lap == 2:
+            case.read_errpow()
+        for index in range(BINS - 1):
+            case.bin(index, clash_word(case.rng), index == 0)
+    for index in range(BINS):
+        case.bin(index, clash_word(case.rng), index == 0)
+    assert case.finished[2] >> 26 == 1, "lane 2 sum 0x%08x" % case.finished[2]
+
+    case.action(DRAIN)
+    case.action(PAUSE, arg=300)
+    case.read_errpow()
+    case.read(STATUS, ORDER_ERR, ORDER_ERR)
+    case.write(STATUS, ORDER_ERR)
+    case.action(WAIT_APB)
+    case.read(STATUS, 0, ORDER_ERR)
+    case.write_stream(folder)
+    case.write_actions(folder, "longframe")
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
@@ -781,9 +908,11 @@ def main():
     os.makedirs(folder, exist_ok=True)
 
     reset_case, shown = resets(folder, args.sweep_count, args.sweep_step)
-    cases = [traffic(folder), config(folder), reset_case, restart(folder), registers(folder)]
+    cases = [traffic(folder), config(folder), reset_case, restart(folder), registers(folder), bypass(folder),
+             longframe(folder)]
     for case in cases:
         print("%-12s %5d bins %4d actions" % (case.name, len(case.bins), len(case.actions)))
+    print("longframe: ERRPOW0 to ERRPOW3 %s" % " ".join("0x%08x" % total for total in cases[-1].finished))
     print("reset_sweep: %d of %d resets change the check outputs" % (shown, args.sweep_count))
     assert shown == args.sweep_count
     total = sum(os.path.getsize(os.path.join(folder, name)) for name in os.listdir(folder))

@@ -19,12 +19,14 @@ module howse_eq_tb;
   localparam int CHECK_INTERVAL = 13;
   localparam int CHECK_NO_STALL = 14;
   localparam int END = 15;
+  localparam int SET_SCAN_MODE = 16;
 
   localparam int SLVERR = 1;
   localparam int ANY_SLVERR = 2;
   localparam int CORE = 1;
   localparam int APB = 2;
   localparam int HOLD_SOURCE = 4;
+  localparam int CHECK_RELEASE = 8;
   localparam int NO_JUMP = 16'hFFFF;
 
   localparam int RATE = 0;
@@ -293,6 +295,10 @@ module howse_eq_tb;
   bit core_in_reset = 1'b0;
   bit apb_in_reset = 1'b0;
   realtime apb_release_time = -1.0e9;
+  bit apb_release_bypassed = 1'b0;
+  longint core_release_edge = 0;
+  bit core_release_bypassed = 1'b0;
+  bit release_check = 1'b0;
   bit jump_pending = 1'b0;
   int jump_to = NO_JUMP;
   event reset_done;
@@ -336,11 +342,15 @@ module howse_eq_tb;
     if (kind & CORE) begin
       rst_n = 1'b1;
       core_in_reset = 1'b0;
+      core_release_edge = cycle;
+      core_release_bypassed = scan_mode;
+      release_check = (kind & CHECK_RELEASE) != 0;
     end
     if (kind & APB) begin
       apb_presetn = 1'b1;
       apb_in_reset = 1'b0;
       apb_release_time = $realtime;
+      apb_release_bypassed = scan_mode;
     end
     resets_released++;
     -> reset_done;
@@ -403,7 +413,8 @@ module howse_eq_tb;
 
     // The synchronized APB reset is released two apb_pclk edges after the pin,
     // and until then apb_pready stays low: up to two more wait states.
-    extra_waits = ($realtime - apb_release_time < 2 * APB_PERIOD) ? 2 : 0;
+    // With scan_mode at 1 the pin drives the domain directly and there are none.
+    extra_waits = (!apb_release_bypassed && $realtime - apb_release_time < 2 * APB_PERIOD) ? 2 : 0;
 
     // Setup phase
     apb_psel = 1'b1;
@@ -554,6 +565,21 @@ module howse_eq_tb;
     endcase
   endfunction
 
+  // The first bin after a checked core reset is offered as the pin rises. With
+  // scan_mode at 1 it must be taken at the next clk edge, and otherwise not
+  // before the third, when the synchronized reset has been released.
+  function automatic void check_release_take(longint offered);
+    release_check = 1'b0;
+    if (offered != core_release_edge + 1)
+      fail("no bin was offered in the first cycle after the core reset was released");
+    else if (core_release_bypassed && cycle != offered)
+      fail($sformatf("with scan_mode at 1 the bin offered as rst_n rose was taken at the clk edge %0d after it, not the first",
+                     cycle - core_release_edge));
+    else if (!core_release_bypassed && cycle < offered + 2)
+      fail($sformatf("the bin offered as rst_n rose was taken at the clk edge %0d after it, before the synchronized reset was released",
+                     cycle - core_release_edge));
+  endfunction
+
   // Offers the bin at a position until it is taken (returns 1) or a core reset drops it (returns 0)
   task automatic offer(input int position, output bit taken);
     longint offered;
@@ -588,6 +614,7 @@ module howse_eq_tb;
       end
     end
     if (taken) begin
+      if (release_check) check_release_take(offered);
       bin_in_valid = 1'b0;
       if (cycle > offered && !expect_wait) stalled_offers++;
       expect_wait = 1'b0;
@@ -673,6 +700,7 @@ module howse_eq_tb;
         high_max = action_arg(n) & 32'hFFFF;
         ready_left = 0;
       end
+      SET_SCAN_MODE: scan_mode = action_value(n) != 0;
       MARK: if (verbose) $display("mark %0d at clk edge %0d", action_value(n), cycle);
       FIGURES: begin
         $display("FIGURE bin_interval_cycles %0.2f", measured_interval());
