@@ -144,7 +144,9 @@ scan belongs to the domain shown.
      -
      - Test mode. Held at 1 in shift mode, where the reset pins drive their
        domains directly instead of through the reset synchronizers, and at 0
-       in functional operation
+       in functional operation. With it at 1 a reset release takes effect at
+       the next edge of the domain's clock, and no extra APB wait states
+       follow it
    * - ``scan_in``
      - in
      - 18

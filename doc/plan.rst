@@ -505,7 +505,8 @@ Top level
      - OR-merge of the returns, gather register, eight-slot output FIFO that
        holds each bin's index from admission and its output from return
    * - ``err_monitor``
-     - Four per-lane error-power sums over each frame
+     - Four per-lane error-power sums over each frame, from error powers
+       that it registers first, next to the sums
    * - ``apb_regs``
      - APB slave and registers in the ``apb_pclk`` domain
    * - ``cfg_sync``, ``mon_sync``
@@ -807,6 +808,13 @@ connect to their M4 supply pins, and the partition's supply pins are on M5.
 The top has an M8 and M9 mesh fed from bumps at a 50 um pitch for each rail,
 with via stacks through M7 and M6 down to the partition straps and to the
 channel grid.
+
+Each rail has an M9 strap every 50 um, and a bump sits on each strap every
+50 um. The VSS bumps are 25 um higher than the VDD bumps, so the two rails
+form a checkerboard. The drop analysis takes each bump as a 16 um pad that
+feeds its strap at five points, 4 um apart. That gives 75 VDD and 80 VSS
+bumps over the L, which ``scripts/bump_sources.py`` lists from the routed
+DEF for sign-off.
 
 The static IR-drop limit of 3% per rail is shared between the levels,
 because their drops add. At 0.63 V the top gets 2% (12.6 mV from the bumps

@@ -126,6 +126,16 @@ tracks.
      - 0
      - open
      - 147,448 um², 55%
+   * - R11
+     - bf60cd2
+     - howse_eq
+     - GDS merged, whole sign-off
+     - +39.6 (flat -1.7)
+     - 0 (flat -1.7)
+     - +9.7 (flat +10.3)
+     - 0
+     - 0 (541 windows)
+     - 2,925 um² of the top's own cells
 
 R2 slacks are synthesis estimates with ideal clocks and fan-out wires,
 before any repair. R4 ran on an earlier partition abstract and a stand-in
@@ -143,3 +153,14 @@ Records
 - `R7 to R9, partition routing and sign-off <r08_partition_route.rst>`_
 - `R10, top routing and flat timing <r09_top_route.rst>`_
 - `Own checks and their failure on bad input <r10_own_checks.rst>`_
+- `R11, reset crossing, top timing and the release build <r11_top_release.rst>`_
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c1aac45, whose last changes (the reset
+bypass and the error monitor's input register) were called for by R11's
+crossing check and timing. The partition's RTL has not changed since its
+R8 layout, and the top of R11 is built from the frozen RTL. A
+later change to ``rtl/`` needs a reason from a report, a review or a
+failing test, and its commit message names it.

@@ -38,3 +38,15 @@ cycles with idle inputs. On an RTL copy with the reset of
 ``bin_in_ready``'s flop removed it exited 1 with
 ``42.336 ns: bin_in_ready is x``. It covers idle inputs only, so a flop
 that clears itself under traffic would not be caught.
+
+Bump generator (``scripts/bump_sources.py``), which writes the feed points
+for the top's drop analysis. It stopped with an error on a copy of the
+routed top's DEF in which the VSS net was renamed (``no M9 straps of VSS``)
+and on one with a VDD strap bent off the vertical (``strap on M9 of VDD is
+not vertical``). ``make bump-sources`` also fails when the points it writes
+differ from the committed file.
+
+SLVT share, in the flat timing script. It counts the cells whose names end
+in the SLVT suffix at each level. It was not run on a bad input, because
+neither level is synthesized with SLVT cells, and its zero rests on that
+setting as much as on the count.
