@@ -221,6 +221,10 @@ Not run or not kept
 
 The ECO above and the two margins are not part of the flow. The flat
 miss on ``scan_out[8]`` and the 435 ports outside their budget are open.
-``make signoff`` was run here step by step, on the partition already
-routed in ``build/flow``, not in one go from a clean checkout. The
-hand-placed clock trunk of the plan is not built.
+``make signoff`` was run here step by step, not in one go from a clean
+checkout. From a clean checkout of 304a757, ``make release-top`` took both
+levels from the RTL to GDS in 4 minutes 8 seconds. Its DEF files and
+netlists are the same as R11's, byte for byte, and its GDS files are the
+same size and differ in about 1,200 bytes of timestamps. The sign-off runs
+were not repeated on that build. The hand-placed clock trunk of the plan
+is not built.
