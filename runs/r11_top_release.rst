@@ -174,6 +174,15 @@ broadcast and scan inputs. The scan outputs need about 87% of the period
 outside, against 76% that the partition could give. None of these changes
 is made yet.
 
+One re-budgeting was tried in a scratch copy and not kept: 67% outside on
+the broadcast, configuration and scan inputs, 80% on the returns, and the
+partition laid out again against that (setup +39.1 ps, hold +9.5 ps in its
+flow), with the top rebuilt on it. Flat timing then met at both corners
+(setup +4.8 ps at SS, hold +2.8 ps at FF), but 25 ports still missed their
+new budgets at SS: the scan outputs by up to 315 ps, ``rst_n`` by 20 ps,
+``cfg_lambda`` by 18 ps, ``rt_y`` by 15 ps and ``rt_err`` by 2 ps, because
+the top's own side moved as well.
+
 Whole sign-off
 --------------
 
