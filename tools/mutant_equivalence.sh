@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # Proves a mutant written by scripts/mutant_proof.py equal to the RTL, both from the level's reset
 # usage: mutant_equivalence.sh PROOF_DIR VARS_SH
-# SYNTH_EXE, EQUIV_EXE, THREADS and PROOF_BUDGET_S come from tools.mk.
 set -o pipefail
 proof_dir=$1
 vars=$(realpath "$2")
 tools=$(dirname "$(realpath "$0")")
+
+# Tools and limits, set by tools.mk
 : "${SYNTH_EXE:?}" "${EQUIV_EXE:?}" "${THREADS:=4}" "${PROOF_BUDGET_S:=900}"
 
 # The checker refuses paths through links, so everything runs in the real folder
@@ -26,7 +27,7 @@ done
 NUM_CORES=$THREADS PROOF_FILES="$(cat mutant.f | tr '\n' ' ')" PROOF_STAGES=in/stages PROOF_NETLIST=in/mutant_net.v \
   $SYNTH_EXE "$tools/mutant_synth.tcl" >synth.log 2>&1 || fail "synthesis of the mutant failed, see synth.log"
 
-# One job a comparison: the mutant's netlist against its own RTL, then against the original
+# One job a comparison, the mutant's netlist against its own RTL and then against the original
 write_job() {
   local golden=$1 job=$2
   local golden_x=free

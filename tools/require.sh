@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# The installed tools that the checks call; none can be fetched, so a missing one fails here.
+# Installed tools that the checks call
+# A missing tool fails here because none of them can be fetched.
 set -u
 missing=0
 for tool in signoff gatesyn laypnr poppy eqcheck openroad yosys verilator klayout; do

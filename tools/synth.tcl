@@ -4,7 +4,8 @@ set out_dir [lindex $argv 0]
 file mkdir $out_dir
 set_thread_count $::env(NUM_CORES)
 
-# Libraries: standard cells first, since the first sets the units, macros last
+# Libraries, standard cells first and macros last
+# The first library read sets the units.
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
@@ -16,7 +17,8 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 flow_source $::env(LAYER_PARASITICS_FILE)
 
 # Cells
-# The flow bars the clock gates from repair; here the hand-placed ones must stay legal.
+# The flow bars the clock gates from repair. They are taken off the list here
+# because the hand-placed ones must stay legal.
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) ICG*]
 set_tie_cells -per_port \
   -high [lrange $::env(TIEHI_CELL_AND_PORT) 0 1] \

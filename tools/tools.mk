@@ -147,7 +147,7 @@ define simulate_netlist
 endef
 
 # Equivalence of a drawn mutant with the RTL it was drawn from, both from the reset
-# The folder comes from scripts/mutant_proof.py; the libraries are the flow's.
+# The folder is written by scripts/mutant_proof.py and the libraries are the flow's.
 # $(1) proof folder, $(2) design whose flow variables are read
 MUTANT_BUDGET_S ?= 900
 
