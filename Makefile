@@ -12,11 +12,12 @@ include tools/tools.mk
 
 design_files = $(shell python3 -c 'import json; print(*json.load(open("designs/$(1).json"))["files"])')
 
-# Sign-off runs, which exit non-zero on FAIL or ERROR; an early run says PARTIAL at best
+# Sign-off runs
+# Sign-off exits non-zero on FAIL or ERROR, and an early run says PARTIAL at best.
 # $(1) design, $(2) placed DEF or netlist
 SIGNOFF_JOBS ?= 4
 MUTANT_JOBS ?= 12
-# The top's configuration names the release build; CI's runs point it at build/flow.
+# The top's sign-off configuration names the release build. CI runs point it at build/flow.
 SIGNOFF_VARS_howse_eq = -D engine=$(patsubst $(CURDIR)/%,%,$(FLOW_BUILD))/rls_engine/results/$(FLOW_PLATFORM)/rls_engine/base \
   -D top=$(patsubst $(CURDIR)/%,%,$(FLOW_BUILD))/howse_eq/results/$(FLOW_PLATFORM)/howse_eq/base
 signoff_early = signoff run signoff/$(1).toml $(SIGNOFF_VARS_$(1)) -j $(SIGNOFF_JOBS) --early $(2) --out build/signoff/early-$(1)
@@ -220,7 +221,7 @@ mutants-howse_eq:
 mutants-rls_engine:
 	signoff run signoff/rls_engine.toml -j $(MUTANT_JOBS) --only mutants --out build/signoff/mutants-rls_engine
 
-# Equivalence proof of one drawn mutant, MUTANT=number of the draw MUTANT_DRAW
+# Equivalence proof of one drawn mutant, MUTANT being its number in the draw MUTANT_DRAW
 # A mutant of either draw inside a partition module is proved at the partition,
 # within the conditions that the top guarantees at its ports.
 MUTANT_DRAW ?= rls_engine
@@ -289,10 +290,10 @@ scan-sim-howse_eq: $(TOP_SCAN_NETLIST) $(ENGINE_SCAN_NETLIST) scripts/scan_bench
 	$(call simulate_netlist,$(DFT_BUILD)/scan-howse_eq/files.f,scan_tb,$(SCAN_SEED),$(DFT_BUILD)/scan-howse_eq/sim.log)
 	grep -E '^(chain|scan|[0-9]+ of)' $(DFT_BUILD)/scan-howse_eq/sim.log
 
-# Scan data ports on the same netlists: each scan_in reaches only scan inputs enabled by
-# scan_en, and each scan_out only the last flop of its chain, as the func mode's cuts of
-# both assume. The top's check stops at the partitions' scan pins, so it runs the
-# partition's first.
+# Scan data ports on the same netlists
+# Each scan_in must reach only scan inputs enabled by scan_en, and each scan_out only
+# the last flop of its chain, as the func mode's cuts of both assume. The top's check
+# stops at the partitions' scan pins, so the partition's check runs first.
 SCAN_PORTS = python3 scripts/scan_ports.py --models $(FLOW_HOME)/platforms/$(FLOW_PLATFORM)/verilog/stdcell
 
 scan-ports-rls_engine: $(ENGINE_SCAN_NETLIST) scripts/scan_ports.py scripts/scan_bench.py

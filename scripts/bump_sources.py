@@ -1,15 +1,14 @@
 #!/usr/bin/env python3
-"""Bump feed points of the top's supply mesh, for sign-off's IR drop analysis.
-
-Each rail has a bump every 50 um in both directions, on its own M9 straps. The
-two rails are offset by half a pitch in y, so that the bumps form a checkerboard.
-A bump is a 16 um pad, so it feeds its strap at five points along 16 um.
-"""
+"""Bump feed points of the top's supply mesh, for sign-off's IR drop analysis."""
 
 import argparse
 import re
 import sys
 
+# Bump grid
+# Each rail has a bump every 50 um in both directions, on its own M9 straps. The
+# two rails are offset by half a pitch in y, so that the bumps form a checkerboard.
+# A bump is a 16 um pad, which feeds its strap at five points along 16 um.
 PITCH = 50.0
 PAD = 16.0
 POINTS = 5

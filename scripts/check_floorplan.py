@@ -129,7 +129,7 @@ def oriented_side(side, orient):
 
 def outline(def_path, dbu):
     """Bounding box and notch of an L-shaped die, the notch as a box in the northeast."""
-    # Read from the DEF text: the points of odb's die polygon do not survive into Python.
+    # The die polygon is read from the DEF text because odb does not pass its points to Python.
     with open(def_path) as layout:
         match = re.search(r"^\s*DIEAREA\s+(.*?);", layout.read(), re.MULTILINE | re.DOTALL)
     numbers = [int(value) / dbu for value in re.findall(r"-?\d+", match.group(1))] if match else []

@@ -1,7 +1,4 @@
 # Flat timing of the routed top with the routed partitions inside it, one corner a session
-#
-# Both netlists are linked, the top reads its own SPEF and each partition instance
-# the partition's SPEF under its path. Lines starting with "flat" are the summary.
 
 set corner $::env(FLAT_CORNER)
 set mode [file rootname [file tail $::env(FLAT_SDC)]]
@@ -29,7 +26,7 @@ foreach {level cells} [list howse_eq [get_cells -filter "ref_name !~ rls_engine"
     [expr {100.0 * $slvt / max(1, [llength $standard])}]]
 }
 
-# Wires
+# Wires, the partition's SPEF under each instance path
 read_spef $::env(RESULTS_DIR)/6_final.spef
 foreach instance $instances {
   read_spef -path $instance $partition_dir/6_final.spef
@@ -42,6 +39,7 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 
+# Summary lines start with "flat", which the Makefile and budget_triage.py parse.
 puts [format "flat %s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $mode $corner \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 
@@ -112,10 +110,11 @@ report_check_types -violators > ${prefix}_violators.rpt
 # Port budgets of each partition in its place, by port group
 # The partition is signed off with each group's share of the period outside its
 # ports (constraints/rls_engine_budgets.tcl), counted from the mean clock arrival
-# at its own registers. At the slow corner an input must arrive and an output be
-# needed within that share; at the fast corner an input must not arrive, nor an
-# output be needed, before that mean and the group's hold term. A port is read at the partition's own cells
-# on its inner net. A group that the mode does not time is counted, not checked.
+# at its own registers. At the slow corner an input must arrive, and an output be
+# needed, within that share. At the fast corner an input must not arrive, nor an
+# output be needed, before that mean plus the group's hold term. A port is read at
+# the partition's own cells on its inner net. A group that the mode does not time
+# is counted, not checked.
 source $::env(FLAT_BUDGETS)
 if {![regexp {_(func|shift)$} $mode -> budget_mode]} {
   error "No budget column for the mode $mode"
@@ -217,8 +216,9 @@ foreach instance $instances {
     }
     puts $budget_report [format "%s %s %s %.1f" $instance $side $name $margin]
 
-    # Per-port row, arrival and required taken back from the margin: slack is
-    # required - arrival at the slow corner and arrival - required at the fast
+    # Per-port row, with arrival and required worked back from the margin
+    # The slack is required minus arrival at the slow corner and arrival minus
+    # required at the fast one.
     set measured [expr {($side eq "in") == ($edge eq "max") ? [tcl::mathfunc::max {*}$times] : [tcl::mathfunc::min {*}$times]}]
     set sign [expr {$edge eq "max" ? 1.0 : -1.0}]
     if {$side eq "in"} {

@@ -10,9 +10,9 @@ import re
 import shutil
 import sys
 
-# Proof set-ups by level. The partition is proved inside the conditions that the
-# top guarantees at its ports, and a mutant drawn in the top's copy of a
-# partition is proved there too.
+# Proof set-ups by level
+# The partition is proved inside the conditions that the top guarantees at its
+# ports, and a mutant drawn in the top's copy of a partition is proved there too.
 LEVELS = {
     "rls_engine": {
         "design": "designs/rls_engine.json",
@@ -307,7 +307,7 @@ def main():
         if sources.file_of(module) != source:
             raise Refused(f"the scope {parsed['scope'] or top} ends in {module}, not in {source}")
 
-        # The mutant: the change in its own instance, everything else as written
+        # Mutant, with the change in its own instance and everything else as written
         mutant = dict(sources.text)
         leaf_guard = conjunction(([PARAMETER] if steps else []) + guards)
         lines = mutant[source].split("\n")

@@ -1,19 +1,19 @@
-# Abstract and timing view of a routed partition for the top
-#
-# Run once a corner, with CORNERS naming that corner alone, because with several
-# corners loaded every view gets the slow clock-to-output. The clock is
-# propagated through the routed tree and the wires are the extracted ones, so the
-# view carries the partition's insertion delay on its clock pin.
+# Abstract and timing view of a routed layout, one corner a session
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE)
 
+# One corner
+# With several corners loaded every view gets the slow clock-to-output, so CORNERS
+# must name one corner alone.
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   error "Views are written one corner a session, not for $corner"
 }
 
+# Routed clock tree and extracted wires
+# The view then carries the block's insertion delay on its clock pin.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
