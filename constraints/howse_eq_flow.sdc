@@ -11,7 +11,7 @@ set core_output 590
 # Hold scan_mode low as in operation. It only selects the reset bypass, which the shift mode bounds to one shift period, and left free it would put clk-timed inputs on paths to apb_pclk outputs.
 set_case_analysis 0 [get_ports scan_mode]
 
-# The flow reads a copy of this file from its results folder, so look for the shared files beside the flow's design folder too.
+# The flow reads a copy of this file from its results folder, so the files it sources are looked for in the repository's constraints folder as well.
 set constraints_dir [file dirname [info script]]
 if {![file exists [file join $constraints_dir howse_eq_common.sdc]]} {
     set constraints_dir [file join $::env(DESIGN_DIR) .. .. constraints]
@@ -20,7 +20,7 @@ source [file join $constraints_dir howse_eq_drive.sdc]
 source [file join $constraints_dir howse_eq_common.sdc]
 
 # scan_en late arrival
-# scan_en changes only in scan test, where the shift mode times it on a 10 ns clock. Timed here on clk with the bin inputs' 470 ps, its tree to the far partitions missed by 120 ps although no mode of operation asks that. It gets the whole core period instead, which is still stricter than shift mode. Its early arrival stays at 0, so shift paths keep their hold repair.
+# scan_en gets the whole core period here, which is still stricter than shift mode. It changes only in scan test, where the shift mode times it on a 10 ns clock. With the bin inputs' 470 ps on clk, its tree to the far partitions missed by 120 ps, although no mode of operation asks for that. Its early arrival stays at 0, so shift paths keep their hold repair.
 set_input_delay {*}$core_clock -max 0 [get_ports scan_en]
 # That replaced the apb_pclk delays of scan_en as well, so they are set again.
 set_input_delay {*}$apb_clock -max $core_input -add_delay [get_ports scan_en]

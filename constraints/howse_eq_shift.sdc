@@ -11,7 +11,7 @@ set_case_analysis 1 [get_ports scan_en]
 # Hold scan_mode high, as the tester does throughout scan test, so that every reset bypasses its synchronizer.
 set_case_analysis 1 [get_ports scan_mode]
 
-# The flow reads a copy of this file from its results folder, so look for the shared files beside the flow's design folder too.
+# The flow reads a copy of this file from its results folder, so the files it sources are looked for in the repository's constraints folder as well.
 set constraints_dir [file dirname [info script]]
 if {![file exists [file join $constraints_dir howse_eq_common.sdc]]} {
     set constraints_dir [file join $::env(DESIGN_DIR) .. .. constraints]

@@ -6,7 +6,7 @@ set apb_period 10000
 set core_input 470
 set core_output 590
 
-# The flow reads a copy of this file from its results folder, so look for the shared files beside the flow's design folder too.
+# The flow reads a copy of this file from its results folder, so the files it sources are looked for in the repository's constraints folder as well.
 set constraints_dir [file dirname [info script]]
 if {![file exists [file join $constraints_dir howse_eq_common.sdc]]} {
     set constraints_dir [file join $::env(DESIGN_DIR) .. .. constraints]

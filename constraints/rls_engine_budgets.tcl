@@ -9,11 +9,12 @@
 #
 # The hold term of an input is the earliest change that the top promises after
 # the partition's mean clock arrival. That of an output is how long after it the
-# partition keeps the old value. The returns and the scan outputs get 30 ps: in
-# every placed context of the staged top they change 52 to 54 ps after the mean
-# at FF, and what takes them in the top is clocked after the partition's mean. The reset, which has no stage,
-# gets 70% outside in the func mode: it goes straight to one register inside, and
-# its haul from the south strip to the top row left 7 ps at 60%.
+# partition keeps the old value. The returns and the scan outputs get 30 ps,
+# because in every placed context of the staged top they change 52 to 54 ps
+# after the mean at FF, and the registers that take them in the top are clocked
+# after the partition's mean. The reset has no stage and gets 70% outside in the
+# func mode. It goes straight to one register inside, and its haul from the
+# south strip to the top row left 7 ps at 60%.
 set port_budgets {
   bc       in   60  60  0   {bc_valid bc_addr* bc_x* bc_ref* bc_train}
   cfg      in   60  60  0   {cfg_lambda* cfg_lambda_inv* cfg_delta* cfg_init}

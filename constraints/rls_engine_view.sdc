@@ -4,7 +4,7 @@
 set core_period 1176
 set budget_mode func
 
-# The flow reads a copy of this file from its results folder, so look for the shared files beside the flow's design folder too.
+# The flow reads a copy of this file from its results folder, so the files it sources are looked for in the repository's constraints folder as well.
 set constraints_dir [file dirname [info script]]
 if {![file exists [file join $constraints_dir rls_engine_common.sdc]]} {
     set constraints_dir [file join $::env(DESIGN_DIR) .. .. constraints]

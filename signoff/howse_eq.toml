@@ -81,5 +81,6 @@ lib = { slow = "$engine/rls_engine_slow.lib", typical = "$engine/rls_engine_typi
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
-# Power: each partition counts with its own run's power, which adds 1.2 mW
-# for each of its three SRAMs, so the top names no macro power of its own.
+# Power
+# Each partition counts with its own run's power, which adds 1.2 mW for each of
+# its three SRAMs, so the top names no macro power of its own.

@@ -15,8 +15,9 @@ sdc = ["constraints/rls_engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/rls_engine_shift.sdc"]
 
-# Port budgets: the top owns at least 60% of the period on every port, and each
-# group its share from the table in constraints/rls_engine_budgets.tcl
+# Port budgets
+# The top owns at least 60% of the period on every port, and each group takes
+# its share from the table in constraints/rls_engine_budgets.tcl.
 [[timing.port]]
 name = "*"
 input_pct = [0.0, 60.0]

@@ -1,10 +1,4 @@
-# Checks on a placed top database, with its figures
-#
-# Fails on a constraint that matches nothing, an unconstrained endpoint, a
-# partition that is not fixed, an unconnected supply, a broken chain of the top's
-# own scan flops, and after detailed placement on an illegal cell placement.
-# Writes the DEF beside the database. Lines starting with "check" or "figure"
-# are the summary.
+# Checks and figures of a placed top database
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -15,6 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 set detailed [expr {![string match 3_3* $stage]}]
 set failures {}
 
+# Lines starting with "check" or "figure" make up the summary
 proc fail {text} {
   global failures
   lappend failures $text
@@ -85,9 +80,9 @@ foreach net {VDD VSS} {
   }
 }
 
-# Own scan chains 16 (clk) and 17 (apb_pclk), through the buffers, inverter
-# pairs and hold delay cells that repair puts in: cells of one signal input and
-# one output
+# Own scan chains 16 (clk) and 17 (apb_pclk)
+# Repair puts buffers, inverter pairs and hold delay cells into the chains, so a
+# chain is followed through any cell of one signal input and one output.
 proc repeater {inst} {
   set inputs 0
   set outputs 0

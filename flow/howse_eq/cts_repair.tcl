@@ -155,9 +155,9 @@ foreach inst [$block getInsts] {
   unset_dont_touch [get_nets [[[$inst findITerm A] getNet] getName]]
 }
 
-# Estimates that foretell extraction follow the routed trunk within about 10 ps,
-# where the layer values price its long runs on M6 up to 35 ps slow. They hold
-# for the rest of the stage, the port budgets included.
+# The rest of the stage, the port budgets included, uses the estimates that
+# foretell extraction. They follow the routed trunk within about 10 ps, whereas
+# the layer values price its long runs on M6 up to 35 ps slow.
 source_env_var_if_exists LAYOUT_ESTIMATES_TCL
 
 # Pads in front of the early taps, one a round, while a tap is short of the

@@ -1,8 +1,7 @@
 # Slack at each corner from the extracted wires
-#
-# The flow reads the SPEF once, which leaves fast-corner hold a few picoseconds
-# off, so each corner reads it again for itself.
 
+# Each corner reads the SPEF again for itself. The flow reads it once, which
+# leaves fast-corner hold a few picoseconds off.
 set spef $::env(RESULTS_DIR)/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef

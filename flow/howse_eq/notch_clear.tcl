@@ -1,13 +1,12 @@
 # Cells out of the notch after global placement
-#
-# The global placer spreads cells over the die's bounding box, so port buffers
-# of the bin_in pins can straddle the notch edge until detailed placement. Each
-# such cell moves to the nearer side of the notch: west of its inner edge, or
-# under the core's top row below the notch floor.
 
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] plan.tcl]
 
+# Each cell in the notch moves to its nearer side, west of the inner edge or
+# under the core's top row below the notch floor. The global placer spreads
+# cells over the die's bounding box, so port buffers of the bin_in pins can
+# straddle the notch edge until detailed placement.
 set moved 0
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue

@@ -1,8 +1,9 @@
 # Setup repair on the legal placement
-# Hold waits for the clock tree, so only setup is repaired here, and the moved and
-# new cells are legalized again. This stage does not bar the platform's cells itself.
+
+# This stage does not bar the platform's cells itself.
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Hold waits for the clock tree, so only setup is repaired here.
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement

@@ -1,8 +1,4 @@
 # The top's own scan chains, stitched by location after a first global placement
-#
-# Chain 16 takes the flops on clk and chain 17 those on apb_pclk. Each runs west
-# to east over columns, up and down in turn within a column. QN feeds the next
-# SI, so the chains invert. The partitions' chains are stitched inside them.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,7 +43,7 @@ proc clock_port {inst} {
   return ""
 }
 
-# Serpentine over columns; flops are {inst x y}
+# Serpentine west to east over columns, flops given as {inst x y}
 proc serpentine {flops column_width} {
   set columns [dict create]
   foreach flop $flops {
@@ -119,6 +115,7 @@ dict for {clock chain} $chains {
   set insts [concat [lreplace $insts $last $last] [lindex $insts $last]]
 
   # Scan input to the first SI, each QN to the next SI
+  # The chain therefore inverts from flop to flop.
   set port [$block findBTerm "scan_in\[$chain\]"]
   set previous [$port getNet]
   if {$previous eq "NULL"} {

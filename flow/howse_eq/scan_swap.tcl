@@ -1,16 +1,16 @@
 # Scan flops in place of the plain ones in the top's own logic
-#
-# Every DFFHQNxN becomes SDFHxN of the same threshold voltage, with SE on scan_en
-# and SI open until the chains are stitched after the first global placement.
-# The flops of the reset synchronizers have an asynchronous reset, which no scan
-# flop has, so they stay as they are and outside the chains.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
+
+# The reset synchronizers keep their flops, whose asynchronous reset no scan flop
+# has, and stay outside the chains.
 set unscanned {u_core_reset.* u_apb_reset.*}
 
-# The twin has more pins, so each flop is made anew under its own name
+# DFFHQNxN to SDFHxN of the same threshold voltage
+# The twin has more pins, so each flop is made anew under its own name. SI stays
+# open until the chains are stitched after the first global placement.
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]

@@ -1,9 +1,4 @@
-# Checks on a placed database, with its figures
-#
-# Fails on a constraint that matches nothing, an unconstrained endpoint, a macro
-# off its place or grid, an unconnected supply or a broken scan chain, and after
-# detailed placement on an illegal cell placement. Writes the DEF and a netlist
-# beside the database. Lines starting with "check" or "figure" are the summary.
+# Checks and figures of a placed partition database
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -14,6 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 set detailed [expr {![string match 3_3* $stage]}]
 set failures {}
 
+# Lines starting with "check" or "figure" make up the summary
 proc fail {text} {
   global failures
   lappend failures $text
@@ -121,8 +117,9 @@ foreach net {VDD VSS} {
   }
 }
 
-# Scan chains from scan_in to scan_out, through the buffers, inverter pairs and
-# hold delay cells that repair puts in: cells of one signal input and one output
+# Scan chains from scan_in to scan_out
+# Repair puts buffers, inverter pairs and hold delay cells into the chains, so a
+# chain is followed through any cell of one signal input and one output.
 proc repeater {inst} {
   set inputs 0
   set outputs 0

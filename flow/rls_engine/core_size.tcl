@@ -1,10 +1,4 @@
 # Die and core size from the synthesized netlist
-#
-# The SRAM column sets the height: three macros stacked at the east edge, flush
-# with the core's top and bottom, with two row halos between each pair. The width
-# then brings cells, taps and SRAMs to CORE_UTILIZATION of the core. Flops count
-# at the area of their scan twin, because they are swapped after the floorplan.
-# The derivation is written to reports/core_size.rpt.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -18,6 +12,8 @@ proc area_um2 {master dbu} {
 }
 
 # Cell and macro areas
+# Flops count at the area of their scan twin, because they are swapped after the
+# floorplan.
 set cell_area 0.0
 set flop_count 0
 set macro_area 0.0
@@ -37,6 +33,8 @@ foreach inst [$block getInsts] {
 }
 
 # Height from the SRAM column, in whole rows
+# The three SRAMs are stacked flush with the core's top and bottom, with two row
+# halos between each pair.
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} break
@@ -50,7 +48,9 @@ set core_height [expr {$rows * $row_height}]
 set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
 set tap_area [area_um2 $tap_master $dbu]
 
-# Width in steps of 0.432 um, a multiple of both the site (0.054) and the M5 pitch (0.048)
+# Width for CORE_UTILIZATION of cells, taps and SRAMs
+# It is rounded up to steps of 0.432 um, a multiple of both the site (0.054) and
+# the M5 pitch (0.048).
 set step 0.432
 set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
 for {set i 0} {$i < 5} {incr i} {

@@ -1,8 +1,7 @@
 # Slack at each corner from the extracted wires
-#
-# The flow reads the SPEF once; with several corners that left fast-corner hold a
-# few picoseconds off sign-off's, so each corner reads it again for itself.
 
+# Each corner reads the SPEF again for itself. The flow reads it once, and with
+# several corners that left fast-corner hold a few picoseconds off sign-off's.
 set spef $::env(RESULTS_DIR)/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef

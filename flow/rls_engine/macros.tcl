@@ -1,11 +1,4 @@
 # SRAM column at the east edge
-#
-# The three fakeram7_64x256 stand in R0, whose pins lie on the west edge, so they
-# face the logic. u_pmem is in the middle, the weight memories above and below,
-# flush with the core's top and bottom. The pins' centres sit on M4 tracks in y,
-# which the router needs for access, and the corners on M5 tracks in x (the
-# straps that cross them). Rows are cut round them by MACRO_ROWS_HALO_X and _Y
-# when the taps go in.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,7 +28,7 @@ if {[llength $srams] != 3} {
   error "Expected three fakeram7_64x256, found [llength $srams]"
 }
 
-# u_pmem in the middle, the others by name
+# u_pmem in the middle, the weight memories below and above in name order
 set middle [lsearch -all -inline -regexp [lmap inst $srams {$inst getName}] {(^|[./])u_pmem([./]|$)}]
 if {[llength $middle] != 1} {
   error "No single u_pmem among [lmap inst $srams {$inst getName}]"
@@ -46,6 +39,8 @@ set others [lsort [lmap inst $srams {
 }]]
 set order [list [lindex $others 0] $middle [lindex $others 1]]
 
+# Pin centres on M4 tracks in y, which the router needs for access, and corners
+# on M5 tracks in x, those of the straps that cross the SRAMs
 lassign [track_origin_pitch $block M4 y] y_origin - y_pitch
 lassign [track_origin_pitch $block M5 x] x_origin - x_pitch
 set master [[lindex $srams 0] getMaster]
@@ -64,6 +59,8 @@ set y_bottom [snap [$core yMin] $y_origin $y_pitch up]
 set y_top [snap [expr {[$core yMax] - $height}] $y_origin $y_pitch down]
 set y_middle [snap [expr {([$core yMin] + [$core yMax] - $height) / 2}] $y_origin $y_pitch down]
 
+# R0 puts the pins on the west edge, facing the logic. Rows are cut round the
+# SRAMs by MACRO_ROWS_HALO_X and _Y when the taps go in.
 foreach name $order y [list $y_bottom $y_middle $y_top] {
   set inst [$block findInst $name]
   $inst setOrient R0

@@ -1,5 +1,5 @@
 # Wire values for estimates
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The clock tree is routed on M5 (19 ohm/um), not on the platform's 51 ohm/um average.
+# Clock wires are estimated on M5 (19 ohm/um), not at the platform's 51 ohm/um average.
 set_wire_rc -clock -layer M5

@@ -1,8 +1,4 @@
 # Ports on the west edge, on M4 tracks
-#
-# From south to north: the bin broadcast (bc_*), clock, reset and scan, the
-# configuration (cfg_*), then the results (rt_*). Clock, reset and scan come to
-# lie near the middle of the edge, and a gap of a few pin slots parts the groups.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,6 +11,9 @@ proc bus {name width} {
   return $bits
 }
 
+# Port groups from south to north
+# The order puts clock, reset and scan near the middle of the edge. A gap of a
+# few pin slots parts the groups.
 set groups [list \
   [concat bc_valid bc_train [bus bc_addr 6] [bus bc_x 96] [bus bc_ref 96]] \
   [concat clk rst_n scan_en [bus scan_in 2] [bus scan_out 2]] \

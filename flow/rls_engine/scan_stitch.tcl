@@ -1,10 +1,4 @@
 # Two scan chains, stitched by location after a first global placement
-#
-# Chain 0 takes the southern half of the flops and chain 1 the northern half.
-# Both start and end near the middle of the west edge, where scan_in and
-# scan_out are: each chain goes east through the half of its flops nearer the
-# middle and comes back west through the outer half, column by column, running
-# up and down in turn within a column. QN feeds the next SI, so the chains invert.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -22,7 +16,7 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Serpentine over columns; flops are {inst x y}
+# Serpentine over columns, flops given as {inst x y}
 proc serpentine {flops column_width east} {
   set columns [dict create]
   foreach flop $flops {
@@ -72,7 +66,10 @@ proc first_sync_stage {inst} {
   return 0
 }
 
-# Scan flops by height
+# Chain 0 on the southern half of the flops, chain 1 on the northern half
+# Both chains start and end near the middle of the west edge, where scan_in and
+# scan_out are. Each goes east through the half of its flops nearer the middle
+# and comes back west through the outer half.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -102,6 +99,7 @@ foreach chain {0 1} flops $halves {
   set insts [concat [lreplace $insts $last $last] [lindex $insts $last]]
 
   # Scan input to the first SI, each QN to the next SI
+  # The chain therefore inverts from flop to flop.
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set index 0
   foreach inst $insts {

@@ -1,15 +1,14 @@
 # Scan flops in place of the plain ones
-#
-# Every DFFHQNxN becomes SDFHxN of the same threshold voltage. Both have only QN,
-# so the stored value keeps its polarity and the chains invert from flop to flop.
-# SE goes to scan_en now; SI stays open until the chains are stitched by location
-# after the first global placement.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# The twin has more pins, so each flop is made anew under its own name
+# DFFHQNxN to SDFHxN of the same threshold voltage
+# Both have only QN, so the stored value keeps its polarity and the chains invert
+# from flop to flop. The twin has more pins, so each flop is made anew under its
+# own name. SI stays open until the chains are stitched by location after the
+# first global placement.
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]

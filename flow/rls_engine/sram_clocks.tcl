@@ -1,9 +1,9 @@
 # SRAM clock pins off the clock net before the tree
-#
-# The tree builder would put the SRAMs on a macro tree of their own, clocked well
-# before the registers, and hold repair would then pay for the gap. They are hung
-# on the register tree again after it is built (cts_repair.tcl).
 
+# The SRAM clock pins stay off the net until the register tree is built, and are
+# then hung on it (cts_repair.tcl). Left on the net, they would get a macro tree
+# of their own from the tree builder, clocked well before the registers, and
+# hold repair would then pay for the gap.
 set block [ord::get_db_block]
 set ::sram_clock_nets {}
 foreach inst [$block getInsts] {

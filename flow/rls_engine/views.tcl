@@ -1,19 +1,19 @@
 # Abstract and timing view of the partition for the top
-#
-# Run once a corner, with CORNERS naming that corner alone. With several corners
-# loaded, every view gets the slow clock-to-output, which hides hold at the top.
-# The views come from an SDC without the port drivers, because the view writer
-# would add the clock driver's delay to every arc.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE)
 
+# One corner a run, named alone in CORNERS
+# With several corners loaded, every view gets the slow clock-to-output, which
+# hides hold at the top.
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   error "Views are written one corner a session, not for $corner"
 }
 
+# The view SDC has no port drivers, because the view writer would add the clock
+# driver's delay to every arc.
 read_sdc $::env(VIEW_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
