@@ -2,12 +2,14 @@
 Howse-EQ design review
 ======================
 
-The plan was reviewed before any design work, working concrete cases
-through the requirements and the plan alone: ordinary operation, limits
-with errors and mode changes, and the budgets. A second review of the same
-kind, by reading the plan and the requirements, gave four more cases (R14
-to R17). Every finding was fixed in the plan. The last column names the
-testbench run (``+test=`` name) or flow check that covers it.
+The Howse-EQ specification was reviewed before any design work by working
+concrete cases through the requirements and the specification alone. The
+cases took in ordinary operation, limits with errors and mode changes, and
+the budgets. A second review of the same kind, by reading the specification
+and the requirements, gave four more cases (R14 to R17). Every finding was
+fixed in the specification. The IDs R1 to R23 number the findings and are
+not run names. The last column names the testbench run (``+test=`` name) or
+flow check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +100,7 @@ testbench run (``+test=`` name) or flow check that covers it.
      - resets (a bin in the first cycle after each reset)
    * - R9
      - high
-     - Eight 193-bit return buses ORed only at the gather root put about
+     - Eight 194-bit return buses ORed only at the gather root put about
        1,040 wires in the west spine (801 vertical tracks on M5 and M7) and
        1,544 at the root.
      - Returns are ORed where they meet, so each spine segment and the trunk
@@ -114,9 +116,9 @@ testbench run (``+test=`` name) or flow check that covers it.
        in any cycle
    * - R11
      - medium
-     - The plan allowed 165 ps for uncertainty, flops and OCV. The RVT scan
-       flop at SS has up to 118 ps clock to output and 36 ps setup, so the
-       overhead is about 235 ps.
+     - The specification allowed 165 ps for uncertainty, flops and OCV. The
+       RVT scan flop at SS has up to 118 ps clock to output and 36 ps setup,
+       so the overhead is about 235 ps.
      - Pipeline stages are sized to 940 ps of logic and wire.
      - placed partition timing at SS before RTL freeze
    * - R12
@@ -175,9 +177,9 @@ the 60/40 split of the partition port budgets in all eight contexts at SS,
 the latency at one and three MAC units with both spare bus registers, and
 the SRAM read budget.
 
-The partition area did not survive the first synthesis. At 31,117 cells
+The partition area did not survive synthesis. At 31,117 cells (run R2)
 the partition is 118.368 x 152.28 um at 54%, and the top grew to 529.416 x
-508.950 um. The specification's floorplan section gives the new
+508.950 um. The Howse-EQ specification (section Floorplan) gives the new
 coordinates.
 
 Review of the bus stages
@@ -185,10 +187,10 @@ Review of the bus stages
 
 The pair stages, the scan data ports timed in shift mode only and the
 designed clock distribution were reviewed in the same way before layout,
-from the requirements and the changed sections of the specification and
-the interface. The review worked the latency table, retirement through the
-stages, gather order, configuration changes, resets, scan and hold on the
-short hops.
+from the requirements and the changed sections of the Howse-EQ specification
+and the Howse-EQ interface. The review worked the latency table, retirement
+through the stages, gather order, configuration changes, resets, scan and
+hold on the short hops.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +214,7 @@ short hops.
        The block is built at two units, where the worst measured pulse
        (75) keeps one cycle to spare. The shortfall at three units stays
        as a known limit of that build option.
-     - workload (bin interval 5.00 cycles at two units)
+     - workload (bin interval 5.00 cycles at two units in run R13)
    * - R19
      - medium
      - The specification said the stage's data registers need no reset
@@ -234,12 +236,13 @@ short hops.
        register pass hold at the partition by about 690 ps whatever its
        real delay and clock skew.
      - Every partition input and output has a minimum delay, which is 0
-       except for the returns and scan outputs. Flat timing at FF then found
-       the returns short by 3.2 ps on the top's side, so the partition now
-       keeps them, and its scan outputs, 30 ps past its mean clock, which it
-       meets with about 20 ps to spare. The top's side of every port is
-       checked in all eight placed contexts at FF by flat timing and its
-       budget check.
+       except for the returns and scan outputs. Flat timing at FF in run R12
+       then found the returns short by up to 3.2 ps on the top's side, so
+       the partition now keeps them, and its scan outputs, 30 ps past its
+       mean clock, which it meets with about 20 ps to spare (the returns
+       change 52 to 54 ps after the mean in run R12). The top's side
+       of every port is checked in all eight placed contexts at FF by flat
+       timing and its budget check.
      - flat timing at FF, both modes, with the budget check
    * - R21
      - low
@@ -247,17 +250,19 @@ short hops.
        puts y of a bin at age 14 and ``rt_valid`` at 15, while
        ENGINE_LATENCY is 16.
      - No change to the design. The constant is what the partition does
-       and the bench measures (22 cycles port to port). The slot table
-       counts issue cycles, and the y path has one more register than its
-       row names.
-     - workload (bin latency 22 cycles)
+       and the testbench measures (22 cycles port to port in run R13). The
+       slot table counts issue cycles, and the y path has one more register
+       than its row names.
+     - workload (bin latency 22 cycles in run R13)
    * - R22
      - low
      - ``rst_n`` has no stage, so the partitions' reset ports are the only
        bus ports still driven across the die in one cycle.
-     - No stage. Flat timing of R11 gave ``rst_n`` 145 ps of margin over
-       its 60% budget in the worst context, and the budget check reports
-       it in all eight.
+     - No stage. Flat timing of run R11 gave ``rst_n`` 145 ps of margin over
+       its 60% budget in the worst context. With the stages in run R12 the
+       reset of ``u_engine4`` kept only 7.0 ps at 60% at SS, so the ``rst``
+       group takes 70% outside in the functional mode. Run R13 leaves it
+       78.7 ps, and the budget check reports it in all eight contexts.
      - flat timing, budget check of the ``rst`` group
    * - R23
      - low
@@ -266,10 +271,10 @@ short hops.
        that nothing inside the block samples ``scan_out`` and that
        ``scan_in`` reaches only scan inputs, not how a tester uses them.
      - The flow SDC times ``scan_en`` on ``clk`` with the whole core period,
-       so its tree meets the functional clock in the placed design. The
-       interface specification states that ``scan_out`` must not be
-       sampled while ``scan_en`` is low and that ``scan_en`` changes only
-       between shift and capture with the clocks running at the shift
+       so its tree meets the functional clock in the placed design.
+       The Howse-EQ interface (section Scan) states that ``scan_out`` must not
+       be sampled while ``scan_en`` is low and that ``scan_en`` changes
+       only between shift and capture with the clocks running at the shift
        period.
      - scan port check (both levels), scan shift simulation of every chain
 

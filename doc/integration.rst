@@ -130,9 +130,8 @@ top's registers at each site. The partitions' taps are reached early by the
 partition's insertion delay, so the top's registers and the partitions'
 registers see an edge at about the same time. Flat timing puts the mean
 arrival of the nine register groups within 31.7 ps of each other at SS and
-24.5 ps at FF. The SRAM clock
-pins hang on the partition's register tree. ``apb_pclk`` has a small tree of
-its own in the south strip.
+24.5 ps at FF. The SRAM clock pins hang on the partition's register tree.
+``apb_pclk`` has a small tree of its own in the south strip.
 
 The insertion delay of ``clk`` is given below for the rising edge, with the
 on-chip variation derates applied (early for the minimum, late for the
@@ -162,10 +161,9 @@ clock pin. The top has no view at the typical corner.
      - 81.2
      - 126.2 to 147.9
 
-The top's Liberty views carry the insertion
-delay of ``clk`` and ``apb_pclk`` as minimum and maximum clock tree paths,
-so a clock tree builder that reads them can balance the block against its
-neighbours.
+The top's Liberty views carry the insertion delay of ``clk`` and
+``apb_pclk`` as minimum and maximum clock tree paths, so a clock tree
+builder that reads them can balance the block against its neighbours.
 
 Resets
 ======
@@ -334,8 +332,8 @@ level has one SPEF.
 
 All corners have 5% on-chip variation on cells and wires, 35 ps of setup
 uncertainty and 8 ps of hold uncertainty. At these settings the top meets
-setup at SS by 55.0 ps and hold at FF by 9.3 ps, and the
-partition by 47.9 ps and 10.2 ps (R13). Flat timing of both levels
+setup at SS by 55.0 ps and hold at FF by 9.3 ps, and the partition by
+47.9 ps and 10.2 ps (R13). Flat timing of both levels
 together meets setup at SS by 42.2 ps and hold at FF by 10.3 ps in the
 functional mode, and every partition port keeps its budget in all eight
 places in both modes.

@@ -196,7 +196,8 @@ Bus layouts
 
 Every sample is a two's complement field with I below Q. The formats
 (12-bit samples with 11 fraction bits, 16-bit outputs and powers with 13
-fraction bits) are given in the specification (section Number formats).
+fraction bits) are given in the Howse-EQ specification (section Number
+formats).
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +283,7 @@ APB
 ===
 
 The APB slave is 32 bits wide and has no byte strobes. Every transfer has
-one wait state: in the first cycle of the access phase ``apb_pready`` is low
+one wait state. In the first cycle of the access phase ``apb_pready`` is low
 and in the second it is high, so a transfer takes three ``apb_pclk`` cycles
 from its setup phase. The one exception follows an APB reset and is given
 under Resets. A write takes effect at the edge that completes the
@@ -376,7 +377,8 @@ Registers
    * - DELTA.DELTA_EXP
      - Signed exponent, -32 to 31. An initialization sets P to 2^DELTA_EXP I,
        and every update stops dividing P by lambda once the bin's exponent
-       has reached DELTA_EXP (specification, section Exponent and bounded P).
+       has reached DELTA_EXP (Howse-EQ specification, section Exponent and
+       bounded P).
        A new value without an initialization changes only the latter.
    * - STATUS.INIT_BUSY
      - 1 from a write of CONTROL.INIT (or a core reset) until all eight
@@ -530,9 +532,9 @@ partition registers once and then uses as a synchronous reset.
    * - ``rt_wb_done``
      - out
      - 1
-     - One-cycle pulse from a flop when a bin has retired: its write-back is
-       complete, or in hold it has left the partition. Bins retire in the
-       order they were admitted
+     - One-cycle pulse from a flop when a bin has retired, that is, when its
+       write-back is complete or, in hold, when it has left the partition.
+       Bins retire in the order they were admitted
    * - ``rt_init_done``
      - out
      - 1
@@ -561,8 +563,8 @@ at most one earlier bin is still un-retired, no un-retired bin has the same
 address, no bin arrives during a walk, and ``cfg_*`` change only while the
 partition holds no bin. ``cfg_init`` comes no earlier than the ``cfg_*``
 values the walk uses. In return the partition retires each bin fast enough
-that a partition fed every OCCUPANCY cycles does not delay an admission (the
-specification shows this in section MAC slot table).
+that a partition fed every OCCUPANCY cycles does not delay an admission
+(Howse-EQ specification, section MAC slot table).
 
 Where requests meet
 ===================
@@ -674,8 +676,9 @@ Minimum reset length
 --------------------
 
 Each reset must be held for at least four ``apb_pclk`` cycles (40 ns) with
-both clocks running at their functional periods. A shorter reset, or one with a clock stopped, can leave
-a crossing with a stale level, and its outcome is not specified.
+both clocks running at their functional periods. A shorter reset, or one
+with a clock stopped, can leave a crossing with a stale level, and its
+outcome is not specified.
 
 The length follows from what the reset must clear. Flops with a synchronous
 reset clear at the first edge of their clock, which the asynchronously

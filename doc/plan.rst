@@ -213,9 +213,9 @@ the mantissa the difference Pn - k pi^H cancels. Two diagonal entries reach
 0 within three updates, P is no longer positive definite, and every lane's
 error power stays near 28,000 LSB (about 3.4) instead of returning below
 1 LSB. With the skip the exponent stops at DELTA_EXP = 2 and the bin goes
-on at its trained error. In three such runs the bin still
-recovered after 650 quiet updates (exponent 12) and was lost after 750, so
-without the skip about 2 ms of silence are enough to lose a bin.
+on at its trained error. In three such runs the bin still recovered after
+650 quiet updates (exponent 12) and was lost after 750, so without the skip
+about 2 ms of silence are enough to lose a bin.
 
 Reciprocal
 ----------
@@ -395,8 +395,8 @@ Write-back is therefore complete at age 74, and ``rt_wb_done`` pulses at
 takes it at 77. The bin after next arrives at 80 at the earliest, so it is
 admitted at 78, behind the broadcast register and the pair's broadcast
 stage. The two-bin limit therefore never holds back a partition fed every
-40 cycles, with one cycle to spare. The interleaving depends on the spacing, so
-we measured the worst ``rt_wb_done`` age in RTL simulation of the partition
+40 cycles, with one cycle to spare. The interleaving depends on the spacing,
+so we measured the worst ``rt_wb_done`` age in RTL simulation of the partition
 over constant spacings of 40 to 90 cycles. It is 75 at 40 to 47 cycles, 74
 at 48, 73 at 49 and about 57 from 50 to 90 and in runs with random gaps.
 The same runs compared every output, error power and final state with the
@@ -616,8 +616,8 @@ the gather's OR needs. The partitions clear their outputs at the second
 third, well inside the minimum reset length. Since the broadcast and the
 configuration pass the same stage, a configuration word still reaches a
 partition after its last bin has retired and before its next bin, and
-``cfg_init`` still arrives with the values the walk uses. Two partitions of a pair never
-return in the same cycle, for the same reason as at the gather.
+``cfg_init`` still arrives with the values the walk uses. Two partitions of a
+pair never return in the same cycle, for the same reason as at the gather.
 
 The stages delay what the top sees of a retirement. The retire counter now
 takes a ``rt_wb_done`` pulse one cycle later, and a bin leaves admission two
@@ -707,7 +707,7 @@ update chain rather than by the slots (section MAC slot table).
 The two pair stages take the spare cycles of the limit. Without them the
 broadcast and the returns crossed the die in one cycle from the partition's
 port register, and in the placed top 435 partition ports could not keep
-their budget (flat timing of R11): the returns of ``u_engine6`` and
+their budget (flat timing of R11). The returns of ``u_engine6`` and
 ``u_engine7`` needed 218 ps more than their 60% of the period, and the
 configuration of ``u_engine4`` and ``u_engine5`` 56 ps more. With a stage
 next to each pair, the partition's side of every bus port is a short hop,
@@ -829,15 +829,14 @@ root and the output FIFO sit at the west end of the trunk.
      - the partition's west edge in R0, 152.28 um
 
 The partition is 118.368 x 152.28 um, sized from the synthesized netlist
-(31,117 cells).
-The SRAM column sets the height. Three macros of 46.8 um with 4.8 um of
-halo between neighbours make 150.0 um, the core takes 556 rows of 0.27 um
-(150.12 um), and a margin of 1.08 um on each side brings the outline to
-152.28 um. The width then brings the cells (flops counted at the area of
-their scan twins), the taps and the SRAMs to 54% of the core. The three
-SRAMs (33.25 x 46.8 um each) take 4,668 um², 26% of the partition. The
-first estimate was 105 x 150 um, and the top grew with the partition to the
-outline above.
+(31,117 cells). The SRAM column sets the height. Three macros of 46.8 um
+with 4.8 um of halo between neighbours make 150.0 um, the core takes 556
+rows of 0.27 um (150.12 um), and a margin of 1.08 um on each side brings
+the outline to 152.28 um. The width then brings the cells (flops counted at
+the area of their scan twins), the taps and the SRAMs to 54% of the core.
+The three SRAMs (33.25 x 46.8 um each) take 4,668 um², 26% of the
+partition. The first estimate was 105 x 150 um, and the top grew with the
+partition to the outline above.
 
 Partitions route on M1 to M5. The top routes on M1 to M7, and over the
 partitions only on M6 and M7. M8 and M9 carry power.
@@ -1017,7 +1016,8 @@ scan ports the same in shift mode.
 Cell counts
 ===========
 
-These are the figures of the first synthesis, at ``MAC_UNITS`` = 2. They
+These are the figures of the first synthesis of the committed RTL (run
+R2), at ``MAC_UNITS`` = 2. They
 will move as timing is closed. Cell counts are estimates, and no function
 is cut or padded to meet them.
 
@@ -1048,10 +1048,11 @@ About 4,400 of these cells are inverters, one per flop. ASAP7 flops have
 only an inverted output, and synthesis keeps the polarity of every
 register.
 
-We estimated 26,000 cells a partition before synthesis. One MAC unit would bring the
-partition nearer that (about 27,000 cells), but it takes a bin every 10
-cycles at the top, which misses the target of one bin every 5 cycles. So
-``MAC_UNITS`` stays 2, and the partition stands above the estimate.
+We estimated 26,000 cells a partition before synthesis. One MAC unit would
+bring the partition nearer that (about 27,000 cells), but it takes a bin
+every 10 cycles at the top, which misses the target of one bin every 5
+cycles. So ``MAC_UNITS`` stays 2, and the partition stands above the
+estimate.
 
 The top's own logic was 8,816 cells when first synthesized flat, against
 11,000 estimated. The units below come from a run that keeps the hierarchy,
