@@ -7,9 +7,10 @@ are at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the
 specification's uncertainty. Until a clock tree exists they are taken with
 ideal clocks and estimated wires, so they are placement figures and not
 sign-off figures. Overflow is the global placer's final density overflow.
-From R8 on, slacks are sign-off's, with extracted parasitics and a
-built clock tree, and overflow is the global router's edges short of
-tracks.
+From R8 on, slacks are taken with extracted parasitics and a built clock
+tree, and overflow is the global router's edges short of tracks. They are
+sign-off's for R8, R9, R11 and R13, the flow's final report for R10, and
+flat timing of both levels for R12, on which no sign-off was run.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +144,7 @@ tracks.
      - flat +8.4
      - 0
      - flat +8.8
-     - 8 (build/dev4)
+     - 8
      - \-
      - 13,662 top cells synthesized
    * - R13
@@ -184,7 +185,8 @@ RTL freeze
 
 The RTL was frozen at commit c1aac45. Since then the pair stages
 (401c69a) and their return-data assertion (1a93d74) were added, called for
-by R11's flat timing and by the review of the stages. The partition's RTL
+by R11's flat timing and by the Howse-EQ design review (section Review of
+the bus stages). The partition's RTL
 has not changed since its R8 layout. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and its commit message
 names it.

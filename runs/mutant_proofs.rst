@@ -77,18 +77,17 @@ The proof itself is the tools' (``tools/mutant_equivalence.sh``). The
 mutant is synthesized, its netlist is proved equal to its own RTL, and
 then to the original RTL, both from 34 cycles of ``rst_n`` low with
 ``scan_en`` held at 0, within 900 s.
+Every proof in this record ran on the partition RTL of R13 with the scripts
+of commit 6c18f93, in ``build/mutants``.
 
 The check fails on a killed mutant
 ==================================
 
 Mutant 103 of the partition's control draw (``'~in_valid' inverted`` in
 the SRAM grant, caught by ``test=apb``) was run first. The synthesis step
-passed in 25 s, and the proof against the original ended in 125 s with
-``make`` failing::
-
-  original: exit 1 after 125 s: Verdict: NOT-EQUIVALENT (exit 1)
-  the designs differ at u_engine.u_pmem.u_ram.we_in in frame 242
-
+passed in 25 s. The proof against the original ended in 125 s with exit 1
+and a verdict of not equivalent, with the designs differing at
+``u_engine.u_pmem.u_ram.we_in`` in frame 242, and ``make`` failed.
 Run again through ``make mutant-proofs``, it failed in 92 s and the target
 exited 2.
 
@@ -183,21 +182,21 @@ every mutant.
      - open, no answer
      - 718
 
-No survivor was proved. The checker pairs the registers of both designs
-and searches for a relation between them that holds from the reset, and
-each of these mutants needs an invariant of the design that it does not
-find. Mutant 104 is the plainest case. Its ``a_re_q`` loads in every
-cycle instead of only with ``op_valid``, so the two designs agree on it
-only in the cycles in which ``op_valid_q`` is high, which is where the
-products are used. Proved on the MAC unit alone, with every input free, it
-still ended without a relation after 445 s, and after 555 s with
-``unset_registers: chosen_after_reset``. The sequencer's mutants (12, 13,
-17, 18, 30, 97, 101) rest on facts about the order of bins, such as that a
-newer bin never has a write pending while the older one has none. Mutants
-7, 15 and 95 rest on what extra or earlier edges of the update clocks load,
-and mutant 112 on the reciprocal's valid pipeline being flushed by the
-clock that runs during reset. In none of these runs did the checker find
-an input sequence on which the designs part.
+No survivor was proved. The checker pairs the registers of both designs and
+searches for a relation between them that holds from the reset, and each of
+these mutants needs an invariant of the design that it does not find.
+Mutant 104 is the plainest case. Its ``a_re_q`` loads in every cycle
+instead of only with ``op_valid``, so the two designs agree on it only in
+the cycles in which ``op_valid_q`` is high, which is where the products are
+used. Proved on the MAC unit alone, with every input free, it still ended
+without a relation after 445 s, and after 555 s with the registers that
+reset leaves unset given values chosen after the reset. The sequencer's
+mutants (12, 13, 17, 18, 30, 97, 101) rest on facts about the order of
+bins, such as that a newer bin never has a write pending while the older
+one has none. Mutants 7, 15 and 95 rest on what extra or earlier edges of
+the update clocks load, and mutant 112 on the reciprocal's valid pipeline
+being flushed by the clock that runs during reset. In none of these runs
+did the checker find an input sequence on which the designs part.
 
 Mutant 101 (the train flag of context 1 follows ``in_train`` in every
 cycle) was first run without the rule on ``bc_train``, and differed at
@@ -227,9 +226,9 @@ What was not checked
 
 - The wrapper's rules come from the interface document and the ingress
   RTL. That the top keeps them was not proved.
-- ``golden_x: dont_care`` was used, as in the project's own equivalence
-  check, because the partition's reference holds unknown values where an
-  index is not covered by a case.
+- Unknown values of the reference were taken as don't-care, as in the
+  project's own equivalence check, because the partition's reference holds
+  unknown values where an index is not covered by a case.
 - Mutants 7, 12, 13, 95, 15 and 17 were run with the first wrapper only,
   which let the train flag change while bins were held and kept the
   configuration from changing in the cycle of a bin. None of them ended

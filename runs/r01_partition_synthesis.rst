@@ -2,14 +2,29 @@
 R1 and R2: first partition synthesis
 =====================================
 
-The first synthesis of the complete partition RTL (R1, an RTL revision that
-was reworked before its first commit) gave 35,517 cells and 4,625
-registers, 9,368 um² with the SRAMs. The committed RTL (R2, commit
-25dc1da) gives 31,117 cells and 4,415 registers, 8,838 um², about 19% LVT
-and no SLVT, against the estimate of about 26,000 cells.
+R1 synthesized the complete partition RTL in a revision that was reworked
+before its first commit. R2 synthesized the committed RTL (commit 25dc1da).
+Both came out above the estimate of about 26,000 cells.
 
-The cells split as below (a run that keeps the hierarchy, so the rows add
-to a little more than the flat total).
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells
+     - Registers
+     - Area with the SRAMs (um²)
+   * - R1
+     - 35,517
+     - 4,625
+     - 9,368
+   * - R2
+     - 31,117
+     - 4,415
+     - 8,838
+
+R2 has about 19% LVT cells and no SLVT. Its cells split as below, from a
+run that keeps the hierarchy, so the rows add to a little more than the
+flat total.
 
 .. list-table::
    :header-rows: 1
@@ -36,9 +51,9 @@ that equivalence and the sign-off register check can pair flops by name.
 We kept ``MAC_UNITS`` at 2. One unit would take about 4,000 cells off and
 land near the estimate, but a partition would then take a bin every 80
 cycles and the block one bin every 10 cycles, which misses the throughput
-target of one bin every 5 cycles. The count is an estimate, so no function
-was cut or padded to meet it, and the specification's cell-count section
-gives these figures.
+target of one bin every 5 cycles. The count is an estimate, and no function
+was cut or padded to meet it. The Howse-EQ specification gives these
+figures in section Cell counts.
 
 R2's synthesis estimate was a worst slack of -38.4 ps before any repair, on
 the reciprocal's first Newton step, the partial products of a MAC unit and

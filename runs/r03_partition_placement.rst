@@ -11,8 +11,9 @@ the netlist.
 The core is sized from the netlist. The SRAM column sets the height
 (three macros of 46.8 um with their halos, 556 rows), and the width brings
 cells, taps and SRAMs to 54% of the core. That gives 118.368 x 152.28 um
-against the plan's 105 x 150 um, because the partition has 31,117 cells
-rather than 26,000. The SRAMs stand in a column at the east edge in R0
+against the first estimate of 105 x 150 um (Howse-EQ specification,
+section Floorplan), because the partition has 31,117 cells rather than
+26,000. The SRAMs stand in a column at the east edge in R0
 with ``u_pmem`` in the middle, and the 442 ports are on the west edge.
 
 ::
@@ -38,10 +39,10 @@ Four problems were found and fixed on the way:
 - The plain flops cannot be swapped for scan flops in place, since the pin
   counts differ, so each is recreated under its own name.
 
-Placed slack at SS is +48.6 ps with ideal clocks, inside the issue's
-bound of 5% of the period (-59 ps). No clock tree has been built, so hold
-(+1.0 ps at FF) and the port budgets after the tree are not judged yet.
-Early sign-off on this DEF passes lock, taps, sdc, constrained and
+Placed slack at SS is +48.6 ps with ideal clocks, inside the bound of 5% of
+the period (-59 ps) allowed at placement. No clock tree has been built, so
+hold (+1.0 ps at FF) and the port budgets after the tree are not judged
+yet. Early sign-off on this DEF passes lock, taps, sdc, constrained and
 exceptions::
 
   PASS  placement    2 of 2 items passed, 5 s

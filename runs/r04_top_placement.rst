@@ -15,8 +15,8 @@ reached detailed placement with WNS -310 ps and TNS -4.4 ns, on
 ``u_engine4`` to ``scan_out[9]`` and ``rst_n`` to ``u_engine5``. Both
 paths ran through the stand-in arcs, so the figure said nothing about the
 top's own logic. We also tried placement regions for the spines, trunk and
-corner region: with regions on the flops only, wirelength rose 8% and the
-routing hot spot 14%, so they were left out.
+corner region. With regions on the flops only, wirelength rose 8% and the
+routing hot spot 14%, and the regions were left out.
 
 R5 and R6 (commit 2ab6862) use the abstract and the slow and fast views
 written from the placed partition of R3, each view in a session with one
@@ -45,9 +45,13 @@ The floorplan check passes all 21 items on R6, for example::
   PASS  plain channels: 5 channels, widest 11.988 um (limit 12.0)
   PASS  scan chains: 18 complete chains from scan_in to scan_out (target 18)
 
-Still open: the partition views come from an unrouted partition with ideal
-clocks (its clock pin shows 1.8 pF and a minimum pulse width of 1.95 ns,
-which a routed partition with a tree will not have), the top has no clock
-tree, and a trial global route on M2 to M7, outside the flow, left 11
-overflowed edges at 7.9% usage. The scan chains run west to east, which
-leaves long wires from ``scan_in`` and to ``scan_out``.
+Still open after R6:
+
+- The partition views come from an unrouted partition with ideal clocks.
+  Its clock pin shows 1.8 pF and a minimum pulse width of 1.95 ns, which a
+  routed partition with a tree will not have.
+- The top has no clock tree.
+- A trial global route on M2 to M7, outside the flow, left 11 overflowed
+  edges at 7.9% usage.
+- The scan chains run west to east, which leaves long wires from
+  ``scan_in`` and to ``scan_out``.

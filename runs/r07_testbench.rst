@@ -12,8 +12,8 @@ A transfer that starts in the first ``apb_pclk`` cycle after
 ``apb_presetn`` rises meets the synchronized reset, which is released two
 edges after the pin, so ``apb_pready`` stays low for one or two more
 cycles. The RTL is right to refuse a transfer while its logic is in reset,
-and the interface document had simply not said so. The document now
-gives the bound (up to two more wait states) and the testbench checks it
+but the Howse-EQ interface did not say so. The document now gives the
+bound (up to two more wait states) and the testbench checks it
 (commit bdf91de). All nine runs then passed, in about 2 s of simulation
 and 20 s with the build::
 

@@ -8,8 +8,8 @@ netlist to GDS.
 .. image:: rls_engine_routed.png
    :width: 360
 
-R7 stopped at global routing: the router found no access point on 1,563
-SRAM pins. The macro script had put the SRAM corners on M4 tracks, but the
+R7 stopped at global routing, because the router found no access point on
+1,563 SRAM pins. The macro script had put the SRAM corners on M4 tracks, but the
 pin centres sit 0.060 um above the corner, so every pin lay a quarter pitch
 off its track. The script now places the SRAMs so that the pin centres lie
 on the tracks, and the placement check tests the pins rather than the
@@ -58,11 +58,11 @@ The first whole sign-off run (R8) passed every timing, layout and deck
 item. It failed on the pending rows that had become stale and on gate-level
 simulation. The testbench had judged an output at the first clock edge,
 before any reset had acted, which a random start state breaks. With the
-bench fixed (commit d749165) gate-level simulation passes all 18
-runs. R9 (commit d749165) is the whole run on the same layout with the pending
-rows of the partition removed. It gives SIGNOFF PASS with 27 checks passed
-and the rest not applicable; ``rls_engine_signoff.txt`` beside this file has
-its summary, and ``runs/signoff.csv`` its recorded figures::
+bench fixed (commit d749165) gate-level simulation passes all 18 runs. R9
+(commit d749165) is the whole run on the same layout with the pending rows
+of the partition removed. It gives SIGNOFF PASS with 27 checks passed and
+the rest not applicable. Its summary is in ``rls_engine_signoff.txt``
+beside this file, and its recorded figures are in ``runs/signoff.csv``::
 
   setup/func/SS   +49.1 ps   g_mac[0].u_cmac.re_im_q[1] to g_mac[0].u_cmac.acc_im[32]
   hold/func/FF    +10.9 ps   u_sequencer.issue_op[55] to g_mac[1].u_cmac.shift_p_q[1]/SI

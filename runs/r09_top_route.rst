@@ -17,7 +17,8 @@ partition's own slack, and the slow view carries the insertion delay as
 clock tree path arcs of 244 to 302 ps on ``clk``. The tree builder takes
 those arcs into account, so it reaches each partition's clock pin about
 one insertion delay ahead of the top's registers. The trunk and branches
-are the builder's own. The hand-placed trunk of the plan was not built.
+are the builder's own. The hand-placed trunk of the Howse-EQ specification
+(section Clocks, resets and scan) was not built.
 
 The first tree gave WNS -302.9 ps, TNS -104 ns, all on ``scan_en`` into
 ``apb_pclk`` registers. The crossing bound (``set_max_delay

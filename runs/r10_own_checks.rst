@@ -61,7 +61,7 @@ and hold slack stayed the same::
 With ``source /opt/signoff/sdc.tcl`` put at the head of a copy it stopped
 before reading it (``still depends on other files``). Its first version
 also failed on a real SDC, the top's shift mode at SS, which is described
-in the hand-off record.
+in the record Hand-off set from R11.
 
 Hand-off GDS check (``scripts/check_gds.py``). On a copy of the top's GDS
 with one shape taken off layer 20/0 of ``rls_engine`` it exited 1

@@ -96,8 +96,8 @@ flow (-12.0 ps, and -21 ps flat) were tried and not kept.
 Flat timing
 -----------
 
-``make release-flat-timing`` found one violation that the top's view
-based timing and sign-off do not see::
+``make release-flat-timing`` found one violation that the top's view-based
+timing and sign-off do not see::
 
   func  SS: setup WNS -1.7 TNS -1.7, hold WNS 29.4    FF: setup WNS 216.3, hold WNS 10.3
   shift SS: setup WNS 4411.0, hold WNS 29.4           FF: setup WNS 4950.2, hold WNS 10.3
@@ -114,10 +114,28 @@ Flat timing counts the output budgets from the mean clock arrival of every
 register, the partitions' flops and SRAMs included, and that mean is 34 ps
 earlier than the mean of the top's own registers, which the top's flow
 and sign-off use. Each of the four scan outputs of ``u_engine4`` and
-``u_engine5`` reads 33.7 to 33.9 ps worse flat: ``scan_out[8]`` +32.0 ps
-by the views and -1.7 ps flat, ``scan_out[9]`` +42.6 and +8.7,
-``scan_out[10]`` +56.6 and +22.8, ``scan_out[11]`` +56.0 and +22.3. A
-setup ECO on the routed top, with those four outputs held to a budget
+``u_engine5`` reads 33.7 to 33.9 ps worse flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Setup at SS by the views (ps)
+     - Setup at SS flat (ps)
+   * - ``scan_out[8]``
+     - +32.0
+     - -1.7
+   * - ``scan_out[9]``
+     - +42.6
+     - +8.7
+   * - ``scan_out[10]``
+     - +56.6
+     - +22.8
+   * - ``scan_out[11]``
+     - +56.0
+     - +22.3
+
+A setup ECO on the routed top, with those four outputs held to a budget
 45 ps tighter, found no move that gained on ``scan_out[8]`` (five
 BUFx12f on M7 after the partition's own output buffer), so it is not part
 of the flow. The miss stays open.
@@ -126,8 +144,9 @@ Supply drop at the bumps
 ------------------------
 
 The top's drop analysis now feeds each rail at its bumps, every 50 um on
-its M9 straps, as the plan describes, instead of at the M9 pin shapes. On
-R10, with the same grid, the drop rose but stays under the top's 2%::
+its M9 straps, as section Power grid and IR drop of the Howse-EQ
+specification describes. It fed them at the M9 pin shapes before. On R10,
+with the same grid, the drop rose but stays under the top's 2%::
 
   M9 pin shapes   VDD 1.37%, VSS 1.42%
   bumps           VDD 1.57% (11.0 mV at u_engine3), VSS 1.72% (12.1 mV at u_engine2)
@@ -167,12 +186,12 @@ has slack to spare::
      - several
 
 The partition's own run leaves 185 to 237 ps of slack on these ports. A
-return register on all eight paths, which the plan keeps two spare cycles
-of latency for, or budgets of about 77 to 79% on the returns would close
-the returns, and budgets of about 65% would close the configuration,
-broadcast and scan inputs. The scan outputs need about 87% of the period
-outside, against 76% that the partition could give. None of these changes
-is made yet.
+return register on all eight paths, for which the specification keeps two
+spare cycles of latency (section Latency and throughput), or budgets of
+about 77 to 79% on the returns would close the returns, and budgets of
+about 65% would close the configuration, broadcast and scan inputs. The
+scan outputs need about 87% of the period outside, against 76% that the
+partition could give. None of these changes is made yet.
 
 One re-budgeting was tried in a scratch copy and not kept: 67% outside on
 the broadcast, configuration and scan inputs, 80% on the returns, and the
@@ -235,5 +254,5 @@ checkout. From a clean checkout of 304a757, ``make release-top`` took both
 levels from the RTL to GDS in 4 minutes 8 seconds. Its DEF files and
 netlists are the same as R11's, byte for byte, and its GDS files are the
 same size and differ in about 1,200 bytes of timestamps. The sign-off runs
-were not repeated on that build. The hand-placed clock trunk of the plan
-is not built.
+were not repeated on that build. The hand-placed clock trunk of the
+specification (section Clocks, resets and scan) is not built.

@@ -34,7 +34,7 @@ Pair stages
 A register stage per partition pair in each direction (``pair_stage``) takes
 the two spare cycles of the latency limit. The workload run measures 22
 cycles port to port (limit 24), and every bench run stays bit-exact.
-Placing the 1,752 stage registers took four layouts:
+Placing the 1,752 stage registers took five layouts:
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +51,7 @@ Placing the 1,752 stage registers took four layouts:
      - 168,403 tracks
      - 1,446 gather cells in a channel that partitions bound on M1 to M5
    * - a region for each direction, over its ports' span
-     - GRT-0232, 2,550 nets across 19 um of trunk
+     - stopped on congestion, 2,550 nets across 19 um of trunk
      - the returns of ``u_stage0`` and the broadcast of ``u_stage1`` still
        met at the trunk
    * - no region
@@ -70,17 +70,17 @@ Budgets by group
 ----------------
 
 The budgets are now one table by port group, read by the partition's SDC,
-its sign-off configuration and flat timing. With 60% everywhere, flat timing
-of the first staged top passed setup and hold in both modes but found 46
-returns of ``u_engine6`` and ``u_engine7`` short on the hold side at FF, by
-up to 3.2 ps. The stage register that takes a return is clocked after the
-partition's mean, and the budget let the partition change its outputs at
-that mean. In every placed context the returns change 53 ps after the mean
-at FF, so the table gained a hold term: the partition keeps its returns
-30 ps. A first try with 20 ps left 2.4 ps on that side and 7.0 ps on the
-reset of ``u_engine4`` at SS, whose haul from the south strip has no stage.
-The reset goes to one register beside its port, so it now takes 70%
-outside.
+its sign-off configuration and flat timing. With 60% everywhere, flat
+timing of the first staged top passed setup and hold in both modes but
+found 46 returns of ``u_engine6`` and ``u_engine7`` short on the hold side
+at FF, by up to 3.2 ps. The stage register that takes a return is clocked
+after the partition's mean, and the budget let the partition change its
+outputs at that mean. In every placed context the returns change 53 ps
+after the mean at FF. The table therefore gained a hold term, by which the
+partition keeps its returns 30 ps. A first try with 20 ps left 2.4 ps on
+that side and 7.0 ps on the reset of ``u_engine4`` at SS, whose haul from
+the south strip has no stage. The reset goes to one register beside its
+port, so it now takes 70% outside.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +118,7 @@ outside.
 The middle column is ``build/dev4``, the last ``build/release`` at 0d0ec7e.
 Shift mode passed every check at both corners in both staged builds. The
 top's setup slack moves by 15 ps between builds that differ only in the
-partition's views, which is the chaos that R11 described.
+partition's views, which is the swing that R11 described.
 
 Floorplan in Python
 -------------------

@@ -15,11 +15,12 @@ Clock trunk
 In R11 the tree builder's tree reached the partitions through the
 insertion-delay arcs of their views, and the mean register arrivals of the
 nine groups (eight partitions and the top's own registers) spread over
-46.3 ps at SS. ``clock_trunk.tcl`` now builds the plan's trunk: placed
-buffers up the west spine and along the trunk channel on M6 and M7, a site
-for each partition pair in its spine with one tap for the two partition
-pins and one for the pair stage's registers, and sites at the junction, the
-west end of the trunk and the corner region. ``cts_repair.tcl`` pads and
+46.3 ps at SS. ``clock_trunk.tcl`` now builds the trunk of the Howse-EQ
+specification (section Clocks, resets and scan). Placed buffers run up the
+west spine and along the trunk channel on M6 and M7. Each partition pair
+has a site in its spine with one tap for the two partition pins and one for
+the pair stage's registers, and more sites serve the junction, the west
+end of the trunk and the corner region. ``cts_repair.tcl`` pads and
 sizes the early taps until the estimated mean below each tap meets the
 latest at SS (10 rounds, 663.4 to 666.3 ps in the estimate).
 
@@ -46,16 +47,16 @@ latest at SS (10 rounds, 663.4 to 666.3 ps in the estimate).
      - 197.3
      - 188.6
 
-The R11 means come from the same flat timing on a rebuild of R11; flat
-timing has reported the top's mean itself since bbb3b3d. The aim of 30 ps
-is missed by 1.7 ps. The balance works on the placed tree with estimated
-wires, and after routing the top's registers come out 10 to 30 ps earlier
-against the partitions than the estimate said, so the top's mean is the low
-one. The far row (``u_engine4`` and ``u_engine5``) and the southeast pair
-are 15 to 22 ps earlier than the lower rows of the west spine. At FF the
-spread is 24.5 ps. The staged top needed 4,346 hold buffers after global
-routing with the tree builder's tree (``build/dev4``) and 2,408 with the
-trunk.
+The R11 means come from the same flat timing on a rebuild of R11. Flat
+timing has reported the top's mean itself since bbb3b3d. The
+specification's aim of 30 ps is missed by 1.7 ps. The balance works on the
+placed tree with estimated wires, and after routing the top's registers
+come out 10 to 30 ps earlier against the partitions than the estimate said,
+so the top's mean is the low one. The far row (``u_engine4`` and
+``u_engine5``) and the southeast pair are 15 to 22 ps earlier than the
+lower rows of the west spine. At FF the spread is 24.5 ps. The staged top
+needed 4,346 hold buffers after global routing with the tree builder's tree
+(``build/dev4``) and 2,408 with the trunk.
 
 Long nets
 ---------
@@ -63,10 +64,10 @@ Long nets
 Repair after global routing added about 5,300 buffers on nets into and
 over the partitions in every build since R10, and the top's setup moved by
 up to 100 ps between builds that differed in unrelated changes. No slew,
-capacitance or fanout limit asked for them: they were the layout tool's
+capacitance or fanout limit asked for them. They were the layout tool's
 noise cures, which sharpen every edge slower than 72 ps at SS on nets
-among hardened blocks and cut long wires (RSZ-9972). Their setup cost, up
-to 230 ps, was then won back by resizing, in a different way each time.
+among hardened blocks and cut long wires. Their setup cost, up to 230 ps,
+was then won back by resizing, in a different way each time.
 They are now off (``tools/layout_settings.tcl``), and the repair after
 global routing adds 3 buffers.
 
@@ -98,14 +99,15 @@ the whole period, and the layers of those nets are left to the router.
      - +10.3
      - +10.3
 
-Repeatability: the release build was run again from its clock-tree
+To test repeatability, the release build was run again from its clock-tree
 database with one unrelated flop (``u_apb_regs.apb_prdata[15]``) moved by
 one site. Flat setup at SS went from +42.2 to +35.9 ps, flat hold at FF
 stayed at +10.3 ps, and the worst hold margin of the returns' budget went
 from 4.4 to 2.4 ps. The same move before placement repair was undone by
 legalization and changed nothing. R11 moved by up to 100 ps between such
-builds, so the cause is gone, but a few picoseconds is not yet reached at
-SS: the detailed router and the hold repair still differ.
+builds, so the cause is gone. Repeatability within a few picoseconds is
+not yet reached at SS, because the detailed router and the hold repair still
+differ.
 
 Budgets and flat timing
 -----------------------
