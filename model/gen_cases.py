@@ -282,7 +282,7 @@ class Case:
             self.bin(index, self.word(index, styles.get(index, "normal")), frame_start and index == first)
 
     def indices(self, order, frame_start_at=(0,)):
-        """Bins in a given index order; frame_start_at lists positions within order."""
+        """Bins in a given index order, with frame starts at the positions in frame_start_at."""
         for position, index in enumerate(order):
             self.bin(index, self.word(index), position in frame_start_at)
 
@@ -313,7 +313,7 @@ class Case:
 
 
 def check_sequence(case, width=8):
-    """Bins 0 to width - 1 twice, then 511; the second visits show lambda, delta and train.
+    """Bins 0 to width - 1 twice, then 511, where the second visits show lambda, delta and train.
 
     The early restart makes the second visit of each bin follow its first
     update, and bin 511 closes the frame so that a later change applies at once.
@@ -434,7 +434,7 @@ def config(folder):
     case.settle()
     case.read(STATUS, 0, INIT_BUSY | CFG_BUSY)
 
-    # Frame 4 pauses in mid-frame; the change written then waits for frame 5
+    # Frame 4 pauses in mid-frame, and the change written then waits for frame 5
     def pause_mid_frame():
         case.action(DRAIN)
         case.write(LAMBDA, LAMBDA_ODD)
@@ -494,7 +494,7 @@ def projection(case, width=128):
 
 
 def interrupted_frame(case, kind, reset_at, filler, cycles, picoseconds):
-    """A frame cut by a reset in mid-traffic; the source goes on to the bin after the filler."""
+    """A frame cut by a reset in mid-traffic, after which the source goes on to the bin after the filler."""
     resume = len(case.bins) + reset_at + filler
     case.frame(last=reset_at + filler - 1,
                hooks={reset_at: lambda: case.reset(kind, cycles, picoseconds, resume=resume)})
@@ -551,7 +551,7 @@ def reset_apb(case):
     case.program(LAMBDA_SLOW, 0x3F, TRAIN | INIT)
     case.settle()
 
-    # Mid-traffic: the open frame keeps the programmed values, the next one gets the reset values
+    # A reset in mid-traffic leaves the open frame at the programmed values and the next at the reset values
     case.frame()
 
     def mid_traffic():
@@ -709,7 +709,7 @@ def restart(folder):
     case.write(STATUS, ORDER_ERR)
     case.action(WAIT_APB)
 
-    # A frame without its start; every bin of it is an order error, so the clear waits for the last one
+    # A frame without its start, in which every bin is an order error, so the clear waits for the last one
     case.frame(last=63, frame_start=False)
     case.action(DRAIN)
     case.action(PAUSE, arg=1000)

@@ -262,7 +262,7 @@ class Block:
         self.bins = [BinState(self.config.delta_exp) for _ in range(512)]
 
     def step(self, index, data):
-        """data is the 192-bit bin_in_data word; returns (eq_out_data, error powers)."""
+        """Steps one bin with its 192-bit bin_in_data word and returns (eq_out_data, error powers)."""
         samples = unpack_complex(data, 12, 8)
         x, d = samples[:4], samples[4:]
         y, power = process_bin(self.bins[index], x, d, self.config)

@@ -1,11 +1,11 @@
-"""Checks of the reference model: convergence, reciprocal accuracy, bounded P."""
+"""Unit tests of the reference model."""
 
 import random
 import unittest
 
 import rls_model as m
 
-# Figures that the specification states
+# Pass limits
 CONVERGENCE_RATIO = 10      # error power falls by at least 10 dB on every lane
 RECIPROCAL_ERROR_LSB = 1.0
 
@@ -68,6 +68,15 @@ class Reciprocal(unittest.TestCase):
             worst = max(worst, abs(m.newton_reciprocal(mantissa) - exact))
         self.assertLessEqual(worst, RECIPROCAL_ERROR_LSB)
 
+    def test_second_correction_fits_three_bits(self):
+        # The RTL keeps only the three low bits of the second Newton-Raphson correction
+        for mantissa in range(1 << 15, 1 << 16):
+            estimate = m.RECIP_SEED[(mantissa >> 9) & 63] << 8
+            for _ in range(2):
+                correction = (2 << 16) - ((mantissa * estimate) >> 15)
+                estimate = (estimate * correction) >> 16
+            self.assertIn(correction - (1 << 16), range(8), f"mantissa {mantissa:#x}")
+
     def test_saturates_near_zero(self):
         for alpha in (-(1 << 30), -1, 0, 1, m.ALPHA_FLOOR - 1):
             self.assertEqual(m.reciprocal(alpha), ((1 << 15) - 1, 7))
@@ -88,14 +97,18 @@ class BoundedP(unittest.TestCase):
             self.assertLess(mean, 4, f"lane {lane} did not recover")
 
     def test_unbounded_p_would_not_recover(self):
-        # Without the bound the exponent would wrap a 6-bit field after about
-        # 1,100 frames, so the bound is what keeps the bin usable.
+        # Without the bound, quiet bins take the exponent from 2 to its limit of 31
+        # in 1,277 updates, and the bin then stays far from the recovery above.
         config = m.Config(delta_exp=m.EXP_MAX)
         state = m.BinState(2)
+        channel, rng = fixed_channel(seed=1)
+        training_run(state, channel, rng, 50, config)
         for _ in range(3000):
             m.process_bin(state, [(0, 0)] * 4, [(0, 0)] * 4, config)
         self.assertEqual(state.exponent, m.EXP_MAX)
-
+        powers = training_run(state, channel, rng, 200, config)
+        for lane, mean in enumerate(lane_means(powers[-100:])):
+            self.assertGreater(mean, 100, f"lane {lane} recovered without the bound")
 
 if __name__ == "__main__":
     unittest.main()

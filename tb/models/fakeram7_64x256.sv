@@ -10,7 +10,7 @@ module fakeram7_64x256 (
 
   reg [255:0] mem [0:63];
 
-  // Read data changes only on a read; a write leaves it as it was
+  // Read data changes only on a read and holds through a write
   always @(posedge clk) begin
     if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;
