@@ -8,7 +8,7 @@ include tools/tools.mk
 .PHONY: synth-rls_engine gpl-rls_engine place-rls_engine route-rls_engine final-rls_engine views-rls_engine equiv-rls_engine early-rls_engine \
   bench-rls_engine mutants-howse_eq mutants-rls_engine synth-howse_eq plan-howse_eq gpl-howse_eq place-howse_eq route-howse_eq final-howse_eq partition-snapshot flat-timing early-howse_eq bench-howse_eq \
   floorplan-check scan-sim-rls_engine scan-sim-howse_eq scan-ports-rls_engine scan-ports-howse_eq xcheck-howse_eq \
-  model-test ci mutant-proof mutant-proofs
+  model-test bound-study ci mutant-proof mutant-proofs
 
 design_files = $(shell python3 -c 'import json; print(*json.load(open("designs/$(1).json"))["files"])')
 
@@ -315,6 +315,10 @@ xcheck-howse_eq:
 # Bit-exact model
 model-test:
 	cd model && python3 -m unittest -v test_model test_rls_model
+
+# Zero-input study of the bounded P, outside CI
+bound-study:
+	cd model && python3 bound_study.py
 
 # Release: both levels from the RTL to GDS, sign-off of each, and the project's own checks
 # The partition is built in build/flow and the top, against a snapshot of the routed

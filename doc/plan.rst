@@ -204,17 +204,21 @@ much smaller P, its exponent is below DELTA_EXP, and it is divided by lambda
 as usual.
 
 The limit matters because a 16-bit mantissa cannot recover from a large P.
-We checked this with the model on one bin trained on a fixed channel (60
-updates, exponent -3) and then given zero input. Without the skip, 700
-quiet updates (700 frames, about 2.1 ms at full rate) raise the exponent to
-13. When the signal returns, lambda 2^-E is 1,008 LSB against an alpha' of
-5 to 7 million, so the update removes the x direction from P whole, and in
-the mantissa the difference Pn - k pi^H cancels. Two diagonal entries reach
-0 within three updates, P is no longer positive definite, and every lane's
-error power stays near 28,000 LSB (about 3.4) instead of returning below
-1 LSB. With the skip the exponent stops at DELTA_EXP = 2 and the bin goes
-on at its trained error. In three such runs the bin still recovered after
-650 quiet updates (exponent 12) and was lost after 750, so without the skip
+The model study ``make bound-study`` trains one bin on a fixed channel (60
+updates, exponent -3), gives it zero input and then the signal again, for
+three seeds. Without the skip, 700 quiet updates (700 frames, about 2.1 ms
+at full rate) raise the exponent to 13. When the signal returns, lambda
+2^-E is 1,008 LSB against an alpha' of 5.6 to 7.2 million, so the update
+removes the x direction from P whole, and in the mantissa the difference
+Pn - k pi^H cancels. In the fourth update all four diagonal entries fall by
+two to three orders of magnitude. In two of the three runs one of them
+turns negative a few updates later, and every lane's error power then stays
+near 30,000 LSB (about 3.7) instead of returning to the trained 0.8 to 2.4 LSB.
+The third bin recovers. With the skip the exponent stops at DELTA_EXP = 2
+and every bin goes on within 0.1 LSB of its trained error. Over six seeds
+every bin still recovered after 650 quiet updates (exponent 12) and every
+bin was lost after 850. In between the outcome depends on the signal, and
+one bin that was lost after 750 recovered after 800. So without the skip
 about 2 ms of silence are enough to lose a bin.
 
 Reciprocal
