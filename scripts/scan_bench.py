@@ -291,7 +291,8 @@ def bench(design, top, chains, extra, clocks, ones, flops):
     module = design.modules[top]
     lines = ["`timescale 1ns/1ps", "module scan_tb;", ""]
     count = len(chains)
-    cycles = max(chain["length"] for chain in chains) + extra
+    longest = max(chain["length"] for chain in chains)
+    cycles = longest + (longest if extra is None else extra)
     lengths = ", ".join(str(chain["length"]) for chain in chains)
     parities = ", ".join(str(chain["inversions"] % 2) for chain in chains)
     lines += [
@@ -407,7 +408,9 @@ def main():
     parser.add_argument("--macro-model", action="append", default=[])
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--high", action="append", default=[], help="input held at 1")
-    parser.add_argument("--extra", type=int, default=100, help="shift cycles beyond the longest chain")
+    parser.add_argument("--extra", type=int,
+                        help="shift cycles beyond the longest chain, by default its length, so that every "
+                        "chain is loaded and unloaded in full")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
