@@ -213,8 +213,8 @@ removes the x direction from P whole, and in the mantissa the difference
 Pn - k pi^H cancels. In the fourth update all four diagonal entries fall by
 two to three orders of magnitude. In two of the three runs one of them
 turns negative a few updates later, and every lane's error power then stays
-near 30,000 LSB (about 3.7) instead of returning to the trained 0.8 to 2.4 LSB.
-The third bin recovers. With the skip the exponent stops at DELTA_EXP = 2
+near 30,000 LSB (about 3.7) instead of returning to the trained 0.8 to
+2.4 LSB. The third bin recovers. With the skip the exponent stops at DELTA_EXP = 2
 and every bin goes on within 0.1 LSB of its trained error. Over six seeds
 every bin still recovered after 650 quiet updates (exponent 12) and every
 bin was lost after 850. In between the outcome depends on the signal, and
