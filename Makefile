@@ -366,10 +366,10 @@ bump-sources: release-top
 	git diff --exit-code signoff/howse_eq.bumps.toml
 
 signoff-rls_engine: $(ENGINE_RESULTS)/6_final.gds
-	signoff run signoff/rls_engine.toml -j $(SIGNOFF_JOBS) --out build/signoff/rls_engine
+	signoff run signoff/rls_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --out build/signoff/rls_engine
 
 signoff-howse_eq: release-top bump-sources
-	signoff run signoff/howse_eq.toml -j $(SIGNOFF_JOBS) --out build/signoff/howse_eq
+	signoff run signoff/howse_eq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --out build/signoff/howse_eq
 
 # Hand-off set for chip integration, taken from the release build as it stands
 # Nothing is rebuilt here, so release-top and release-flat-timing must have run.
@@ -469,6 +469,9 @@ handoff-views-%:
 	  { tail -40 $(call flow_logs,howse_eq)/views_$*.log; exit 1; }
 	grep -hE '^(Worst slack|Timing view|Abstract)' $(call flow_logs,howse_eq)/views_$*.log
 
+# The release applies sign-off's release bars, so that any open item fails, and
+# writes each level's figures to runs/signoff.csv.
+signoff: export SIGNOFF_RELEASE = --release --record
 signoff:
 	bash scripts/run_checks.sh $(SIGNOFF_TARGETS)
 
