@@ -8,7 +8,7 @@ include tools/tools.mk
 .PHONY: synth-rls_engine gpl-rls_engine place-rls_engine route-rls_engine final-rls_engine views-rls_engine equiv-rls_engine early-rls_engine \
   bench-rls_engine mutants-howse_eq mutants-rls_engine synth-howse_eq plan-howse_eq gpl-howse_eq place-howse_eq route-howse_eq final-howse_eq partition-snapshot flat-timing early-howse_eq bench-howse_eq \
   floorplan-check scan-sim-rls_engine scan-sim-howse_eq scan-ports-rls_engine scan-ports-howse_eq xcheck-howse_eq \
-  model-test bound-study ci mutant-proof mutant-proofs
+  model-test bound-study ci mutant-proof mutant-proofs spacing-files spacing-run spacing-sweep
 
 design_files = $(shell python3 -c 'import json; print(*json.load(open("designs/$(1).json"))["files"])')
 
@@ -311,6 +311,50 @@ xcheck-howse_eq:
 	  tests/xcheck/howse_eq_xcheck_tb.sv) >$(DFT_BUILD)/xcheck-howse_eq/files.f
 	$(call simulate,$(DFT_BUILD)/xcheck-howse_eq/files.f,howse_eq_xcheck_tb,1,$(DFT_BUILD)/xcheck-howse_eq/sim.log)
 	grep -E '^(reset|bin_in_ready|note)' $(DFT_BUILD)/xcheck-howse_eq/sim.log
+
+# Partition sweep over bin spacings from OCCUPANCY to SPACING_LAST and random gaps, a line each
+# in build/spacing/summary.log. The unit count is set in a copy of the package, since
+# MAC_UNITS is a package constant.
+SPACING_BUILD = build/spacing
+SPACING_UNITS ?= 2
+SPACING_LAST ?= 90
+SPACING_FRAMES ?= 32
+SPACING_SEEDS ?= 1 2 3
+SPACING_ARGS ?=
+
+# OCCUPANCY at one, two and three units
+SPACING_FIRST_1 = 80
+SPACING_FIRST_2 = 40
+SPACING_FIRST_3 = 32
+SPACING_DIR = $(SPACING_BUILD)/units$(UNITS)
+
+spacing-files:
+	mkdir -p $(SPACING_DIR)
+	sed 's/\(localparam int MAC_UNITS =\) [0-9]*;/\1 $(UNITS);/' rtl/howse_pkg.sv >$(SPACING_DIR)/howse_pkg.sv
+	grep -q 'MAC_UNITS = $(UNITS);' $(SPACING_DIR)/howse_pkg.sv
+	printf '%s\n' $(abspath $(CELL_MODELS) $(SPACING_DIR)/howse_pkg.sv $(filter-out rtl/howse_pkg.sv,$(ENGINE_SOURCES)) \
+	  tb/models/fakeram7_64x256.sv tests/spacing/rls_engine_spacing_tb.sv) >$(SPACING_DIR)/files.f
+
+# One run, RUN=spacing or RUN=random<seed>
+spacing-run:
+	$(call simulate,$(SPACING_DIR)/files.f,rls_engine_spacing_tb,1,$(SPACING_DIR)/$(RUN).log,--threads $(SIM_THREADS) \
+	  +cases=$(SPACING_BUILD)/cases $(if $(filter random%,$(RUN)),+random_gaps +seed=$(RUN:random%=%),+spacing=$(RUN)) $(SPACING_ARGS))
+
+spacing_runs = $(foreach units,$(SPACING_UNITS),$(addprefix $(units):,\
+  $(shell seq $(or $(SPACING_FIRST_$(units)),$(error no OCCUPANCY for $(units) units)) $(SPACING_LAST)) \
+  $(addprefix random,$(SPACING_SEEDS))))
+
+spacing-sweep:
+	python3 tests/spacing/spacing_cases.py --out $(SPACING_BUILD)/cases --frames $(SPACING_FRAMES)
+	for units in $(SPACING_UNITS); do $(MAKE) --no-print-directory -s spacing-files UNITS=$$units || exit 1; done
+	rm -f $(SPACING_BUILD)/summary.log
+	status=0; for job in $(spacing_runs); do \
+	  units=$${job%:*}; run=$${job#*:}; \
+	  $(MAKE) --no-print-directory -s spacing-run UNITS=$$units RUN=$$run >/dev/null || status=1; \
+	  grep -h '^units' $(SPACING_BUILD)/units$$units/$$run.log >>$(SPACING_BUILD)/summary.log || \
+	    echo "units $$units run $$run: no summary" >>$(SPACING_BUILD)/summary.log; \
+	done; \
+	cat $(SPACING_BUILD)/summary.log; exit $$status
 
 # Bit-exact model
 model-test:

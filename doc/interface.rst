@@ -564,7 +564,9 @@ address, no bin arrives during a walk, and ``cfg_*`` change only while the
 partition holds no bin. ``cfg_init`` comes no earlier than the ``cfg_*``
 values the walk uses. In return the partition retires each bin fast enough
 that a partition fed every OCCUPANCY cycles does not delay an admission
-(Howse-EQ specification, section MAC slot table).
+(Howse-EQ specification, section MAC slot table). This holds at one and two
+units. At three units a bin can retire three cycles late, so that partition
+takes bins 32 and 35 cycles apart, a known limit of that build option.
 
 Where requests meet
 ===================

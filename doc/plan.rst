@@ -399,14 +399,20 @@ Write-back is therefore complete at age 74, and ``rt_wb_done`` pulses at
 takes it at 77. The bin after next arrives at 80 at the earliest, so it is
 admitted at 78, behind the broadcast register and the pair's broadcast
 stage. The two-bin limit therefore never holds back a partition fed every
-40 cycles, with one cycle to spare. The interleaving depends on the spacing,
-so we measured the worst ``rt_wb_done`` age in RTL simulation of the partition
-over constant spacings of 40 to 90 cycles. It is 75 at 40 to 47 cycles, 74
-at 48, 73 at 49 and about 57 from 50 to 90 and in runs with random gaps.
-The same runs compared every output, error power and final state with the
-model, and the regression was bit-exact on 378,000 bins at one, two and
-three units. These figures come from simulation sweeps and are not a
-formal proof.
+40 cycles, with one cycle to spare.
+
+The interleaving depends on the spacing, so we measure the worst
+``rt_wb_done`` age in RTL simulation of the partition with ``make
+spacing-sweep``. It feeds the 2,112 bins of partition 0 from 32 training
+frames and a hold frame at every constant spacing from OCCUPANCY to 90
+cycles and with random gaps, keeps the rules that the top keeps at the
+partition's ports, and compares every output and error power with the
+model. At two units the worst age is 75 at 40 to 47 cycles, 74 at 48, 73 at
+49 and 57 from 50 to 90 (58 at 55). With random gaps of 40 to 90 cycles the
+worst is 75 and the typical age 57. Every run is bit-exact at one, two and
+three units, on the same 2,112 bins in each run. The sweep does not read
+back the SRAMs' final state, and its figures come from simulation, not from
+a formal proof.
 
 The shorter table gives the steps of one bin at every unit count, as ages
 from its ``bc_valid`` at the tightest spacing.
@@ -484,7 +490,8 @@ The limit is two occupancies less four cycles: the return stage, the
 retire counter, the broadcast register and the pair's broadcast stage lie
 between a pulse and the arrival of the bin after next. At one unit the last
 two W products wait for the next bin's output phase, and the bin retires at
-125 against a limit of 156 (about 89 at spacings of 82 cycles and more).
+125 against a limit of 156 (89 or 90 at spacings of 82 cycles and more in
+the sweep below).
 
 At three units the program splits y_3, pi_3 and the quadratic form across
 two units, the first half handing its sum to the second. The 80 slots would
@@ -496,8 +503,11 @@ at OCCUPANCY = 32 (one bin every 4 cycles), not 27. A pulse at age 63
 lies three cycles past the limit of 60, so the bin after next reaches the
 partition at 67 instead of 64. A partition at three units therefore takes
 bins 32 and 35 cycles apart in turn, about one bin every 4.19 cycles at the
-top, short of the 4 that the requirements give for three units. The block
-is built with two units, where the limit holds with one cycle to spare.
+top, short of the 4 that the requirements give for three units. The sweep
+at three units (``SPACING_UNITS=3``) measures the pulse at 63 from 32 to 37
+cycles and in runs with random gaps, and fails its age check for this
+reason. The block is built with two units, where the limit holds with one
+cycle to spare.
 
 Top level
 =========
