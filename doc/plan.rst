@@ -1068,9 +1068,10 @@ every 10 cycles at the top, which misses the target of one bin every 5
 cycles. So ``MAC_UNITS`` stays 2, and the partition stands above the
 estimate.
 
-The top's own logic was 8,816 cells when first synthesized flat, against
-11,000 estimated. The units below come from a run that keeps the hierarchy,
-and their rows add up to about 15% more. The four pair stages added 1,752
+The top's own logic was 8,816 cells when first synthesized flat (commit
+147d64a), against 11,000 estimated. The units below come from a synthesis
+that keeps the hierarchy, which has no run record, and their rows add up to
+about 15% more. The four pair stages added 1,752
 registers and their OR gates, and the top now synthesizes to 13,662 cells
 with 4,651 registers (R13).
 
