@@ -54,12 +54,15 @@ foreach {what command} {latency {report_clock_latency -clock clk -digits 1} \
   }
 }
 
-# Mean clock arrival at the registers of each partition and of the top
+# Mean clock arrival at the clk registers of each partition and of the top
+# The top's apb_pclk registers hang on a tree of their own, so they are left out.
 set edge_name [expr {$corner eq "slow" ? "max" : "min"}]
 set means {}
 foreach level [concat $instances howse_eq] {
   if {$level eq "howse_eq"} {
-    set pins [get_pins -quiet */* -filter "is_register_clock"]
+    set pins [lmap pin [get_pins -quiet */* -filter "is_register_clock"] {
+      expr {"clk" in [lmap clock [get_property $pin clocks] {get_name $clock}] ? $pin : [continue]}
+    }]
   } else {
     set pins [get_pins -quiet $level/*/* -filter "is_register_clock"]
   }
