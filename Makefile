@@ -513,9 +513,9 @@ handoff-views-%:
 	  { tail -40 $(call flow_logs,howse_eq)/views_$*.log; exit 1; }
 	grep -hE '^(Worst slack|Timing view|Abstract)' $(call flow_logs,howse_eq)/views_$*.log
 
-# The release applies sign-off's release bars, so that any open item fails, and
-# writes each level's figures to runs/signoff.csv.
-signoff: export SIGNOFF_RELEASE = --release --record
+# The release applies sign-off's release bars, so that any open item fails and
+# each level's figures are compared with runs/signoff.csv.
+signoff: export SIGNOFF_RELEASE = --release
 signoff:
 	bash scripts/run_checks.sh $(SIGNOFF_TARGETS)
 

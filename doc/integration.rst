@@ -129,8 +129,8 @@ M6 and M7, with a tap for each partition pair's clock pins and one for the
 top's registers at each site. The partitions' taps are reached early by the
 partition's insertion delay, so the top's registers and the partitions'
 registers see an edge at about the same time. Flat timing puts the mean
-arrival of the nine register groups within 31.7 ps of each other at SS and
-24.5 ps at FF. The SRAM clock pins hang on the partition's register tree.
+arrival of the nine clk register groups within 22.1 ps of each other at SS
+and 13.9 ps at FF (R14). The SRAM clock pins hang on the partition's register tree.
 ``apb_pclk`` has a small tree of its own in the south strip.
 
 The insertion delay of ``clk`` is given below for the rising edge, with the
@@ -366,8 +366,9 @@ activity comes from a simulation without cell delays.
 Known limits and open items
 ===========================
 
-- The mean clock arrivals of the eight partitions and the top's registers
-  spread over 31.7 ps at SS, against an aim of 30 ps.
+- The clock trunk's taps are balanced on wires without the non-default
+  rule that the router then keeps, so pair 4/5 comes out about 12 ps
+  early at SS. The spread stays inside the aim of 30 ps.
 - No constraint limits the slew on the clock paths, so the clock-pin slew is
   judged by sign-off's clock check alone.
 - The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal
@@ -383,8 +384,6 @@ Known limits and open items
 - The flat timing reports at FF list pins below the minimum capacitance of
   the FF libraries. No limit of the project covers them, and they are
   handed on unjudged.
-- The release build was run step by step, not by ``make signoff`` in one
-  go from a clean checkout.
 
 Hand-off files
 ==============
