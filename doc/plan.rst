@@ -874,8 +874,10 @@ gives as the middle of its clock-tree arcs, so its pin tap is reached that
 much ahead of the register taps. Buffers in front of early taps, and the
 sizes of the taps and their last buffers, bring the mean arrival below each
 tap to the latest. The aim is a mean register arrival within 30 ps over the
-eight partitions and the top's own registers at SS, which flat timing
-reports. The port budgets therefore carry no skew term beyond the hold terms
+eight partitions and the top's own ``clk`` registers at SS, which flat timing
+reports. The taps are balanced before their nets get the tree's non-default
+rule, which the router keeps, so the rule's lower resistance reaches each
+tap differently (run R14 gives the figures). The port budgets therefore carry no skew term beyond the hold terms
 of section Timing budgets. SRAM clock pins hang on the partition's register
 tree. ``apb_pclk`` has a small tree of its own in the south strip. Clock
 gates sit behind the ``clock_gate`` wrapper with SE tied to ``scan_en``.

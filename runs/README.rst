@@ -9,7 +9,7 @@ ideal clocks and estimated wires, so they are placement figures and not
 sign-off figures. Overflow is the global placer's final density overflow.
 From R8 on, slacks are taken with extracted parasitics and a built clock
 tree, and overflow is the global router's edges short of tracks. They are
-sign-off's for R8, R9, R11 and R13, the flow's final report for R10, and
+sign-off's for R8, R9, R11, R13 and R14, the flow's final report for R10, and
 flat timing of both levels for R12, on which no sign-off was run.
 
 .. list-table::
@@ -157,6 +157,16 @@ flat timing of both levels for R12, on which no sign-off was run.
      - 3
      - 0
      - 3,162 um² of the top's own cells
+   * - R14
+     - 94f968b
+     - both
+     - release 1.0, ``make signoff`` in one go from a clean checkout
+     - +55.0 (flat +42.2)
+     - 0
+     - +9.3 (flat +10.3)
+     - 3
+     - 0
+     - DEF files and netlists identical to R13
 
 R2 slacks are synthesis estimates with ideal clocks and fan-out wires,
 before any repair. R4 ran on an earlier partition abstract and a stand-in
@@ -179,6 +189,7 @@ Records
 - `R12, pair stages, scan ports by mode and budgets by group <r12_bus_stages.rst>`_
 - `R13, clock trunk, long nets and the closure build <r13_closure.rst>`_
 - `Hand-off set from R11 <r11_handoff.rst>`_
+- `R14, release 1.0 <r14_release.rst>`_
 
 RTL freeze
 ----------
