@@ -226,5 +226,6 @@ Failed or not checked
   measurement changed. The layout is that of R13.
 - DRC covered a sample of windows, LVS traced metal to the cells' pins, and
   the kit has no antenna rules, as in every earlier run.
-- ``make ci`` was run on the docs commit that records this run, not on
-  94f968b itself. The two differ in documents and run records only.
+- ``.ci/run`` was run with an empty HOME on a clean clone of 17b7d5f, the
+  commit that records this run, not on 94f968b itself. The two differ in
+  documents and run records only. It passed 18 of 18 steps in 976 s.
