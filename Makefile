@@ -142,8 +142,8 @@ $(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/1_2_yosys.v
 $(FLOW_BUILD)/howse_eq/placed.png: $(TOP_RESULTS)/3_place.def flow/howse_eq/picture.tcl
 	$(call picture,howse_eq,flow/howse_eq/picture.tcl,3_place.def,$@)
 
-# Clock tree, global and detailed route, filler, on 6 threads
-route-howse_eq final-howse_eq: FLOW_THREADS = 6
+# Clock tree, global and detailed route, filler, on 8 threads
+route-howse_eq final-howse_eq: FLOW_THREADS = 8
 
 route-howse_eq: $(TOP_RESULTS)/5_route.odb
 
