@@ -1,20 +1,25 @@
 # Howse-EQ clocks, port budgets and crossings
 
 # Core clock
+set setup_uncertainty 35
+set hold_uncertainty 8
 create_clock -name clk -period $core_period [get_ports clk]
-set_clock_uncertainty -setup 35 [get_clocks clk]
-set_clock_uncertainty -hold 8 [get_clocks clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 
 # APB clock
 create_clock -name apb_pclk -period $apb_period [get_ports apb_pclk]
-set_clock_uncertainty -setup 35 [get_clocks apb_pclk]
-set_clock_uncertainty -hold 8 [get_clocks apb_pclk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks apb_pclk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks apb_pclk]
 
 # On-chip variation
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -net_delay 1.05
+# The clock balance of the flow reads these two values as well.
+set early_derate 0.95
+set late_derate 1.05
+set_timing_derate -early -cell_delay $early_derate
+set_timing_derate -late -cell_delay $late_derate
+set_timing_derate -early -net_delay $early_derate
+set_timing_derate -late -net_delay $late_derate
 
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

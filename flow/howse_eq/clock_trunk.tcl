@@ -116,7 +116,7 @@ foreach iterm $register_pins {
 # longest_segment get repeaters on the way.
 set trunk_cell BUFx16f_ASAP7_75t_R
 set tap_cell BUFx12f_ASAP7_75t_R
-set longest_segment 130.0
+set longest_segment 65.0
 
 proc drive {loads spot cell name} {
   insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap iterm $loads {pin_name $iterm}]] \

@@ -1,17 +1,21 @@
 # Tap delays, port budgets and timing repair behind the tree
 
+# Constraints first, for the derates and the hold uncertainty
+source $::env(FLOW_SDC)
+set derates [dict create slow $late_derate fast $early_derate]
+
 # Tap delays
 # The trunk reaches its taps at different times, and the trees below the register
-# taps differ in depth. Early taps get buffers in front until the mean clock
-# arrival at SS of what each tap serves, the registers below it or those inside
-# its partitions, meets the latest.
+# taps differ in depth. Early taps get buffers in front and taps and buffers are
+# sized until the mean clock arrival of what each tap serves, the registers below
+# it or those inside its partitions, is as even as it can be at SS and FF at once.
 
 # A partition's registers are clocked on average midway between its clock-tree
-# arcs after its clk pin. The slow view gives the arcs as tables over the pin's
-# slew, without the late derate of the constraints (1.05), which flat timing
-# applies inside the partition too.
-proc view_arcs {master pin} {
-  foreach lib $::env(SLOW_LIB_FILES) {
+# arcs after its clk pin. The views give the arcs as tables over the pin's slew,
+# without the derates of the constraints, which flat timing applies inside the
+# partition too.
+proc view_arcs {master pin corner} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
     if {![string match ${master}* [file tail $lib]]} {
       continue
     }
@@ -32,10 +36,10 @@ proc view_arcs {master pin} {
     }
     return [list [split $slews ,] {*}$arcs]
   }
-  utl::error FLW 32 "no slow view of $master"
+  utl::error FLW 32 "no $corner view of $master"
 }
 
-proc view_insertion {arcs slew} {
+proc view_insertion {arcs slew derate} {
   lassign $arcs slews early late
   set index [expr {max(0, min([lsearch -real -bisect $slews $slew], [llength $slews] - 2))}]
   lassign [lrange $slews $index [expr {$index + 1}]] slew0 slew1
@@ -45,7 +49,7 @@ proc view_insertion {arcs slew} {
     lassign [lrange $table $index [expr {$index + 1}]] value0 value1
     set middle [expr {$middle + ($value0 + $share * ($value1 - $value0)) / 2.0}]
   }
-  return [expr {1.05 * $middle}]
+  return [expr {$derate * $middle}]
 }
 
 # Clock pins of the registers and partitions below a net
@@ -85,37 +89,55 @@ proc taps_below {net} {
   return $taps
 }
 
-# Mean arrival at SS below each tap
-proc tap_means {tap_sinks views} {
+# Mean arrival below each tap, the late one at SS and the early one at FF, as
+# flat timing takes them, on the global routes
+proc tap_means {tap_sinks views derates} {
+  global_route -start_incremental
   detailed_placement
-  estimate_parasitics -placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
   set means [dict create]
   dict for {tap sinks} $tap_sinks {
-    set total 0.0
+    set totals [dict create slow 0.0 fast 0.0]
     foreach iterm $sinks {
       set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set arrival [get_property $pin arrival_max_rise]
       set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
-      if {[dict exists $views $key]} {
-        set arrival [expr {$arrival + [view_insertion [dict get $views $key] [get_property $pin slew_max_rise]]}]
+      foreach {corner edge} {slow max fast min} {
+        set arrival [get_property $pin arrival_${edge}_rise]
+        if {[dict exists $views $key]} {
+          set arrival [expr {$arrival + [view_insertion [dict get $views $key $corner] \
+            [get_property $pin slew_${edge}_rise] [dict get $derates $corner]]}]
+        }
+        dict set totals $corner [expr {[dict get $totals $corner] + $arrival}]
       }
-      set total [expr {$total + $arrival}]
     }
-    dict set means $tap [expr {$total / [llength $sinks]}]
+    dict set means $tap [dict map {corner total} $totals {expr {$total / [llength $sinks]}}]
   }
   return $means
 }
 
-# The cell that gives the mean below a tap closest to the target
-proc trim {inst cells tap sinks views target} {
+proc corner_spread {means corner} {
+  set values [lmap {tap mean} $means {dict get $mean $corner}]
+  expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+}
+
+# The larger spread decides, and the smaller one breaks ties.
+proc imbalance {means} {
+  set slow [corner_spread $means slow]
+  set fast [corner_spread $means fast]
+  expr {max($slow, $fast) + 0.25 * min($slow, $fast)}
+}
+
+# The cell that makes the taps most even
+proc trim {inst cells tap sinks views derates means} {
   set best [[$inst getMaster] getName]
-  set miss [expr {abs([dict get [tap_means [dict create $tap $sinks] $views] $tap] - $target)}]
+  set score [imbalance $means]
   foreach cell $cells {
     replace_cell $inst $cell
-    set mean [dict get [tap_means [dict create $tap $sinks] $views] $tap]
-    if {abs($mean - $target) < $miss} {
+    dict set means $tap [dict get [tap_means [dict create $tap $sinks] $views $derates] $tap]
+    if {[imbalance $means] < $score} {
       set best $cell
-      set miss [expr {abs($mean - $target)}]
+      set score [imbalance $means]
     }
   }
   replace_cell $inst $best
@@ -140,7 +162,9 @@ foreach inst [$block getInsts] {
       set master [[$iterm getInst] getMaster]
       set key "[$master getName]/[[$iterm getMTerm] getName]"
       if {[$master isBlock] && ![dict exists $views $key]} {
-        dict set views $key [view_arcs [$master getName] [[$iterm getMTerm] getName]]
+        foreach corner {slow fast} {
+          dict set views $key $corner [view_arcs [$master getName] [[$iterm getMTerm] getName] $corner]
+        }
       }
     }
     if {$rule eq "NULL"} {
@@ -155,22 +179,52 @@ foreach inst [$block getInsts] {
   unset_dont_touch [get_nets [[[$inst findITerm A] getNet] getName]]
 }
 
+# Trunk nets on the tree's rule
+# The router keeps the non-default rule that the tree builder gave the nets
+# below the taps, so the trunk and its pads get it before any tap is measured.
+# Balanced on default wires, pair 4/5 came out 12 ps early at SS.
+proc keep_clock_nets {block rule} {
+  foreach inst [$block getInsts] {
+    if {[regexp {^clk_(pad|tap_|trunk_)} [$inst getName]]} {
+      set net [[$inst findITerm A] getNet]
+      if {![llength [$net getBTerms]]} {
+        $net setSigType CLOCK
+        if {$rule ne "NULL"} {
+          $net setNonDefaultRule $rule
+        }
+      }
+    }
+  }
+}
+keep_clock_nets $block $rule
+
 # The rest of the stage, the port budgets included, uses the estimates that
 # foretell extraction. They follow the routed trunk within about 10 ps, whereas
 # the layer values price its long runs on M6 up to 35 ps slow.
 source_env_var_if_exists LAYOUT_ESTIMATES_TCL
 
+# The taps are measured on global routes. From the placement alone the
+# estimates missed the trunk's vertical runs, which the router takes up M7 a
+# few microns off the spine's middle, by about 3 ps at SS each 65 um, and the
+# routed pairs came out up to 12 ps apart from what was balanced.
+pin_access
+global_route -congestion_iterations 30
+
 # Pads in front of the early taps, one a round, while a tap is short of the
-# latest by more than half of what its last pad brought. Where every tap below a
-# cell of the trunk is short, the pad goes in front of that cell instead.
-set pad_cell BUFx2_ASAP7_75t_R
-set means [tap_means $tap_sinks $views]
-set target [tcl::mathfunc::max {*}[dict values $means]]
+# latest at SS by more than half of what its last pad brought. Where every tap
+# below a cell of the trunk is short, the pad goes in front of that cell
+# instead. A pad brings about half as much at FF, and padding toward both
+# corners at once drove the latest tap ever later, so the pads follow SS and
+# the sizes below weigh both corners.
+set pad_cell BUFx2_ASAP7_75t_L
+set means [tap_means $tap_sinks $views $derates]
+set before_pads $means
+set target [tcl::mathfunc::max {*}[lmap {tap mean} $means {dict get $mean slow}]]
 set steps [dict map {tap mean} $means {expr {24.0}}]
 set order [lsort -integer -decreasing -index 1 [lmap {node below} $nodes {list $node [llength $below]}]]
 for {set round 0} {$round < 40} {incr round} {
   set early [dict keys [dict filter $means script {tap mean} {
-    expr {$target - $mean > [dict get $steps $tap] / 2.0}
+    expr {$target - [dict get $mean slow] > [dict get $steps $tap] / 2.0}
   }]]
   if {![llength $early]} {
     break
@@ -191,48 +245,53 @@ for {set round 0} {$round < 40} {incr round} {
       lappend padded {*}$below
     }
   }
+  keep_clock_nets $block $rule
   set before $means
-  set means [tap_means $tap_sinks $views]
+  set means [tap_means $tap_sinks $views $derates]
   foreach tap $padded {
-    dict set steps $tap [expr {max(5.0, [dict get $means $tap] - [dict get $before $tap])}]
+    dict set steps $tap [expr {max(5.0, [dict get $means $tap slow] - [dict get $before $tap slow])}]
   }
 }
 
-# The sizes of each tap and of its last pad trim what is left
-set pad_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
-set tap_cells {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
-  BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-dict for {tap sinks} $tap_sinks {
-  set driver [[[$tap findITerm A] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match clk_pad* [[$driver getInst] getName]]} {
-    trim [$driver getInst] $pad_cells $tap $sinks $views $target
+# The sizes of each tap and of its last pad trim what is left, twice over
+set pad_cells {}
+set tap_cells {}
+foreach flavor {R L} {
+  foreach size {x2 x3 x4 x4f x5 x6f} {
+    lappend pad_cells BUF${size}_ASAP7_75t_$flavor
   }
-  trim $tap $tap_cells $tap $sinks $views $target
+  foreach size {x4f x6f x8 x10 x12f x16f x24} {
+    lappend tap_cells BUF${size}_ASAP7_75t_$flavor
+  }
 }
-set means [tap_means $tap_sinks $views]
+for {set pass 0} {$pass < 2} {incr pass} {
+  dict for {tap sinks} $tap_sinks {
+    set driver [[[$tap findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match clk_pad* [[$driver getInst] getName]]} {
+      trim [$driver getInst] $pad_cells $tap $sinks $views $derates $means
+      set means [tap_means $tap_sinks $views $derates]
+    }
+    trim $tap $tap_cells $tap $sinks $views $derates $means
+    set means [tap_means $tap_sinks $views $derates]
+  }
+}
 
-# Keep the trunk, pads and taps, all on the rule that the tree builder gave the
-# nets below the taps
+# Keep the trunk, pads and taps
 foreach inst [$block getInsts] {
   if {[regexp {^clk_(pad|tap_|trunk_)} [$inst getName]]} {
-    set net [[$inst findITerm A] getNet]
-    if {![llength [$net getBTerms]]} {
-      $net setSigType CLOCK
-      if {$rule ne "NULL"} {
-        $net setNonDefaultRule $rule
-      }
-    }
     set_dont_touch [get_cells [$inst getName]]
-    set_dont_touch [get_nets [$net getName]]
+    set_dont_touch [get_nets [[[$inst findITerm A] getNet] getName]]
   }
 }
 set report [open $::env(REPORTS_DIR)/4_cts_taps.rpt w]
 dict for {tap mean} $means {
-  puts $report [format "%-48s %5d sinks, mean arrival %.1f ps" [$tap getName] [llength [dict get $tap_sinks $tap]] $mean]
+  puts $report [format "%-48s %5d sinks, mean arrival %.1f ps at SS, %.1f ps at FF, before pads %.1f and %.1f" \
+    [$tap getName] [llength [dict get $tap_sinks $tap]] [dict get $mean slow] [dict get $mean fast] \
+    [dict get $before_pads $tap slow] [dict get $before_pads $tap fast]]
 }
 close $report
-puts [format "tap delays: %d rounds of pads, target %.1f ps, means %.1f to %.1f ps" $round $target \
-  [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+puts [format "tap delays: %d rounds of pads, spread %.1f ps at SS and %.1f ps at FF, before pads %.1f and %.1f" $round \
+  [corner_spread $means slow] [corner_spread $means fast] [corner_spread $before_pads slow] [corner_spread $before_pads fast]]
 
 # Port budgets from the mean arrival of the built tree
 source $::env(FLOW_SDC)
@@ -258,6 +317,45 @@ repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Hold of the partition outputs against their budget
+# The views give an output's real earliest change at FF, about 53 ps after the
+# partition's mean for the returns, while flat timing holds the top to the hold
+# term of the budget table (30 ps). The paths through each partition's outputs
+# therefore get the gap as a minimum delay, so that the hold repair behind
+# global routing pads them to the budget with its usual margin, and no other
+# path into the same registers is padded. Repaired against the views alone,
+# u_engine0 kept 4.4 ps of margin (R14). The extra 8 ps covers flat timing,
+# which reads the top's hold about 6 ps worse than the views do.
+set budget_cushion 8.0
+source [file join $::env(DESIGN_DIR) .. .. constraints rls_engine_budgets.tcl]
+set gaps {}
+foreach instance [get_cells u_engine*] {
+  set name [get_full_name $instance]
+  set clock_pin [get_pins $name/clk]
+  set mean [expr {[get_property $clock_pin arrival_min_rise] + [view_insertion [dict get $views rls_engine/clk fast] \
+    [get_property $clock_pin slew_min_rise] $early_derate]}]
+  foreach {group direction func shift hold patterns} $port_budgets {
+    if {$direction ne "out" || $hold <= 0} {
+      continue
+    }
+    set pins [get_pins -quiet [lmap pattern $patterns {string cat $name/ $pattern}]]
+    set arrivals {}
+    foreach pin $pins {
+      lappend arrivals [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]
+    }
+    set arrivals [lsearch -all -inline -not -regexp $arrivals {^$|INF}]
+    if {![llength $arrivals]} {
+      utl::error FLW 33 "no arrival at the $group outputs of $name"
+    }
+    set gap [expr {[tcl::mathfunc::min {*}$arrivals] - $mean - $hold}]
+    lappend gaps $gap
+    # The views' outputs change later than the budget promises, by the gap.
+    set_min_delay [expr {max(0.0, $gap) + $budget_cushion}] -through $pins
+    puts [format "budget hold: %s %s, %d outputs, earliest change %.1f ps after the mean at FF, minimum delay %.1f ps" \
+      $name $group [llength $pins] [expr {$gap + $hold}] [expr {max(0.0, $gap) + $budget_cushion}]]
+  }
+}
 
 foreach corner {slow fast} {
   puts [format "cts %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $corner \
