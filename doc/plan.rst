@@ -868,17 +868,26 @@ the junction of the west spine and the trunk channel (the gather and
 admission logic near it), the west end of the trunk and the corner region.
 The tree builder builds only below the register taps.
 
-The taps are then balanced at SS on the placed tree. A partition's registers
-are clocked one insertion delay after its clock pin, which its slow view
-gives as the middle of its clock-tree arcs, so its pin tap is reached that
-much ahead of the register taps. Buffers in front of early taps, and the
-sizes of the taps and their last buffers, bring the mean arrival below each
-tap to the latest. The aim is a mean register arrival within 30 ps over the
-eight partitions and the top's own ``clk`` registers at SS, which flat timing
-reports. The taps are balanced before their nets get the tree's non-default
-rule, which the router keeps, so the rule's lower resistance reaches each
-tap differently (run R14 gives the figures). The port budgets therefore carry no skew term beyond the hold terms
-of section Timing budgets. SRAM clock pins hang on the partition's register
+The taps are balanced on the placed tree after the tree builder has run
+below them. First the trunk, the taps and their pads get the tree's
+non-default rule, which the router keeps, so that every estimate from then on
+prices the wires that will be built. A partition's registers are clocked one
+insertion delay after its clock pin, which its view of each corner gives as
+the middle of its clock-tree arcs, so its pin tap is reached that much ahead
+of the register taps. The mean register arrival below each tap is then taken
+at SS (late arrival) and at FF (early arrival) together. Buffers go in front
+of taps that are early at both corners, and the sizes of the taps and their
+last buffers are chosen to make the larger of the two spreads as small as
+possible. A pad delays a tap about twice as much at SS as at FF, while the
+long trunk wire to the far pairs changes far less between the corners, so a
+tap cannot be exact at both. We aim for the nine ``clk`` register groups
+(eight partitions and the top's own ``clk`` registers) to have mean arrivals
+within 15 ps of each other at SS and at FF, which flat timing reports. In
+release 1.0 the taps were balanced at SS before their nets got the rule,
+which left pair 4/5 about 12 ps early (22.1 ps at SS and 13.9 ps at FF, run
+R14). The late derate of the constraints is read from them, not repeated in
+the script. The port budgets carry no skew term beyond the hold terms of
+section Timing budgets. SRAM clock pins hang on the partition's register
 tree. ``apb_pclk`` has a small tree of its own in the south strip. Clock
 gates sit behind the ``clock_gate`` wrapper with SE tied to ``scan_en``.
 
@@ -899,6 +908,46 @@ flops. The top's ``clk`` chain holds the pair stages' 1,752 registers as
 well, so it is the longest (4,390 flops against 2,208 in a partition chain).
 The scan data ports are timed in shift mode only (Howse-EQ interface,
 section Scan).
+
+Both sign-off modes hold ``scan_en`` constant, ``func`` at 0 and ``shift``
+at 1, so neither times the scan-enable tree. The flat timing of the routed
+top therefore adds a capture run: the shift mode's clocks and port delays,
+``scan_mode`` held at 1 and ``scan_en`` free. At SS and FF it times
+``scan_en`` from its port to the SE pin of every scan flop and the test
+enable of every clock gate at both levels, and it checks the ``scan_en``
+port group of every partition in its eight placed contexts. A change of
+``scan_en`` must settle within one shift period, and must not reach a flop
+before that flop's hold window closes, in the cycle where the tester turns
+shift on or off.
+
+Spare cells
+===========
+
+Both levels carry groups of spare cells, so that a later change can be made
+in the metal layers alone. A group holds two inverters (INVx2), two buffers
+(BUFx2), two NAND2 (NAND2x1), two NOR2 (NOR2x1), one AOI22 (AOI22x1), one
+OAI22 (OAI22x1) and two muxed scan flops (SDFHx1), about 1.5 um² in all. A
+scan flop serves as a plain flop and can also join a chain by a metal change.
+One tie-low cell (TIELOx1) in each group drives every input, the flops'
+clock pins included, and every output is left open. The spare flops are
+therefore on no clock tree and in no scan chain.
+
+About 1.5% of each level's placed standard-cell area goes to spares. The
+partition places 4,825 um² of standard cells (R14), so it gets 48 groups on
+a grid of 6 columns by 8 rows over the logic west of the SRAM column, about
+13 um by 19 um apart. That grid covers the datapath, the sequencer, the
+operand registers and the reciprocal. The top places about 2,560 um², so it
+gets about 26 groups: a row along each spine and the trunk channel, the
+south strip and the corner region at about 45 um, and one group beside each
+pair stage and next to ``bin_ingress``, ``bin_gather``, ``apb_regs``,
+``err_monitor`` and ``cfg_sync``.
+
+Each level's plan table lists every spare with its cell, site and
+orientation. A script writes the table from the floorplan, and the layout
+places the groups after global placement, fixed, with the tie nets and cells
+marked so that repair, sizing and the removal of unloaded cells leave them
+alone. A check reads the routed netlist and DEF of each level against the
+table.
 
 Power grid and IR drop
 ======================
@@ -1019,7 +1068,18 @@ partition keeps them 30 ps. The scan outputs change as late and go to the
 top's south-edge pins, whose constraints count from the top's own mean, so
 they get the same term. The scan data ports are timed in shift mode
 only (Howse-EQ interface, section Scan). The budgets must hold in all eight
-placed contexts at SS and FF in both modes. The flat timing check reports
+placed contexts at SS and FF in both modes, and ``scan_en``, which both
+modes hold constant, in the capture run of section Clocks, resets and scan.
+Every group keeps at least 10 ps of hold margin at FF in every context.
+
+The top's timing views of the partition give the returns' real earliest
+change, about 53 ps after the mean at FF, while flat timing holds the top to
+the 30 ps of the budget. Repaired against the views alone, the top kept only
+4.4 ps of that margin on ``u_engine0`` (R14). So before its hold repair
+behind global routing, the top's flow raises the hold uncertainty at every
+register that takes a return by the gap between the view's earliest change
+and the budget's, measured from the views in that run, and repair then
+pads those paths to the budget with the usual hold margin. The flat timing check reports
 each group in each context, and the run records give the worst margins.
 
 At the top ports the bin inputs arrive 470 ps into the cycle and the outputs
