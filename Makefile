@@ -66,10 +66,12 @@ $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/3_place.def
 	$(call layout,rls_engine,5_route.odb 5_route.sdc)
 
 # Final report, GDS and a picture of the routed partition
+# The GDS dates are zeroed, so that a rebuild of the same commit gives the same MD5 sum.
 final-rls_engine: $(ENGINE_RESULTS)/6_final.gds $(FLOW_BUILD)/rls_engine/routed.png
 
-$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/5_route.odb
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/5_route.odb scripts/gds_clear_stamps.py
 	$(call layout,rls_engine,6_final.gds 6_final.def 6_final.v 6_final.sdc)
+	python3 scripts/gds_clear_stamps.py $@
 
 $(FLOW_BUILD)/rls_engine/routed.png: $(ENGINE_RESULTS)/6_final.gds flow/rls_engine/picture.tcl
 	$(call picture,rls_engine,flow/rls_engine/picture.tcl,6_final.def,$@)
@@ -153,8 +155,9 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/3_place.def
 # Final report, GDS with the partitions merged, and a picture of the routed top
 final-howse_eq: $(TOP_RESULTS)/6_final.gds $(FLOW_BUILD)/howse_eq/routed.png
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb scripts/gds_clear_stamps.py
 	$(call layout,howse_eq,6_final.gds 6_final.def 6_final.v 6_final.sdc)
+	python3 scripts/gds_clear_stamps.py $@
 
 $(FLOW_BUILD)/howse_eq/routed.png: $(TOP_RESULTS)/6_final.gds flow/howse_eq/picture.tcl
 	$(call picture,howse_eq,flow/howse_eq/picture.tcl,6_final.def,$@)
