@@ -251,6 +251,8 @@ class Design:
             inner, inner_inversions, end, problem = self.trace(master, f"scan_in[{bit}]", f"{prefix}{name} ")
             flops += inner
             inversions += inner_inversions
+            if problem is None and end != f"scan_out[{bit}]":
+                problem = f"{prefix}{name} scan_in[{bit}] reaches {end}"
             if problem:
                 return flops, inversions, None, problem
             out_bit = int(end[end.index("[") + 1:-1])
@@ -435,6 +437,8 @@ def main():
         if not known and not any(pathlib.Path(model).stem == master for model in args.macro_model):
             print(f"note: no model of {master}")
 
+    if "scan_in" not in top.ports or "scan_out" not in top.ports:
+        sys.exit(f"scan bench: {args.top} has no scan_in or scan_out port")
     chains = []
     problems = 0
     for bit in top.bits_of("scan_in")[::-1]:
@@ -452,11 +456,21 @@ def main():
     chained = {flop for chain in chains for flop in chain["flops"]}
     print(f"{len(chained)} of {len(all_flops)} scan flops on the traced chains")
 
+    # A bench from a stale run must not be simulated in place of this one
+    for stale in ("scan_tb.sv", "files.f"):
+        (out / stale).unlink(missing_ok=True)
+    if problems:
+        sys.exit(f"scan bench: {problems} of {len(chains)} chains do not trace from scan_in to their own scan_out")
+    longest = max(chain["length"] for chain in chains)
+    if args.extra is not None and args.extra < longest:
+        sys.exit(f"scan bench: --extra {args.extra} is below the longest chain, {longest} flops, "
+                 "so that chain would not be unloaded in full")
+
     text = bench(design, args.top, chains, args.extra, set(args.clock), set(args.high), all_flops)
     (out / "scan_tb.sv").write_text(text)
     files = [*models, *copies, *args.macro_model, *netlists, out / "scan_tb.sv"]
     (out / "files.f").write_text("".join(f"{pathlib.Path(path).resolve()}\n" for path in files))
-    print(f"bench: {out / 'scan_tb.sv'} ({problems} chains not traced to their own output)")
+    print(f"bench: {out / 'scan_tb.sv'}")
 
 
 if __name__ == "__main__":
