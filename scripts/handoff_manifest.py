@@ -6,12 +6,15 @@ import re
 import sys
 from pathlib import Path
 
+from gds_clear_stamps import GdsError, date_offsets, dated
+
 CORNERS = {
     "slow": "slow corner (SS libraries)",
     "typical": "typical corner (TT libraries)",
     "fast": "fast corner (FF libraries)",
 }
 LEVELS = {"howse_eq": "top", "rls_engine": "partition"}
+LAYOUTS = ("howse_eq/howse_eq.gds", "rls_engine/rls_engine.gds")
 
 FLAT_REPORTS = {
     "setup": "worst setup paths of both levels",
@@ -70,6 +73,20 @@ def main():
     parser.add_argument("--source", required=True, help="release build the set was taken from")
     parser.add_argument("--spef-note", required=True, help="which corners the SPEF files serve")
     args = parser.parse_args()
+
+    # Both layouts, without dates, so that a rebuild of the release commit repeats their MD5 sums
+    for relative in LAYOUTS:
+        path = args.folder / relative
+        if not path.is_file():
+            sys.exit(f"manifest: {relative} is missing")
+        data = path.read_bytes()
+        try:
+            count = dated(data, date_offsets(data))
+        except GdsError as error:
+            sys.exit(f"manifest: {relative}: {error}")
+        if count:
+            sys.exit(f"manifest: {relative} has {count} records with a date, so a rebuild would not repeat its MD5 sum")
+        print(f"manifest: {relative} {hashlib.md5(data).hexdigest()}")
 
     lines = []
     sums = []
