@@ -868,26 +868,35 @@ the junction of the west spine and the trunk channel (the gather and
 admission logic near it), the west end of the trunk and the corner region.
 The tree builder builds only below the register taps.
 
-The taps are balanced on the placed tree after the tree builder has run
-below them. First the trunk, the taps and their pads get the tree's
-non-default rule, which the router keeps, so that every estimate from then on
-prices the wires that will be built. A partition's registers are clocked one
-insertion delay after its clock pin, which its view of each corner gives as
-the middle of its clock-tree arcs, so its pin tap is reached that much ahead
-of the register taps. The mean register arrival below each tap is then taken
-at SS (late arrival) and at FF (early arrival) together. Buffers go in front
-of taps that are early at both corners, and the sizes of the taps and their
-last buffers are chosen to make the larger of the two spreads as small as
-possible. A pad delays a tap about twice as much at SS as at FF, while the
-long trunk wire to the far pairs changes far less between the corners, so a
-tap cannot be exact at both. We aim for the nine ``clk`` register groups
-(eight partitions and the top's own ``clk`` registers) to have mean arrivals
-within 15 ps of each other at SS and at FF, which flat timing reports. In
-release 1.0 the taps were balanced at SS before their nets got the rule,
-which left pair 4/5 about 12 ps early (22.1 ps at SS and 13.9 ps at FF, run
-R14). The late derate of the constraints is read from them, not repeated in
-the script. The port budgets carry no skew term beyond the hold terms of
-section Timing budgets. SRAM clock pins hang on the partition's register
+The taps are balanced after the tree builder has run below them. First the
+trunk, the taps and their pads get the tree's non-default rule, which the
+router keeps, and the whole top is routed globally, so that every figure of
+the balance prices the wires that will be built. Measured on placement
+alone, the trunk's vertical runs came out about 3 ps per 65 um faster at SS
+than routed, because the router takes them up M7 a few microns off the
+spine's middle, and the pairs landed up to 12 ps apart. A partition's
+registers are clocked one insertion delay after its clock pin, which its view
+of each corner gives as the middle of its clock-tree arcs with the corner's
+derate (late at SS, early at FF), so its pin tap is reached that much ahead
+of the register taps. The mean register arrival below each tap is taken at
+SS and FF. Buffers go in front of the taps that are early at SS, and then the
+sizes and flavours of every tap and its last buffer are chosen to make the
+larger of the two spreads over the taps as small as possible. Every tap,
+the pair stages' own included, is thus held against every other, not only
+the nine register groups.
+
+A buffer delays a tap about twice as much at SS as at FF, while wire delay
+changes far less between the corners, so the far pairs' long trunk wire and
+the register taps' many buffers pull apart at FF. Two choices keep the
+ratios close. The trunk has a repeater every 65 um at most, so that it is
+mostly cell delay, and the pads are LVT buffers, whose delay grows less
+from FF to SS than that of RVT ones. The aim is that the nine ``clk``
+register groups (eight partitions and the top's own ``clk`` registers) have
+mean arrivals within 15 ps of each other at SS and at FF, which flat timing
+reports. In release 1.0 the taps were balanced at SS on placement before
+their nets got the rule, and the groups spread 22.1 ps at SS and 13.9 ps at
+FF (R14), with pairs 6/7 and 4/5 the earliest at SS. The port budgets carry
+no skew term beyond the hold terms of section Timing budgets. SRAM clock pins hang on the partition's register
 tree. ``apb_pclk`` has a small tree of its own in the south strip. Clock
 gates sit behind the ``clock_gate`` wrapper with SE tied to ``scan_en``.
 
@@ -1073,13 +1082,17 @@ modes hold constant, in the capture run of section Clocks, resets and scan.
 Every group keeps at least 10 ps of hold margin at FF in every context.
 
 The top's timing views of the partition give the returns' real earliest
-change, about 53 ps after the mean at FF, while flat timing holds the top to
+change, about 60 ps after the mean at FF, while flat timing holds the top to
 the 30 ps of the budget. Repaired against the views alone, the top kept only
 4.4 ps of that margin on ``u_engine0`` (R14). So before its hold repair
-behind global routing, the top's flow raises the hold uncertainty at every
-register that takes a return by the gap between the view's earliest change
-and the budget's, measured from the views in that run, and repair then
-pads those paths to the budget with the usual hold margin. The flat timing check reports
+behind global routing, the top's flow gives the paths through each
+partition's outputs with a hold term (the returns and the scan outputs) a
+minimum delay. It is the gap between the view's earliest change and the
+budget's, measured from the views in that run, plus 6 ps for the difference
+between the routed estimates and flat timing. Repair then pads those paths,
+and only those, to the budget with the usual hold margin. A clock
+uncertainty on the registers that take the returns would have padded their
+scan inputs too. The flat timing check reports
 each group in each context, and the run records give the worst margins.
 
 At the top ports the bin inputs arrive 470 ps into the cycle and the outputs

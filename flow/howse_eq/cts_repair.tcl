@@ -325,9 +325,9 @@ estimate_parasitics -placement
 # therefore get the gap as a minimum delay, so that the hold repair behind
 # global routing pads them to the budget with its usual margin, and no other
 # path into the same registers is padded. Repaired against the views alone,
-# u_engine0 kept 4.4 ps of margin (R14). The extra 8 ps covers flat timing,
+# u_engine0 kept 4.4 ps of margin (R14). The extra 6 ps covers flat timing,
 # which reads the top's hold about 6 ps worse than the views do.
-set budget_cushion 8.0
+set budget_cushion 6.0
 source [file join $::env(DESIGN_DIR) .. .. constraints rls_engine_budgets.tcl]
 set gaps {}
 foreach instance [get_cells u_engine*] {
