@@ -20,6 +20,7 @@ RLS_ENGINE_RESULTS ?= $(HOWSE_ROOT)/build/flow/rls_engine/results/asap7/rls_engi
 RLS_ENGINE_LEF ?= $(RLS_ENGINE_RESULTS)/rls_engine.lef
 RLS_ENGINE_SLOW_LIB ?= $(RLS_ENGINE_RESULTS)/rls_engine_slow.lib
 RLS_ENGINE_FAST_LIB ?= $(RLS_ENGINE_RESULTS)/rls_engine_fast.lib
+RLS_ENGINE_TYPICAL_LIB ?= $(RLS_ENGINE_RESULTS)/rls_engine_typical.lib
 export ADDITIONAL_LEFS = $(RLS_ENGINE_LEF)
 
 # Libraries and corners, as in the partition
@@ -28,6 +29,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RLS_ENGINE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RLS_ENGINE_FAST_LIB)
+# Read only for the typical timing view
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(RLS_ENGINE_TYPICAL_LIB)
 export LAYER_PARASITICS_FILE = $(HOWSE_FLOW_DIR)/parasitics.tcl
 
 # As in the partition, but the reset synchronizers keep their set/reset flops,
