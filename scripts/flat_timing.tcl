@@ -118,10 +118,12 @@ report_check_types -violators > ${prefix}_violators.rpt
 # output be needed, before that mean plus the group's hold term. A port is read at
 # the partition's own cells on its inner net. A group that the mode does not time
 # is counted, not checked.
+# The capture run is timed at the shift clock, so it takes the shift column.
 source $::env(FLAT_BUDGETS)
-if {![regexp {_(func|shift)$} $mode -> budget_mode]} {
+if {![regexp {_(func|shift|capture)$} $mode -> run_mode]} {
   error "No budget column for the mode $mode"
 }
+set budget_mode [expr {$run_mode eq "func" ? "func" : "shift"}]
 set group_names {}
 foreach {group direction func shift hold patterns} $port_budgets {
   lappend group_names $group
@@ -131,6 +133,8 @@ foreach {group direction func shift hold patterns} $port_budgets {
   set group_patterns($group) $patterns
   set group_ports($group) 0
   set group_checked($group) 0
+  set group_constant($group) 0
+  set group_values($group) {}
   set group_over($group) 0
   set group_worst($group) {}
 }
@@ -149,6 +153,35 @@ proc port_group {name} {
     error "Partition port $name is in [llength $found] budget groups"
   }
   return [lindex $found 0]
+}
+
+# A port without a timed pin on its inner net counts as held by the mode only
+# where every such pin has a constant logic value.
+proc held_constant {group pins} {
+  upvar #0 place_constant($group) count group_values($group) values
+  set found [lsort -unique [lmap pin $pins {sta::pin_sim_logic_value $pin}]]
+  if {[llength $pins] && [llength $found] == 1 && $found in {0 1}} {
+    incr count
+    set values [lsort -unique [concat $values $found]]
+  }
+}
+
+# Arrivals at a partition input that clk launches, clk clocking every register inside
+# scan_en also has an apb_pclk input delay for the top's apb_pclk registers. Its paths
+# into a partition are false, so that arrival is left out.
+proc clk_arrivals {pins edge} {
+  set times {}
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    foreach line [split $text \n] {
+      if {[regexp {^\(clk [v^]\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> \
+          rise_early rise_late fall_early fall_late]} {
+        set pair [expr {$edge eq "max" ? [list $rise_late $fall_late] : [list $rise_early $fall_early]}]
+        lappend times {*}[lsearch -all -inline -regexp $pair {^-?[0-9.]+$}]
+      }
+    }
+  }
+  return $times
 }
 
 proc worst_text {worst} {
@@ -175,6 +208,7 @@ foreach instance $instances {
   foreach group $group_names {
     set place_ports($group) 0
     set place_checked($group) 0
+    set place_constant($group) 0
     set place_over($group) 0
     set place_worst($group) {}
   }
@@ -195,9 +229,9 @@ foreach instance $instances {
     set share [expr {$group_percent($group) / 100.0}]
     set inner [get_pins -quiet -of_objects [get_nets -quiet $instance/$name] -filter "!is_hierarchical"]
     if {$side eq "in"} {
-      set times [lmap pin [get_pins -quiet $inner -filter "direction == input"] {get_property $pin arrival_$edge}]
-      set times [lsearch -all -inline -not -regexp $times {^$|INF}]
+      set times [clk_arrivals [get_pins -quiet $inner -filter "direction == input"] $edge]
       if {![llength $times]} {
+        held_constant $group $inner
         continue
       }
       if {$edge eq "max"} {
@@ -209,6 +243,7 @@ foreach instance $instances {
       set times [lmap pin [get_pins -quiet $inner -filter "direction == output"] {get_property $pin required_$edge}]
       set times [lsearch -all -inline -not -regexp $times {^$|INF}]
       if {![llength $times]} {
+        held_constant $group $inner
         continue
       }
       if {$edge eq "max"} {
@@ -258,10 +293,15 @@ foreach instance $instances {
       continue
     }
     incr group_checked($group) $place_checked($group)
+    incr group_constant($group) $place_constant($group)
     incr group_over($group) $place_over($group)
     set worst $place_worst($group)
     if {[llength $worst] && ($group_worst($group) eq "" || [lindex $worst 0] < [lindex $group_worst($group) 0])} {
       set group_worst($group) [list [lindex $worst 0] $instance/[lindex $worst 1]]
+    }
+    if {!$place_checked($group) && $place_constant($group) == $place_ports($group)} {
+      puts "flat $mode $corner $instance $group: $place_ports($group) ports held constant by the mode"
+      continue
     }
     puts [format "flat %s %s %s %s: %d of %d ports checked at %s%%, %d over, worst %s" $mode $corner \
       $instance $group $place_checked($group) $place_ports($group) $group_percent($group) \
@@ -272,13 +312,77 @@ close $budget_report
 close $port_table
 
 # Groups over all places
+# A group that the mode times but with no port checked fails, unless the mode
+# holds every one of its ports constant.
+set unchecked {}
 foreach group $group_names {
   if {$group_percent($group) eq "-"} {
     puts "flat $mode $corner $group: $group_ports($group) ports in [llength $instances] places, timed in $other_mode mode only"
+  } elseif {!$group_checked($group) && $group_constant($group) == $group_ports($group)} {
+    puts "flat $mode $corner $group: $group_ports($group) ports held constant by the mode (at [join $group_values($group) " and "])"
   } else {
     puts [format "flat %s %s %s: %d of %d ports checked at %s%% in %d places, %d over, worst %s" $mode $corner \
       $group $group_checked($group) $group_ports($group) $group_percent($group) [llength $instances] \
       $group_over($group) [worst_text $group_worst($group)]]
+    if {!$group_checked($group)} {
+      lappend unchecked $group
+    }
   }
 }
 puts "flat $mode $corner budgets: $over partition ports outside their group's budget"
+puts "flat $mode $corner groups: [llength $unchecked] timed groups with no port checked or held constant[expr {[llength $unchecked] ? " ([join $unchecked {, }])" : ""}]"
+
+# scan_en to the scan flops and clock gates, in the capture run
+# Every SE pin, of a scan flop or of a clock gate (its test enable), must be reached
+# from scan_en and checked: setup at the slow corner, hold at the fast one.
+if {$run_mode eq "capture"} {
+  set check [expr {$edge eq "max" ? "setup" : "hold"}]
+  set enable_pins [get_pins -hierarchical */SE]
+  set path_slack [dict create]
+  foreach path_end [find_timing_paths -from [get_ports scan_en] -to $enable_pins -path_delay $edge \
+      -group_path_count [expr {2 * [llength $enable_pins]}] -endpoint_path_count 1] {
+    set name [get_full_name [$path_end pin]]
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {![dict exists $path_slack $name] || $slack < [dict get $path_slack $name]} {
+      dict set path_slack $name $slack
+    }
+  }
+  set failed 0
+  foreach kind {flops gates} {
+    set pin_count($kind) 0
+    set timed($kind) 0
+    set enable_worst($kind) {}
+    set first_bad($kind) {}
+  }
+  foreach pin $enable_pins {
+    set name [get_full_name $pin]
+    set kind [expr {[string match ICG* [get_property [get_property $pin instance] ref_name]] ? "gates" : "flops"}]
+    incr pin_count($kind)
+    if {![dict exists $path_slack $name]} {
+      incr failed
+      lappend first_bad($kind) "$name untimed"
+      continue
+    }
+    set slack [dict get $path_slack $name]
+    incr timed($kind)
+    if {$slack < 0} {
+      incr failed
+      lappend first_bad($kind) [format "%s %.1f" $name $slack]
+    }
+    if {$enable_worst($kind) eq "" || $slack < [lindex $enable_worst($kind) 0]} {
+      set enable_worst($kind) [list $slack $name]
+    }
+  }
+  foreach kind {flops gates} text {"SE pins of scan flops" "test enables (SE) of clock gates"} {
+    puts [format "flat %s %s scan_en %s: %d %s, %d timed from scan_en, %s worst %s" $mode $corner $kind \
+      $pin_count($kind) $text $timed($kind) $check [worst_text $enable_worst($kind)]]
+    foreach bad [lrange $first_bad($kind) 0 9] {
+      puts "flat $mode $corner scan_en $kind failing: $bad"
+    }
+  }
+  if {!$pin_count(flops) || !$pin_count(gates)} {
+    error "No scan flop or no clock gate found by its SE pin"
+  }
+  puts "flat $mode $corner enables: $failed of [expr {$pin_count(flops) + $pin_count(gates)}] SE and TE pins untimed or negative"
+  report_checks -from [get_ports scan_en] -path_delay $edge -group_path_count 10 > ${prefix}_scan_enable.rpt
+}
