@@ -194,7 +194,9 @@ FLAT_SDC ?= constraints/howse_eq_func.sdc
 FLAT_BUDGETS ?= constraints/rls_engine_budgets.tcl
 FLAT_MODE = $(basename $(notdir $(FLAT_SDC)))
 
-# Fails after both corners on a negative slack or on a partition port outside its group's budget.
+# Fails after both corners on a negative slack, on a partition port outside its group's
+# budget, on a timed group with no port checked or held constant, and in the capture
+# run on an SE or TE pin that scan_en does not reach in time.
 flat-timing: $(TOP_RESULTS)/6_final.gds
 	for corner in slow fast; do \
 	  $(call flow_make,howse_eq) run RUN_SCRIPT=$(CURDIR)/scripts/flat_timing.tcl FLAT_CORNER=$$corner \
@@ -203,7 +205,12 @@ flat-timing: $(TOP_RESULTS)/6_final.gds
 	    { tail -40 $(call flow_logs,howse_eq)/flat_$(FLAT_MODE)_$$corner.log; exit 1; }; \
 	  grep -h '^flat' $(call flow_logs,howse_eq)/flat_$(FLAT_MODE)_$$corner.log; \
 	done
-	! grep -hE '^flat [^ ]+ [^ ]+: setup WNS -|hold WNS -|budgets: [1-9]' \
+	for corner in slow fast; do \
+	  log=$(call flow_logs,howse_eq)/flat_$(FLAT_MODE)_$$corner.log; \
+	  grep -q '^flat [^ ]* [^ ]* groups: ' $$log $(if $(filter %_capture,$(FLAT_MODE)),&& grep -q '^flat [^ ]* [^ ]* enables: ' $$log) || \
+	    { echo "flat-timing: $$log has no group or scan enable summary"; exit 1; }; \
+	done
+	! grep -hE '^flat [^ ]+ [^ ]+: setup WNS -|hold WNS -|budgets: [1-9]|groups: [1-9]|enables: [1-9]' \
 	  $(addprefix $(call flow_logs,howse_eq)/flat_$(FLAT_MODE)_,slow.log fast.log)
 
 # Partition port budgets of the flat timing runs, by port group and placed context
@@ -393,6 +400,7 @@ release-flat-timing: release-top
 	status=0; \
 	$(RELEASE_MAKE) flat-timing FLAT_SDC=constraints/howse_eq_func.sdc || status=1; \
 	$(RELEASE_MAKE) flat-timing FLAT_SDC=constraints/howse_eq_shift.sdc || status=1; \
+	$(RELEASE_MAKE) flat-timing FLAT_SDC=constraints/howse_eq_capture.sdc || status=1; \
 	exit $$status
 
 release-scan-sim-rls_engine: $(ENGINE_RESULTS)/6_final.gds
@@ -425,13 +433,15 @@ HANDOFF_JOBS ?= 4
 PORT_BUDGETS ?= constraints/rls_engine_budgets.tcl
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PARTITION_COUNT = 8
-TOP_CORNERS = slow fast
+TOP_CORNERS = slow typical fast
 SDC_MODES = func shift
+# Flat timing runs of the sign-off modes, and the capture run that times scan_en
+FLAT_MODES = $(SDC_MODES) capture
 RELEASE_LOGS = $(RELEASE_BUILD)/howse_eq/logs/$(FLOW_PLATFORM)/howse_eq/base
 RELEASE_REPORTS = $(RELEASE_BUILD)/howse_eq/reports/$(FLOW_PLATFORM)/howse_eq/base
 RCX_RULES = $(FLOW_HOME)/platforms/$(FLOW_PLATFORM)/rcx_patterns.rules
 FLAT_REPORTS = setup hold partition_setup partition_hold violators budgets
-FLAT_LOGS = $(foreach mode,$(SDC_MODES),$(foreach corner,slow fast,$(RELEASE_LOGS)/flat_howse_eq_$(mode)_$(corner).log))
+FLAT_LOGS = $(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,$(RELEASE_LOGS)/flat_howse_eq_$(mode)_$(corner).log))
 HANDOFF_INPUTS = $(addprefix $(TOP_RELEASE)/6_final.,gds def odb v spef) \
   $(addprefix $(PARTITION_RELEASE)/,$(addprefix 6_final.,gds def v spef) rls_engine.lef \
   $(foreach corner,$(ENGINE_CORNERS),rls_engine_$(corner).lib))
@@ -480,7 +490,8 @@ handoff:
 
 	# Flat timing of both levels, as release-flat-timing left it
 	cp $(FLAT_LOGS) $(foreach log,$(FLAT_LOGS),$(foreach report,$(FLAT_REPORTS), \
-	  $(RELEASE_REPORTS)/$(basename $(notdir $(log)))_$(report).rpt)) $(HANDOFF)/timing/
+	  $(RELEASE_REPORTS)/$(basename $(notdir $(log)))_$(report).rpt)) \
+	  $(foreach corner,slow fast,$(RELEASE_REPORTS)/flat_howse_eq_capture_$(corner)_scan_enable.rpt) $(HANDOFF)/timing/
 
 	python3 scripts/handoff_manifest.py $(HANDOFF) --source $(abspath $(RELEASE_BUILD)) --spef-note "$(SPEF_CORNERS)"
 	cat $(HANDOFF)/timing/sdc_roundtrip.txt

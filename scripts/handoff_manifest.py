@@ -23,6 +23,12 @@ FLAT_REPORTS = {
     "partition_hold": "worst hold path into each partition instance",
     "violators": "every violated check",
     "budgets": "margin of every partition port against its budget, in each place",
+    "scan_enable": "worst paths from scan_en to the SE pins of scan flops and clock gates",
+}
+FLAT_MODES = {
+    "func": "func mode",
+    "shift": "shift mode",
+    "capture": "capture run (shift clock, scan_en free)",
 }
 
 
@@ -54,13 +60,13 @@ def describe(path, spef_note):
             return (f"{level} {design}: constraints of {match.group(1)} mode at the {CORNERS[match.group(2)]}, "
                     "every delay a number, reproducing the mode's slack on the routed layout")
     if path.parent.name == "timing":
-        match = re.fullmatch(r"flat_howse_eq_(func|shift)_(\w+)\.log", name)
+        match = re.fullmatch(r"flat_howse_eq_(func|shift|capture)_(\w+)\.log", name)
         if match and match.group(2) in CORNERS:
-            return (f"flat timing of both levels, {match.group(1)} mode at the {CORNERS[match.group(2)]}: "
+            return (f"flat timing of both levels, {FLAT_MODES[match.group(1)]} at the {CORNERS[match.group(2)]}: "
                     "log with the summary lines (flat ...)")
-        match = re.fullmatch(r"flat_howse_eq_(func|shift)_(slow|fast)_(\w+)\.rpt", name)
+        match = re.fullmatch(r"flat_howse_eq_(func|shift|capture)_(slow|fast)_(\w+)\.rpt", name)
         if match and match.group(3) in FLAT_REPORTS:
-            return (f"flat timing of both levels, {match.group(1)} mode at the {CORNERS[match.group(2)]}: "
+            return (f"flat timing of both levels, {FLAT_MODES[match.group(1)]} at the {CORNERS[match.group(2)]}: "
                     f"{FLAT_REPORTS[match.group(3)]}")
         if name == "sdc_roundtrip.txt":
             return "worst slack of each mode's SDC and of its written-out SDC, by level, mode and corner"
