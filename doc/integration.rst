@@ -138,7 +138,9 @@ on-chip variation derates applied (early for the minimum, late for the
 maximum). The block column comes from flat timing of both levels together
 over all register and SRAM clock pins (R13). The partition column is the
 clock tree path of the partition's timing views at a 20 ps transition on its
-clock pin. The top has no view at the typical corner.
+clock pin. At TT only the top's typical view gives the block's insertion
+delay, 405.8 to 451.0 ps as its clock tree paths at a 20 ps transition on
+``clk`` (R15).
 
 .. list-table::
    :header-rows: 1
@@ -244,6 +246,31 @@ release takes effect at the next edge of the domain's clock. The tester
 holds both resets inactive while shifting. The constraints hold each
 control constant for a whole mode, so neither is timed as a signal.
 
+The ``scan_en`` tree is timed by a capture run of flat timing instead. It
+runs at the shift clock with ``scan_mode`` at 1 and ``scan_en`` free. In
+R15 every SE pin is reached from ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Pins
+     - Count
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - SE of the scan flops
+     - 39,967
+     - +4,474.7
+     - +31.5
+   * - Test enable (SE) of the clock gates
+     - 24
+     - +4,444.9
+     - +195.1
+
+These figures hold for a ``scan_en`` that changes at the block's pin no
+earlier than the clock edge and no later than 4,500 ps after it, counted
+from the mean clock arrival as for the other ports.
+
 The scan data ports are timed in shift mode only, against ``clk`` for chains
 0 to 16 and against ``apb_pclk`` for chain 17, with 4,500 ps of input delay
 on ``scan_in`` and 4,500 ps of output delay on ``scan_out``. ``scan_out`` is
@@ -309,9 +336,8 @@ Views and corners
 
 The hand-off holds the routed top with the partitions merged into its GDS,
 the partition's views as the top was built with them, and the constraints of
-both modes. The top has timing views at two corners and the partition at
-three. One set of RC rules serves the slow and the fast corner, so each
-level has one SPEF.
+both modes. Both levels have timing views at three corners. One set of RC
+rules serves every corner, so each level has one SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +350,7 @@ level has one SPEF.
      - top and partition
      - setup and hold
    * - TT, 0.70 V, 25 C
-     - partition only
+     - top and partition
      - power and the clock-slew check
    * - FF, 0.77 V, 0 C
      - top and partition
@@ -336,7 +362,7 @@ setup at SS by 55.0 ps and hold at FF by 9.3 ps, and the partition by
 47.9 ps and 10.2 ps (R13). Flat timing of both levels
 together meets setup at SS by 42.2 ps and hold at FF by 10.3 ps in the
 functional mode, and every partition port keeps its budget in all eight
-places in both modes.
+places in both modes and in the capture run.
 
 The SDC of each mode stands alone, with each delay written as a number, and
 the two modes are timed apart. ``func`` times operation with ``scan_en`` and
@@ -381,9 +407,16 @@ Known limits and open items
   shift simulation of all 18 chains on the routed netlists.
 - Some mutants of the testbench's draws survive. They are argued harmless
   from simulation traces and reading, and a proof attempt settled none.
-- The flat timing reports at FF list pins below the minimum capacitance of
-  the FF libraries. No limit of the project covers them, and they are
-  handed on unjudged.
+- The flat timing reports at FF list 13,991 output pins below a minimum
+  capacitance (1,071 in the top and 1,615 in each partition). The limit
+  comes from the kit's FF library of RVT simple gates alone, which sets it
+  on every output at the first load point of the pin's delay tables. The
+  same cells at SS and TT and the LVT cells at FF have the same tables and
+  no limit, so we take it as the characterized range and not an electrical
+  limit, and leave the pins as they are. Below that point the timer
+  extrapolates the delay, which errs by under 1 ps, and every hold path
+  through these pins keeps at least 18.4 ps at FF (R15). The pins are
+  listed by cell in run R15.
 
 Hand-off files
 ==============
@@ -403,14 +436,14 @@ Hand-off files
        has no layout in the kit)
    * - ``howse_eq/howse_eq.lef``
      - Abstract of the block
-   * - ``howse_eq/howse_eq_slow.lib``, ``howse_eq_fast.lib``
-     - Timing views of the block at SS and FF
+   * - ``howse_eq/howse_eq_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing views of the block at SS, TT and FF
    * - ``howse_eq/howse_eq.v``, ``howse_eq.def``, ``howse_eq.spef``
      - Routed netlist, layout and parasitics of the top, with the partitions
        as instances
    * - ``howse_eq/howse_eq_<mode>_<corner>.sdc``
-     - Constraints of the ``func`` and ``shift`` modes at SS and FF, every
-       delay written as a number
+     - Constraints of the ``func`` and ``shift`` modes at SS, TT and FF,
+       every delay written as a number
    * - ``rls_engine/rls_engine.gds``
      - Layout of the partition, as merged into the block
    * - ``rls_engine/rls_engine.lef``
@@ -425,7 +458,8 @@ Hand-off files
    * - ``rls_engine/rls_engine_port_budgets.csv``
      - Port budgets by port group
    * - ``timing/flat_howse_eq_<mode>_<corner>.log`` and reports
-     - Flat timing of both levels in both modes at SS and FF, with the
-       budget margin of every partition port in its place
+     - Flat timing of both levels in both modes and in the capture run at
+       SS and FF, with the budget margin of every partition port in its
+       place, and the worst paths from ``scan_en`` in the capture run
    * - ``timing/sdc_roundtrip.txt``
      - Worst slack of each mode's SDC against its written-out copy

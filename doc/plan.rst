@@ -918,16 +918,13 @@ well, so it is the longest (4,390 flops against 2,208 in a partition chain).
 The scan data ports are timed in shift mode only (Howse-EQ interface,
 section Scan).
 
-Both sign-off modes hold ``scan_en`` constant, ``func`` at 0 and ``shift``
-at 1, so neither times the scan-enable tree. The flat timing of the routed
-top therefore adds a capture run: the shift mode's clocks and port delays,
-``scan_mode`` held at 1 and ``scan_en`` free. At SS and FF it times
-``scan_en`` from its port to the SE pin of every scan flop and the test
-enable of every clock gate at both levels, and it checks the ``scan_en``
-port group of every partition in its eight placed contexts. A change of
-``scan_en`` must settle within one shift period, and must not reach a flop
-before that flop's hold window closes, in the cycle where the tester turns
-shift on or off.
+Each mode holds ``scan_en`` constant, so neither times it as a signal. Flat
+timing therefore has a capture run beside the two modes, with the shift
+mode's clocks and port delays, ``scan_mode`` at 1 and ``scan_en`` free. It
+times ``scan_en`` to the SE pin of every scan flop and the test enable of
+every clock gate at both levels, setup at SS and hold at FF, and fails if
+any of these pins is untimed or has negative slack. The capture run is a
+check of the tree and not a third mode of the block.
 
 Spare cells
 ===========
@@ -1077,8 +1074,12 @@ partition keeps them 30 ps. The scan outputs change as late and go to the
 top's south-edge pins, whose constraints count from the top's own mean, so
 they get the same term. The scan data ports are timed in shift mode
 only (Howse-EQ interface, section Scan). The budgets must hold in all eight
-placed contexts at SS and FF in both modes, and ``scan_en``, which both
-modes hold constant, in the capture run of section Clocks, resets and scan.
+placed contexts at SS and FF in both modes, and in the capture run of
+section Clocks, resets and scan, which takes the shift column. The flat
+timing check reports each group in each context, and the run records give
+the worst margins. A group that a run times must have a checked port, unless
+the mode holds every port of the group constant, as both modes do with
+``scan_en``. The capture run checks it.
 Every group keeps at least 10 ps of hold margin at FF in every context.
 
 The top's timing views of the partition give the returns' real earliest
@@ -1092,8 +1093,7 @@ budget's, measured from the views in that run, plus 6 ps for the difference
 between the routed estimates and flat timing. Repair then pads those paths,
 and only those, to the budget with the usual hold margin. A clock
 uncertainty on the registers that take the returns would have padded their
-scan inputs too. The flat timing check reports
-each group in each context, and the run records give the worst margins.
+scan inputs too.
 
 At the top ports the bin inputs arrive 470 ps into the cycle and the outputs
 must leave 590 ps before its end. That leaves about 635 ps from an input pin
