@@ -101,7 +101,7 @@ and load each output with 10 fF.
      - ``scan_en``, ``scan_mode``
      - south, x 129.564 and 129.948, M5
      -
-     - static
+     - static, see Scan
    * - Scan data
      - ``scan_in[17:0]`` in, ``scan_out[17:0]`` out
      - south, see Scan
@@ -414,8 +414,8 @@ Known limits and open items
   same cells at SS and TT and the LVT cells at FF have the same tables and
   no limit, so we take it as the characterized range and not an electrical
   limit, and leave the pins as they are. Below that point the timer
-  extrapolates the delay, which errs by under 1 ps, and every hold path
-  through these pins keeps at least 18.4 ps at FF (R15). The pins are
+  extrapolates the delay, which errs by about a picosecond, and every hold
+  path through these pins keeps at least 18.4 ps at FF (R15). The pins are
   listed by cell in run R15.
 
 Hand-off files

@@ -10,7 +10,7 @@ sign-off figures. Overflow is the global placer's final density overflow.
 From R8 on, slacks are taken with extracted parasitics and a built clock
 tree, and overflow is the global router's edges short of tracks. They are
 sign-off's for R8, R9, R11, R13 and R14, the flow's final report for R10, and
-flat timing of both levels for R12, on which no sign-off was run.
+flat timing of both levels for R12 and R15, on which no sign-off was run.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +167,16 @@ flat timing of both levels for R12, on which no sign-off was run.
      - 3
      - 0
      - DEF files and netlists identical to R13
+   * - R15
+     - 5bf7523
+     - both
+     - R14's layouts rebuilt, flat timing with the capture run, hand-off
+     - flat +42.2
+     - 0
+     - flat +10.3
+     - 3
+     - \-
+     - DEF files and netlists identical to R14
 
 R2 slacks are synthesis estimates with ideal clocks and fan-out wires,
 before any repair. R4 ran on an earlier partition abstract and a stand-in
@@ -190,6 +200,7 @@ Records
 - `R13, clock trunk, long nets and the closure build <r13_closure.rst>`_
 - `Hand-off set from R11 <r11_handoff.rst>`_
 - `R14, release 1.0 <r14_release.rst>`_
+- `R15, scan enable timed and a typical top view <r15_scan_enable.rst>`_
 
 RTL freeze
 ----------
