@@ -100,6 +100,9 @@ the two modes changed with it, since their partition inputs carry no other
 clock. A first version of the pin check, which found the pins by walking
 forward from ``scan_en``, reached none of the partitions' pins and failed
 with 35,344 untimed, so the pins are now taken from the timer's paths.
+After the run the arrival reading was made to stop on a line it cannot
+parse. Re-run on the same layout, it gave the same summary lines in capture
+at FF and func at SS.
 
 Groups with no checked port
 ---------------------------

@@ -166,16 +166,23 @@ proc held_constant {group pins} {
   }
 }
 
-# Arrivals at a partition input that clk launches, clk clocking every register inside
-# scan_en also has an apb_pclk input delay for the top's apb_pclk registers. Its paths
-# into a partition are false, so that arrival is left out.
+# Arrivals at a partition input launched by clk, which clocks every register inside
+# scan_en also has an apb_pclk input delay for the top's apb_pclk registers, whose
+# paths into a partition are false, so that arrival is left out.
 proc clk_arrivals {pins edge} {
   set times {}
   foreach pin $pins {
     with_output_to_variable text [list report_arrival -digits 3 $pin]
     foreach line [split $text \n] {
-      if {[regexp {^\(clk [v^]\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> \
+      set line [string trim $line]
+      if {![string match (* $line]} {
+        continue
+      }
+      if {![regexp {^\((\S+) [v^]\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock \
           rise_early rise_late fall_early fall_late]} {
+        error "Unparsed arrival at [get_full_name $pin]: $line"
+      }
+      if {$clock eq "clk"} {
         set pair [expr {$edge eq "max" ? [list $rise_late $fall_late] : [list $rise_early $fall_early]}]
         lappend times {*}[lsearch -all -inline -regexp $pair {^-?[0-9.]+$}]
       }
