@@ -195,8 +195,8 @@ FLAT_BUDGETS ?= constraints/rls_engine_budgets.tcl
 FLAT_MODE = $(basename $(notdir $(FLAT_SDC)))
 
 # Fails after both corners on a negative slack, on a partition port outside its group's
-# budget, on a timed group with no port checked or held constant, and in the capture
-# run on an SE or TE pin that scan_en does not reach in time.
+# budget, on a timed group with a port neither checked nor held constant, and in the
+# capture run on an SE or TE pin that scan_en does not reach in time.
 flat-timing: $(TOP_RESULTS)/6_final.gds
 	for corner in slow fast; do \
 	  $(call flow_make,howse_eq) run RUN_SCRIPT=$(CURDIR)/scripts/flat_timing.tcl FLAT_CORNER=$$corner \
@@ -457,7 +457,7 @@ handoff:
 	  { echo "handoff: $(RCX_RULES) has several RC corners, so each needs a SPEF of its own"; exit 1; }
 	for log in $(FLAT_LOGS); do \
 	  [ $$log -nt $(TOP_RELEASE)/6_final.spef ] && [ $$log -nt $(PARTITION_RELEASE)/6_final.spef ] && \
-	    grep -q '^flat [^ ]* [^ ]* budgets: ' $$log || \
+	    grep -q '^flat [^ ]* [^ ]* budgets: ' $$log && grep -q '^flat [^ ]* [^ ]* groups: ' $$log || \
 	    { echo "handoff: $$log is missing, unfinished or older than the layouts"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)

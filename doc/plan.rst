@@ -1077,9 +1077,9 @@ only (Howse-EQ interface, section Scan). The budgets must hold in all eight
 placed contexts at SS and FF in both modes, and in the capture run of
 section Clocks, resets and scan, which takes the shift column. The flat
 timing check reports each group in each context, and the run records give
-the worst margins. A group that a run times must have a checked port, unless
-the mode holds every port of the group constant, as both modes do with
-``scan_en``. The capture run checks it.
+the worst margins. Every port of a group that a run times must be checked,
+unless the mode holds it constant, as both modes do with ``scan_en``. The
+capture run checks it.
 Every group keeps at least 10 ps of hold margin at FF in every context.
 
 The top's timing views of the partition give the returns' real earliest

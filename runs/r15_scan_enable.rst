@@ -107,26 +107,34 @@ at FF and func at SS.
 Groups with no checked port
 ---------------------------
 
-A group that a run times but in which no port is checked now fails, unless
-every port of the group has a constant logic value at its inner pins in
-that mode. The line then says so, and a closing line counts the failures,
-which ``make flat-timing`` rejects::
+A group that a run times now fails if any of its ports is neither checked
+nor held constant, a port counting as held where every pin on its inner net
+has a constant logic value in that mode. A group with no checked port thus
+passes only when the mode holds all of its ports, and its line then says
+so. A closing line counts the failing groups, which ``make flat-timing``
+rejects::
 
   flat howse_eq_func slow scan_en: 8 ports held constant by the mode (at 0)
   flat howse_eq_shift fast scan_en: 8 ports held constant by the mode (at 1)
-  flat howse_eq_func slow groups: 0 timed groups with no port checked or held constant
+  flat howse_eq_func slow groups: 0 timed groups with a port neither checked nor held constant
 
 Both checks were seen to fail on a copy of the capture constraints whose
 common file gives the input delays of the test controls to ``scan_mode``
 only, so that ``scan_en`` has none::
 
   flat howse_eq_nodelay_capture slow scan_en: 0 of 8 ports checked at 60% in 8 places, 0 over, worst none
-  flat howse_eq_nodelay_capture slow groups: 1 timed groups with no port checked or held constant (scan_en)
+  flat howse_eq_nodelay_capture slow groups: 1 timed groups with a port neither checked nor held constant (scan_en)
   flat howse_eq_nodelay_capture slow enables: 39991 of 39991 SE and TE pins untimed or negative
 
-``make flat-timing`` stopped with an error at both corners. The copy lay in
-a scratch folder outside the repository, and its logs were moved out of the
-release build afterwards.
+``make flat-timing`` stopped with an error at both corners. With the same
+constraints and a copy of the budget table that puts ``rst_n`` into the
+``scan_en`` group, the group had ports checked and still failed::
+
+  flat howse_eq_nodelay_capture slow scan_en: 8 of 16 ports checked at 60% in 8 places, 0 over, worst 5255.2 at u_engine7/rst_n
+  flat howse_eq_nodelay_capture slow groups: 1 timed groups with a port neither checked nor held constant (scan_en)
+
+The copies lay in a scratch folder outside the repository, and their logs
+were moved out of the release build afterwards.
 
 Typical view of the top
 -----------------------
@@ -246,7 +254,4 @@ Failed or not checked
 - The capture run checks the scan-enable tree at the shift clock. Capture
   at the functional clock (at-speed test) is not timed, because the
   project has no such test mode.
-- The budget rule covers groups with no checked port. A group with some
-  ports checked and others neither checked nor constant would still pass,
-  and none exists in the three runs.
 - Sign-off was not run. The layouts are R14's, which sign-off passed.

@@ -319,8 +319,9 @@ close $budget_report
 close $port_table
 
 # Groups over all places
-# A group that the mode times but with no port checked fails, unless the mode
-# holds every one of its ports constant.
+# A group that the mode times fails if any of its ports is neither checked nor held
+# constant by the mode, so a group with no checked port passes only when the mode
+# holds every one of its ports.
 set unchecked {}
 foreach group $group_names {
   if {$group_percent($group) eq "-"} {
@@ -331,13 +332,13 @@ foreach group $group_names {
     puts [format "flat %s %s %s: %d of %d ports checked at %s%% in %d places, %d over, worst %s" $mode $corner \
       $group $group_checked($group) $group_ports($group) $group_percent($group) [llength $instances] \
       $group_over($group) [worst_text $group_worst($group)]]
-    if {!$group_checked($group)} {
+    if {$group_checked($group) + $group_constant($group) < $group_ports($group)} {
       lappend unchecked $group
     }
   }
 }
 puts "flat $mode $corner budgets: $over partition ports outside their group's budget"
-puts "flat $mode $corner groups: [llength $unchecked] timed groups with no port checked or held constant[expr {[llength $unchecked] ? " ([join $unchecked {, }])" : ""}]"
+puts "flat $mode $corner groups: [llength $unchecked] timed groups with a port neither checked nor held constant[expr {[llength $unchecked] ? " ([join $unchecked {, }])" : ""}]"
 
 # scan_en to the scan flops and clock gates, in the capture run
 # Every SE pin, of a scan flop or of a clock gate (its test enable), must be reached
