@@ -168,7 +168,7 @@ flat timing of both levels for R12 and R15, on which no sign-off was run.
      - 0
      - DEF files and netlists identical to R13
    * - R15
-     - 5bf7523
+     - b9d8ad3
      - both
      - R14's layouts rebuilt, flat timing with the capture run, hand-off
      - flat +42.2

@@ -12,7 +12,7 @@ R15 adds a capture run to the project's flat timing and a rule for groups
 with no checked port. The layouts are R14's. ``make release-top`` rebuilt
 both levels from a clean build folder on commit 43acd7a, and the partition's
 and the top's DEF files and netlists came out byte-identical to R14's.
-``make release-flat-timing`` and ``make handoff`` then ran on commit 5bf7523.
+``make release-flat-timing`` and ``make handoff`` then ran on commit b9d8ad3.
 
 Capture run
 -----------
@@ -100,9 +100,6 @@ the two modes changed with it, since their partition inputs carry no other
 clock. A first version of the pin check, which found the pins by walking
 forward from ``scan_en``, reached none of the partitions' pins and failed
 with 35,344 untimed, so the pins are now taken from the timer's paths.
-After the run the arrival reading was made to stop on a line it cannot
-parse. Re-run on the same layout, it gave the same summary lines in capture
-at FF and func at SS.
 
 Groups with no checked port
 ---------------------------
