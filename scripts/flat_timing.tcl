@@ -337,6 +337,62 @@ foreach group $group_names {
     }
   }
 }
+# Hold terms at SS
+# The hold terms bind at FF, but they are promises at every corner, so the slow
+# session checks them against the early arrivals as well.
+if {$corner eq "slow"} {
+  foreach group $group_names {
+    set slow_hold_checked($group) 0
+    set slow_hold_over($group) 0
+    set slow_hold_worst($group) {}
+  }
+  foreach instance $instances {
+    set arrivals [lmap pin [get_pins -quiet $instance/*/* -filter "is_register_clock"] {
+      get_property $pin arrival_min_rise
+    }]
+    set arrivals [lsearch -all -inline -not -regexp $arrivals {^$|INF}]
+    set early_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    foreach port [get_pins $instance/*] {
+      set name [get_property $port name]
+      if {$name eq "clk"} {
+        continue
+      }
+      set group [port_group $name]
+      if {$group_percent($group) eq "-"} {
+        continue
+      }
+      set inner [get_pins -quiet -of_objects [get_nets -quiet $instance/$name] -filter "!is_hierarchical"]
+      if {$group_direction($group) eq "in"} {
+        set times [clk_arrivals [get_pins -quiet $inner -filter "direction == input"] min]
+        if {![llength $times]} {
+          continue
+        }
+        set margin [expr {[tcl::mathfunc::min {*}$times] - $early_mean - $group_hold($group)}]
+      } else {
+        set times [lmap pin [get_pins -quiet $inner -filter "direction == output"] {get_property $pin required_min}]
+        set times [lsearch -all -inline -not -regexp $times {^$|INF}]
+        if {![llength $times]} {
+          continue
+        }
+        set margin [expr {$early_mean + $group_hold($group) - [tcl::mathfunc::max {*}$times]}]
+      }
+      incr slow_hold_checked($group)
+      if {$margin < 0} {
+        incr over
+        incr slow_hold_over($group)
+      }
+      if {$slow_hold_worst($group) eq "" || $margin < [lindex $slow_hold_worst($group) 0]} {
+        set slow_hold_worst($group) [list $margin $instance/$name]
+      }
+    }
+  }
+  foreach group $group_names {
+    if {$group_percent($group) ne "-" && $slow_hold_checked($group)} {
+      puts [format "flat %s %s %s hold term: %d ports checked against %s ps, %d over, worst %s" $mode $corner \
+        $group $slow_hold_checked($group) $group_hold($group) $slow_hold_over($group) [worst_text $slow_hold_worst($group)]]
+    }
+  }
+}
 puts "flat $mode $corner budgets: $over partition ports outside their group's budget"
 puts "flat $mode $corner groups: [llength $unchecked] timed groups with a port neither checked nor held constant[expr {[llength $unchecked] ? " ([join $unchecked {, }])" : ""}]"
 
