@@ -286,3 +286,75 @@ change and ``cfg_init`` through the same stage, the reset of the stages
 within the minimum reset length, and the 18-chain scan mapping. It did not
 cover the three-unit slot assignment, one unit at spacings above 80, or the
 floorplan beyond pin counts.
+
+Review of release 1.1
+=====================
+
+The spare cells, the clock balance at two corners, the scan-enable capture
+run and the returns' hold margin were reviewed before their layout work, from
+the requirements and the changed sections of the Howse-EQ specification. The
+review worked the spare groups against each level's cell area and checks,
+the clock balance with its SS and FF ratios, the capture run's references,
+and the returns' repair against the margin that flat timing reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R24
+     - high
+     - Spare scan flops with CLK, SE, D and SI on a tie cell are registers
+       with no clock. The timer's setup check then reports an unclocked
+       register pin for each of them, which sign-off's ``constrained``
+       check and the layout check in CI both refuse, at both levels.
+     - SPARE_FIX
+     - SPARE_TEST
+   * - R25
+     - high
+     - The returns' repair was planned as a raised hold uncertainty at the
+       registers that take them, repaired to the usual 10 ps. Flat timing
+       reads the top's hold about 6 ps worse than the routed estimates, so
+       the margin would land near 4 to 9 ps again. The uncertainty would
+       also pad about 790 scan-input paths of the same registers, and the
+       hold terms were checked at FF only.
+     - A minimum delay through each partition's outputs with a hold term,
+       of the gap between the view's earliest change and the budget plus
+       6 ps, so only those paths are padded. Flat timing checks the hold
+       terms at SS too.
+     - flat timing, ``rt`` and ``scan_out`` groups at SS and FF in all
+       eight contexts
+   * - R26
+     - medium
+     - The 15 ps aim over the nine register groups cannot see a pair
+       stage's tap against its own pair, which sets the port hold margins,
+       because the top's group averages 4,392 registers over all its taps.
+       At FF the partitions' insertion needs the early derate, or all eight
+       move 14 ps against the top.
+     - Every tap is balanced against every other at SS and FF, the pair
+       stages' taps included, with the late derate at SS and the early one
+       at FF from the constraints.
+     - clock tap report of the flow (both corners per tap), flat timing mean
+       clock lines
+   * - R27
+     - medium
+     - The capture run counts the ``scan_en`` delays from the mean clock
+       arrival, so every SE pin passes hold by the tree's own delay. A group
+       rule judged per mode also passes ``scan_en`` when the capture run is
+       skipped, and a port skipped inside a checked group went unnoticed.
+     - The capture run is part of ``make signoff`` and the hand-off, and
+       its target fails when a summary line is missing. A group fails on
+       any port that is neither checked nor held constant. The delays count
+       from the mean arrival as on every other port, which the Howse-EQ
+       interface (section Scan) states as the tester's reference.
+     - capture run, seen to fail with ``scan_en`` given no input delay
+   * - R28
+     - low
+     - Rows of spare groups every 45 um along every channel of the top give
+       about 50 groups, 2.6% of the top's routed cell area, not 26.
+     - SPARE_COUNT
+     - spare check (both levels)

@@ -175,7 +175,10 @@ of its chain, which takes it only while ``scan_en`` is high, and each
 then. The scan data ports are therefore timed in shift mode only. The
 partition's ``scan_in`` and ``scan_out`` follow the same rule. ``scan_en``
 must change only between shift and capture, with both clocks at the shift
-period, because no mode times its switch.
+period, and at most 4.5 ns after a ``clk`` edge, counted like every port
+delay of the block from the mean clock arrival at its registers. The
+capture run of flat timing times that switch to every SE pin and clock-gate
+test enable.
 
 .. list-table::
    :header-rows: 1
