@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+"""Global routing overflow of a flow's 5_1_grt log, at each route and where detailed routing starts."""
+import argparse
+import re
+import sys
+
+COMMAND = re.compile(r'^global_route( .*)?$')
+FIRST = re.compile(r'GRT-9038\] Overflow of the first routes: (\d+) tracks on (\d+) gcell edges')
+PASS = re.compile(r'GRT-9038\] Overflow: (\d+) tracks on (\d+) gcell edges')
+LEFT = re.compile(r'GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks')
+TOTAL = re.compile(r'^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)\s*$')
+SAVED = re.compile(r'^write_db \S*5_1_grt\.odb$')
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_routes(path):
+    """Routes in the order run, each with its command and the overflow it left."""
+    routes = []
+    saved = False
+    with open(path, errors='replace') as log:
+        for line in log:
+            line = line.rstrip('\n')
+            if COMMAND.match(line):
+                routes.append({'command': line, 'first': None, 'passes': [], 'left': None, 'total': None})
+            elif SAVED.match(line):
+                saved = True
+            elif routes:
+                route = routes[-1]
+                if match := FIRST.search(line):
+                    route['first'] = tuple(map(int, match.groups()))
+                elif match := PASS.search(line):
+                    route['passes'].append(tuple(map(int, match.groups())))
+                elif match := LEFT.search(line):
+                    route['left'] = (int(match.group(2)), int(match.group(1)))
+                elif match := TOTAL.match(line):
+                    route['total'] = int(match.group(1))
+    full = [route for route in routes if '-start_incremental' not in route['command']
+            and '-end_incremental' not in route['command']]
+    if len(full) != 1:
+        raise Unreadable(f'{len(full)} full global routes, expected one')
+    if full[0]['first'] is None or full[0]['total'] is None:
+        raise Unreadable('the full global route has no first overflow or no final congestion table')
+    if not saved:
+        raise Unreadable('no 5_1_grt.odb was written, so the stage did not finish')
+    return [route for route in routes if '-start_incremental' not in route['command']]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('logs', nargs='+', help='5_1_grt.log files, each named LEVEL=PATH or PATH')
+    args = parser.parse_args()
+    status = 0
+    for entry in args.logs:
+        level, _, path = entry.rpartition('=')
+        level = level or path
+        try:
+            routes = read_routes(path)
+        except (OSError, Unreadable) as error:
+            print(f'overflow {level}: cannot be read ({error})')
+            status = max(status, 2)
+            continue
+        full = routes[0]
+        tracks, edges = full['first']
+        steps = [f'first routes {tracks}/{edges}']
+        steps += [f'{tracks}/{edges}' for tracks, edges in full['passes']]
+        left = full['left'] or (0, 0)
+        if left[0] != full['total']:
+            print(f'overflow {level}: cannot be read (route left {left[0]} tracks, table total {full["total"]})')
+            status = max(status, 2)
+            continue
+        steps.append(f'end {left[0]}/{left[1]}')
+        for route in routes[1:]:
+            left = route['left'] or (0, 0)
+            steps.append(f'incremental {left[0]}/{left[1]}')
+        print(f'overflow {level}: tracks/edges over the adjusted capacity: {", ".join(steps)}')
+        print(f'overflow {level}: {left[0]} tracks on {left[1]} gcell edges where detailed routing starts')
+        if left[0]:
+            status = max(status, 1)
+    return status
+
+
+if __name__ == '__main__':
+    sys.exit(main())
