@@ -383,11 +383,11 @@ TOP_RELEASE = $(RELEASE_BUILD)/howse_eq/results/$(FLOW_PLATFORM)/howse_eq/base
 RELEASE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(RELEASE_BUILD) RLS_ENGINE_RESULTS=$(PARTITION_RELEASE)
 ENGINE_FINAL_SCAN = $(ENGINE_RESULTS)/6_final_scan.v
 HANDOFF = build/handoff
-SIGNOFF_TARGETS = release-partition release-top signoff-rls_engine signoff-howse_eq release-flat-timing \
+SIGNOFF_TARGETS = release-partition release-top route-overflow signoff-rls_engine signoff-howse_eq release-flat-timing \
   release-scan-sim-rls_engine release-scan-sim-howse_eq release-scan-ports-rls_engine release-scan-ports-howse_eq \
   xcheck-howse_eq handoff
 
-.PHONY: release-partition release-top release-flat-timing release-scan-sim-rls_engine release-scan-sim-howse_eq \
+.PHONY: release-partition release-top route-overflow release-flat-timing release-scan-sim-rls_engine release-scan-sim-howse_eq \
   release-scan-ports-rls_engine release-scan-ports-howse_eq signoff-rls_engine signoff-howse_eq bump-sources budget-triage handoff signoff
 
 release-partition: $(ENGINE_RESULTS)/6_final.gds
@@ -395,6 +395,12 @@ release-partition: $(ENGINE_RESULTS)/6_final.gds
 
 release-top: release-partition
 	$(RELEASE_MAKE) final-howse_eq
+
+# Overflow of both levels' global routes where detailed routing starts, from the router's
+# own log lines; fails on any track over the adjusted capacity or on a log it cannot read
+route-overflow: release-top
+	python3 tools/route_overflow.py rls_engine=$(call flow_logs,rls_engine)/5_1_grt.log \
+	  howse_eq=$(RELEASE_LOGS)/5_1_grt.log
 
 release-flat-timing: release-top
 	status=0; \
