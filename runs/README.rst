@@ -8,9 +8,15 @@ specification's uncertainty. Until a clock tree exists they are taken with
 ideal clocks and estimated wires, so they are placement figures and not
 sign-off figures. Overflow is the global placer's final density overflow.
 From R8 on, slacks are taken with extracted parasitics and a built clock
-tree, and overflow is the global router's edges short of tracks. They are
-sign-off's for R8, R9, R11, R13 and R14, the flow's final report for R10, and
-flat timing of both levels for R12 and R15, on which no sign-off was run.
+tree. They are sign-off's for R8, R9, R11, R13 and R14, the flow's final
+report for R10 and R15 (overflow), and flat timing of both levels for R12
+and R15 (scan enable), on which no sign-off was run. Up to R12 overflow is the global router's edges short of
+real tracks. From R13 on it is the router's tracks over its adjusted
+capacity (each layer's tracks less the 25% that the flow leaves to
+detailed routing) where detailed routing starts, that is after the
+incremental routes behind repair, as ``make route-overflow`` reads it. The
+figures of R13 and R14 were read again, by level, from R14's logs, whose
+layouts equal R13's.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +160,7 @@ flat timing of both levels for R12 and R15, on which no sign-off was run.
      - +55.0 (flat +42.2)
      - 0
      - +9.3 (flat +10.3)
-     - 3
+     - 102 partition, 0 top
      - 0
      - 3,162 um² of the top's own cells
    * - R14
@@ -164,7 +170,7 @@ flat timing of both levels for R12 and R15, on which no sign-off was run.
      - +55.0 (flat +42.2)
      - 0
      - +9.3 (flat +10.3)
-     - 3
+     - 102 partition, 0 top
      - 0
      - DEF files and netlists identical to R13
    * - R15
@@ -177,6 +183,15 @@ flat timing of both levels for R12 and R15, on which no sign-off was run.
      - 3
      - \-
      - DEF files and netlists identical to R14
+     - 74cc50f
+     - both
+     - GDS merged, flat timing (no sign-off)
+     - +39.1 partition, +31.0 top (flat +25.1)
+     - 0
+     - +11.0 partition, +8.2 top (flat +11.0)
+     - 0
+     - 0
+     - 9,856 um² partition, 56%
 
 R2 slacks are synthesis estimates with ideal clocks and fan-out wires,
 before any repair. R4 ran on an earlier partition abstract and a stand-in
@@ -200,7 +215,11 @@ Records
 - `R13, clock trunk, long nets and the closure build <r13_closure.rst>`_
 - `Hand-off set from R11 <r11_handoff.rst>`_
 - `R14, release 1.0 <r14_release.rst>`_
+<<<<<<< HEAD
 - `R15, scan enable timed and a typical top view <r15_scan_enable.rst>`_
+=======
+- `R15, global routing overflow at both levels <r15_overflow.rst>`_
+>>>>>>> 59e0ae6 (Run record R15: both levels start detailed routing with no overflow; the runs table counts overflow where detailed routing starts, and R13/R14 read again (102 partition, 0 top))
 
 RTL freeze
 ----------

@@ -125,8 +125,10 @@ timing logs, whose mean clock line changed as described below. The comment
 changes since R13 reach synthesis and the flow as inputs, so both levels
 were rebuilt, with the same result.
 
-The top's global routing ended with 3 tracks of overflow on 3 edges, as in
-R13.
+The top's global routing ended without overflow, as in R13. The 3 tracks
+on 3 edges first recorded here are the figure after the third of four
+extra iterations (see R15). The partition started detailed routing with
+102 tracks over the adjusted capacity on 102 edges.
 
 Mean clock arrival
 ------------------
