@@ -102,17 +102,23 @@ within 24 um of ``u_pmem``'s write-data pins (x 60 to 84 um, y 68 to 86
 um) and all but three within 45 um, with the tightest area at 111%. Of the
 135 left by the full route, 101 were on the vertical layers M3 and M5.
 
-Each SRAM has 256 write-data pins on every M4 track of a 12.2 um band. The
-SRAM's 50 ps hold time makes hold repair put 1.25 to 1.75 buffers on each
-of these inputs, and 1,223 of the partition's 2,419 hold buffers drive SRAM
-inputs. They are placed in the last 5 um of rows before each SRAM's halo,
-where the cell density of 5 um squares reached 76% to 99%. The global placer could not see them coming.
-Its routability step swells cells until routes need 100% of the adjusted
-capacity, and it ended with its top 1% of routes at 112% of that.
+Each SRAM has 256 read-data and 256 write-data pins, each group on every
+M4 track of a 12.2 um band on its west edge. In front of ``u_pmem`` the P
+datapath ties both bands to the ``p_field`` registers and the rest of the
+partition. The 25 um by 22 um in front of its write-data band held 2,075
+cells, among them 120 ``p_field`` registers, 125 repeaters and 451 hold
+buffers (the SRAM asks 50 ps of hold on its inputs, and 1,223 of the
+partition's 2,419 hold buffers drive SRAM inputs). The global placer's
+routability step swells cells until the routes that it estimates need 100%
+of the adjusted capacity, and it stopped with its top 1% of routes at 112%
+of that. The hold buffers are not what overflows. Clocking the SRAMs one or
+two tree levels earlier, a trial outside the flow, left 478 to 598 hold
+buffers after the tree instead of 1,961, and still 120 to 138 tracks of
+overflow where detailed routing starts.
 
 The placer now aims at 85% (``GLOBAL_PLACEMENT_ARGS`` in the partition's
-``config.mk``), which leaves room for the buffers and resizing that repair
-adds after placement. We also tried a partial placement blockage of 8 or
+``config.mk``), which spreads the datapath in front of the SRAMs and leaves
+room for the buffers and resizing that repair adds after placement. We also tried a partial placement blockage of 8 or
 12 um in front of each SRAM at 30% to 50%. The hot spot only moved west
 (109 to 188 tracks left), so it was dropped. Aims of 90%, 80% and 75%
 left 39, 0 and 0 tracks. The 85% aim adds 7.5% to the global routes' wire,

@@ -54,9 +54,10 @@ export IO_PLACER_V = M5
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.15
-# The global placer swells cells until routes fill 85% of the router's capacity,
-# not 100%. Repair after placement adds about 2,400 hold buffers, half of them in
-# front of the SRAMs' write-data pins, and the routes there need that room.
+# The global placer swells cells until its routes fill 85% of the router's
+# capacity, not 100%. At 100% the datapath in front of u_pmem's data pins kept
+# about 100 tracks of overflow into detailed routing, once repair had added its
+# buffers and sizes.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
