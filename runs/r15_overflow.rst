@@ -114,7 +114,8 @@ of the adjusted capacity, and it stopped with its top 1% of routes at 112%
 of that. The hold buffers are not what overflows. Clocking the SRAMs one or
 two tree levels earlier, a trial outside the flow, left 478 to 598 hold
 buffers after the tree instead of 1,961, and still 120 to 138 tracks of
-overflow where detailed routing starts.
+overflow where detailed routing starts (1 track with the placement aim
+below), so it was not kept.
 
 The placer now aims at 85% (``GLOBAL_PLACEMENT_ARGS`` in the partition's
 ``config.mk``), which spreads the datapath in front of the SRAMs and leaves
@@ -203,15 +204,20 @@ What got worse
 The partition's own final setup slack fell by 3.1 ps, within what
 different placements of the same netlist gave (over the trial placements
 above, the flow's own clock slack at the end of global routing ranged from
-+13.6 to +35.9 ps). The spread cells also lengthen
-the partition's clock tree. Its mean register arrival in flat timing at SS
-rose from 633 to 655 ps in R14 to 652 to 671 ps, and the top's registers
-followed (646.5 to 657.9 ps). The worst setup path of both the top's final
-report and flat timing is now the top's own ``bin_in_valid`` to
-``u_ingress`` (+25.1 ps flat, +45.4 ps in R14). Its input delay counts from
-the mean arrival, while ``u_ingress`` is clocked about 95 ps earlier, so
-the path carries six hold buffers, and the later mean takes its setup
-margin. The top's final hold fell to +8.2 ps, under the 10 ps margin that
-repair aims at, on ``scan_en`` to ``u_stage0``'s return registers. Both
-are top paths that the partition change moved only through the clock and
-the placement, and neither fails. Sign-off was not run on R15.
++13.6 to +35.9 ps). The spread cells lengthen the partition's clock tree,
+whose insertion delay in the slow view rose from 219 to 243 ps (least
+slew), and its mean register arrival in flat timing at SS rose from 633 to
+655 ps to 652 to 671 ps. The top's tree follows it, as it is built to, and
+its own registers' mean rose from 646.5 to 657.9 ps.
+
+The top was placed again against the new views, and its worst setup path,
+in its final report and in flat timing, is now its own ``bin_in_valid`` to
+``u_ingress`` (+25.1 ps flat, +45.4 ps in R14, where it was second to a
+partition path at +42.2 ps). Its clock relationship is the same in both runs:
+the input delay counts from the mean arrival, ``u_ingress`` is clocked
+95 ps earlier, and the path carries six hold buffers (seven in R14). Its
+logic before the hold buffers is 41 ps slower in R15, from the placement
+and repair of the top's own cells. The top's final hold fell to +8.2 ps, under the 10 ps
+margin that repair aims at, on ``scan_en`` to ``u_stage0``'s return
+registers. Neither fails, and neither path lies in front of the SRAMs.
+Sign-off was not run on R15.
