@@ -89,8 +89,18 @@ layers in the spine and left 1 track over where detailed routing starts.
 With 15%, and with the top placed at the partition's routability aim below
 (85%), the full route needed five extra iterations instead of four, with
 the tightest area at 104% and 100%. The three edges are cleared by the
-router itself, so the top's flow is unchanged. The trunk's layout and the
-spine's straps are where more margin would have to come from.
+router itself, so the top's flow is unchanged.
+
+The top's margin is thin, though. Placed again from R14's netlist and
+partition with the global placer's seeds 2 and 3 instead of 1, it started
+detailed routing with 3 tracks on 3 edges (seed 2) and with none (seed 3).
+Seed 2's edges lie in the same places: on the M5 strap pair at x 132.24
+(y 203.5, 17 tracks there) and in ``u_stage1``'s region at y 223.4. The
+trunk's buffers at the junction and the M5 straps in the middle of the
+spine are where more room would have to come from, and both belong to the
+clock trunk and the grid rather than to placement. ``make route-overflow``
+in ``make signoff`` now fails a release that starts detailed routing with
+any overflow.
 
 The partition
 -------------
@@ -119,12 +129,52 @@ below), so it was not kept.
 
 The placer now aims at 85% (``GLOBAL_PLACEMENT_ARGS`` in the partition's
 ``config.mk``), which spreads the datapath in front of the SRAMs and leaves
-room for the buffers and resizing that repair adds after placement. We also tried a partial placement blockage of 8 or
-12 um in front of each SRAM at 30% to 50%. The hot spot only moved west
-(109 to 188 tracks left), so it was dropped. Aims of 90%, 80% and 75%
+room for the buffers and resizing that repair adds after placement. The
+setting depends on no cell's position. Spare cells, to be added after
+global placement, will take some of the room it leaves, and R15 has none.
+We also tried a partial placement blockage of 8 or 12 um in front of each
+SRAM at 30% to 50%. The hot spot only moved west (109 to 188 tracks left),
+so it was dropped. Aims of 90%, 80% and 75%
 left 39, 0 and 0 tracks. The 85% aim adds 7.5% to the global routes' wire,
 80% and 75% add 11% and 13%, and 80% also ended with +27.7 ps of setup
 slack after routing.
+
+Zero is not a wide margin. The router stops ripping up once every edge
+over the adjusted capacity still has free real tracks, so the few edges
+that are left depend on the placement draw. With the global placer's seeds
+2 and 3 instead of 1, the partition started detailed routing with these
+overflows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Partition placement (tracks where detailed routing starts)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - Aim 100% (R14)
+     - 102
+     - 101
+     - \-
+   * - Aim 85% (R15)
+     - 0
+     - 16
+     - 0
+   * - Aim 80%
+     - 0
+     - 5
+     - 1
+   * - Aim 85%, M5 adjusted by 15% instead of 25%
+     - 0
+     - 9
+     - 3
+
+The aim takes the overflow down by an order of magnitude in every draw,
+but the draws that the flow does not make can still leave a few tracks.
+Taking less off M5, where the partition has no pins, did not help and
+would only have moved the line that counts, so it was not kept. The spare
+cells will change the draw, and ``make route-overflow`` will tell.
 
 Before and after
 ----------------
@@ -210,6 +260,8 @@ slew), and its mean register arrival in flat timing at SS rose from 633 to
 655 ps to 652 to 671 ps. The top's tree follows it, as it is built to, and
 its own registers' mean rose from 646.5 to 657.9 ps.
 
+The same three draws of the top on R14's inputs gave final setup slacks
+of +45.3, +40.0 and +50.6 ps and hold slacks of +10.4, +8.9 and +10.0 ps.
 The top was placed again against the new views, and its worst setup path,
 in its final report and in flat timing, is now its own ``bin_in_valid`` to
 ``u_ingress`` (+25.1 ps flat, +45.4 ps in R14, where it was second to a
@@ -219,5 +271,7 @@ the input delay counts from the mean arrival, ``u_ingress`` is clocked
 logic before the hold buffers is 41 ps slower in R15, from the placement
 and repair of the top's own cells. The top's final hold fell to +8.2 ps, under the 10 ps
 margin that repair aims at, on ``scan_en`` to ``u_stage0``'s return
-registers. Neither fails, and neither path lies in front of the SRAMs.
-Sign-off was not run on R15.
+registers. Neither fails, and neither path lies in front of the SRAMs,
+but R15's setup slack at the top is below the range of the three draws, so
+not all of the loss can be put down to the draw. Sign-off was not run on
+R15.
