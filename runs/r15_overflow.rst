@@ -171,10 +171,11 @@ overflows:
      - 3
 
 The aim takes the overflow down by an order of magnitude in every draw,
-but the draws that the flow does not make can still leave a few tracks.
+but another draw, such as the one that the spare cells will bring, can
+still leave a few tracks.
 Taking less off M5, where the partition has no pins, did not help and
-would only have moved the line that counts, so it was not kept. The spare
-cells will change the draw, and ``make route-overflow`` will tell.
+would only have moved the line that counts, so it was not kept. ``make
+route-overflow`` fails a release where that happens.
 
 Before and after
 ----------------
