@@ -16,7 +16,10 @@ The flow takes 25% off the tracks of every routing layer for global routing
 room for pin access and vias. A gcell edge whose routes need more than the
 remaining 75% counts as overflow, even though real tracks are still free
 there. The router's count of edges short of real tracks is a separate,
-smaller figure, and it was zero at both levels in R14.
+smaller figure, and it was zero at both levels in R14. The 25% is the
+platform's routing setup, read with the floorplan, and neither level's
+hooks change it. Straps, SRAMs and partitions take a further 0.5% to 3.7%
+of a layer in the partition, and up to 7.3% on the top's M6 and M7.
 
 The router first routes every net in full and then rips up and reroutes in
 extra iterations until the overflow is gone or stops falling. It prints
