@@ -264,18 +264,38 @@ slew), and its mean register arrival in flat timing at SS rose from 633 to
 655 ps to 652 to 671 ps. The top's tree follows it, as it is built to, and
 its own registers' mean rose from 646.5 to 657.9 ps.
 
-The same three draws of the top on R14's inputs gave final setup slacks
-of +45.3, +40.0 and +50.6 ps and hold slacks of +10.4, +8.9 and +10.0 ps.
-The top was placed again against the new views, and its worst setup path,
-in its final report and in flat timing, is now its own ``bin_in_valid`` to
-``u_ingress`` (+25.1 ps flat, +45.4 ps in R14, where it was second to a
-partition path at +42.2 ps). Its clock relationship is the same in both runs:
-the input delay counts from the mean arrival, ``u_ingress`` is clocked
-95 ps earlier, and the path carries six hold buffers (seven in R14). Its
-logic before the hold buffers is 41 ps slower in R15, from the placement
-and repair of the top's own cells. The top's final hold fell to +8.2 ps, under the 10 ps
-margin that repair aims at, on ``scan_en`` to ``u_stage0``'s return
-registers. Neither fails, and neither path lies in front of the SRAMs,
-but R15's setup slack at the top is below the range of the three draws, so
-not all of the loss can be put down to the draw. Sign-off was not run on
-R15.
+The top was placed again against the new views. Over three draws of the
+global placer each, its final slacks moved as follows, so the loss of
+setup is real and about 12 ps on average, while hold stays as it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Top, final (ps), setup / hold
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - R14 netlist and partition
+     - +45.3 / +10.4
+     - +40.0 / +8.9
+     - +50.6 / +10.0
+   * - R15 netlist and partition
+     - +31.0 / +8.2
+     - +39.1 / +9.8
+     - +28.6 / +11.8
+
+The R15 draws also started detailed routing with 0, 0 and 2 tracks of
+overflow, against R14's 0, 3 and 0. The worst setup path of R15 (seed 1),
+in its final report and in flat timing, is the top's own ``bin_in_valid``
+to ``u_ingress`` (+25.1 ps flat, +45.4 ps in R14, where it was second to a
+partition path at +42.2 ps). Its clock relationship is the same in both
+runs: the input delay counts from the mean arrival, ``u_ingress`` is
+clocked 95 ps earlier, and the path carries six hold buffers (seven in
+R14). Its logic before the hold buffers is 41 ps slower. The top's final
+hold fell to +8.2 ps, under the 10 ps margin that repair aims at, on
+``scan_en`` to ``u_stage0``'s return registers, but the other two draws
+show no loss of hold. Nothing fails, and no path that lost slack lies in
+front of the SRAMs. The partitions' later clock, against which the top's
+tree is balanced, is the likely common cause of the setup loss, but this
+was not traced further. Sign-off was not run on R15.
