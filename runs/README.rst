@@ -183,6 +183,7 @@ layouts equal R13's.
      - 3
      - \-
      - DEF files and netlists identical to R14
+   * - R15
      - 74cc50f
      - both
      - GDS merged, flat timing (no sign-off)
@@ -215,11 +216,8 @@ Records
 - `R13, clock trunk, long nets and the closure build <r13_closure.rst>`_
 - `Hand-off set from R11 <r11_handoff.rst>`_
 - `R14, release 1.0 <r14_release.rst>`_
-<<<<<<< HEAD
 - `R15, scan enable timed and a typical top view <r15_scan_enable.rst>`_
-=======
 - `R15, global routing overflow at both levels <r15_overflow.rst>`_
->>>>>>> 59e0ae6 (Run record R15: both levels start detailed routing with no overflow; the runs table counts overflow where detailed routing starts, and R13/R14 read again (102 partition, 0 top))
 
 RTL freeze
 ----------
