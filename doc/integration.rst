@@ -140,7 +140,7 @@ over all register and SRAM clock pins (R13). The partition column is the
 clock tree path of the partition's timing views at a 20 ps transition on its
 clock pin. At TT only the top's typical view gives the block's insertion
 delay, 405.8 to 451.0 ps as its clock tree paths at a 20 ps transition on
-``clk`` (R15).
+``clk`` (R16).
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +248,7 @@ control constant for a whole mode, so neither is timed as a signal.
 
 The ``scan_en`` tree is timed by a capture run of flat timing instead. It
 runs at the shift clock with ``scan_mode`` at 1 and ``scan_en`` free. In
-R15 every SE pin is reached from ``scan_en``.
+R16 every SE pin is reached from ``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -415,8 +415,8 @@ Known limits and open items
   no limit, so we take it as the characterized range and not an electrical
   limit, and leave the pins as they are. Below that point the timer
   extrapolates the delay, which errs by about a picosecond, and every hold
-  path through these pins keeps at least 18.4 ps at FF (R15). The pins are
-  listed by cell in run R15.
+  path through these pins keeps at least 18.4 ps at FF (R16). The pins are
+  listed by cell in run R16.
 
 Hand-off files
 ==============

@@ -9,8 +9,8 @@ ideal clocks and estimated wires, so they are placement figures and not
 sign-off figures. Overflow is the global placer's final density overflow.
 From R8 on, slacks are taken with extracted parasitics and a built clock
 tree. They are sign-off's for R8, R9, R11, R13 and R14, the flow's final
-report for R10 and R15 (overflow), and flat timing of both levels for R12
-and R15 (scan enable), on which no sign-off was run. Up to R12 overflow is the global router's edges short of
+report for R10 and R17, and flat timing of both levels for R12
+and R16, on which no sign-off was run. Up to R12 overflow is the global router's edges short of
 real tracks. From R13 on it is the router's tracks over its adjusted
 capacity (each layer's tracks less the 25% that the flow leaves to
 detailed routing) where detailed routing starts, that is after the
@@ -173,7 +173,7 @@ layouts equal R13's.
      - 102 partition, 0 top
      - 0
      - DEF files and netlists identical to R13
-   * - R15
+   * - R16
      - b9d8ad3
      - both
      - R14's layouts rebuilt, flat timing with the capture run, hand-off
@@ -183,7 +183,7 @@ layouts equal R13's.
      - 3
      - \-
      - DEF files and netlists identical to R14
-   * - R15
+   * - R17
      - 74cc50f
      - both
      - GDS merged, flat timing (no sign-off)
@@ -216,8 +216,9 @@ Records
 - `R13, clock trunk, long nets and the closure build <r13_closure.rst>`_
 - `Hand-off set from R11 <r11_handoff.rst>`_
 - `R14, release 1.0 <r14_release.rst>`_
-- `R15, scan enable timed and a typical top view <r15_scan_enable.rst>`_
-- `R15, global routing overflow at both levels <r15_overflow.rst>`_
+- `R15, GDS without dates and scan bench refusals <r15_scripts.rst>`_
+- `R16, scan enable timed and a typical top view <r16_scan_enable.rst>`_
+- `R17, global routing overflow at both levels <r17_overflow.rst>`_
 
 RTL freeze
 ----------

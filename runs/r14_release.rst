@@ -127,7 +127,7 @@ were rebuilt, with the same result.
 
 The top's global routing ended without overflow, as in R13. The 3 tracks
 on 3 edges first recorded here are the figure after the third of four
-extra iterations (see R15). The partition started detailed routing with
+extra iterations (see R17). The partition started detailed routing with
 102 tracks over the adjusted capacity on 102 edges.
 
 Mean clock arrival

@@ -1,5 +1,5 @@
 =================================================
-R15: scan enable timed, and a typical top view
+R16: scan enable timed, and a typical top view
 =================================================
 
 Both sign-off modes hold ``scan_en`` by case analysis, at 0 in ``func`` and
@@ -8,7 +8,7 @@ SE pins of the scan flops and the test enables of the clock gates. Flat
 timing also printed "0 of 8 ports checked" for the ``scan_en`` budget group
 in every mode and corner, and the group still counted as passing.
 
-R15 adds a capture run to the project's flat timing and a rule for groups
+R16 adds a capture run to the project's flat timing and a rule for groups
 with no checked port. The layouts are R14's. ``make release-top`` rebuilt
 both levels from a clean build folder on commit 43acd7a, and the partition's
 and the top's DEF files and netlists came out byte-identical to R14's.
@@ -175,7 +175,7 @@ the figure belongs to no mode. It was left as it is.
 Minimum capacitance at FF
 -------------------------
 
-The FF flat reports of R14 and R15 list 13,991 output pins below a minimum
+The FF flat reports of R14 and R16 list 13,991 output pins below a minimum
 capacitance in every mode, 1,071 in the top and 1,615 in each partition.
 Every one is an RVT cell, and none is listed at SS.
 

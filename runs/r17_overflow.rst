@@ -1,8 +1,8 @@
 =================================================
-R15: global routing overflow at both levels
+R17: global routing overflow at both levels
 =================================================
 
-R15 is R14 with one change to the partition's placement (commit 74cc50f),
+R17 is R14 with one change to the partition's placement (commit 74cc50f),
 built by ``make release-top`` in ``build/release`` (the partition in
 ``build/flow`` and its snapshot), and timed by ``make release-flat-timing``.
 The top's own flow is unchanged. Both levels now start detailed routing
@@ -134,7 +134,7 @@ The placer now aims at 85% (``GLOBAL_PLACEMENT_ARGS`` in the partition's
 ``config.mk``), which spreads the datapath in front of the SRAMs and leaves
 room for the buffers and resizing that repair adds after placement. The
 setting depends on no cell's position. Spare cells, to be added after
-global placement, will take some of the room it leaves, and R15 has none.
+global placement, will take some of the room it leaves, and R17 has none.
 We also tried a partial placement blockage of 8 or 12 um in front of each
 SRAM at 30% to 50%. The hot spot only moved west (109 to 188 tracks left),
 so it was dropped. Aims of 90%, 80% and 75%
@@ -160,7 +160,7 @@ overflows:
      - 102
      - 101
      - \-
-   * - Aim 85% (R15)
+   * - Aim 85% (R17)
      - 0
      - 16
      - 0
@@ -193,9 +193,9 @@ report). Setup is at SS and hold at FF, and TNS was 0 in every case.
 
    * - Figure
      - R14 partition
-     - R15 partition
+     - R17 partition
      - R14 top
-     - R15 top
+     - R17 top
    * - First routes (tracks)
      - 18,087
      - 5,435
@@ -247,7 +247,7 @@ report). Setup is at SS and hold at FF, and TNS was 0 in every case.
      - 502,030
      - 502,890
 
-Flat timing of R15 in the functional mode gives setup +25.1 ps at SS
+Flat timing of R17 in the functional mode gives setup +25.1 ps at SS
 (R14 +42.2) and hold +11.0 ps at FF (R14 +10.3), with no partition port
 over its budget in either mode or corner. Shift mode gives +4,496.3 ps and
 +11.0 ps.
@@ -280,13 +280,13 @@ setup is real and about 12 ps on average, while hold stays as it was.
      - +45.3 / +10.4
      - +40.0 / +8.9
      - +50.6 / +10.0
-   * - R15 netlist and partition
+   * - R17 netlist and partition
      - +31.0 / +8.2
      - +39.1 / +9.8
      - +28.6 / +11.8
 
-The R15 draws also started detailed routing with 0, 0 and 2 tracks of
-overflow, against R14's 0, 3 and 0. The worst setup path of R15 (seed 1),
+The R17 draws also started detailed routing with 0, 0 and 2 tracks of
+overflow, against R14's 0, 3 and 0. The worst setup path of R17 (seed 1),
 in its final report and in flat timing, is the top's own ``bin_in_valid``
 to ``u_ingress`` (+25.1 ps flat, +45.4 ps in R14, where it was second to a
 partition path at +42.2 ps). Its clock relationship is the same in both
@@ -298,4 +298,4 @@ hold fell to +8.2 ps, under the 10 ps margin that repair aims at, on
 show no loss of hold. Nothing fails, and no path that lost slack lies in
 front of the SRAMs. The partitions' later clock, against which the top's
 tree is balanced, is the likely common cause of the setup loss, but this
-was not traced further. Sign-off was not run on R15.
+was not traced further. Sign-off was not run on R17.
