@@ -219,6 +219,7 @@ Records
 - `R15, GDS without dates and scan bench refusals <r15_scripts.rst>`_
 - `R16, scan enable timed and a typical top view <r16_scan_enable.rst>`_
 - `R17, global routing overflow at both levels <r17_overflow.rst>`_
+- `R18, clock balance at SS and FF, and the returns' hold <r18_clock_balance.rst>`_
 
 RTL freeze
 ----------
