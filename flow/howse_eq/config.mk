@@ -59,7 +59,10 @@ export MIN_CLK_ROUTING_LAYER = M6
 # The pair stages' registers are placed beside their partition ports, then the
 # chains are stitched.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOWSE_FLOW_DIR)/place_stages.tcl
-export POST_GLOBAL_PLACE_TCL = $(HOWSE_FLOW_DIR)/notch_clear.tcl
+# Then the notch is cleared and the spares go in at the places that spares.csv plans.
+export SPARES_PLAN = $(HOWSE_FLOW_DIR)/spares.csv
+export SPARES_TCL = $(HOWSE_ROOT)/scripts/place_spares.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOWSE_FLOW_DIR)/global_place_done.tcl
 # The layout tool's own settings, kept in the database from the first repair on
 export PRE_RESIZE_TCL = $(LAYOUT_SETTINGS_TCL)
 export POST_DETAIL_PLACE_TCL = $(HOWSE_FLOW_DIR)/place_repair.tcl

@@ -40,14 +40,32 @@ source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 # Unconstrained endpoints
+# The spare flops have their clock pins tied low, so they are the only
+# unclocked registers allowed. Any other pin in that list fails.
 check_setup -verbose -unconstrained_endpoints -no_clock > $::env(REPORTS_DIR)/${stage}_check_setup.rpt
 set report [open $::env(REPORTS_DIR)/${stage}_check_setup.rpt]
+set unclocked_list 0
+set spare_clocks 0
 while {[gets $report line] >= 0} {
+  if {[regexp {unclocked register/latch pins} $line]} {
+    set unclocked_list 1
+    continue
+  }
+  if {$unclocked_list && [regexp {^\s+(\S+)$} $line -> pin]} {
+    if {[regexp {^spare_\w+_dff_\d+/CLK$} $pin]} {
+      incr spare_clocks
+    } else {
+      fail "timing: unclocked register pin $pin"
+    }
+    continue
+  }
+  set unclocked_list 0
   if {[regexp -nocase {warning} $line]} {
     fail "timing: $line"
   }
 }
 close $report
+puts "figure spare_flops_clock_tied $spare_clocks"
 
 # Macros
 set core [$block getCoreArea]

@@ -60,6 +60,9 @@ export PLACE_DENSITY_LB_ADDON = 0.15
 # buffers and sizes.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+# Spares go in after the chains are stitched, at the places that spares.csv plans.
+export SPARES_PLAN = $(DESIGN_DIR)/spares.csv
+export POST_GLOBAL_PLACE_TCL = $(ROOT)/scripts/place_spares.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
