@@ -7,8 +7,8 @@ include tools/tools.mk
 
 .PHONY: synth-rls_engine gpl-rls_engine place-rls_engine route-rls_engine final-rls_engine views-rls_engine equiv-rls_engine early-rls_engine \
   bench-rls_engine mutants-howse_eq mutants-rls_engine synth-howse_eq plan-howse_eq gpl-howse_eq place-howse_eq route-howse_eq final-howse_eq partition-snapshot flat-timing early-howse_eq bench-howse_eq \
-  floorplan-check scan-sim-rls_engine scan-sim-howse_eq scan-ports-rls_engine scan-ports-howse_eq xcheck-howse_eq \
-  model-test bound-study ci mutant-proof mutant-proofs spacing-files spacing-run spacing-sweep
+  floorplan-check spares-plan spares-rls_engine spares-howse_eq scan-sim-rls_engine scan-sim-howse_eq scan-ports-rls_engine \
+  scan-ports-howse_eq xcheck-howse_eq model-test bound-study ci mutant-proof mutant-proofs spacing-files spacing-run spacing-sweep
 
 design_files = $(shell python3 -c 'import json; print(*json.load(open("designs/$(1).json"))["files"])')
 
@@ -37,7 +37,8 @@ $(ENGINE_NETLIST): $(ENGINE_SOURCES) $(ENGINE_SDC) tools/synth.tcl flow/rls_engi
 	$(call synthesize,rls_engine)
 
 # The view and picture scripts read the layout and change nothing in it
-$(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST) $(filter-out %/views.tcl %/picture.tcl,$(wildcard flow/rls_engine/*))
+$(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST) $(filter-out %/views.tcl %/picture.tcl,$(wildcard flow/rls_engine/*)) \
+    scripts/place_spares.tcl
 	$(call layout_start,rls_engine)
 
 # Through global placement with the scan chains stitched
@@ -124,7 +125,7 @@ $(FLOW_BUILD)/howse_eq/plan.done: scripts/floorplan.py $(wildcard $(TOP_PLAN)) $
 	mkdir -p $(@D) && touch $@
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(FLOW_BUILD)/howse_eq/plan.done \
-    $(filter-out %/picture.tcl,$(wildcard flow/howse_eq/*))
+    $(filter-out %/picture.tcl,$(wildcard flow/howse_eq/*)) scripts/place_spares.tcl
 	$(call layout_start,howse_eq)
 
 # Floorplan, partitions, pins, grid and global placement with the scan chains stitched
@@ -270,6 +271,27 @@ $(FLOW_BUILD)/howse_eq/floorplan_%.txt: $(TOP_RESULTS)/%.def $(ENGINE_RESULTS)/3
 floorplan-check: $(TOP_RESULTS)/3_place.def $(ENGINE_RESULTS)/3_place.def
 	$(CHECK_FLOORPLAN) --top-def $<
 
+# Spare cell plans, generated from the top's floorplan and the partition's settings.
+# As with the floorplan, the committed copies are rewritten and must not differ.
+SPARES_PLANS = flow/rls_engine/spares.csv flow/howse_eq/spares.csv
+
+spares-plan: scripts/spares.py $(TOP_PLAN) flow/rls_engine/config.mk
+	python3 scripts/spares.py --level rls_engine --floorplan $(TOP_PLAN) --config flow/rls_engine/config.mk \
+	  --out flow/rls_engine/spares.csv
+	python3 scripts/spares.py --level howse_eq --floorplan $(TOP_PLAN) --out flow/howse_eq/spares.csv
+	git ls-files --error-unmatch $(SPARES_PLANS) >/dev/null
+	git diff --exit-code $(SPARES_PLANS)
+
+# Spares of a layout against the plan: place, tie-offs, open outputs
+# $(1) design, $(2) DEF, $(3) netlist, $(4) list of the spares as built, if wanted
+check_spares = python3 scripts/check_spares.py --plan flow/$(1)/spares.csv --def $(2) --netlist $(3) $(if $(4),--list $(4))
+
+spares-rls_engine: $(ENGINE_RESULTS)/3_place.def scripts/check_spares.py
+	$(call check_spares,rls_engine,$<,$(ENGINE_RESULTS)/3_place_func.v)
+
+spares-howse_eq: $(TOP_RESULTS)/3_place.def scripts/check_spares.py
+	$(call check_spares,howse_eq,$<,$(TOP_RESULTS)/3_place_func.v)
+
 # Scan shift through every chain, from X, on the newest stitched netlist of each level
 # The top's partitions are simulated from the partition's own netlist.
 DFT_BUILD = build/dft
@@ -383,12 +405,13 @@ TOP_RELEASE = $(RELEASE_BUILD)/howse_eq/results/$(FLOW_PLATFORM)/howse_eq/base
 RELEASE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(RELEASE_BUILD) RLS_ENGINE_RESULTS=$(PARTITION_RELEASE)
 ENGINE_FINAL_SCAN = $(ENGINE_RESULTS)/6_final_scan.v
 HANDOFF = build/handoff
-SIGNOFF_TARGETS = release-partition release-top route-overflow signoff-rls_engine signoff-howse_eq release-flat-timing \
-  release-scan-sim-rls_engine release-scan-sim-howse_eq release-scan-ports-rls_engine release-scan-ports-howse_eq \
-  xcheck-howse_eq handoff
+SIGNOFF_TARGETS = release-partition release-top route-overflow release-spares signoff-rls_engine signoff-howse_eq \
+  release-flat-timing release-scan-sim-rls_engine release-scan-sim-howse_eq release-scan-ports-rls_engine \
+  release-scan-ports-howse_eq xcheck-howse_eq handoff
 
 .PHONY: release-partition release-top route-overflow release-flat-timing release-scan-sim-rls_engine release-scan-sim-howse_eq \
-  release-scan-ports-rls_engine release-scan-ports-howse_eq signoff-rls_engine signoff-howse_eq bump-sources budget-triage handoff signoff
+  release-scan-ports-rls_engine release-scan-ports-howse_eq release-spares signoff-rls_engine signoff-howse_eq bump-sources \
+  budget-triage handoff signoff
 
 release-partition: $(ENGINE_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory partition-snapshot PARTITION_SNAPSHOT=$(PARTITION_RELEASE)
@@ -401,6 +424,11 @@ release-top: release-partition
 route-overflow: release-top
 	python3 tools/route_overflow.py rls_engine=$(call flow_logs,rls_engine)/5_1_grt.log \
 	  howse_eq=$(RELEASE_LOGS)/5_1_grt.log
+
+# Spares of both routed levels against their plans
+release-spares: release-top
+	$(call check_spares,rls_engine,$(PARTITION_RELEASE)/6_final.def,$(PARTITION_RELEASE)/6_final.v)
+	$(call check_spares,howse_eq,$(TOP_RELEASE)/6_final.def,$(TOP_RELEASE)/6_final.v)
 
 release-flat-timing: release-top
 	status=0; \
@@ -494,6 +522,10 @@ handoff:
 	tclsh scripts/budget_table.tcl $(PORT_BUDGETS) $(HANDOFF)/rls_engine/rls_engine.lef \
 	  $(HANDOFF)/rls_engine/rls_engine_func_slow.sdc $(HANDOFF)/rls_engine/rls_engine_port_budgets.csv
 
+	# Spare cells of both levels, as built
+	$(call check_spares,rls_engine,$(PARTITION_RELEASE)/6_final.def,$(PARTITION_RELEASE)/6_final.v,$(HANDOFF)/rls_engine/rls_engine_spares.csv)
+	$(call check_spares,howse_eq,$(TOP_RELEASE)/6_final.def,$(TOP_RELEASE)/6_final.v,$(HANDOFF)/howse_eq/howse_eq_spares.csv)
+
 	# Flat timing of both levels, as release-flat-timing left it
 	cp $(FLAT_LOGS) $(foreach log,$(FLAT_LOGS),$(foreach report,$(FLAT_REPORTS), \
 	  $(RELEASE_REPORTS)/$(basename $(notdir $(log)))_$(report).rpt)) \
@@ -541,7 +573,7 @@ signoff:
 
 # Continuous integration
 CI_TARGETS = model-test bench-howse_eq bench-rls_engine mutants-howse_eq mutants-rls_engine gpl-rls_engine equiv-rls_engine \
-  early-rls_engine plan-howse_eq gpl-howse_eq place-howse_eq floorplan-check early-howse_eq \
+  early-rls_engine plan-howse_eq spares-plan gpl-howse_eq place-howse_eq floorplan-check spares-rls_engine spares-howse_eq early-howse_eq \
   scan-sim-rls_engine scan-sim-howse_eq scan-ports-rls_engine scan-ports-howse_eq xcheck-howse_eq
 
 ci:

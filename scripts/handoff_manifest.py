@@ -48,6 +48,8 @@ def describe(path, spef_note):
                 "; top nets only, each partition instance reads rls_engine.spef under its own path"
                 if design == "howse_eq" else "")),
             (rf"{design}_port_budgets\.csv", "port budgets by port group, share of the core period outside the partition"),
+            (rf"{design}_spares\.csv", "spare cells, each with its cell, group and lower-left corner in um in the routed layout"
+             + ("; partition cells are in the partition's own coordinates" if design == "rls_engine" else "")),
         ]
         for pattern, text in patterns:
             if re.fullmatch(pattern, name):
