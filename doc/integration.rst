@@ -389,6 +389,50 @@ Liberty and an allowance of 1.2 mW for each SRAM, so the power and IR-drop
 figures are estimates as well. Power also leaves out glitches, because its
 activity comes from a simulation without cell delays.
 
+Spare cells
+===========
+
+The block holds groups of spare cells for functional changes made in metal
+alone. Each group has two ``INVx2``, two ``BUFx2``, two ``NAND2x1``, two
+``NOR2x1``, one ``AOI22x1``, one ``OAI22x1`` and two ``DFFHQNx1``, with one
+``TIELOx1`` driving all their inputs and one ``TIEHIx1`` whose output is left
+open. The top has 30 groups (420 cells) in its channels, and each partition
+48 groups (672 cells) in a grid over its logic, so the block holds 5,796
+spare cells. The spare flops' clock pins are tied low, so they are on no
+clock tree and no scan chain, and timing lists them as unclocked.
+
+The tables below give every spare as planned, with its lower-left corner in
+um and its orientation. The routed layouts of the release build hold them at
+exactly these places, and ``make handoff`` writes the same lists from the
+routed DEFs as ``howse_eq_spares.csv`` and ``rls_engine_spares.csv``.
+Partition spares are given in the partition's own coordinates. In an
+instance placed R0 at (X, Y), a cell at (x, y) lies at (X + x, Y + y). In
+one placed MY, it lies at (X + 118.368 - x - w, Y + y), where w is the
+cell's width, and N and FS become FN and S.
+
+.. csv-table:: Spare cells of the top (``flow/howse_eq/spares.csv``)
+   :file: ../flow/howse_eq/spares.csv
+   :header-rows: 2
+
+.. csv-table:: Spare cells of the partition (``flow/rls_engine/spares.csv``)
+   :file: ../flow/rls_engine/spares.csv
+   :header-rows: 2
+
+An ECO takes the group nearest to the logic it changes. For each spare used,
+the inputs that the new logic needs are taken off the group's tie net
+``spare_<group>_lo`` and joined to their functional nets, and the output is
+joined to its loads. Unused inputs stay on the tie net. A spare flop gets
+its clock from the nearest leaf net of the clock tree, and its hold must be
+timed again, because the extra pin loads that leaf. Such a register is not
+on a scan chain. A change inside ``rls_engine`` is made once in the
+partition's layout and reaches all eight instances when the top merges it
+again.
+
+Only wires change. The touched nets are routed again incrementally, with
+their old wires taken out first, and the GDS is written again. The changed
+netlist is then proved against the new RTL, timed flat across both levels
+and signed off as in a release.
+
 Known limits and open items
 ===========================
 
@@ -407,6 +451,11 @@ Known limits and open items
   shift simulation of all 18 chains on the routed netlists.
 - Some mutants of the testbench's draws survive. They are argued harmless
   from simulation traces and reading, and a proof attempt settled none.
+- The spare check requires every planned spare to be tied and unloaded, so
+  it will fail on the spares that an ECO uses. The plan has no way yet to
+  mark a spare as used.
+- Spare flops are unclocked registers in timing, because their clock pins
+  are tied low.
 - The flat timing reports at FF list 13,991 output pins below a minimum
   capacitance (1,071 in the top and 1,615 in each partition). The limit
   comes from the kit's FF library of RVT simple gates alone, which sets it
@@ -457,6 +506,9 @@ Hand-off files
      - Constraints of the partition in both modes at SS, TT and FF
    * - ``rls_engine/rls_engine_port_budgets.csv``
      - Port budgets by port group
+   * - ``howse_eq/howse_eq_spares.csv``, ``rls_engine/rls_engine_spares.csv``
+     - Every spare cell of each level with its cell, group, lower-left corner
+       and orientation, read from the routed DEF
    * - ``timing/flat_howse_eq_<mode>_<corner>.log`` and reports
      - Flat timing of both levels in both modes and in the capture run at
        SS and FF, with the budget margin of every partition port in its

@@ -855,6 +855,174 @@ partition to the outline above.
 Partitions route on M1 to M5. The top routes on M1 to M7, and over the
 partitions only on M6 and M7. M8 and M9 carry power.
 
+Spare cells
+===========
+
+Both levels carry groups of spare cells, so that a later functional change
+can be made in metal alone, without moving a cell. A group holds the cells
+below, 14 in all, in two rows of about 3.0 um. The lower row is an N row and
+the upper one the FS row above it, so the group sits on one shared rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Cell (R flavour)
+     - Count
+     - Use
+   * - ``INVx2``
+     - 2
+     - inverter
+   * - ``BUFx2``
+     - 2
+     - buffer, or a delay cell for a hold fix
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - two-input gates
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - and-or and or-and functions, or a two-input mux with an inverter
+   * - ``DFFHQNx1``
+     - 2
+     - register without scan
+   * - ``TIELOx1``
+     - 1
+     - drives every input of the group, the flops' D and CLK included
+   * - ``TIEHIx1``
+     - 1
+     - output left open, a constant one for an ECO that needs it
+
+Every input of a group is on one net, ``spare_<group>_lo``, driven by the
+group's ``TIELOx1`` alone. The outputs are left open. The flops' clock pins
+are tied low with the rest, so the flops are not on any clock tree and
+timing sees them as unclocked registers. A group takes 1.5746 um² (5.832
+um of cells in one row height).
+
+The spare flops are ``DFFHQNx1`` rather than the scan flop ``SDFHx1`` that
+every functional register becomes. A scan flop outside the chains would be
+counted by the chain checks as a scan flop that no chain reaches, and the
+shift simulation would find it unknown after the shift, since its clock
+never toggles. Joining one to a chain later needs the chain's neighbours
+rewired as well, which is a scan ECO of its own. ``DFFHQNx1`` is the cell
+that synthesis maps before the swap and takes 1.08 um against 1.35 um. A
+register added by an ECO is therefore left off the chains, and its logic is
+not covered by the scan test.
+
+The names follow ``spare_<group>_<kind>_<n>``, for example
+``spare_e17_nand2_1`` or ``spare_t04_dff_0``. Partition groups are ``e00``
+to ``e47`` and top groups ``t00`` to ``t29``. The kinds are ``inv``,
+``buf``, ``nand2``, ``nor2``, ``aoi22``, ``oai22``, ``dff``, ``tielo`` and
+``tiehi``, so ``get_cells spare_*_dff_*`` finds every spare flop.
+
+Count
+-----
+
+The spares take about 1.5% of each level's placed standard-cell area. That
+area, taps excluded, is 4,824.9 um² in the partition and 2,995.4 um² in the
+top, counted from the placed DEFs of run R14. One to two percent is 48 to 96
+um² (31 to 61 groups) in the partition and 30 to 60 um² (19 to 38 groups) in
+the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 20 22
+
+   * - Level
+     - Groups
+     - Cells
+     - Area (um²)
+     - Share of R14 area
+   * - ``rls_engine``
+     - 48
+     - 672
+     - 75.6
+     - 1.57%
+   * - ``howse_eq``
+     - 30
+     - 420
+     - 47.2
+     - 1.58%
+
+The partition's outline is set from the synthesized netlist before the spares
+go in, so it stays at 118.368 x 152.28 um, and the top keeps its box and
+notch. The spares raise the partition's placed utilization by about half a
+point.
+
+Grid
+----
+
+``scripts/spares.py`` writes the place of every spare cell into
+``flow/rls_engine/spares.csv`` and ``flow/howse_eq/spares.csv`` from the
+numbers of the floorplan (the partition outline, core margin, SRAM width and
+row halo, and the top's columns, rows, channels and notch). Each group's
+lower-left corner is snapped to a site and to an even row, and a group that
+would cover a tap column (every 24.948 um from the core's west edge) moves
+to the nearer side, two sites clear of it.
+
+In the partition the groups form a grid of 6 columns and 8 rows over the
+logic west of the SRAM column, from 6 um inside the port edge to 1 um short
+of the SRAM rows' halo (x 7.08 to 79.04 um). Columns are 12 um apart and rows
+about 18.8 um, so no cell of the datapath is more than about 11 um from a
+group. In R14 the middle of the sequencer's cells is 9 um from group
+``e39``, the operand registers' 5 um from ``e28`` and the reciprocal's 8 um
+from ``e37``.
+
+In the top the groups stand along the channels, at the places below. The
+spine groups sit 4 um east of the spine's middle, where the pair stages'
+registers are placed in a column, so two groups stand beside each pair stage
+and clear of the clock trunk's sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Channel
+     - Groups
+     - Places
+   * - South strip
+     - 4
+     - under the middle of each partition column, clear of the pin groups
+       at the spines
+   * - West spine
+     - 6
+     - a quarter and three quarters up each partition row, beside pair
+       stages 0, 1 and 2
+   * - Southeast spine
+     - 2
+     - likewise beside pair stage 3
+   * - Plain between the columns
+     - 6
+     - a third and two thirds up each partition row, ``t13`` among the
+       cells of ``apb_regs`` and ``cfg_sync`` as R14 placed them
+   * - Trunk
+     - 4
+     - over the first two columns (the second near ``err_monitor``), at the
+       west spine near ``bin_gather``, and at the plain
+   * - Corner region
+     - 4
+     - at its west end beside the ``bin_in`` pins near ``bin_ingress``, and
+       over the southeast columns and spine
+   * - Plain between the rows
+     - 4
+     - over the first two columns, at the west spine and at the plain
+
+The spares are created after the first global placement, once the scan
+chains are stitched, so no chain reaches them. They are placed fixed and
+marked dont_touch with their tie nets, so timing repair, sizing and buffer
+removal leave them as they are, and detailed placement moves the other cells
+around them. The layout stops if a planned cell lies off a row site or a
+group covers a fixed cell, macro or blockage. The globally placed partition
+netlist that the equivalence proof reads already holds them.
+
+``make spares-plan`` writes both tables again and fails if either differs
+from the committed copy. ``make spares-rls_engine`` and ``make
+spares-howse_eq`` run ``scripts/check_spares.py`` on a placed level, and
+``make release-spares`` on both routed levels. The check reads the DEF, the
+netlist and the plan, and fails unless every planned spare is there with its
+cell, fixed at exactly its place and orientation, every input (each flop's
+clock pin among them) is on a net driven only by a tie cell of its group,
+every output is open or on a net without a load, and no other spare exists.
+
 Clocks, resets and scan
 =======================
 
