@@ -286,11 +286,11 @@ spares-plan: scripts/spares.py $(TOP_PLAN) flow/rls_engine/config.mk
 # $(1) design, $(2) DEF, $(3) netlist, $(4) list of the spares as built, if wanted
 check_spares = python3 scripts/check_spares.py --plan flow/$(1)/spares.csv --def $(2) --netlist $(3) $(if $(4),--list $(4))
 
-spares-rls_engine: $(ENGINE_RESULTS)/3_place.def scripts/check_spares.py
-	$(call check_spares,rls_engine,$<,$(ENGINE_RESULTS)/3_place_func.v)
+spares-rls_engine: $(ENGINE_RESULTS)/3_place.def $(ENGINE_RESULTS)/3_place_scan.v scripts/check_spares.py
+	$(call check_spares,rls_engine,$<,$(ENGINE_RESULTS)/3_place_scan.v)
 
-spares-howse_eq: $(TOP_RESULTS)/3_place.def scripts/check_spares.py
-	$(call check_spares,howse_eq,$<,$(TOP_RESULTS)/3_place_func.v)
+spares-howse_eq: $(TOP_RESULTS)/3_place.def $(TOP_RESULTS)/3_place_scan.v scripts/check_spares.py
+	$(call check_spares,howse_eq,$<,$(TOP_RESULTS)/3_place_scan.v)
 
 # Scan shift through every chain, from X, on the newest stitched netlist of each level
 # The top's partitions are simulated from the partition's own netlist.
