@@ -16,7 +16,8 @@ capacity (each layer's tracks less the 25% that the flow leaves to
 detailed routing) where detailed routing starts, that is after the
 incremental routes behind repair, as ``make route-overflow`` reads it. The
 figures of R13 and R14 were read again, by level, from R14's logs, whose
-layouts equal R13's.
+layouts equal R13's. R19 gives the
+partition's sign-off slack with flat timing beside it.
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +194,17 @@ layouts equal R13's.
      - 0
      - 0
      - 9,856 um² partition, 56%
+   * - R19
+     - see record
+     - both
+     - spare cells in both levels, GDS merged, sign-off's timing and layout
+       groups of the partition
+     - +36.8 (flat +33.1)
+     - 0
+     - +11.4 (flat +10.1)
+     - \-
+     - \-
+     - 672 and 420 spare cells, 5,173.6 um² in the partition
 
 R2 slacks are synthesis estimates with ideal clocks and fan-out wires,
 before any repair. R4 ran on an earlier partition abstract and a stand-in
@@ -220,6 +232,7 @@ Records
 - `R16, scan enable timed and a typical top view <r16_scan_enable.rst>`_
 - `R17, global routing overflow at both levels <r17_overflow.rst>`_
 - `R18, clock balance at SS and FF, and the returns' hold <r18_clock_balance.rst>`_
+- `R15, spare cells at both levels <r15_spares.rst>`_
 
 RTL freeze
 ----------
