@@ -143,7 +143,8 @@ netlist against 4,422 in the reference). The floorplan check, both early
 sign-offs, the scan shift simulation of every chain at both levels, the
 scan port checks and ``make spares-plan`` passed on the placed levels.
 The layout checks of both levels now allow unclocked register pins only on
-the spare flops' clock pins and report their count.
+the spare flops' clock pins and report their count. ``make handoff`` passed
+on the release build and wrote 56 files, the two lists of spares among them.
 
 Not checked
 -----------
@@ -153,6 +154,4 @@ Not checked
 - The release sign-off compares its figures with ``runs/signoff.csv``
   within 2%. The partition's setup slack moved from 47.9 to 36.8 ps, so the
   record must be written again in a run of its own before release 1.1.
-- ``make handoff`` was not run, so the hand-off lists of the spares were
-  written only by ``make release-spares`` style runs of the check.
 - No ECO was tried on the spares.
