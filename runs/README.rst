@@ -16,8 +16,8 @@ capacity (each layer's tracks less the 25% that the flow leaves to
 detailed routing) where detailed routing starts, that is after the
 incremental routes behind repair, as ``make route-overflow`` reads it. The
 figures of R13 and R14 were read again, by level, from R14's logs, whose
-layouts equal R13's. R19 gives the
-partition's sign-off slack with flat timing beside it.
+layouts equal R13's. R19 gives sign-off's
+slacks of both levels with flat timing beside them.
 
 .. list-table::
    :header-rows: 1
@@ -198,10 +198,10 @@ partition's sign-off slack with flat timing beside it.
      - see record
      - both
      - spare cells in both levels, GDS merged, sign-off's timing and layout
-       groups of the partition
-     - +36.8 (flat +33.1)
+       groups of both levels
+     - +44.5 (flat +33.1)
      - 0
-     - +11.4 (flat +10.1)
+     - +8.1 (flat +10.1)
      - \-
      - \-
      - 672 and 420 spare cells, 5,173.6 um² in the partition

@@ -7,8 +7,8 @@ specification's section Spare cells describes: 48 groups (672 cells) in the
 partition and 30 groups (420 cells) in the top, each fixed at the place that
 ``flow/<level>/spares.csv`` plans. R15 built the partition to GDS with
 ``make final-rls_engine`` and the top against its snapshot with ``make
-release-top``, then ran the project's checks, flat timing and sign-off's
-timing and layout groups of the partition.
+release-top``, then ran the project's checks, flat timing and groups of
+sign-off at both levels.
 
 Results
 -------
@@ -35,6 +35,12 @@ Results
    * - Partition, sign-off: power at TT (mW)
      - 22.57
      - 22.67
+   * - Top, sign-off: setup, hold (ps)
+     - +55.0, +9.3
+     - +44.5, +8.1
+   * - Top, sign-off: own cell area (um²), wire length (um)
+     - 3,162, 502,030
+     - 3,194.6, 505,500
    * - Top, placed: cells, own utilization
      - 19,311, 6.1%
      - 19,997, 6.2%
@@ -63,9 +69,12 @@ both modes and corners. The placed cell counts rise by the spares (672 and
 420) and by the repair's own changes (21 cells in the partition, 266 in the
 top).
 
-Sign-off's timing and layout groups passed on the routed partition
-(``signoff run signoff/rls_engine.toml -j 4 --only timing,layout``), 14
-checks with antenna not applicable. The constrained check did not object to
+Sign-off's timing and layout groups passed at both levels (``signoff run
+signoff/<level>.toml -j 4 --only timing,layout``), 14 checks each with
+antenna not applicable, and the partition's logic and decks groups passed
+too (size, structure, equiv, crossings, rtl, drc and lvs, with frozen not
+applicable). The top's power in the partial run (9.1 mW) is not comparable
+with R14's 189.7 mW from the whole run and was not judged. The constrained check did not object to
 the 96 unclocked spare flops. The spares did not stop the tree builder
 (no ODB-0370 at either level), since their clock pins are on tie nets and
 not on a clock net. Each repair warned that the tie cells hold too many pins
@@ -149,8 +158,8 @@ on the release build and wrote 56 files, the two lists of spares among them.
 Not checked
 -----------
 
-- Sign-off of the top, the logic groups (equiv, rtl, structure) of the
-  partition and the DRC and LVS decks were not run on the spares.
+- The top's logic and decks groups, and the function and project groups
+  of both levels, were not run on the spares.
 - The release sign-off compares its figures with ``runs/signoff.csv``
   within 2%. The partition's setup slack moved from 47.9 to 36.8 ps, so the
   record must be written again in a run of its own before release 1.1.
