@@ -111,9 +111,10 @@ was not kept, and the flops go in with the other spares after global
 placement.
 
 The top's worst routed path is now ``bin_in_valid`` to the ingress entry
-registers (+29.7 ps), which was +45.4 ps in R14. The group ``t22`` stands at
-the west end of the corner region near the ingress logic. Whether it is the
-cause was not tried.
+registers (+29.7 ps), which was +45.4 ps in R14. A trial build of the top without group ``t22``,
+which stands at the west end of the corner region near the ingress logic,
+gave +29.1 ps on the same path, so that group is not the cause. The path
+was not traced further.
 
 The spare check
 ---------------
