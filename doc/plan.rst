@@ -1094,35 +1094,6 @@ every clock gate at both levels, setup at SS and hold at FF, and fails if
 any of these pins is untimed or has negative slack. The capture run is a
 check of the tree and not a third mode of the block.
 
-Spare cells
-===========
-
-Both levels carry groups of spare cells, so that a later change can be made
-in the metal layers alone. A group holds two inverters (INVx2), two buffers
-(BUFx2), two NAND2 (NAND2x1), two NOR2 (NOR2x1), one AOI22 (AOI22x1), one
-OAI22 (OAI22x1) and two muxed scan flops (SDFHx1), about 1.5 um² in all. A
-scan flop serves as a plain flop and can also join a chain by a metal change.
-One tie-low cell (TIELOx1) in each group drives every input, the flops'
-clock pins included, and every output is left open. The spare flops are
-therefore on no clock tree and in no scan chain.
-
-About 1.5% of each level's placed standard-cell area goes to spares. The
-partition places 4,825 um² of standard cells (R14), so it gets 48 groups on
-a grid of 6 columns by 8 rows over the logic west of the SRAM column, about
-13 um by 19 um apart. That grid covers the datapath, the sequencer, the
-operand registers and the reciprocal. The top places about 2,560 um², so it
-gets about 26 groups: a row along each spine and the trunk channel, the
-south strip and the corner region at about 45 um, and one group beside each
-pair stage and next to ``bin_ingress``, ``bin_gather``, ``apb_regs``,
-``err_monitor`` and ``cfg_sync``.
-
-Each level's plan table lists every spare with its cell, site and
-orientation. A script writes the table from the floorplan, and the layout
-places the groups after global placement, fixed, with the tie nets and cells
-marked so that repair, sizing and the removal of unloaded cells leave them
-alone. A check reads the routed netlist and DEF of each level against the
-table.
-
 Power grid and IR drop
 ======================
 

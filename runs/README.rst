@@ -232,7 +232,7 @@ Records
 - `R16, scan enable timed and a typical top view <r16_scan_enable.rst>`_
 - `R17, global routing overflow at both levels <r17_overflow.rst>`_
 - `R18, clock balance at SS and FF, and the returns' hold <r18_clock_balance.rst>`_
-- `R15, spare cells at both levels <r15_spares.rst>`_
+- `R19, spare cells at both levels <r19_spares.rst>`_
 
 RTL freeze
 ----------

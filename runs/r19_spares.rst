@@ -1,11 +1,11 @@
 =============================
-R15: spare cells, both levels
+R19: spare cells, both levels
 =============================
 
 Release 1.1 puts groups of spare cells into both levels, as the
 specification's section Spare cells describes: 48 groups (672 cells) in the
 partition and 30 groups (420 cells) in the top, each fixed at the place that
-``flow/<level>/spares.csv`` plans. R15 built the partition to GDS with
+``flow/<level>/spares.csv`` plans. R19 built the partition to GDS with
 ``make final-rls_engine`` and the top against its snapshot with ``make
 release-top``, then ran the project's checks, flat timing and groups of
 sign-off at both levels.
@@ -19,7 +19,7 @@ Results
 
    * - Figure
      - R14
-     - R15
+     - R19
    * - Partition, placed: cells, utilization
      - 33,530, 54.7%
      - 34,223, 55.2%
@@ -91,7 +91,7 @@ reciprocal's seed to its correction register, cells within 0.4 um of their
 R14 places), but the setup repair after detailed placement made no change
 at all. In a build without spares, which gave R14's placed figures again, it
 resized 8,793 cells and took the slack from +35.9 to +49.7 ps, and the cells
-of that path stand within 0.4 um of where R15 has them.
+of that path stand within 0.4 um of where R19 has them.
 
 We traced this on the database before detailed placement. The repair made
 its usual changes once the spare flops were removed (+49.9 ps, or +47.2 ps
