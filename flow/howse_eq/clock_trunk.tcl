@@ -166,6 +166,12 @@ dict for {name site} $sites {
 }
 
 # Both trunks from their east ends back to the root
+# The three buffers at the junction stand 4 um apart across the spine, since the
+# spine's vertical tracks there are nearly full and each clock pin takes a via
+# stack up to the clock layers.
+set junction_spots [dict create junction $junction \
+  early [list [expr {[lindex $junction 0] + 4.0}] [lindex $junction 1]] \
+  late [list [expr {[lindex $junction 0] + 8.0}] [lindex $junction 1]]]
 set inputs {}
 foreach trunk {early late} {
   set far_inputs {}
@@ -176,11 +182,11 @@ foreach trunk {early late} {
     lappend trunk_insts $far {*}$repeaters
   }
   set near_inputs [expr {[dict exists $loads ${trunk}_junction] ? [dict get $loads ${trunk}_junction] : {}}]
-  set near [drive [concat $near_inputs $far_inputs] $junction $trunk_cell clk_trunk_$trunk]
+  set near [drive [concat $near_inputs $far_inputs] [dict get $junction_spots $trunk] $trunk_cell clk_trunk_$trunk]
   lappend trunk_insts $near
   lappend inputs [$near findITerm A]
 }
-set near [drive $inputs $junction $trunk_cell clk_trunk_junction]
+set near [drive $inputs [dict get $junction_spots junction] $trunk_cell clk_trunk_junction]
 lassign [segment [list [$near findITerm A]] $root $junction $trunk_cell $longest_segment clk_trunk_junction] inputs repeaters
 lappend trunk_insts $near {*}$repeaters
 lappend trunk_insts [drive $inputs $root $trunk_cell clk_trunk_root]

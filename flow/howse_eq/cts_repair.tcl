@@ -253,7 +253,7 @@ for {set round 0} {$round < 40} {incr round} {
   }
 }
 
-# The sizes of each tap and of its last pad trim what is left, twice over
+# The sizes of each tap and of its last pad trim what is left, in three passes
 set pad_cells {}
 set tap_cells {}
 foreach flavor {R L} {
@@ -264,7 +264,7 @@ foreach flavor {R L} {
     lappend tap_cells BUF${size}_ASAP7_75t_$flavor
   }
 }
-for {set pass 0} {$pass < 2} {incr pass} {
+for {set pass 0} {$pass < 3} {incr pass} {
   dict for {tap sinks} $tap_sinks {
     set driver [[[$tap findITerm A] getNet] getFirstOutput]
     if {$driver ne "NULL" && [string match clk_pad* [[$driver getInst] getName]]} {
