@@ -312,8 +312,14 @@ and the returns' repair against the margin that flat timing reads.
        with no clock. The timer's setup check then reports an unclocked
        register pin for each of them, which sign-off's ``constrained``
        check and the layout check in CI both refuse, at both levels.
-     - SPARE_FIX
-     - SPARE_TEST
+     - The spare flops are plain DFFHQNx1 with D and CLK on the group's
+       tie cell, out of every chain, since a spare SDFH outside the chains
+       would fail the chain check and stay unknown in the shift bench. The
+       layout checks of both levels accept unclocked register pins only on
+       spare flops. Sign-off's ``constrained`` check passed with the 96 and
+       60 tied spare flops.
+     - spare check (both levels), sign-off timing groups (R19), layout
+       check in CI
    * - R25
      - high
      - The returns' repair was planned as a raised hold uncertainty at the
@@ -325,7 +331,9 @@ and the returns' repair against the margin that flat timing reads.
      - A minimum delay through each partition's outputs with a hold term,
        of the gap between the view's earliest change and the budget plus
        6 ps, so only those paths are padded. Flat timing checks the hold
-       terms at SS too.
+       terms at SS too. Repair pads these paths well past the minimum delay,
+       and repair only at the ends that miss left them 20 to 25 ps short in
+       flat timing (R20), so the flow keeps the usual repair.
      - flat timing, ``rt`` and ``scan_out`` groups at SS and FF in all
        eight contexts
    * - R26
@@ -335,9 +343,9 @@ and the returns' repair against the margin that flat timing reads.
        because the top's group averages 4,392 registers over all its taps.
        At FF the partitions' insertion needs the early derate, or all eight
        move 14 ps against the top.
-     - Every tap is balanced against every other at SS and FF, the pair
-       stages' taps included, with the late derate at SS and the early one
-       at FF from the constraints.
+     - Every tap is balanced against every other at SS and FF on global
+       routes, the pair stages' taps included, with the late derate at SS
+       and the early one at FF from the constraints.
      - clock tap report of the flow (both corners per tap), flat timing mean
        clock lines
    * - R27
@@ -356,5 +364,7 @@ and the returns' repair against the margin that flat timing reads.
      - low
      - Rows of spare groups every 45 um along every channel of the top give
        about 50 groups, 2.6% of the top's routed cell area, not 26.
-     - SPARE_COUNT
-     - spare check (both levels)
+     - The top gets 30 groups (1.58% of 2,995 um² of placed cells in R14),
+       two beside each pair stage and the rest along the spines, channels,
+       trunk, corner region and south strip, and the partition 48 (1.57%).
+     - spare check (both levels), plan tables

@@ -299,3 +299,8 @@ show no loss of hold. Nothing fails, and no path that lost slack lies in
 front of the SRAMs. The partitions' later clock, against which the top's
 tree is balanced, is the likely common cause of the setup loss, but this
 was not traced further. Sign-off was not run on R17.
+
+With the spare groups of R19 in place the aim of 85% started the
+partition's detailed routing with 3 tracks of overflow again, and the aim
+is now 80% (R20). The top's overflow came back in every build of release
+1.1 and stays open (R20).
