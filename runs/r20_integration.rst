@@ -105,4 +105,44 @@ read.
 Record run
 ----------
 
-RECORD_TEXT
+The record run built commit 13f9131 from a clean checkout with ``make
+release-top``, ``route-overflow``, ``release-spares`` and
+``release-flat-timing``, and ran the sign-off of each level with
+``--record``, the partition beside the top's build and the top after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - Partition
+     - Top
+   * - Overflow where detailed routing starts
+     - 0
+     - 3 tracks on 3 edges
+   * - Spare check
+     - 672 cells in 48 groups as planned
+     - 420 cells in 30 groups as planned
+   * - Sign-off
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF FAIL, 28 passed, ``electrical`` failed
+   * - Setup at SS, hold at FF (sign-off)
+     - +44.2 ps, +10.2 ps
+     - +28.4 ps, +9.8 ps
+
+Flat timing met in every mode and corner: functional setup +22.2 ps at SS
+and hold +10.5 ps at FF, the nine groups within 8.7 ps at SS and 5.9 ps at
+FF, and the worst hold margins at FF of 45.8 ps (``bc``), 46.0 ps
+(``cfg``), 138.3 ps (``rst``), 47.6 ps (``rt``), 165.9 ps (``scan_en``,
+capture run), 31.4 ps (``scan_in``) and 12.8 ps (``scan_out``).
+
+The top's sign-off failed one item of its electrical check::
+
+  port_buffers: 1 ports meet logic with no buffer or pad between: bin_in_valid
+
+In 1.0 the port drove a BUFx3 of its own. Here setup repair had taken that
+buffer out, because the path from ``bin_in_valid`` to the ingress registers
+became the top's worst, and the port drove an AND2x4 directly. The layout
+tool's setting that keeps every port's own buffer is now set with its other
+settings for the top (``tools/layout_settings.tcl``), and the record is
+taken again in R21.
