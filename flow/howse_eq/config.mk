@@ -63,8 +63,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOWSE_FLOW_DIR)/place_stages.tcl
 export SPARES_PLAN = $(HOWSE_FLOW_DIR)/spares.csv
 export SPARES_TCL = $(HOWSE_ROOT)/scripts/place_spares.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOWSE_FLOW_DIR)/global_place_done.tcl
-# The layout tool's own settings, kept in the database from the first repair on
-export PRE_RESIZE_TCL = $(LAYOUT_SETTINGS_TCL)
+# The layout tool's own settings, kept in the database from the first repair on,
+# which is the timing-driven global placement's. Set later, they let that repair
+# take out the port buffer of bin_in_valid.
+export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_SETTINGS_TCL)
 export POST_DETAIL_PLACE_TCL = $(HOWSE_FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
