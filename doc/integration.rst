@@ -9,18 +9,22 @@ L-shaped hard macro of 529.416 x 508.950 um in ASAP7 with a core clock of
 850 MHz. Eight hardened partitions (``rls_engine``, ``u_engine0`` to
 ``u_engine7``) do the arithmetic, and the top's own logic between them holds
 the bin input and output, the APB registers and the error-power monitors.
-The top has 21,967 standard cells of its own and each partition 36,279, none
-of them SLVT.
+In run R20 the top has 25,672 standard cells of its own and each partition
+36,618, none of them SLVT.
 
-Unless a figure says otherwise, it comes from the release build of run R13
-at commit 5eb2dfe, where both levels pass sign-off. Figures that depend
-on the SRAM model are estimates, and the section Estimates below lists them.
+The figures come from R20, the record run of release 1.1 at commit 13f9131,
+where both levels pass sign-off, unless they name another run. Figures that
+depend on the SRAM model are estimates, and the section Estimates below
+lists them.
 The ports, handshakes, registers and resets are specified in Howse-EQ
 interface, and here we give what the chip needs to place, time, power and
 test the block.
 
 .. image:: ../runs/howse_eq_r13_routed.png
    :width: 400
+
+The picture shows the routed top of R13 (release 1.0), before the spare
+cells went in.
 
 Place in the chip
 =================
@@ -32,6 +36,8 @@ capture-memory interface. The die is drawn as the L itself, so the block
 puts no rows, supply grid or wires into the notch. The bin input pins lie on
 the notch's inner vertical edge, facing the FFT, and the equalized outputs
 leave on the west edge. Clocks, resets, APB and scan are on the south edge.
+The outline and every pin are fixed by the floorplan, and R20 places them
+exactly where release 1.0 had them.
 
 The block routes signals on layers up to M7 and keeps M8 and M9 for its
 supply mesh. Over the partitions the top uses only M6 and M7.
@@ -128,17 +134,48 @@ trunk of placed buffers up the west spine and along the trunk channel, on
 M6 and M7, with a tap for each partition pair's clock pins and one for the
 top's registers at each site. The partitions' taps are reached early by the
 partition's insertion delay, so the top's registers and the partitions'
-registers see an edge at about the same time. Flat timing puts the mean
-arrival of the nine clk register groups within 22.1 ps of each other at SS
-and 13.9 ps at FF (R14). The SRAM clock pins hang on the partition's register tree.
-``apb_pclk`` has a small tree of its own in the south strip.
+registers see an edge at about the same time. The taps are balanced at SS
+and FF together, on a global route of the whole top with the trunk already
+on the clock tree's non-default rule, so the balance prices the wires that
+the router builds. The aim is that the mean arrivals of the nine ``clk``
+register groups lie within 15 ps of each other at both corners. Flat timing
+of R20 puts them within 8.7 ps at SS and 5.9 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Register group
+     - Mean arrival at SS (ps)
+     - Mean arrival at FF (ps)
+   * - ``u_engine0``, ``u_engine1``
+     - 742.7, 743.0
+     - 362.7, 363.0
+   * - ``u_engine2``, ``u_engine3``
+     - 742.4, 742.7
+     - 364.5, 364.7
+   * - ``u_engine4``, ``u_engine5``
+     - 735.6, 735.7
+     - 366.9, 367.0
+   * - ``u_engine6``, ``u_engine7``
+     - 740.7, 740.6
+     - 365.8, 365.7
+   * - The top's ``clk`` registers
+     - 734.4
+     - 361.1
+   * - Spread of the nine means
+     - 8.7
+     - 5.9
+
+The SRAM clock pins hang on the partition's register tree. ``apb_pclk`` has
+a small tree of its own in the south strip.
 
 The insertion delay of ``clk`` is given below for the rising edge, with the
 on-chip variation derates applied (early for the minimum, late for the
 maximum). The block column comes from flat timing of both levels together
-over all register and SRAM clock pins (R13). The partition column is the
-clock tree path of the partition's timing views at a 20 ps transition on its
-clock pin. At TT only the top's typical view gives the block's insertion
+over all register and SRAM clock pins (R20). The partition column is the
+clock tree path of the partition's timing views of R20 at a 20 ps
+transition on its clock pin. At TT only the top's typical view gives the block's insertion
 delay, 405.8 to 451.0 ps as its clock tree paths at a 20 ps transition on
 ``clk`` (R16).
 
@@ -151,17 +188,17 @@ delay, 405.8 to 451.0 ps as its clock tree paths at a 20 ps transition on
      - Spread (ps)
      - Partition ``clk`` pin to its registers (ps)
    * - SS, 0.63 V, 100 C
-     - 537.3 to 674.2
-     - 136.9
-     - 226.4 to 267.2
+     - 624.8 to 754.1
+     - 129.3
+     - 251.7 to 283.8
    * - TT, 0.70 V, 25 C
      -
      -
-     - 163.0 to 191.7
+     - 182.1 to 204.7
    * - FF, 0.77 V, 0 C
-     - 296.1 to 377.2
-     - 81.2
-     - 126.2 to 147.9
+     - 356.3 to 431.8
+     - 75.5
+     - 141.7 to 161.4
 
 The top's Liberty views carry the insertion delay of ``clk`` and
 ``apb_pclk`` as minimum and maximum clock tree paths, so a clock tree
@@ -234,8 +271,8 @@ asynchronous reset, which no scan flop of the kit has.
      - ``apb_pclk``
      - 280.5 and 280.9
 
-The chains are counted on R13. At a 10 ns shift clock the longest chain
-(16) takes about 43.9 us to load.
+The chains are counted on R20, where the flow stitched them. At a 10 ns
+shift clock the longest chain (16) takes about 43.9 us to load.
 
 There are two modes. In operation ``scan_en`` and ``scan_mode`` are both
 held low. In shift mode both are held high and both clocks run at 10 ns
@@ -248,7 +285,7 @@ control constant for a whole mode, so neither is timed as a signal.
 
 The ``scan_en`` tree is timed by a capture run of flat timing instead. It
 runs at the shift clock with ``scan_mode`` at 1 and ``scan_en`` free. In
-R16 every SE pin is reached from ``scan_en``.
+R20 every SE pin is reached from ``scan_en``, with the margins below.
 
 .. list-table::
    :header-rows: 1
@@ -260,12 +297,12 @@ R16 every SE pin is reached from ``scan_en``.
      - Hold at FF (ps)
    * - SE of the scan flops
      - 39,967
-     - +4,474.7
-     - +31.5
+     - +4,324.8
+     - +18.2
    * - Test enable (SE) of the clock gates
      - 24
-     - +4,444.9
-     - +195.1
+     - +4,429.4
+     - +268.6
 
 These figures hold for a ``scan_en`` that changes at the block's pin no
 earlier than the clock edge and no later than 4,500 ps after it, counted
@@ -305,8 +342,8 @@ apart.
      - 50, 100, ... 500
      - 80
 
-The notch holds no bumps. The drop figures below hold for bumps at these
-points.
+The notch holds no bumps. R20 lists the bumps from its routed DEF with the
+counts above, and the drop figures below hold for bumps at these points.
 
 The static IR-drop limit is 3% per rail, shared between the levels because
 their drops add. The top gets 2% (12.6 mV) from the bumps to the partition
@@ -326,7 +363,7 @@ the chip's grid above them comes on top.
      - 1.71% (12.0 mV) on the worse rail, R13
    * - Partition, pins to cells
      - 1%
-     - 0.24%, R13
+     - 0.25% (1.8 mV), R20
 
 The block draws 189.7 mW at the typical corner in the workload run
 (estimate, see Estimates).
@@ -357,12 +394,60 @@ rules serves every corner, so each level has one SPEF.
      - hold
 
 All corners have 5% on-chip variation on cells and wires, 35 ps of setup
-uncertainty and 8 ps of hold uncertainty. At these settings the top meets
-setup at SS by 55.0 ps and hold at FF by 9.3 ps, and the partition by
-47.9 ps and 10.2 ps (R13). Flat timing of both levels
-together meets setup at SS by 42.2 ps and hold at FF by 10.3 ps in the
-functional mode, and every partition port keeps its budget in all eight
-places in both modes and in the capture run.
+uncertainty and 8 ps of hold uncertainty. At these settings sign-off of R20
+finds the partition meeting setup at SS by 44.2 ps and hold at FF by
+10.2 ps. The top met setup at SS by 55.0 ps and hold at FF by 9.3 ps
+(R13). Flat timing of both levels together meets setup at SS by 22.2 ps and hold at FF by 10.5 ps in the
+functional mode (R20), and every partition port keeps its budget in all
+eight places in both modes and in the capture run. The table gives the
+worst margin of each port group over the eight places in R20, setup at SS
+and hold at FF, in the functional mode and for the scan groups in the mode
+that times them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Group
+     - Run
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``bc``
+     - ``func``
+     - +431.9 (``u_engine3``)
+     - +45.8 (``u_engine6``)
+   * - ``cfg``
+     - ``func``
+     - +542.8 (``u_engine3``)
+     - +46.0 (``u_engine6``)
+   * - ``rst``
+     - ``func``
+     - +167.9 (``u_engine0``)
+     - +138.3 (``u_engine2``)
+   * - ``rt``
+     - ``func``
+     - +304.2 (``u_engine0``)
+     - +47.6 (``u_engine7``)
+   * - ``scan_in``
+     - ``shift``
+     - +1,178.3 (``u_engine4``)
+     - +31.4 (``u_engine7``)
+   * - ``scan_out``
+     - ``shift``
+     - +1,184.1 (``u_engine5``)
+     - +12.8 (``u_engine0``)
+   * - ``scan_en``
+     - capture
+     - +907.6 (``u_engine6``)
+     - +165.9 (``u_engine2``)
+
+The returns (``rt``) are held to a hold term of 30 ps at FF in flat timing,
+while the partition's views gave their earliest change about 60 ps after
+the partition's mean clock in R18. The top's flow therefore gives the paths
+through the returns and the scan outputs a minimum delay before its hold
+repair, so that repair pads them to the budget and not to the views. In
+R20 the returns keep between 47.6 ps (``u_engine7``) and 54.3 ps
+(``u_engine2``) at FF in the eight places.
 
 The SDC of each mode stands alone, with each delay written as a number, and
 the two modes are timed apart. ``func`` times operation with ``scan_en`` and
@@ -402,9 +487,12 @@ spare cells. The spare flops' clock pins are tied low, so they are on no
 clock tree and no scan chain, and timing lists them as unclocked.
 
 The tables below give every spare as planned, with its lower-left corner in
-um and its orientation. The routed layouts of the release build hold them at
-exactly these places, and ``make handoff`` writes the same lists from the
-routed DEFs as ``howse_eq_spares.csv`` and ``rls_engine_spares.csv``.
+um and its orientation. In R20 the spare check found all of them in the
+routed layouts of both levels at exactly these places, with every input
+tied and no output loaded, and the 96 spare flops of a partition and the 60
+of the top with their clocks tied. ``make handoff`` writes the same lists
+from the routed DEFs as ``howse_eq_spares.csv`` and
+``rls_engine_spares.csv``.
 Partition spares are given in the partition's own coordinates. In an
 instance placed R0 at (X, Y), a cell at (x, y) lies at (X + x, Y + y). In
 one placed MY, it lies at (X + 118.368 - x - w, Y + y), where w is the
@@ -436,9 +524,12 @@ and signed off as in a release.
 Known limits and open items
 ===========================
 
-- The clock trunk's taps are balanced on wires without the non-default
-  rule that the router then keeps, so pair 4/5 comes out about 12 ps
-  early at SS. The spread stays inside the aim of 30 ps.
+- The top starts detailed routing with 3 tracks of overflow on 3 gcell
+  edges of M3 and M5 in the west spine beside the pair stages (R20). The full global route ends with 3, and the
+  incremental routes behind hold repair, which adds 5,460 hold buffers,
+  leave 3 again. Detailed routing clears them with no violation, and the
+  partition starts detailed routing with none. The route overflow check
+  therefore fails on the top, and the item stays open.
 - No constraint limits the slew on the clock paths, so the clock-pin slew is
   judged by sign-off's clock check alone.
 - The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal
@@ -456,16 +547,18 @@ Known limits and open items
   mark a spare as used.
 - Spare flops are unclocked registers in timing, because their clock pins
   are tied low.
-- The flat timing reports at FF list 13,991 output pins below a minimum
-  capacitance (1,071 in the top and 1,615 in each partition). The limit
+- The flat timing reports at FF list output pins below a minimum
+  capacitance. The limit
   comes from the kit's FF library of RVT simple gates alone, which sets it
   on every output at the first load point of the pin's delay tables. The
   same cells at SS and TT and the LVT cells at FF have the same tables and
   no limit, so we take it as the characterized range and not an electrical
   limit, and leave the pins as they are. Below that point the timer
-  extrapolates the delay, which errs by about a picosecond, and every hold
-  path through these pins keeps at least 18.4 ps at FF (R16). The pins are
-  listed by cell in run R16.
+  extrapolates the delay, which errs by about a picosecond. In R16 every
+  hold path through these pins kept at least 18.4 ps at FF, and the pins
+  are listed by cell in that run. R20 has 13,350 such pins (1,014 in the
+  top and 1,542 in each partition), whose hold paths were not traced one by
+  one. Its worst hold slack at FF is +10.5 ps over all paths.
 
 Hand-off files
 ==============
