@@ -13,9 +13,10 @@ In run R20 the top has 25,672 standard cells of its own and each partition
 36,618, none of them SLVT.
 
 The figures come from R20, the record run of release 1.1 at commit 13f9131,
-where both levels pass sign-off, unless they name another run. Figures that
-depend on the SRAM model are estimates, and the section Estimates below
-lists them.
+unless they name another run. In R20 the partition passes sign-off, and the
+top fails one electrical check (see Known limits and open items). Figures
+that depend on the SRAM model are estimates, and the section Estimates
+below lists them.
 The ports, handshakes, registers and resets are specified in Howse-EQ
 interface, and here we give what the chip needs to place, time, power and
 test the block.
@@ -175,9 +176,11 @@ on-chip variation derates applied (early for the minimum, late for the
 maximum). The block column comes from flat timing of both levels together
 over all register and SRAM clock pins (R20). The partition column is the
 clock tree path of the partition's timing views of R20 at a 20 ps
-transition on its clock pin. At TT only the top's typical view gives the block's insertion
-delay, 405.8 to 451.0 ps as its clock tree paths at a 20 ps transition on
-``clk`` (R16).
+transition on its clock pin. At TT only the top's typical view gives the
+block's insertion delay, as its clock tree paths at a 20 ps transition on
+``clk``. That was 405.8 to 451.0 ps in R16, on the layout of release 1.0.
+R20 wrote no views of the top, so the figure for release 1.1 comes with the
+hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -397,9 +400,10 @@ All corners have 5% on-chip variation on cells and wires, 35 ps of setup
 uncertainty and 8 ps of hold uncertainty. At these settings sign-off of R20
 finds the partition meeting setup at SS by 44.2 ps and hold at FF by
 10.2 ps. The top met setup at SS by 55.0 ps and hold at FF by 9.3 ps
-(R13). Flat timing of both levels together meets setup at SS by 22.2 ps and hold at FF by 10.5 ps in the
-functional mode (R20), and every partition port keeps its budget in all
-eight places in both modes and in the capture run. The table gives the
+(R13). Flat timing of both levels together meets setup at SS by 22.2 ps
+and hold at FF by 10.5 ps in the functional mode (R20), and every partition
+port keeps its budget in all eight places in both modes and in the capture
+run. The table gives the
 worst margin of each port group over the eight places in R20, setup at SS
 and hold at FF, in the functional mode and for the scan groups in the mode
 that times them.
@@ -524,12 +528,17 @@ and signed off as in a release.
 Known limits and open items
 ===========================
 
+- Sign-off of the top fails in R20 on its port buffer check, because the
+  input ``bin_in_valid`` drives an ``AND2x4`` with no buffer between. In
+  release 1.0 the pin had an input buffer (``BUFx3``). Every other check of
+  the top passes, and the item is open.
 - The top starts detailed routing with 3 tracks of overflow on 3 gcell
-  edges of M3 and M5 in the west spine beside the pair stages (R20). The full global route ends with 3, and the
-  incremental routes behind hold repair, which adds 5,460 hold buffers,
-  leave 3 again. Detailed routing clears them with no violation, and the
-  partition starts detailed routing with none. The route overflow check
-  therefore fails on the top, and the item stays open.
+  edges of M3 and M5 in the west spine beside the pair stages (R20). The
+  full global route ends with 3, and the incremental routes behind hold
+  repair, which adds 5,460 hold buffers, leave 3 again. Detailed routing
+  clears them with no violation, and the partition starts detailed routing
+  with none. The route overflow check therefore fails on the top, and the
+  item stays open.
 - No constraint limits the slew on the clock paths, so the clock-pin slew is
   judged by sign-off's clock check alone.
 - The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal
@@ -539,7 +548,9 @@ Known limits and open items
   blocks break too are not judged.
 - Equivalence of the netlists with the RTL was proved with ``scan_en`` and
   ``scan_mode`` at 0 and without the scan outputs. The chains are checked by
-  shift simulation of all 18 chains on the routed netlists.
+  shift simulation of all 18 chains, on the routed netlists of R14 and on
+  the placed netlists with the spares in R19. The record run R20 ran no
+  shift simulation.
 - Some mutants of the testbench's draws survive. They are argued harmless
   from simulation traces and reading, and a proof attempt settled none.
 - The spare check requires every planned spare to be tied and unloaded, so
@@ -548,9 +559,9 @@ Known limits and open items
 - Spare flops are unclocked registers in timing, because their clock pins
   are tied low.
 - The flat timing reports at FF list output pins below a minimum
-  capacitance. The limit
-  comes from the kit's FF library of RVT simple gates alone, which sets it
-  on every output at the first load point of the pin's delay tables. The
+  capacitance. The limit comes from the kit's FF library of RVT simple
+  gates alone, which sets it on every output at the first load point of
+  the pin's delay tables. The
   same cells at SS and TT and the LVT cells at FF have the same tables and
   no limit, so we take it as the characterized range and not an electrical
   limit, and leave the pins as they are. Below that point the timer
