@@ -124,7 +124,7 @@ between them inside, with four-phase handshakes.
 With the block empty and ``eq_out_ready`` high, the output of a bin taken at
 edge n is presented from edge n+22 on. Bins offered in order, one every 5
 cycles, are taken as offered. Both figures come from the workload run of
-R13, and the latency limit is 24 cycles.
+R20's sign-off, and the latency limit is 24 cycles.
 
 Clocks
 ======
@@ -363,12 +363,12 @@ the chip's grid above them comes on top.
      - Static drop
    * - Top, bumps to partition pins
      - 2%
-     - 1.71% (12.0 mV) on the worse rail, R13
+     - 1.75% (12.2 mV) on the worse rail, R20
    * - Partition, pins to cells
      - 1%
      - 0.25% (1.8 mV), R20
 
-The block draws 189.7 mW at the typical corner in the workload run
+The block draws 193.0 mW at the typical corner in the workload run of R20
 (estimate, see Estimates).
 
 Views and corners
@@ -399,11 +399,10 @@ rules serves every corner, so each level has one SPEF.
 All corners have 5% on-chip variation on cells and wires, 35 ps of setup
 uncertainty and 8 ps of hold uncertainty. At these settings sign-off of R20
 finds the partition meeting setup at SS by 44.2 ps and hold at FF by
-10.2 ps. The top met setup at SS by 55.0 ps and hold at FF by 9.3 ps
-(R13). Flat timing of both levels together meets setup at SS by 22.2 ps
-and hold at FF by 10.5 ps in the functional mode (R20), and every partition
-port keeps its budget in all eight places in both modes and in the capture
-run. The table gives the
+10.2 ps, and the top by 28.4 ps and 9.8 ps. Flat timing of both levels
+together meets setup at SS by 22.2 ps and hold at FF by 10.5 ps in the
+functional mode (R20), and every partition port keeps its budget in all
+eight places in both modes and in the capture run. The table gives the
 worst margin of each port group over the eight places in R20, setup at SS
 and hold at FF, in the functional mode and for the scan groups in the mode
 that times them.
@@ -530,8 +529,8 @@ Known limits and open items
 
 - Sign-off of the top fails in R20 on its port buffer check, because the
   input ``bin_in_valid`` drives an ``AND2x4`` with no buffer between. In
-  release 1.0 the pin had an input buffer (``BUFx3``). Every other check of
-  the top passes, and the item is open.
+  release 1.0 the pin had an input buffer (``BUFx3``). The top's other 28
+  checks pass, five do not apply, and the item is open.
 - The top starts detailed routing with 3 tracks of overflow on 3 gcell
   edges of M3 and M5 in the west spine beside the pair stages (R20). The
   full global route ends with 3, and the incremental routes behind hold
