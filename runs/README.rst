@@ -174,6 +174,16 @@ slacks of both levels with flat timing beside them.
      - 102 partition, 0 top
      - 0
      - DEF files and netlists identical to R13
+   * - R15
+     - db8f54b
+     - both
+     - R14's layouts rebuilt twice, GDS without dates, hand-off
+     - flat +42.2
+     - 0
+     - flat +10.3
+     - 102 partition, 0 top
+     - \-
+     - DEF files and netlists identical to R14
    * - R16
      - b9d8ad3
      - both
@@ -181,7 +191,7 @@ slacks of both levels with flat timing beside them.
      - flat +42.2
      - 0
      - flat +10.3
-     - 3
+     - 102 partition, 0 top
      - \-
      - DEF files and netlists identical to R14
    * - R17
@@ -205,6 +215,36 @@ slacks of both levels with flat timing beside them.
      - \-
      - \-
      - 672 and 420 spare cells, 5,173.6 um² in the partition
+   * - R18
+     - 55a193d
+     - top
+     - clock balance on global routes at SS and FF, returns' minimum delay
+     - top +50.7 (flat +42.2)
+     - 0
+     - top +10.3 (flat +10.3)
+     - \-
+     - \-
+     - 5,524 hold buffers in the top
+   * - R20
+     - 13f9131
+     - both
+     - release 1.1 put together, record run of both levels
+     - +44.2 partition, +28.4 top (flat +22.2)
+     - 0
+     - +10.2 partition, +9.8 top (flat +10.5)
+     - 0 partition, 3 top
+     - 0
+     - 36,618 and 25,672 placed cells
+   * - R21
+     - c3e31dd
+     - top
+     - the top with its port buffers, record run of the top
+     - +53.8 top (flat +33.7)
+     - 0
+     - +10.3 top (flat +10.5)
+     - 0 partition, 4 top
+     - 0
+     - 36,618 and 25,534 placed cells
 
 R2 slacks are synthesis estimates with ideal clocks and fan-out wires,
 before any repair. R4 ran on an earlier partition abstract and a stand-in
@@ -233,6 +273,8 @@ Records
 - `R17, global routing overflow at both levels <r17_overflow.rst>`_
 - `R18, clock balance at SS and FF, and the returns' hold <r18_clock_balance.rst>`_
 - `R19, spare cells at both levels <r19_spares.rst>`_
+- `R20, release 1.1 put together, and the record run <r20_integration.rst>`_
+- `R21, the top's record run with its port buffers <r21_record.rst>`_
 
 RTL freeze
 ----------

@@ -1,30 +1,30 @@
 name,figure,value
 howse_eq,bench_bin_interval_cycles,5
 howse_eq,bench_bin_latency_cycles,22
-howse_eq,cell_area_um2,3161.99
+howse_eq,cell_area_um2,3492.22
 howse_eq,core_area_um2,269446
 howse_eq,die_area_um2,269446
 howse_eq,excepted_endpoints,1958
 howse_eq,exceptions,14
-howse_eq,hold_slack_ns,0.009327
+howse_eq,hold_slack_ns,0.010332
 howse_eq,max_delays_ns,11.176
 howse_eq,period_ns,1.176
-howse_eq,power_mw,189.687
-howse_eq,setup_slack_ns,0.055039
-howse_eq,synth_cells,13654
+howse_eq,power_mw,193.288
+howse_eq,setup_slack_ns,0.053818
+howse_eq,synth_cells,13661
 howse_eq,timed_endpoints,22820
-howse_eq,wire_length_um,502030
+howse_eq,wire_length_um,517852
 rls_engine,bench_bin_interval_cycles,5
 rls_engine,bench_bin_latency_cycles,22
-rls_engine,cell_area_um2,5093.32
+rls_engine,cell_area_um2,5188.26
 rls_engine,core_area_um2,17445.1
 rls_engine,die_area_um2,18025.1
 rls_engine,excepted_endpoints,4
 rls_engine,exceptions,4
-rls_engine,hold_slack_ns,0.010187
+rls_engine,hold_slack_ns,0.010155
 rls_engine,period_ns,1.176
-rls_engine,power_mw,22.5723
-rls_engine,setup_slack_ns,0.04786
+rls_engine,power_mw,22.9396
+rls_engine,setup_slack_ns,0.044192
 rls_engine,synth_cells,31114
 rls_engine,timed_endpoints,19636
-rls_engine,wire_length_um,332260
+rls_engine,wire_length_um,380016
