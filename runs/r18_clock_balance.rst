@@ -98,6 +98,16 @@ were asked, so the top has 5,524 hold buffers against 2,408 in R14, and the
 returns keep 48 ps of margin even with no cushion (5,141 hold buffers).
 Setup on the returns keeps about 300 ps at SS.
 
+Later
+-----
+
+With the spares and the partition's new placement (R20), the trim runs three
+passes instead of two, and the trunk's three buffers at the junction of the
+west spine and the trunk channel stand 4 um apart. Spreading the pads
+themselves over a 3 um grid was tried and dropped, because the trim then
+ended 13 to 18 ps apart on the taps. The release build gives 13.6 ps at SS
+and 4.2 ps at FF over the nine groups (R21).
+
 Open
 ----
 
