@@ -245,6 +245,16 @@ slacks of both levels with flat timing beside them.
      - 0 partition, 4 top
      - 0
      - 36,618 and 25,534 placed cells
+   * - R22
+     - 8803c10
+     - both
+     - release 1.1, ``make signoff`` in one go from a clean checkout
+     - +44.2 partition, +53.8 top (flat +33.7)
+     - 0
+     - +10.2 partition, +10.3 top (flat +10.5)
+     - 0 partition, 4 top
+     - 0
+     - DEF files, netlists and GDS identical to R20 and R21
 
 R2 slacks are synthesis estimates with ideal clocks and fan-out wires,
 before any repair. R4 ran on an earlier partition abstract and a stand-in
@@ -275,6 +285,7 @@ Records
 - `R19, spare cells at both levels <r19_spares.rst>`_
 - `R20, release 1.1 put together, and the record run <r20_integration.rst>`_
 - `R21, the top's record run with its port buffers <r21_record.rst>`_
+- `R22, release 1.1 <r22_release.rst>`_
 
 RTL freeze
 ----------

@@ -4,7 +4,49 @@ R22: release 1.1
 
 R22 is ``make signoff SIGNOFF_JOBS=10`` in one go from a clean checkout of
 commit 8803c10, with an empty build folder, in the folder beside the
-locked limits. RELEASE_RESULT
+locked limits. It took 66 minutes. Twelve of its 13 steps passed, and
+``route-overflow`` failed on the top's open item.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Step
+     - Time (s)
+     - Result
+   * - ``release-partition``
+     - 134
+     - partition to GDS, snapshot with its views
+   * - ``release-top``
+     - 291
+     - top to a merged GDS
+   * - ``route-overflow``
+     - 2
+     - FAIL: partition 0, top 4 tracks on 4 edges (pending)
+   * - ``release-spares``
+     - 9
+     - 672 cells in 48 groups and 420 in 30, as planned
+   * - ``signoff-rls_engine``
+     - 737
+     - SIGNOFF PASS, 29 checks, the record compared
+   * - ``signoff-howse_eq``
+     - 2,077
+     - SIGNOFF PASS, 30 checks, the record compared
+   * - ``release-flat-timing``
+     - 75
+     - both modes and the capture run at SS and FF, 0 ports over
+   * - ``release-scan-sim-rls_engine``, ``-howse_eq``
+     - 4, 13
+     - 2 and 18 chains, 0 of 4,415 and 0 of 39,967 flops unknown
+   * - ``release-scan-ports-rls_engine``, ``-howse_eq``
+     - 3, 10
+     - 0 problems
+   * - ``xcheck-howse_eq``
+     - 0
+     - reset check passed
+   * - ``handoff``
+     - 614
+     - 77 files with the manifest, every written SDC as its mode
 
 Against 1.0
 -----------
@@ -103,4 +145,22 @@ with those of the record runs R20 (partition) and R21 (top) at the end.
      - 193.3 / 22.9 mW
      - hold buffers, clock pads and spares
 
-RELEASE_DETAIL
+Same as the record runs
+-----------------------
+
+The DEF files, netlists and GDS files of both levels are byte-identical to
+those of R20 (partition) and R21 (top), the GDS files included since their
+dates are zeroed. The MD5 sums are 8b77ba9ffd465739f93585906b6defba for the
+partition's GDS and 6265ae8697b1e9ce3647e1268c8424ce for the top's. Every
+flat timing summary line is the same as R21's, and sign-off's record check
+passed at both levels. Excerpts of both sign-off reports and of flat timing
+are in ``runs/r22_rls_engine_signoff.txt``, ``runs/r22_howse_eq_signoff.txt``
+and ``runs/r22_flat_timing.txt``.
+
+Not met
+-------
+
+The step ``route-overflow`` fails, as listed in ``signoff/pending``: the top
+starts detailed routing with 4 tracks of overflow on 4 gcell edges of the
+west spine (R20, R21), which detailed routing clears with no violation.
+Everything else passed.
