@@ -82,8 +82,14 @@ dict for {stage buses} $plan::stage_regions {
   }
 }
 
-# Each register goes to the row nearest its ports, as near the middle of the
-# spine as a free run of sites allows, and stays there.
+# Each register goes to the row nearest its ports, as near its row's lane as a
+# free run of sites allows, and stays there. The lanes are offsets from the
+# middle of the spine that the rows take in turn. With every register at the
+# middle, the registers stood as one wall through a column of gcells, the hold
+# chains and OR gates beside them crossed it from both sides, and that column's
+# horizontal edges were the top's global routing overflow (R23). The lanes stay
+# within 3.3 um of the middle, clear of the spare groups 4 um east of it.
+set lanes [lmap um {0.0 3.3 -1.65 1.65 -3.3} {expr {round($um * $plan::dbu)}}]
 foreach target [lsort -real -index 0 $targets] {
   lassign $target height stage inst
   lassign [dict get $plan::stage_regions $stage broadcast] x_low - x_high
@@ -100,7 +106,8 @@ foreach target [lsort -real -index 0 $targets] {
     set origin [lindex [$row getOrigin] 0]
     set left [expr {max($x_low, [$box xMin])}]
     set right [expr {min($x_high, [$box xMax])}]
-    set start [expr {$origin + (($middle - $width / 2 - $origin) / $site) * $site}]
+    set lane [lindex $lanes [expr {([$box yMin] / $plan::row_height) % [llength $lanes]}]]
+    set start [expr {$origin + (($middle + $lane - $width / 2 - $origin) / $site) * $site}]
     set spans [expr {[dict exists $taken [$box yMin]] ? [dict get $taken [$box yMin]] : {}}]
     for {set step 0} {$step <= ($right - $left) / $site} {incr step} {
       set x [expr {$start + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $site}]
@@ -132,6 +139,9 @@ foreach target [lsort -real -index 0 $targets] {
   }
 }
 puts "Pair stages: [llength $targets] registers placed beside their partition ports"
+
+# The spine around the trunk junction is kept sparse for global placement
+source [file join [file dirname [info script]] spine_blockage.tcl]
 
 # The chains are stitched once the stage registers stand where they stay
 source [file join [file dirname [info script]] scan_stitch.tcl]
