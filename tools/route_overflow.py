@@ -8,6 +8,8 @@ COMMAND = re.compile(r'^global_route( .*)?$')
 FIRST = re.compile(r'GRT-9038\] Overflow of the first routes: (\d+) tracks on (\d+) gcell edges')
 PASS = re.compile(r'GRT-9038\] Overflow: (\d+) tracks on (\d+) gcell edges')
 LEFT = re.compile(r'GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks')
+NONE_STORED = re.compile(r'GRT-1279\] This global route stored no congestion markers')
+REPORT = re.compile(r'-congestion_report_file (\S+)')
 TOTAL = re.compile(r'^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)\s*$')
 SAVED = re.compile(r'^write_db \S*5_1_grt\.odb$')
 
@@ -24,7 +26,8 @@ def read_routes(path):
         for line in log:
             line = line.rstrip('\n')
             if COMMAND.match(line):
-                routes.append({'command': line, 'first': None, 'passes': [], 'left': None, 'total': None})
+                routes.append({'command': line, 'first': None, 'passes': [], 'left': None, 'total': None,
+                               'none_stored': False})
             elif SAVED.match(line):
                 saved = True
             elif routes:
@@ -35,6 +38,8 @@ def read_routes(path):
                     route['passes'].append(tuple(map(int, match.groups())))
                 elif match := LEFT.search(line):
                     route['left'] = (int(match.group(2)), int(match.group(1)))
+                elif NONE_STORED.search(line):
+                    route['none_stored'] = True
                 elif match := TOTAL.match(line):
                     route['total'] = int(match.group(1))
     full = [route for route in routes if '-start_incremental' not in route['command']
@@ -46,6 +51,30 @@ def read_routes(path):
     if not saved:
         raise Unreadable('no 5_1_grt.odb was written, so the stage did not finish')
     return [route for route in routes if '-start_incremental' not in route['command']]
+
+
+def incremental_overflow(route):
+    """Tracks and edges over capacity that an incremental route left.
+
+    The router prints a count only where edges are over. A route without one
+    counts as clear only where the router says that it stored no congestion
+    markers, or where its congestion report lists no edge.
+    """
+    if route['left'] is not None:
+        return route['left']
+    if route['none_stored']:
+        return (0, 0)
+    match = REPORT.search(route['command'])
+    if not match:
+        raise Unreadable(f"'{route['command']}' gives no overflow count and names no congestion report")
+    try:
+        with open(match.group(1), errors='replace') as report:
+            listed = sum(line.startswith('violation type:') for line in report)
+    except OSError as error:
+        raise Unreadable(f'no overflow count, and its congestion report cannot be read ({error})')
+    if listed:
+        raise Unreadable(f'no overflow count, but {match.group(1)} lists {listed} edges')
+    return (0, 0)
 
 
 def main():
@@ -72,9 +101,14 @@ def main():
             status = max(status, 2)
             continue
         steps.append(f'end {left[0]}/{left[1]}')
-        for route in routes[1:]:
-            left = route['left'] or (0, 0)
-            steps.append(f'incremental {left[0]}/{left[1]}')
+        try:
+            for route in routes[1:]:
+                left = incremental_overflow(route)
+                steps.append(f'incremental {left[0]}/{left[1]}')
+        except Unreadable as error:
+            print(f'overflow {level}: cannot be read ({error})')
+            status = max(status, 2)
+            continue
         print(f'overflow {level}: tracks/edges over the adjusted capacity: {", ".join(steps)}')
         print(f'overflow {level}: {left[0]} tracks on {left[1]} gcell edges where detailed routing starts')
         if left[0]:
