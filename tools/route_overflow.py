@@ -53,12 +53,14 @@ def read_routes(path):
     return [route for route in routes if '-start_incremental' not in route['command']]
 
 
-def incremental_overflow(route):
-    """Tracks and edges over capacity that an incremental route left.
+def incremental_overflow(route, before):
+    """Tracks and edges over capacity that an incremental route left, given what the route before it left.
 
-    The router prints a count only where edges are over. A route without one
-    counts as clear only where the router says that it stored no congestion
-    markers, or where its congestion report lists no edge.
+    The router prints a count only where edges are over, says where it stored
+    no markers beside old ones, and writes no congestion report where no route
+    has stored any. A route without a count therefore counts as clear where
+    the router says that it stored no markers, where its report lists no edge,
+    or where it wrote no report and the route before it left none.
     """
     if route['left'] is not None:
         return route['left']
@@ -70,6 +72,10 @@ def incremental_overflow(route):
     try:
         with open(match.group(1), errors='replace') as report:
             listed = sum(line.startswith('violation type:') for line in report)
+    except FileNotFoundError:
+        if before[0]:
+            raise Unreadable(f'no overflow count and no {match.group(1)}, after a route that left {before[0]} tracks')
+        return (0, 0)
     except OSError as error:
         raise Unreadable(f'no overflow count, and its congestion report cannot be read ({error})')
     if listed:
@@ -103,7 +109,7 @@ def main():
         steps.append(f'end {left[0]}/{left[1]}')
         try:
             for route in routes[1:]:
-                left = incremental_overflow(route)
+                left = incremental_overflow(route, left)
                 steps.append(f'incremental {left[0]}/{left[1]}')
         except Unreadable as error:
             print(f'overflow {level}: cannot be read ({error})')
