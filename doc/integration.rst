@@ -9,23 +9,24 @@ L-shaped hard macro of 529.416 x 508.950 um in ASAP7 with a core clock of
 850 MHz. Eight hardened partitions (``rls_engine``, ``u_engine0`` to
 ``u_engine7``) do the arithmetic, and the top's own logic between them holds
 the bin input and output, the APB registers and the error-power monitors.
-The top has 25,534 standard cells of its own (run R21) and each partition
+The top has 25,836 standard cells of its own (run R23) and each partition
 36,618 (R20), none of them SLVT.
 
 The partition's figures come from R20, the record run of release 1.1 at
-commit 13f9131. R21 built the top again at commit c3e31dd around the
-partition of R20, and the figures of the top and of flat timing come from
-R21. A figure from any other run names it. The partition passes sign-off in
-R20 and the top in R21. Figures that depend on the SRAM model are
+commit 13f9131. R23 built the top again at commit 2d52908 around the
+partition of R20, with the placement that clears its global routing
+overflow, and the figures of the top and of flat timing come from R23. A
+figure from any other run names it. The partition passes sign-off in R20
+and the top in R23. Figures that depend on the SRAM model are
 estimates, and the section Estimates below lists them.
 The ports, handshakes, registers and resets are specified in Howse-EQ
 interface, and here we give what the chip needs to place, time, power and
 test the block.
 
-.. image:: ../runs/howse_eq_r21_routed.png
+.. image:: ../runs/howse_eq_r23_routed.png
    :width: 400
 
-The picture shows the routed top of R21.
+The picture shows the routed top of R23.
 
 Place in the chip
 =================
@@ -37,7 +38,7 @@ capture-memory interface. The die is drawn as the L itself, so the block
 puts no rows, supply grid or wires into the notch. The bin input pins lie on
 the notch's inner vertical edge, facing the FFT, and the equalized outputs
 leave on the west edge. Clocks, resets, APB and scan are on the south edge.
-The outline and every pin are fixed by the floorplan, and R21 places them
+The outline and every pin are fixed by the floorplan, and R23 places them
 exactly where release 1.0 had them.
 
 The block routes signals on layers up to M7 and keeps M8 and M9 for its
@@ -124,7 +125,7 @@ between them inside, with four-phase handshakes.
 With the block empty and ``eq_out_ready`` high, the output of a bin taken at
 edge n is presented from edge n+22 on. Bins offered in order, one every 5
 cycles, are taken as offered. Both figures come from the workload run of
-R21's sign-off, and the latency limit is 24 cycles.
+R23's sign-off, and the latency limit is 24 cycles.
 
 Clocks
 ======
@@ -140,7 +141,7 @@ and FF together, on a global route of the whole top with the trunk already
 on the clock tree's non-default rule, so the balance prices the wires that
 the router builds. The aim is that the mean arrivals of the nine ``clk``
 register groups lie within 15 ps of each other at both corners. Flat timing
-of R21 puts them within 13.6 ps at SS and 4.2 ps at FF.
+of R23 puts them within 8.4 ps at SS and 3.8 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -150,23 +151,23 @@ of R21 puts them within 13.6 ps at SS and 4.2 ps at FF.
      - Mean arrival at SS (ps)
      - Mean arrival at FF (ps)
    * - ``u_engine0``, ``u_engine1``
-     - 739.0, 739.3
-     - 362.0, 362.3
+     - 736.8, 737.1
+     - 359.5, 359.8
    * - ``u_engine2``, ``u_engine3``
-     - 734.8, 735.0
-     - 359.0, 359.2
+     - 735.8, 736.2
+     - 360.2, 360.5
    * - ``u_engine4``, ``u_engine5``
-     - 725.7, 725.8
-     - 358.8, 358.9
+     - 731.2, 731.3
+     - 361.6, 361.7
    * - ``u_engine6``, ``u_engine7``
-     - 736.4, 736.3
-     - 363.0, 362.9
+     - 728.8, 728.7
+     - 359.1, 359.0
    * - The top's ``clk`` registers
-     - 732.1
-     - 358.8
+     - 733.3
+     - 357.9
    * - Spread of the nine means
-     - 13.6
-     - 4.2
+     - 8.4
+     - 3.8
 
 The SRAM clock pins hang on the partition's register tree. ``apb_pclk`` has
 a small tree of its own in the south strip.
@@ -174,12 +175,12 @@ a small tree of its own in the south strip.
 The insertion delay of ``clk`` is given below for the rising edge, with the
 on-chip variation derates applied (early for the minimum, late for the
 maximum). The block column comes from flat timing of both levels together
-over all register and SRAM clock pins (R21). The partition column is the
+over all register and SRAM clock pins (R23). The partition column is the
 clock tree path of the partition's timing views of R20 at a 20 ps
 transition on its clock pin. At TT only the top's typical view gives the
 block's insertion delay, as its clock tree paths at a 20 ps transition on
 ``clk``. That was 405.8 to 451.0 ps in R16, on the layout of release 1.0.
-Neither R20 nor R21 wrote views of the top, so the figure for release 1.1
+Neither R20 nor R23 wrote views of the top, so the figure for release 1.1
 comes with the hand-off.
 
 .. list-table::
@@ -191,16 +192,16 @@ comes with the hand-off.
      - Spread (ps)
      - Partition ``clk`` pin to its registers (ps)
    * - SS, 0.63 V, 100 C
-     - 618.7 to 750.4
-     - 131.7
+     - 621.9 to 748.2
+     - 126.3
      - 251.7 to 283.8
    * - TT, 0.70 V, 25 C
      -
      -
      - 182.1 to 204.7
    * - FF, 0.77 V, 0 C
-     - 351.8 to 427.6
-     - 75.8
+     - 351.8 to 425.9
+     - 74.1
      - 141.7 to 161.4
 
 The top's Liberty views carry the insertion delay of ``clk`` and
@@ -275,7 +276,7 @@ asynchronous reset, which no scan flop of the kit has.
      - 280.5 and 280.9
 
 The flow stitched the partition's chains in R20 and the top's (16 and 17)
-in R21, and they are counted there. At a 10 ns shift clock the longest
+in R23, and they are counted there. At a 10 ns shift clock the longest
 chain (16) takes about 43.9 us to load.
 
 There are two modes. In operation ``scan_en`` and ``scan_mode`` are both
@@ -289,7 +290,7 @@ control constant for a whole mode, so neither is timed as a signal.
 
 The ``scan_en`` tree is timed by a capture run of flat timing instead. It
 runs at the shift clock with ``scan_mode`` at 1 and ``scan_en`` free. In
-R21 every SE pin is reached from ``scan_en``, with the margins below.
+R23 every SE pin is reached from ``scan_en``, with the margins below.
 
 .. list-table::
    :header-rows: 1
@@ -301,12 +302,12 @@ R21 every SE pin is reached from ``scan_en``, with the margins below.
      - Hold at FF (ps)
    * - SE of the scan flops
      - 39,967
-     - +4,471.6
-     - +30.9
+     - +4,506.8
+     - +44.0
    * - Test enable (SE) of the clock gates
      - 24
-     - +4,497.6
-     - +246.8
+     - +4,527.7
+     - +222.2
 
 These figures hold for a ``scan_en`` that changes at the block's pin no
 earlier than the clock edge and no later than 4,500 ps after it, counted
@@ -346,7 +347,7 @@ apart.
      - 50, 100, ... 500
      - 80
 
-The notch holds no bumps. R21 lists the bumps from its routed DEF with the
+The notch holds no bumps. R23 lists the bumps from its routed DEF with the
 counts above, and the drop figures below hold for bumps at these points.
 
 The static IR-drop limit is 3% per rail, shared between the levels because
@@ -364,12 +365,12 @@ the chip's grid above them comes on top.
      - Static drop
    * - Top, bumps to partition pins
      - 2%
-     - 1.75% (12.3 mV) on the worse rail, R21
+     - 1.75% (12.2 mV) on the worse rail, R23
    * - Partition, pins to cells
      - 1%
      - 0.25% (1.8 mV), R20
 
-The block draws 193.3 mW at the typical corner in the workload run of R21,
+The block draws 193.3 mW at the typical corner in the workload run of R23,
 with each partition counted at the 22.9 mW of its own run in R20 (estimate,
 see Estimates).
 
@@ -401,12 +402,12 @@ rules serves every corner, so each level has one SPEF.
 All corners have 5% on-chip variation on cells and wires, 35 ps of setup
 uncertainty and 8 ps of hold uncertainty. At these settings sign-off of R20
 finds the partition meeting setup at SS by 44.2 ps and hold at FF by
-10.2 ps, and sign-off of R21 finds the top meeting them by 53.8 ps and
-10.3 ps. Flat timing of both levels together meets setup at SS by 33.7 ps
-and hold at FF by 10.5 ps in the functional mode (R21), and every partition
+10.2 ps, and sign-off of R23 finds the top meeting them by 41.0 ps and
+10.0 ps. Flat timing of both levels together meets setup at SS by 19.6 ps
+and hold at FF by 10.1 ps in the functional mode (R23), and every partition
 port keeps its budget in all eight places in both modes and in the capture
 run. The table gives the worst margin of each port group over the eight
-places in R21, setup at SS and hold at FF, in the functional mode and for
+places in R23, setup at SS and hold at FF, in the functional mode and for
 the scan groups in the mode that times them.
 
 .. list-table::
@@ -419,40 +420,40 @@ the scan groups in the mode that times them.
      - Hold at FF (ps)
    * - ``bc``
      - ``func``
-     - +449.5 (``u_engine2``)
-     - +45.1 (``u_engine1``)
+     - +485.2 (``u_engine4``)
+     - +43.0 (``u_engine3``)
    * - ``cfg``
      - ``func``
-     - +546.3 (``u_engine6``)
-     - +46.5 (``u_engine1``)
+     - +538.1 (``u_engine2``)
+     - +48.7 (``u_engine6``)
    * - ``rst``
      - ``func``
-     - +217.3 (``u_engine5``)
-     - +136.9 (``u_engine2``)
+     - +94.6 (``u_engine6``)
+     - +119.3 (``u_engine2``)
    * - ``rt``
      - ``func``
-     - +305.1 (``u_engine6``)
-     - +45.1 (``u_engine5``)
+     - +312.9 (``u_engine4``)
+     - +42.3 (``u_engine7``)
    * - ``scan_in``
      - ``shift``
-     - +1,246.9 (``u_engine3``)
-     - +27.6 (``u_engine0``)
+     - +1,281.7 (``u_engine3``)
+     - +31.4 (``u_engine0``)
    * - ``scan_out``
      - ``shift``
-     - +1,204.9 (``u_engine4``)
-     - +25.7 (``u_engine1``)
+     - +1,196.1 (``u_engine3``)
+     - +20.9 (``u_engine0``)
    * - ``scan_en``
      - capture
-     - +968.2 (``u_engine3``)
-     - +149.6 (``u_engine2``)
+     - +1,018.5 (``u_engine3``)
+     - +122.2 (``u_engine0``)
 
 The returns (``rt``) are held to a hold term of 30 ps at FF in flat timing,
 while the partition's views gave their earliest change about 60 ps after
 the partition's mean clock in R18. The top's flow therefore gives the paths
 through the returns and the scan outputs a minimum delay before its hold
 repair, so that repair pads them to the budget and not to the views. In
-R21 the returns keep between 45.1 ps (``u_engine4`` and ``u_engine5``) and
-53.4 ps (``u_engine2`` and ``u_engine6``) at FF in the eight places.
+R23 the returns keep between 42.3 ps (``u_engine7``) and 45.2 ps
+(``u_engine3``) at FF in the eight places.
 
 The SDC of each mode stands alone, with each delay written as a number, and
 the two modes are timed apart. ``func`` times operation with ``scan_en`` and
@@ -492,8 +493,8 @@ spare cells. The spare flops' clock pins are tied low, so they are on no
 clock tree and no scan chain, and timing lists them as unclocked.
 
 The tables below give every spare as planned, with its lower-left corner in
-um and its orientation. In R21 the spare check found all of them at exactly
-these places, in the routed top of R21 and the routed partition of R20,
+um and its orientation. In R23 the spare check found all of them at exactly
+these places, in the routed top of R23 and the routed partition of R20,
 with every input tied and no output loaded, and the 96 spare flops of a
 partition and the 60 of the top with their clocks tied. ``make handoff``
 writes the same lists from the routed DEFs as ``howse_eq_spares.csv`` and
@@ -529,13 +530,12 @@ and signed off as in a release.
 Known limits and open items
 ===========================
 
-- The top starts detailed routing with 4 tracks of overflow on 4 gcell
-  edges in the west spine, beside the first pair stage and at the junction
-  with the trunk channel (R21). The full global route ends with 7, and the
-  incremental routes behind hold repair, which adds 5,617 hold buffers,
-  leave 4. Detailed routing clears them with no violation, and the
-  partition starts detailed routing with none (R20). The route overflow
-  check therefore fails on the top, and the item stays open.
+- Both levels start detailed routing with no global routing overflow (the
+  top in R23, the partition in R20), but the top's margin is small: its
+  fullest gcells are at 97 to 99% of what detailed routing can fill, in the
+  west spine, and in one of five trial builds with a changed placement seed
+  one edge was left 1 track over. A later change to the top's placement
+  may bring an edge back; the route overflow check then fails.
 - No constraint limits the slew on the clock paths, so the clock-pin slew is
   judged by sign-off's clock check alone.
 - The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal
@@ -546,7 +546,7 @@ Known limits and open items
 - Equivalence of the netlists with the RTL was proved with ``scan_en`` and
   ``scan_mode`` at 0 and without the scan outputs. The chains are checked by
   shift simulation of all 18 chains, on the routed netlists of R14 and on
-  the placed netlists with the spares in R19. Neither R20 nor R21 ran a
+  the placed netlists with the spares in R19. Neither R20 nor R23 ran a
   shift simulation.
 - Some mutants of the testbench's draws survive. They are argued harmless
   from simulation traces and reading, and a proof attempt settled none.
@@ -564,9 +564,9 @@ Known limits and open items
   limit, and leave the pins as they are. Below that point the timer
   extrapolates the delay, which errs by about a picosecond. In R16 every
   hold path through these pins kept at least 18.4 ps at FF, and the pins
-  are listed by cell in that run. R21 has 13,303 such pins (967 in the
+  are listed by cell in that run. R23 has 13,301 such pins (965 in the
   top and 1,542 in each partition), whose hold paths were not traced one by
-  one. Its worst hold slack at FF is +10.5 ps over all paths.
+  one. Its worst hold slack at FF is +10.1 ps over all paths.
 
 Hand-off files
 ==============

@@ -598,10 +598,25 @@ Bus stages
 Each pair of partitions that face each other across a spine has a
 ``pair_stage`` (``u_stage0`` for ``u_engine0`` and ``u_engine1``, and so on
 to ``u_stage3`` for ``u_engine6`` and ``u_engine7``). Its registers stand
-in the middle of the spine between the pair's port edges, each on the row
-nearest the partition ports that it serves, so each partition port is a
-short hop from a top register. The placement script fixes them there before
-the scan chains are stitched.
+in the spine between the pair's port edges, each on the row nearest the
+partition ports that it serves, so each partition port is a short hop from
+a top register. Along the spine the rows take five lanes in turn, at 0,
++3.3, -1.65, +1.65 and -3.3 um from the spine's middle, and each register
+goes as near its row's lane as a free run of sites allows. With all of them
+at the middle they stood as one wall through a single column of gcells,
+which the stages' hold chains crossed from both sides and which overflowed
+in global routing (run record R23). The placement script fixes them there
+before the scan chains are stitched.
+
+Around the junction of the west spine and the trunk channel, from 34 um
+below the channel to 53 um above it, the spine carries the returns of
+``u_stage1`` and ``u_stage2`` (partitions 2 to 5) down to the gather and
+their broadcasts up. For global placement a
+partial blockage holds the cells there to 15% of the area, the fixed stage
+registers included, so that the gather's registers and logic go into the
+trunk channel on both sides of the junction instead of among those wires.
+The blockage is taken away after global placement, and repair and
+legalizing may put cells there.
 
 .. list-table::
    :header-rows: 1

@@ -255,6 +255,16 @@ slacks of both levels with flat timing beside them.
      - 0 partition, 4 top
      - 0
      - DEF files, netlists and GDS identical to R20 and R21
+   * - R23
+     - 2d52908
+     - top
+     - the top's overflow cleared, record run of the top
+     - +41.0 top (flat +19.6)
+     - 0
+     - +10.0 top (flat +10.1)
+     - 0 partition, 0 top
+     - 0
+     - 36,618 and 25,836 placed cells
 
 R2 slacks are synthesis estimates with ideal clocks and fan-out wires,
 before any repair. R4 ran on an earlier partition abstract and a stand-in
@@ -286,6 +296,7 @@ Records
 - `R20, release 1.1 put together, and the record run <r20_integration.rst>`_
 - `R21, the top's record run with its port buffers <r21_record.rst>`_
 - `R22, release 1.1 <r22_release.rst>`_
+- `R23, the top's global routing overflow, and its record <r23_overflow.rst>`_
 
 RTL freeze
 ----------

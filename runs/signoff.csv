@@ -1,19 +1,19 @@
 name,figure,value
 howse_eq,bench_bin_interval_cycles,5
 howse_eq,bench_bin_latency_cycles,22
-howse_eq,cell_area_um2,3492.22
+howse_eq,cell_area_um2,3522.31
 howse_eq,core_area_um2,269446
 howse_eq,die_area_um2,269446
 howse_eq,excepted_endpoints,1958
 howse_eq,exceptions,14
-howse_eq,hold_slack_ns,0.010332
+howse_eq,hold_slack_ns,0.010025
 howse_eq,max_delays_ns,11.176
 howse_eq,period_ns,1.176
-howse_eq,power_mw,193.288
-howse_eq,setup_slack_ns,0.053818
+howse_eq,power_mw,193.254
+howse_eq,setup_slack_ns,0.040999
 howse_eq,synth_cells,13661
 howse_eq,timed_endpoints,22820
-howse_eq,wire_length_um,517852
+howse_eq,wire_length_um,511337
 rls_engine,bench_bin_interval_cycles,5
 rls_engine,bench_bin_latency_cycles,22
 rls_engine,cell_area_um2,5188.26

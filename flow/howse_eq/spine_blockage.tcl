@@ -1,11 +1,12 @@
 # Partial placement blockage over the west spine around the trunk junction,
 # for global placement alone
 #
-# The spine carries the returns of pairs 2 to 5 down to the gather and the
-# broadcasts up to their stages. Around the junction with the trunk channel
-# its vertical tracks were full to within a track once global placement had
-# put the gather's registers and logic among them, and the edges left over
-# capacity lay there, from 16 um below the channel to 30 um above it (R23).
+# The spine carries the returns of u_stage1 and u_stage2 (partitions 2 to 5)
+# down to the gather and the broadcasts up to those stages. Around the
+# junction with the trunk channel its vertical tracks were full to within a
+# track once global placement had put the gather's registers and logic among
+# them, and in the trials of R23 the edges left over capacity lay there, from
+# about 30 um below the channel to 40 um above it.
 # Global placement may fill the box to 15% at most, which sends the gather
 # into the trunk channel on both sides. The stage registers, fixed before,
 # count towards it. The box goes again after global placement
