@@ -265,6 +265,16 @@ slacks of both levels with flat timing beside them.
      - 0 partition, 0 top
      - 0
      - 36,618 and 25,836 placed cells
+   * - R24
+     - 9ac940f
+     - both
+     - release 1.1, ``make signoff`` in one go from a clean checkout
+     - +44.2 partition, +41.0 top (flat +19.6)
+     - 0
+     - +10.2 partition, +10.0 top (flat +10.1)
+     - 0 partition, 0 top
+     - 0
+     - DEF files, netlists and GDS identical to R20 and R23
 
 R2 slacks are synthesis estimates with ideal clocks and fan-out wires,
 before any repair. R4 ran on an earlier partition abstract and a stand-in
@@ -297,6 +307,7 @@ Records
 - `R21, the top's record run with its port buffers <r21_record.rst>`_
 - `R22, release 1.1 <r22_release.rst>`_
 - `R23, the top's global routing overflow, and its record <r23_overflow.rst>`_
+- `R24, release 1.1 <r24_release.rst>`_
 
 RTL freeze
 ----------
