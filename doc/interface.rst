@@ -332,7 +332,7 @@ Registers
      - STATUS
      - ro, w1c
      - 0x0000_0000
-     - [0] INIT_BUSY, [1] ORDER_ERR, [2] CFG_BUSY
+     - [0] INIT_BUSY, [1] ORDER_ERR, [2] CFG_BUSY, [3] ERR_NEW
    * - 0x010
      - ERRPOW0
      - ro
@@ -392,6 +392,13 @@ Registers
      - Sticky. Set a few ``apb_pclk`` cycles after a bin that breaks the
        order is admitted, cleared by writing 1. A new order error that arrives
        in the cycle of the clearing write leaves the bit set.
+   * - STATUS.ERR_NEW
+     - Sticky, from release 1.2. Set at the ``apb_pclk`` edge at which a
+       crossing copies new sums into ERRPOW0 to ERRPOW3, and cleared by a
+       write of STATUS with bit 3 set. A copy at the edge of the clearing
+       write leaves the bit set. A frame that is not sent (see below) and
+       a crossing that carries only an order error copy nothing, so they
+       do not set it. In release 1.1 the bit reads 0.
    * - STATUS.CFG_BUSY
      - 1 while a control word waits to be sent (after a write to CONTROL,
        LAMBDA or DELTA, an APB reset or a request from the core), while a

@@ -1324,3 +1324,185 @@ with 4,651 registers (R13).
      - 300
    * - ``pair_stage``, each of four
      - about 1,040 (a quarter of the flat growth, 4,146 cells)
+
+Release 1.2: STATUS.ERR_NEW in metal
+====================================
+
+Software that polls ERRPOW0 to ERRPOW3 cannot tell the sums of a new frame
+from those it has already read. Release 1.2 adds a sticky status bit for
+that, ``STATUS.ERR_NEW`` (bit 3), as a change in the metal layers of release
+1.1 alone. No cell of 1.1 is added, removed, moved or resized. The new logic
+is built from the top's spare cells, and the partition does not change.
+
+Function
+--------
+
+ERR_NEW is 0 after an APB reset. It is set at the ``apb_pclk`` edge at which
+a crossing copies new sums into the ERRPOW registers, which is the edge that
+also loads them. A write of STATUS with bit 3 set clears it, and a copy at
+the edge of the clearing write leaves it set, as ORDER_ERR does. Reads
+change nothing. Interface gives the bit from the software's side.
+
+RTL
+---
+
+The RTL of 1.1 stays as it is, so that the build reproduces 1.1's layout.
+The change is a patch, ``eco/err_new_rtl.patch``, that the build applies to
+a copy of ``rtl/`` and ``tb/`` in ``build/eco/src``. It touches three files:
+
+* ``mon_sync`` brings out ``sums_copied``, which is ``capture &
+  held_frame``, the enable that loads ``error_power``.
+* ``apb_regs`` gets the register ``sums_new``, set by ``sums_copied``,
+  cleared by ``write & (word == STATUS) & apb_pwdata[3]`` and reset with
+  the other APB registers, and returns it as bit 3 of STATUS.
+* ``howse_eq`` joins the two.
+
+The spare flop ``DFFHQNx1`` has no reset, so ``sums_new`` is reset
+synchronously by ``apb_rst_n``, like every register of ``apb_regs``.
+
+Nets of release 1.1
+-------------------
+
+The change taps these nets of the routed top of 1.1. Their names come from
+synthesis and placement, and a rebuild of 1.1 gives the same names because
+its layout is identical.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Net
+     - Function in 1.1
+   * - ``_07682_``
+     - ``capture & held_frame``, the load enable of ``error_power``
+       (NOR2 of ``~capture`` and ``held_frame``'s QN). It drives one OR2
+       that adds the reset.
+   * - ``net8793``
+     - APB reset, active high: the inverted output of the APB reset
+       synchronizer after the scan bypass, buffered
+   * - ``net8697``
+     - ``write``, a completed and mapped APB write
+   * - ``net7870``
+     - ``apb_pwdata[3]`` after its input buffers
+   * - ``net3206``, ``_14991_``
+     - ``apb_paddr[3:2] == 2'b11`` and ``apb_paddr[4] == 0``, which with
+       ``write`` and ``apb_pwdata[1]`` form the clear of ORDER_ERR
+   * - ``net3318``
+     - the inverse of the read enable of ``apb_prdata``: low in the
+       access cycle of a mapped read outside reset
+   * - ``_07509_``
+     - next value of ``apb_prdata[3]`` in 1.1, at the D pin of
+       ``u_apb_regs.apb_prdata[3]$_SDFF_PP0_``
+   * - ``clknet_leaf_3_apb_pclk``
+     - a leaf of the ``apb_pclk`` tree with 16 sinks, driven from
+       (251.964, 176.04) and spread over x 228 to 262 um, y 165 to 177 um
+
+Spare mapping
+-------------
+
+The register and its next-state logic take group ``t21`` at (263.196,
+182.52), the group nearest to the APB registers. The read path takes group
+``t13`` at (263.196, 123.12), 30 um below the ``apb_prdata[3]`` flop. The
+flop holds ERR_NEW itself, so its QN is the inverse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Spare
+     - Inputs
+     - Output
+   * - ``spare_t21_nand2_0``
+     - A ``net8697``, B ``net7870``
+     - ``eco_err_new_write_n``, not (write and bit 3)
+   * - ``spare_t21_nand2_1``
+     - A ``net3206``, B ``_14991_``
+     - ``eco_err_new_status_n``, not (address is STATUS)
+   * - ``spare_t21_inv_1``
+     - A ``eco_err_new_n``
+     - ``eco_err_new``, the bit
+   * - ``spare_t21_oai22_0``
+     - A1 ``eco_err_new_write_n``, A2 ``eco_err_new_status_n``, B1
+       ``eco_err_new``, B2 ``spare_t21_lo``
+     - ``eco_err_new_kept_n``, not (bit kept)
+   * - ``spare_t21_inv_0``
+     - A ``_07682_``
+     - ``eco_err_new_copied_n``
+   * - ``spare_t21_tiehi_0``
+     -
+     - ``eco_err_new_hi``
+   * - ``spare_t21_aoi22_0``
+     - A1 ``eco_err_new_copied_n``, A2 ``eco_err_new_kept_n``, B1
+       ``net8793``, B2 ``eco_err_new_hi``
+     - ``eco_err_new_next``
+   * - ``spare_t21_dff_0``
+     - D ``eco_err_new_next``, CLK ``clknet_leaf_3_apb_pclk``
+     - ``eco_err_new_n`` (QN)
+   * - ``spare_t13_nor2_0``
+     - A ``eco_err_new_status_n``, B ``net3318``
+     - ``eco_err_new_read``, a read of STATUS
+   * - ``spare_t13_nand2_0``
+     - A ``eco_err_new``, B ``eco_err_new_read``
+     - ``eco_err_new_bit_n``
+   * - ``spare_t13_inv_0``
+     - A ``_07509_``
+     - ``eco_prdata3_base_n``
+   * - ``spare_t13_nand2_1``
+     - A ``eco_prdata3_base_n``, B ``eco_err_new_bit_n``
+     - ``eco_prdata3_next``
+
+The D pin of ``u_apb_regs.apb_prdata[3]$_SDFF_PP0_`` moves from ``_07509_``
+to ``eco_prdata3_next``. Every other pin listed leaves ``spare_t21_lo`` or
+``spare_t13_lo``, and ``spare_t21_oai22_0`` keeps B2 on ``spare_t21_lo``
+because it needs a 0 there.
+
+The next state is ``~(copied_n & kept_n | reset)``, that is, outside reset,
+``copied | (err_new & ~(write & bit 3 & STATUS))``, so a copy wins over a
+clearing write. The read path gives ``apb_prdata[3]`` its 1.1 value ORed
+with ERR_NEW in a read of STATUS. In 1.1 bit 3 of STATUS reads 0, so
+``_07509_`` is 0 there and the OR changes no other register's bit 3.
+
+Clock, reset and scan
+---------------------
+
+The flop's clock pin joins ``clknet_leaf_3_apb_pclk``, whose buffer is 12 um
+from the group. It adds one clock pin of about 0.6 fF to a leaf that drives
+16, so the tree's other arrivals move by well under a picosecond. The reset
+is the APB reset that already reaches ``error_power`` and ORDER_ERR. In
+scan mode that reset follows ``apb_presetn`` through the synchronizers'
+bypass, as for every APB register.
+
+The flop stays off the scan chains, as the spare cells allow. Its state and
+the next-state logic in ``t21`` are therefore not covered by the scan test.
+The read path in ``t13`` is tested only where ERR_NEW does not mask it.
+
+Layout
+------
+
+The ECO stage, ``eco/err_new.tcl``, reads the routed top of 1.1 and the
+table ``flow/howse_eq/spares_used.csv``, which lists every pin that the
+change moves and its net. It makes the connections, removes the wires of
+every net whose pins changed, and routes them again, globally and then in
+detail, in the router's incremental mode. Fill and every cell stay in
+place. Any timing fix after the change would use spare buffers or
+inverters alone and be listed in the same table. The stage writes its
+database as a variant of its own (``eco``) of the top, so 1.1's results stay
+beside it.
+
+Checks
+------
+
+* The testbench on the patched RTL, with directed cases for set, clear, a
+  copy at the edge of the clearing write, APB reset, a write of 0 and a
+  frame that is not sent, and a random mix, with coverage and the mutant
+  draw.
+* Sign-off of the ECO top (its own configuration, the top's limits, and a
+  ``[frozen]`` table against 1.1's routed top that holds base layers,
+  placement, ports, pins, pin order and outline), ``equiv`` against a
+  synthesis of the patched RTL and ``rtl``.
+* The spare check, which now passes a used spare only with the connections
+  that ``spares_used.csv`` lists.
+* A mask list, which compares the GDS of 1.1 and 1.2 layer by layer and
+  fails unless only metal and via layers differ.
+* Flat timing, the overflow check of the incremental route, the scan shift
+  simulation, the reset check and the scan port check, as in 1.1.
