@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Global routing overflow of a flow's 5_1_grt log, at each route and where detailed routing starts."""
+"""Global routing overflow of a flow's 5_1_grt log, at each route and where detailed routing starts.
+
+A change made on a routed database (--change) routes its nets again incrementally. Its log is read
+after the level's own, whose overflow at the start of detailed routing is where it starts from.
+"""
 import argparse
 import re
 import sys
@@ -12,23 +16,25 @@ NONE_STORED = re.compile(r'GRT-1279\] This global route stored no congestion mar
 REPORT = re.compile(r'-congestion_report_file (\S+)')
 TOTAL = re.compile(r'^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)\s*$')
 SAVED = re.compile(r'^write_db \S*5_1_grt\.odb$')
+CHANGE_SAVED = re.compile(r'^write_db \S*6_1_fill\.odb$')
 
 
 class Unreadable(Exception):
     pass
 
 
-def read_routes(path):
+def read_routes(path, change=False):
     """Routes in the order run, each with its command and the overflow it left."""
     routes = []
     saved = False
+    saved_pattern = CHANGE_SAVED if change else SAVED
     with open(path, errors='replace') as log:
         for line in log:
             line = line.rstrip('\n')
             if COMMAND.match(line):
                 routes.append({'command': line, 'first': None, 'passes': [], 'left': None, 'total': None,
                                'none_stored': False})
-            elif SAVED.match(line):
+            elif saved_pattern.match(line):
                 saved = True
             elif routes:
                 route = routes[-1]
@@ -44,6 +50,15 @@ def read_routes(path):
                     route['total'] = int(match.group(1))
     full = [route for route in routes if '-start_incremental' not in route['command']
             and '-end_incremental' not in route['command']]
+    if change:
+        if full:
+            raise Unreadable(f'{len(full)} full global routes in a change, expected none')
+        ends = [route for route in routes if '-end_incremental' in route['command']]
+        if not ends:
+            raise Unreadable('no incremental route ends in the change')
+        if not saved:
+            raise Unreadable('no 6_1_fill.odb was written, so the change did not finish')
+        return ends
     if len(full) != 1:
         raise Unreadable(f'{len(full)} full global routes, expected one')
     if full[0]['first'] is None or full[0]['total'] is None:
@@ -86,8 +101,11 @@ def incremental_overflow(route, before):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('logs', nargs='+', help='5_1_grt.log files, each named LEVEL=PATH or PATH')
+    parser.add_argument('--change', action='append', default=[], metavar='LEVEL=PATH',
+                        help="log of a change routed on LEVEL's routed database")
     args = parser.parse_args()
     status = 0
+    starts = {}
     for entry in args.logs:
         level, _, path = entry.rpartition('=')
         level = level or path
@@ -117,6 +135,27 @@ def main():
             continue
         print(f'overflow {level}: tracks/edges over the adjusted capacity: {", ".join(steps)}')
         print(f'overflow {level}: {left[0]} tracks on {left[1]} gcell edges where detailed routing starts')
+        starts[level] = left
+        if left[0]:
+            status = max(status, 1)
+    for entry in args.change:
+        level, _, path = entry.rpartition('=')
+        if level not in starts:
+            print(f'overflow {level} change: cannot be read (no routed log of {level or "its level"} read first)')
+            status = max(status, 2)
+            continue
+        left = starts[level]
+        steps = [f'routed {left[0]}/{left[1]}']
+        try:
+            for route in read_routes(path, change=True):
+                left = incremental_overflow(route, left)
+                steps.append(f'incremental {left[0]}/{left[1]}')
+        except (OSError, Unreadable) as error:
+            print(f'overflow {level} change: cannot be read ({error})')
+            status = max(status, 2)
+            continue
+        print(f'overflow {level} change: tracks/edges over the adjusted capacity: {", ".join(steps)}')
+        print(f'overflow {level} change: {left[0]} tracks on {left[1]} gcell edges where detailed routing starts')
         if left[0]:
             status = max(status, 1)
     return status

@@ -9,6 +9,10 @@ FLOW_THREADS ?= 4
 FLOW_BUILD ?= $(CURDIR)/build/flow
 FLOW_PLATFORM ?= asap7
 
+# Results of a level stand in its variant's folder: base, or for instance
+# FLOW_VARIANT_howse_eq=eco for a change made on the routed top
+flow_variant = $(or $(FLOW_VARIANT_$(1)),base)
+
 # Estimates that foretell extraction, for the flow hooks that ask for them
 export LAYOUT_ESTIMATES_TCL ?= $(CURDIR)/tools/estimates.tcl
 
@@ -21,10 +25,11 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(FLOW_BUILD)/$(1) \
   OPENROAD_EXE=$(LAYOUT_EXE) \
+  FLOW_VARIANT=$(call flow_variant,$(1)) \
   NUM_CORES=$(FLOW_THREADS)
 
-flow_results = $(FLOW_BUILD)/$(1)/results/$(FLOW_PLATFORM)/$(1)/base
-flow_logs = $(FLOW_BUILD)/$(1)/logs/$(FLOW_PLATFORM)/$(1)/base
+flow_results = $(FLOW_BUILD)/$(1)/results/$(FLOW_PLATFORM)/$(1)/$(call flow_variant,$(1))
+flow_logs = $(FLOW_BUILD)/$(1)/logs/$(FLOW_PLATFORM)/$(1)/$(call flow_variant,$(1))
 synth_dir = $(FLOW_BUILD)/$(1)/synth
 
 # Netlist and a copy of its SDC in $(synth_dir), from the flow's variables
@@ -85,11 +90,18 @@ define picture
 	  RUN_SCRIPT=$(CURDIR)/$(2) PICTURE_DEF=$(3) PICTURE_PNG=$(4) RUN_LOG_NAME_STEM=picture >/dev/null
 endef
 
+# The same with the GUI offscreen, for pictures with highlighted objects, which
+# OpenROAD draws only in GUI mode
+define highlight_picture
+	QT_QPA_PLATFORM=offscreen $(call flow_make,$(1)) run OPENROAD_EXE="openroad -gui" \
+	  RUN_SCRIPT=$(CURDIR)/$(2) PICTURE_DEF=$(3) PICTURE_PNG=$(4) RUN_LOG_NAME_STEM=picture_highlight >/dev/null
+endef
+
 # A script of our own in OpenROAD, in the flow's environment, with its log in the work folder
 # $(1) design, $(2) script, $(3) work folder, $(4) log name, $(5) further variables
 define openroad_script
 	$(call flow_make,$(1)) run OPENROAD_EXE=openroad WORK_HOME=$(3) RUN_SCRIPT=$(CURDIR)/$(2) \
-	  RUN_LOG_NAME_STEM=$(4) $(5) >/dev/null 2>&1 || { tail -30 $(3)/logs/$(FLOW_PLATFORM)/$(1)/base/$(4).log; exit 1; }
+	  RUN_LOG_NAME_STEM=$(4) $(5) >/dev/null 2>&1 || { tail -30 $(3)/logs/$(FLOW_PLATFORM)/$(1)/$(call flow_variant,$(1))/$(4).log; exit 1; }
 endef
 
 equiv_dir = $(FLOW_BUILD)/$(1)/equiv
