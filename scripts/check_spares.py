@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Spare cells of a layout against their plan: place, tie-offs and open outputs, in the DEF and the netlist."""
+"""Spare cells of a layout against their plan: place, tie-offs and open outputs, in the DEF and the netlist,
+and the pins that metal changes connect."""
 
 import argparse
 import csv
@@ -25,6 +26,40 @@ def read_plan(path):
         if None in row.values():
             raise Unreadable(f"{path}: short line for {row['instance']}")
     return rows
+
+
+def read_used(path, plan, components, pins):
+    """Pins that metal changes connect, as {(instance, pin): (change, net)}."""
+    with open(path) as table:
+        lines = [line for line in table if not line.startswith("#")]
+    reader = csv.DictReader(lines)
+    if reader.fieldnames != ["change", "instance", "pin", "net"]:
+        raise Unreadable(f"{path}: header is not change,instance,pin,net")
+    cells = {row["instance"]: row["cell"] for row in plan}
+    used = {}
+    drivers = {}
+    for row in reader:
+        if None in row or None in row.values() or not all(value.strip() for value in row.values()):
+            raise Unreadable(f"{path}: line '{','.join(str(value) for value in row.values() if value)}' "
+                             "is not four fields")
+        name, pin, net = row["instance"], row["pin"], row["net"]
+        cell = cells.get(name) or components.get(name, {}).get("cell")
+        if not cell:
+            raise Unreadable(f"{path}: no instance {name}")
+        if cell not in pins:
+            raise Unreadable(f"{path}: {name} is {cell}, which the cell LEF does not hold")
+        if pin not in pins[cell]:
+            raise Unreadable(f"{path}: {name} is {cell}, which has no signal pin {pin}")
+        if (name, pin) in used:
+            raise Unreadable(f"{path}: {name}/{pin} is listed twice")
+        if pins[cell][pin] == "OUTPUT" and net in drivers:
+            raise Unreadable(f"{path}: {name}/{pin} and {drivers[net]} both drive {net}")
+        if pins[cell][pin] == "OUTPUT":
+            drivers[net] = f"{name}/{pin}"
+        used[(name, pin)] = (row["change"], net)
+    if not used:
+        raise Unreadable(f"{path}: no rows")
+    return used
 
 
 def read_pins(path):
@@ -153,10 +188,35 @@ def connectivity(nets):
     return pins
 
 
-def check_nets(source, nets, plan, present, pins, failures):
+def check_nets(source, nets, plan, present, pins, used, failures):
     by_pin = connectivity(nets)
     group_of = {row["instance"]: row["group"] for row in plan}
     cells = {row["instance"]: row["cell"] for row in plan}
+
+    def planned_fault(name, pin, direction, group):
+        """Why a spare pin is not as planned, if it is not."""
+        net = by_pin.get((name, pin))
+        others = [connection for connection in nets.get(net, []) if connection != (name, pin)]
+        if direction == "OUTPUT":
+            if net is None or not others:
+                return []
+            if not cells[name].startswith("TIELO"):
+                return [f"output {name}/{pin} drives {net}, which has {len(others)} loads"]
+            return [f"tie {name} reaches {inst}/{other}, outside its group's inputs" for inst, other in others
+                    if group_of.get(inst) != group or pins.get(cells.get(inst), {}).get(other) != "INPUT"]
+        if net is None:
+            return [f"input {name}/{pin} is unconnected"]
+        drivers = [(inst, other) for inst, other in others
+                   if inst in group_of and pins.get(cells.get(inst), {}).get(other) == "OUTPUT"]
+        strangers = [(inst, other) for inst, other in others if inst not in group_of]
+        tied = (len(drivers) == 1 and cells[drivers[0][0]].startswith("TIE")
+                and group_of[drivers[0][0]] == group)
+        if not tied or strangers:
+            what = "clock pin" if pin == "CLK" else "input"
+            return [f"{what} {name}/{pin} is on {net}, driven by {drivers or 'no spare tie'}"
+                    + (f" and reaching {strangers[:3]}" if strangers else "")]
+        return []
+
     for row in plan:
         if row["instance"] not in present:
             continue
@@ -164,31 +224,37 @@ def check_nets(source, nets, plan, present, pins, failures):
         if cell not in pins:
             failures.append(f"{name}: no cell {cell} in the cell LEF")
             continue
+        listed = {pin: used[(name, pin)] for pin in pins[cell] if (name, pin) in used}
         for pin, direction in pins[cell].items():
-            net = by_pin.get((name, pin))
-            others = [connection for connection in nets.get(net, []) if connection != (name, pin)]
-            if direction == "OUTPUT":
-                if net is None or not others:
-                    continue
-                if not cell.startswith("TIELO"):
-                    failures.append(f"{source}: output {name}/{pin} drives {net}, which has {len(others)} loads")
-                    continue
-                for inst, other in others:
-                    if group_of.get(inst) != row["group"] or pins.get(cells.get(inst), {}).get(other) != "INPUT":
-                        failures.append(f"{source}: tie {name} reaches {inst}/{other}, outside its group's inputs")
+            if pin in listed:
                 continue
-            if net is None:
-                failures.append(f"{source}: input {name}/{pin} is unconnected")
-                continue
-            drivers = [(inst, other) for inst, other in others
-                       if inst in group_of and pins.get(cells.get(inst), {}).get(other) == "OUTPUT"]
-            strangers = [(inst, other) for inst, other in others if inst not in group_of]
-            tied = (len(drivers) == 1 and cells[drivers[0][0]].startswith("TIE")
-                    and group_of[drivers[0][0]] == row["group"])
-            if not tied or strangers:
-                what = "clock pin" if pin == "CLK" else "input"
-                failures.append(f"{source}: {what} {name}/{pin} is on {net}, driven by {drivers or 'no spare tie'}"
-                                + (f" and reaching {strangers[:3]}" if strangers else ""))
+            failures.extend(f"{source}: {fault}" for fault in planned_fault(name, pin, direction, row["group"]))
+        if not listed:
+            continue
+
+        # Listed pins of a used spare
+        moved = [pin for pin, (_, net) in listed.items() if by_pin.get((name, pin)) == net]
+        if not moved and not any(planned_fault(name, pin, pins[cell][pin], row["group"]) for pin in listed):
+            change = sorted({change for change, _ in listed.values()})
+            failures.append(f"{source}: {name} is still as planned, but {' '.join(change)} lists it")
+            continue
+        for pin, (change, net) in listed.items():
+            found = by_pin.get((name, pin))
+            if found != net:
+                failures.append(f"{source}: {name}/{pin} is on {found}, but {change} lists {net}")
+            elif pins[cell][pin] == "OUTPUT":
+                for inst, other in nets[net]:
+                    if (inst, other) != (name, pin) and used.get((inst, other), (None, None))[1] != net:
+                        failures.append(f"{source}: {name}/{pin} drives {net}, which reaches {inst}/{other}, "
+                                        f"not listed on it")
+
+    # Listed pins of other cells
+    for (name, pin), (change, net) in used.items():
+        if name in group_of:
+            continue
+        found = by_pin.get((name, pin))
+        if found != net:
+            failures.append(f"{source}: {name}/{pin} is on {found}, but {change} lists {net}")
 
 
 def main():
@@ -197,7 +263,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", default=CELL_LEF)
-    parser.add_argument("--list", help="write every spare with its cell and place, as built, to this CSV")
+    parser.add_argument("--used", help="table of the pins that metal changes connect (change,instance,pin,net)")
+    parser.add_argument("--list", help="write every spare with its cell, place and change, as built, to this CSV")
     args = parser.parse_args()
 
     failures = []
@@ -206,6 +273,7 @@ def main():
         pins = read_pins(args.lef)
         units, components, def_nets = read_def(args.def_file)
         netlist_nets = read_netlist(args.netlist)
+        used = read_used(args.used, plan, components, pins) if args.used else {}
     except (OSError, Unreadable, csv.Error, UnicodeDecodeError) as error:
         print(f"check FAIL: spares: cannot read {error}")
         return 1
@@ -237,9 +305,14 @@ def main():
 
     # Tie-offs and open outputs, in both views of the connections
     present = {row["instance"] for row in plan if row["instance"] in components}
-    check_nets("DEF", def_nets, plan, present, pins, failures)
-    check_nets("netlist", netlist_nets, plan, present, pins, failures)
-    flops = [row for row in plan if row["instance"] in present and "CLK" in pins.get(row["cell"], {})]
+    check_nets("DEF", def_nets, plan, present, pins, used, failures)
+    check_nets("netlist", netlist_nets, plan, present, pins, used, failures)
+    flops = [row for row in plan if row["instance"] in present and "CLK" in pins.get(row["cell"], {})
+             and (row["instance"], "CLK") not in used]
+    changes = {}
+    for (name, _), (change, _) in used.items():
+        changes.setdefault(name, set()).add(change)
+    used_spares = [name for name in changes if name in cells]
 
     for failure in failures[:50]:
         print(f"check FAIL: spares: {failure}")
@@ -249,16 +322,21 @@ def main():
     if args.list and not failures:
         with open(args.list, "w") as out:
             writer = csv.writer(out, lineterminator="\n")
-            writer.writerow(["instance", "cell", "group", "x_um", "y_um", "orient"])
+            writer.writerow(["instance", "cell", "group", "x_um", "y_um", "orient", "change"])
             for row in plan:
                 found = components[row["instance"]]
                 writer.writerow([row["instance"], found["cell"], row["group"], f"{found['x'] / units:.3f}",
-                                 f"{found['y'] / units:.3f}", found["orient"]])
+                                 f"{found['y'] / units:.3f}", found["orient"],
+                                 " ".join(sorted(changes.get(row["instance"], ())))])
     if failures:
         print(f"check FAIL: spares: {len(failures)} faults in {args.def_file}")
         return 1
-    print(f"check passed: spares: {len(plan)} cells in {groups} groups as planned, {len(flops)} flops with the clock "
-          f"tied, in {os.path.basename(args.def_file)} and {os.path.basename(args.netlist)}")
+    if used:
+        uses = f", {len(used_spares)} used as {os.path.basename(args.used)} lists ({len(used)} pins)"
+    else:
+        uses = ""
+    print(f"check passed: spares: {len(plan)} cells in {groups} groups as planned{uses}, {len(flops)} flops with "
+          f"the clock tied, in {os.path.basename(args.def_file)} and {os.path.basename(args.netlist)}")
     return 0
 
 
