@@ -5,10 +5,10 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-.PHONY: synth-rls_engine gpl-rls_engine place-rls_engine route-rls_engine final-rls_engine views-rls_engine equiv-rls_engine early-rls_engine \
+.PHONY: eco-src bench-howse_eq_eco mutants-howse_eq_eco synth-rls_engine gpl-rls_engine place-rls_engine route-rls_engine final-rls_engine views-rls_engine equiv-rls_engine early-rls_engine \
   bench-rls_engine mutants-howse_eq mutants-rls_engine synth-howse_eq plan-howse_eq gpl-howse_eq place-howse_eq route-howse_eq final-howse_eq partition-snapshot flat-timing early-howse_eq bench-howse_eq \
-  floorplan-check spares-plan spares-rls_engine spares-howse_eq scan-sim-rls_engine scan-sim-howse_eq scan-ports-rls_engine \
-  scan-ports-howse_eq xcheck-howse_eq model-test bound-study ci mutant-proof mutant-proofs spacing-files spacing-run spacing-sweep
+  floorplan-check spares-plan spares-rls_engine spares-howse_eq spares-used-test scan-sim-rls_engine scan-sim-howse_eq scan-ports-rls_engine \
+  scan-ports-howse_eq xcheck-howse_eq mask-list-test model-test bound-study ci mutant-proof mutant-proofs spacing-files spacing-run spacing-sweep
 
 design_files = $(shell python3 -c 'import json; print(*json.load(open("designs/$(1).json"))["files"])')
 
@@ -154,6 +154,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/3_place.def
 	$(call layout,howse_eq,5_route.odb 5_route.sdc)
 
 # Final report, GDS with the partitions merged, and a picture of the routed top
+ifeq ($(call flow_variant,howse_eq),base)
 final-howse_eq: $(TOP_RESULTS)/6_final.gds $(FLOW_BUILD)/howse_eq/routed.png
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb scripts/gds_clear_stamps.py
@@ -162,6 +163,31 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb scripts/gds_clear_stamps.
 
 $(FLOW_BUILD)/howse_eq/routed.png: $(TOP_RESULTS)/6_final.gds flow/howse_eq/picture.tcl
 	$(call picture,howse_eq,flow/howse_eq/picture.tcl,6_final.def,$@)
+else
+# Release 1.2 (variant eco): STATUS.ERR_NEW made in metal on the routed top of the base
+# variant, which must be built first. The change's stage writes 6_1_fill.odb, and the
+# flow's final report and GDS merge follow as for the base.
+TOP_BASE = $(FLOW_BUILD)/howse_eq/results/$(FLOW_PLATFORM)/howse_eq/base
+ECO_TABLE = flow/howse_eq/spares_used.csv
+ECO_LOG = $(call flow_logs,howse_eq)/6_0_eco.log
+
+final-howse_eq: $(TOP_RESULTS)/6_final.gds $(FLOW_BUILD)/howse_eq/routed_eco.png
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_BASE)/6_final.gds eco/err_new.tcl $(ECO_TABLE) scripts/gds_clear_stamps.py
+	rm -rf $(TOP_RESULTS) $(call flow_logs,howse_eq) $(FLOW_BUILD)/howse_eq/reports/$(FLOW_PLATFORM)/howse_eq/$(call flow_variant,howse_eq)
+	mkdir -p $(TOP_RESULTS) $(call flow_logs,howse_eq)
+	$(call flow_make,howse_eq) run RUN_SCRIPT=$(CURDIR)/eco/err_new.tcl ECO_BASE=$(TOP_BASE)/6_final.odb \
+	  ECO_TABLE=$(CURDIR)/$(ECO_TABLE) ECO_CHANGE=err_new RUN_LOG_NAME_STEM=6_0_eco >/dev/null 2>&1 || \
+	  { tail -40 $(ECO_LOG); exit 1; }
+	grep -E '^eco (pin|figure)|Number of violations' $(ECO_LOG) | tail -40
+	cp $(TOP_BASE)/6_final.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	cp $(TOP_BASE)/6_final.sdc $(TOP_RESULTS)/6_final.sdc
+	$(call flow_make,howse_eq) do-6_report do-gds
+	python3 scripts/gds_clear_stamps.py $@
+
+$(FLOW_BUILD)/howse_eq/routed_eco.png: $(TOP_RESULTS)/6_final.gds flow/howse_eq/picture_eco.tcl $(ECO_TABLE)
+	ECO_TABLE=$(CURDIR)/$(ECO_TABLE) $(call highlight_picture,howse_eq,flow/howse_eq/picture_eco.tcl,6_final.def,$@)
+endif
 
 # Snapshot of the routed partition for the top, with the abstract and a timing view a corner
 # written from the routed database, each corner in a session of its own. Point the top's
@@ -225,7 +251,26 @@ early-howse_eq: $(TOP_RESULTS)/3_place.def
 bench-howse_eq:
 	$(call signoff_bench,howse_eq)
 
-# Mutants drawn over every module, and over the partition's alone
+# Release 1.2's RTL and testbench: release 1.1's with the change's patches, in a copy
+ECO_SRC = build/eco/src
+ECO_PATCHES = eco/err_new_rtl.patch eco/err_new_tb.patch
+
+eco-src: $(ECO_SRC)/patched
+
+$(ECO_SRC)/patched: $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 <$$patch || exit 1; done
+	touch $@
+
+bench-howse_eq_eco: eco-src
+	signoff run signoff/howse_eq_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out build/signoff/bench-howse_eq_eco
+
+# Mutants drawn over every module of release 1.2, and over the partition's alone
+mutants-howse_eq_eco: eco-src
+	signoff run signoff/howse_eq_eco.toml -j $(MUTANT_JOBS) --only mutants --out build/signoff/mutants-howse_eq_eco
+
 mutants-howse_eq:
 	signoff run signoff/howse_eq.toml $(SIGNOFF_VARS_howse_eq) -j $(MUTANT_JOBS) --only mutants --out build/signoff/mutants-howse_eq
 
@@ -283,14 +328,53 @@ spares-plan: scripts/spares.py $(TOP_PLAN) flow/rls_engine/config.mk
 	git diff --exit-code $(SPARES_PLANS)
 
 # Spares of a layout against the plan: place, tie-offs, open outputs
-# $(1) design, $(2) DEF, $(3) netlist, $(4) list of the spares as built, if wanted
-check_spares = python3 scripts/check_spares.py --plan flow/$(1)/spares.csv --def $(2) --netlist $(3) $(if $(4),--list $(4))
+# $(1) design, $(2) DEF, $(3) netlist, $(4) list of the spares as built, if wanted,
+# $(5) table of the pins that metal changes connect, if any
+check_spares = python3 scripts/check_spares.py --plan flow/$(1)/spares.csv --def $(2) --netlist $(3) $(if $(4),--list $(4)) \
+  $(if $(5),--used $(5))
 
 spares-rls_engine: $(ENGINE_RESULTS)/3_place.def $(ENGINE_RESULTS)/3_place_scan.v scripts/check_spares.py
 	$(call check_spares,rls_engine,$<,$(ENGINE_RESULTS)/3_place_scan.v)
 
 spares-howse_eq: $(TOP_RESULTS)/3_place.def $(TOP_RESULTS)/3_place_scan.v scripts/check_spares.py
 	$(call check_spares,howse_eq,$<,$(TOP_RESULTS)/3_place_scan.v)
+
+# The spare check with the table of used spares, on release 1.1's routed top and on copies
+# edited as text in build/spares-used. The copies are not a layout, only the nets differ.
+RELEASE_1_1_TOP ?= $(TOP_RELEASE_BASE)
+
+spares-used-test: scripts/check_spares.py tests/spares/used_cases.py flow/howse_eq/spares.csv flow/howse_eq/spares_used.csv
+	python3 tests/spares/used_cases.py --base $(RELEASE_1_1_TOP) --plan flow/howse_eq/spares.csv \
+	  --used flow/howse_eq/spares_used.csv --out build/spares-used
+
+# Mask list of a metal ECO, tried on copies of the released top: unchanged, with an M5
+# wire added, with a cell moved by a site, cut short, with an unnamed layer and with
+# the top renamed. Only the first two may pass.
+MASK_LIST_GDS ?= $(TOP_RELEASE_BASE)/6_final.gds
+MASK_LIST_BUILD = build/mask_list
+MASK_LIST_JOBS ?= 4
+
+# $(1) case, $(2) exit status, $(3) layer/datatype/kind of the rows in the list, $(4) last line
+define mask_list_case
+	$(KLAYOUT_PYTHON) scripts/mask_list.py $(MASK_LIST_GDS) $(MASK_LIST_BUILD)/$(1).gds --top howse_eq \
+	  --jobs $(MASK_LIST_JOBS) --out $(MASK_LIST_BUILD)/$(1).csv >$(MASK_LIST_BUILD)/$(1).log 2>&1; \
+	status=$$?; rows=$$(tail -n +2 $(MASK_LIST_BUILD)/$(1).csv 2>/dev/null | cut -d, -f1,2,4 | tr , / | xargs); \
+	grep -v ': same$$' $(MASK_LIST_BUILD)/$(1).log | sed 's/^/    /'; \
+	echo "mask list test $(1): exit $$status, rows: $${rows:-none}"; \
+	[ $$status = $(2) ] && [[ "$${rows:-none}" =~ ^($(3))$$ ]] && tail -1 $(MASK_LIST_BUILD)/$(1).log | grep -q '$(4)' || \
+	  { echo "mask list test $(1) FAIL: expected exit $(2), rows $(3) and a last line with '$(4)'"; exit 1; }
+endef
+
+mask-list-test:
+	[ -f $(MASK_LIST_GDS) ] || { echo "mask list test: $(MASK_LIST_GDS) is missing"; exit 1; }
+	rm -rf $(MASK_LIST_BUILD)
+	$(KLAYOUT_PYTHON) tests/mask_list/make_cases.py $(MASK_LIST_GDS) --top howse_eq --out $(MASK_LIST_BUILD)
+	$(call mask_list_case,same,0,none,pass: metal and via masks none)
+	$(call mask_list_case,wire,0,50/0/metal,pass: metal and via masks M5$$)
+	$(call mask_list_case,moved,1,.*/other.*,FAIL: layers other than metal and via differ: .*100/0 BOUNDARY)
+	$(call mask_list_case,truncated,2,none,FAIL: cannot read)
+	$(call mask_list_case,unknown,2,none,FAIL: layers missing from the kit.s layer map: 63/0$$)
+	$(call mask_list_case,renamed,2,none,FAIL: .* has the top cells howse_eq_copy)
 
 # Scan shift through every chain, from X, on the newest stitched netlist of each level
 # The top's partitions are simulated from the partition's own netlist.
@@ -401,15 +485,19 @@ bound-study:
 # partition, in RELEASE_BUILD, where sign-off's configuration looks for both.
 RELEASE_BUILD = $(CURDIR)/build/release
 PARTITION_RELEASE = $(RELEASE_BUILD)/partition
-TOP_RELEASE = $(RELEASE_BUILD)/howse_eq/results/$(FLOW_PLATFORM)/howse_eq/base
-RELEASE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(RELEASE_BUILD) RLS_ENGINE_RESULTS=$(PARTITION_RELEASE)
+# Release 1.2 is release 1.1's routed top (variant base) with the metal change of variant eco.
+RELEASE_VARIANT = eco
+TOP_RELEASE_BASE = $(RELEASE_BUILD)/howse_eq/results/$(FLOW_PLATFORM)/howse_eq/base
+TOP_RELEASE = $(RELEASE_BUILD)/howse_eq/results/$(FLOW_PLATFORM)/howse_eq/$(RELEASE_VARIANT)
+RELEASE_MAKE_BASE = $(MAKE) --no-print-directory FLOW_BUILD=$(RELEASE_BUILD) RLS_ENGINE_RESULTS=$(PARTITION_RELEASE)
+RELEASE_MAKE = $(RELEASE_MAKE_BASE) FLOW_VARIANT_howse_eq=$(RELEASE_VARIANT)
 ENGINE_FINAL_SCAN = $(ENGINE_RESULTS)/6_final_scan.v
 HANDOFF = build/handoff
-SIGNOFF_TARGETS = release-partition release-top route-overflow release-spares signoff-rls_engine signoff-howse_eq \
-  release-flat-timing release-scan-sim-rls_engine release-scan-sim-howse_eq release-scan-ports-rls_engine \
-  release-scan-ports-howse_eq xcheck-howse_eq handoff
+SIGNOFF_TARGETS = release-partition release-top release-eco route-overflow mask-list release-spares signoff-rls_engine \
+  signoff-howse_eq release-flat-timing release-scan-sim-rls_engine release-scan-sim-howse_eq release-scan-ports-rls_engine \
+  release-scan-ports-howse_eq xcheck-eco handoff
 
-.PHONY: release-partition release-top route-overflow release-flat-timing release-scan-sim-rls_engine release-scan-sim-howse_eq \
+.PHONY: release-partition release-top release-eco eco-synth mask-list xcheck-eco route-overflow release-flat-timing release-scan-sim-rls_engine release-scan-sim-howse_eq \
   release-scan-ports-rls_engine release-scan-ports-howse_eq release-spares signoff-rls_engine signoff-howse_eq bump-sources \
   budget-triage handoff signoff
 
@@ -417,20 +505,51 @@ release-partition: $(ENGINE_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory partition-snapshot PARTITION_SNAPSHOT=$(PARTITION_RELEASE)
 
 release-top: release-partition
+	$(RELEASE_MAKE_BASE) final-howse_eq
+
+release-eco: release-top
 	$(RELEASE_MAKE) final-howse_eq
+
+# Synthesis of the patched RTL, which sign-off proves the changed top against
+ECO_SYNTH_BUILD = $(RELEASE_BUILD)/eco_synth
+ECO_SOURCES = $(shell python3 -c 'import json; print(*json.load(open("eco/howse_eq.json"))["files"])')
+ECO_TOP_FILES = $(filter-out %/sram_64x256.sv %/cmac.sv %/recip.sv %/p_normalize.sv %/operand_regs.sv %/engine_sequencer.sv \
+  %/rls_engine.sv,$(ECO_SOURCES))
+
+ECO_NETLIST = $(RELEASE_BUILD)/eco_synth.v
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_SRC)/patched
+	rm -rf $(ECO_SYNTH_BUILD) $@
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_SYNTH_BUILD) RLS_ENGINE_RESULTS=$(PARTITION_RELEASE) \
+	  VERILOG_FILES="$(abspath $(ECO_TOP_FILES))" synth-howse_eq
+	cp $(ECO_SYNTH_BUILD)/howse_eq/synth/howse_eq.v $@
+
+# GDS layers whose shapes differ between release 1.1 and 1.2, which must be metal and vias alone
+MASK_LIST = $(RELEASE_BUILD)/mask_list.csv
+
+mask-list: release-eco
+	$(KLAYOUT_PYTHON) scripts/mask_list.py $(TOP_RELEASE_BASE)/6_final.gds $(TOP_RELEASE)/6_final.gds --top howse_eq \
+	  --out $(MASK_LIST)
+
+# Four-state reset check of the patched RTL
+xcheck-eco: eco-src
+	$(MAKE) --no-print-directory xcheck-howse_eq XCHECK_SOURCES="$(ECO_SOURCES)"
 
 # Overflow of both levels' global routes where detailed routing starts, from the router's
 # own log lines; fails on any track over the adjusted capacity or on a log it cannot read
-route-overflow: release-top
+route-overflow: release-eco
 	python3 tools/route_overflow.py rls_engine=$(call flow_logs,rls_engine)/5_1_grt.log \
-	  howse_eq=$(RELEASE_LOGS)/5_1_grt.log
+	  howse_eq=$(RELEASE_BUILD)/howse_eq/logs/$(FLOW_PLATFORM)/howse_eq/base/5_1_grt.log \
+	  --change howse_eq=$(RELEASE_LOGS)/6_0_eco.log
 
 # Spares of both routed levels against their plans
-release-spares: release-top
+release-spares: release-eco
 	$(call check_spares,rls_engine,$(PARTITION_RELEASE)/6_final.def,$(PARTITION_RELEASE)/6_final.v)
-	$(call check_spares,howse_eq,$(TOP_RELEASE)/6_final.def,$(TOP_RELEASE)/6_final.v)
+	$(call check_spares,howse_eq,$(TOP_RELEASE)/6_final.def,$(TOP_RELEASE)/6_final.v,,flow/howse_eq/spares_used.csv)
 
-release-flat-timing: release-top
+release-flat-timing: release-eco
 	status=0; \
 	$(RELEASE_MAKE) flat-timing FLAT_SDC=constraints/howse_eq_func.sdc || status=1; \
 	$(RELEASE_MAKE) flat-timing FLAT_SDC=constraints/howse_eq_shift.sdc || status=1; \
@@ -440,28 +559,28 @@ release-flat-timing: release-top
 release-scan-sim-rls_engine: $(ENGINE_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory scan-sim-rls_engine ENGINE_SCAN_NETLIST=$(ENGINE_FINAL_SCAN)
 
-release-scan-sim-howse_eq: release-top release-scan-sim-rls_engine
+release-scan-sim-howse_eq: release-eco release-scan-sim-rls_engine
 	$(RELEASE_MAKE) scan-sim-howse_eq TOP_SCAN_NETLIST=$(TOP_RELEASE)/6_final_scan.v ENGINE_SCAN_NETLIST=$(ENGINE_FINAL_SCAN)
 
 release-scan-ports-rls_engine: $(ENGINE_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory scan-ports-rls_engine ENGINE_SCAN_NETLIST=$(ENGINE_FINAL_SCAN)
 
-release-scan-ports-howse_eq: release-top release-scan-ports-rls_engine
+release-scan-ports-howse_eq: release-eco release-scan-ports-rls_engine
 	$(RELEASE_MAKE) scan-ports-howse_eq TOP_SCAN_NETLIST=$(TOP_RELEASE)/6_final_scan.v ENGINE_SCAN_NETLIST=$(ENGINE_FINAL_SCAN)
 
 # Bumps of the top's supply mesh for the drop analysis, from the routed top
-bump-sources: release-top
+bump-sources: release-eco
 	python3 scripts/bump_sources.py $(TOP_RELEASE)/6_final.def --out signoff/howse_eq.bumps.toml
 	git diff --exit-code signoff/howse_eq.bumps.toml
 
 signoff-rls_engine: $(ENGINE_RESULTS)/6_final.gds
 	signoff run signoff/rls_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --out build/signoff/rls_engine
 
-signoff-howse_eq: release-top bump-sources
-	signoff run signoff/howse_eq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --out build/signoff/howse_eq
+signoff-howse_eq: release-eco eco-synth bump-sources
+	signoff run signoff/howse_eq_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --out build/signoff/howse_eq_eco
 
 # Hand-off set for chip integration, taken from the release build as it stands
-# Nothing is rebuilt here, so release-top and release-flat-timing must have run.
+# Nothing is rebuilt here, so release-eco, mask-list and release-flat-timing must have run.
 HANDOFF_WORK = $(RELEASE_BUILD)/handoff-sessions
 HANDOFF_JOBS ?= 4
 PORT_BUDGETS ?= constraints/rls_engine_budgets.tcl
@@ -471,8 +590,8 @@ TOP_CORNERS = slow typical fast
 SDC_MODES = func shift
 # Flat timing runs of the sign-off modes, and the capture run that times scan_en
 FLAT_MODES = $(SDC_MODES) capture
-RELEASE_LOGS = $(RELEASE_BUILD)/howse_eq/logs/$(FLOW_PLATFORM)/howse_eq/base
-RELEASE_REPORTS = $(RELEASE_BUILD)/howse_eq/reports/$(FLOW_PLATFORM)/howse_eq/base
+RELEASE_LOGS = $(RELEASE_BUILD)/howse_eq/logs/$(FLOW_PLATFORM)/howse_eq/$(RELEASE_VARIANT)
+RELEASE_REPORTS = $(RELEASE_BUILD)/howse_eq/reports/$(FLOW_PLATFORM)/howse_eq/$(RELEASE_VARIANT)
 RCX_RULES = $(FLOW_HOME)/platforms/$(FLOW_PLATFORM)/rcx_patterns.rules
 FLAT_REPORTS = setup hold partition_setup partition_hold violators budgets
 FLAT_LOGS = $(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,$(RELEASE_LOGS)/flat_howse_eq_$(mode)_$(corner).log))
@@ -484,7 +603,7 @@ HANDOFF_SDC = $(foreach mode,$(SDC_MODES),$(foreach corner,$(TOP_CORNERS),$(HAND
 SPEF_CORNERS = extracted with the kit's only RC rule set, so the one file serves every corner, as in sign-off
 
 handoff:
-	for file in $(HANDOFF_INPUTS) $(PORT_BUDGETS); do \
+	for file in $(HANDOFF_INPUTS) $(PORT_BUDGETS) $(MASK_LIST); do \
 	  [ -f $$file ] || { echo "handoff: $$file is missing"; exit 1; }; \
 	done
 	[ "$$(awk '$$1 == "DensityRate" { print $$2 }' $(RCX_RULES))" = 1 ] || \
@@ -524,14 +643,20 @@ handoff:
 
 	# Spare cells of both levels, as built
 	$(call check_spares,rls_engine,$(PARTITION_RELEASE)/6_final.def,$(PARTITION_RELEASE)/6_final.v,$(HANDOFF)/rls_engine/rls_engine_spares.csv)
-	$(call check_spares,howse_eq,$(TOP_RELEASE)/6_final.def,$(TOP_RELEASE)/6_final.v,$(HANDOFF)/howse_eq/howse_eq_spares.csv)
+	$(call check_spares,howse_eq,$(TOP_RELEASE)/6_final.def,$(TOP_RELEASE)/6_final.v,$(HANDOFF)/howse_eq/howse_eq_spares.csv,flow/howse_eq/spares_used.csv)
 
 	# Flat timing of both levels, as release-flat-timing left it
 	cp $(FLAT_LOGS) $(foreach log,$(FLAT_LOGS),$(foreach report,$(FLAT_REPORTS), \
 	  $(RELEASE_REPORTS)/$(basename $(notdir $(log)))_$(report).rpt)) \
 	  $(foreach corner,slow fast,$(RELEASE_REPORTS)/flat_howse_eq_capture_$(corner)_scan_enable.rpt) $(HANDOFF)/timing/
+	sed -i -e 's|$(CURDIR)/||g' -e 's|$(realpath build)/|build/|g' $(HANDOFF)/timing/*
+	! grep -l -e '$(CURDIR)' -e '$(realpath build)' $(HANDOFF)/timing/*
 
-	python3 scripts/handoff_manifest.py $(HANDOFF) --source $(abspath $(RELEASE_BUILD)) --spef-note "$(SPEF_CORNERS)"
+	# Release 1.2's metal change: masks that differ from release 1.1, and the pins it connects
+	cp $(MASK_LIST) $(HANDOFF)/howse_eq/howse_eq_mask_list.csv
+	cp flow/howse_eq/spares_used.csv $(HANDOFF)/howse_eq/howse_eq_eco_connections.csv
+
+	python3 scripts/handoff_manifest.py $(HANDOFF) --source $(patsubst $(CURDIR)/%,%,$(RELEASE_BUILD)) --spef-note "$(SPEF_CORNERS)"
 	cat $(HANDOFF)/timing/sdc_roundtrip.txt
 
 # One hand-off SDC, written in one session and read back in another
@@ -572,7 +697,7 @@ signoff:
 	bash scripts/run_checks.sh $(SIGNOFF_TARGETS)
 
 # Continuous integration
-CI_TARGETS = model-test bench-howse_eq bench-rls_engine mutants-howse_eq mutants-rls_engine gpl-rls_engine equiv-rls_engine \
+CI_TARGETS = model-test bench-howse_eq bench-howse_eq_eco bench-rls_engine mutants-howse_eq_eco mutants-rls_engine gpl-rls_engine equiv-rls_engine \
   early-rls_engine plan-howse_eq spares-plan gpl-howse_eq place-howse_eq floorplan-check spares-rls_engine spares-howse_eq early-howse_eq \
   scan-sim-rls_engine scan-sim-howse_eq scan-ports-rls_engine scan-ports-howse_eq xcheck-howse_eq
 

@@ -368,3 +368,38 @@ and the returns' repair against the margin that flat timing reads.
        two beside each pair stage and the rest along the spines, channels,
        trunk, corner region and south strip, and the partition 48 (1.57%).
      - spare check (both levels), plan tables
+
+Review of release 1.2
+=====================
+
+The plan for the metal change (the register, where the copy pulse is taken,
+the spare mapping, the new flop's clock and reset, and the checks) was
+reviewed before any layout work, against the Howse-EQ specification and
+interface and the routed netlist of 1.1. The review evaluated every tapped
+net of 1.1 from the cells' functions back to registers and ports, and the
+whole mapping over all 2^30 combinations of its 30 inputs, with no mismatch
+against the patched RTL for the new register or ``apb_prdata[3]``. It found
+hold at FF positive at the new flop (+37 ps) and into ``apb_prdata[3]`` (+32
+ps) before any routing, and the core-domain ``held_frame`` stable whenever
+the copy enable reads it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R29
+     - medium
+     - The table of used spares names ``u_apb_regs.apb_prdata[3]$_SDFF_PP0_``
+       as written in the netlist, but the layout database stores it with
+       escaped brackets. The ECO stage's lookup by the plain name finds
+       nothing, so the stage stops after connecting the spares and before
+       writing its database, and the picture script stops the same way.
+     - Both scripts look a name up as written and, failing that, with its
+       brackets escaped. The table keeps the plain form, which the spare
+       check reads.
+     - ECO stage of ``make signoff`` (R25), spare check with the table

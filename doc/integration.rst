@@ -608,8 +608,9 @@ Hand-off files
    * - ``rls_engine/rls_engine_port_budgets.csv``
      - Port budgets by port group
    * - ``howse_eq/howse_eq_spares.csv``, ``rls_engine/rls_engine_spares.csv``
-     - Every spare cell of each level with its cell, group, lower-left corner
-       and orientation, read from the routed DEF
+     - Every spare cell of each level with its cell, group, lower-left corner,
+       orientation and the metal change that uses it (empty if none), read
+       from the routed DEF
    * - ``timing/flat_howse_eq_<mode>_<corner>.log`` and reports
      - Flat timing of both levels in both modes and in the capture run at
        SS and FF, with the budget margin of every partition port in its

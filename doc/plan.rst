@@ -1038,6 +1038,17 @@ cell, fixed at exactly its place and orientation, every input (each flop's
 clock pin among them) is on a net driven only by a tie cell of its group,
 every output is open or on a net without a load, and no other spare exists.
 
+A metal change lists the pins it connects in a table of its own (columns
+``change``, ``instance``, ``pin`` and ``net``), which the check reads with
+``--used``. A spare named there must have each listed pin on exactly the
+listed net, any load on a listed output must be a listed pin, and its other
+pins stay tied or open as planned. A listed pin of any other cell must be on
+its net too. The list of the spares as built then names the change that uses
+each one. ``make spares-used-test`` runs the check on the routed top of 1.1
+and on copies of it edited as text, and expects it to fail on 1.1 with the
+table, on a used spare left out of the table, on a stray input, on a listed
+pin on another net and on a malformed table.
+
 Clocks, resets and scan
 =======================
 
@@ -1401,8 +1412,9 @@ Spare mapping
 -------------
 
 The register and its next-state logic take group ``t21`` at (263.196,
-182.52), the group nearest to the APB registers. The read path takes group
-``t13`` at (263.196, 123.12), 30 um below the ``apb_prdata[3]`` flop. The
+182.52), 12 um from the clock leaf and next to the ORDER_ERR clear's decode.
+The read path takes group ``t13`` at (263.196, 123.12), 30 um below the
+``apb_prdata[3]`` flop and beside the driver of ``net3318``. The
 flop holds ERR_NEW itself, so its QN is the inverse.
 
 .. list-table::
@@ -1466,8 +1478,9 @@ Clock, reset and scan
 ---------------------
 
 The flop's clock pin joins ``clknet_leaf_3_apb_pclk``, whose buffer is 12 um
-from the group. It adds one clock pin of about 0.6 fF to a leaf that drives
-16, so the tree's other arrivals move by well under a picosecond. The reset
+from the group. It adds one clock pin of 0.47 fF and a short wire to a leaf
+that drives 16, so the tree's other arrivals should move by well under a
+picosecond. The reset
 is the APB reset that already reaches ``error_power`` and ORDER_ERR. In
 scan mode that reset follows ``apb_presetn`` through the synchronizers'
 bypass, as for every APB register.
