@@ -493,7 +493,8 @@ RELEASE_MAKE_BASE = $(MAKE) --no-print-directory FLOW_BUILD=$(RELEASE_BUILD) RLS
 RELEASE_MAKE = $(RELEASE_MAKE_BASE) FLOW_VARIANT_howse_eq=$(RELEASE_VARIANT)
 ENGINE_FINAL_SCAN = $(ENGINE_RESULTS)/6_final_scan.v
 HANDOFF = build/handoff
-SIGNOFF_TARGETS = release-partition release-top release-eco route-overflow mask-list release-spares signoff-rls_engine \
+SIGNOFF_TARGETS = release-partition release-top spares-used-test mask-list-test release-eco route-overflow mask-list release-spares \
+  signoff-rls_engine \
   signoff-howse_eq release-flat-timing release-scan-sim-rls_engine release-scan-sim-howse_eq release-scan-ports-rls_engine \
   release-scan-ports-howse_eq xcheck-eco handoff
 
@@ -576,8 +577,9 @@ bump-sources: release-eco
 signoff-rls_engine: $(ENGINE_RESULTS)/6_final.gds
 	signoff run signoff/rls_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --out build/signoff/rls_engine
 
+# SIGNOFF_RECORD=--record writes the top's figures into runs/signoff.csv.
 signoff-howse_eq: release-eco eco-synth bump-sources
-	signoff run signoff/howse_eq_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --out build/signoff/howse_eq_eco
+	signoff run signoff/howse_eq_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) --out build/signoff/howse_eq_eco
 
 # Hand-off set for chip integration, taken from the release build as it stands
 # Nothing is rebuilt here, so release-eco, mask-list and release-flat-timing must have run.
