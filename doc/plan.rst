@@ -1440,12 +1440,9 @@ flop holds ERR_NEW itself, so its QN is the inverse.
    * - ``spare_t21_inv_0``
      - A ``_07682_``
      - ``eco_err_new_copied_n``
-   * - ``spare_t21_tiehi_0``
-     -
-     - ``eco_err_new_hi``
    * - ``spare_t21_aoi22_0``
-     - A1 ``eco_err_new_copied_n``, A2 ``eco_err_new_kept_n``, B1
-       ``net8793``, B2 ``eco_err_new_hi``
+     - A1 ``eco_err_new_copied_n``, A2 ``eco_err_new_kept_n``, B1 and B2
+       ``net8793``
      - ``eco_err_new_next``
    * - ``spare_t21_dff_0``
      - D ``eco_err_new_next``, CLK ``clknet_leaf_3_apb_pclk``
@@ -1468,7 +1465,9 @@ to ``eco_prdata3_next``. Every other pin listed leaves ``spare_t21_lo`` or
 ``spare_t13_lo``, and ``spare_t21_oai22_0`` keeps B2 on ``spare_t21_lo``
 because it needs a 0 there.
 
-The next state is ``~(copied_n & kept_n | reset)``, that is, outside reset,
+The AOI22 takes the reset on both B inputs, so that its B term is the reset
+alone and the group's TIEHI stays spare. The next state is ``~(copied_n &
+kept_n | reset)``, that is, outside reset,
 ``copied | (err_new & ~(write & bit 3 & STATUS))``, so a copy wins over a
 clearing write. The read path gives ``apb_prdata[3]`` its 1.1 value ORed
 with ERR_NEW in a read of STATUS. In 1.1 bit 3 of STATUS reads 0, so

@@ -96,7 +96,7 @@ def main():
     stray = (out("stray.def"), out("stray.v"))
     move_pins({**moves, ("spare_t21_nor2_0", "A"): "eco_err_new"}, *base, *stray)
     tables = {
-        "short": [row for row in rows if row[1] != "spare_t21_tiehi_0"],
+        "short": [row for row in rows if row[1] != "spare_t13_inv_0"],
         "wrong_net": [row[:3] + ["_07683_"] if row[1:3] == ["spare_t21_inv_0", "A"] else row for row in rows],
         "short_line": rows[:3] + [rows[3][:3]] + rows[4:],
         "unknown_pin": rows + [["err_new", "spare_t21_inv_0", "B", "eco_err_new"]],
@@ -111,9 +111,9 @@ def main():
     cases = [
         ("a", "1.1 with the table", base, args.used, 1, "spare_t21_dff_0 is still as planned"),
         ("b", "1.1 without a table", base, None, 0, "60 flops with the clock tied"),
-        ("c", "text-edited ECO with the table", good, args.used, 0, "12 used as spares_used.csv lists (35 pins)"),
-        ("d", "text-edited ECO, the TIEHI's row left out", good, out("short.csv"), 1,
-         "output spare_t21_tiehi_0/H drives eco_err_new_hi"),
+        ("c", "text-edited ECO with the table", good, args.used, 0, "11 used as spares_used.csv lists (34 pins)"),
+        ("d", "text-edited ECO, the rows of spare_t13_inv_0 left out", good, out("short.csv"), 1,
+         "output spare_t13_inv_0/Y drives eco_prdata3_base_n"),
         ("e", "text-edited ECO, an unlisted spare input moved", stray, args.used, 1,
          "input spare_t21_nor2_0/A is on eco_err_new"),
         ("f", "text-edited ECO, a listed pin on another net", good, out("wrong_net.csv"), 1,
@@ -136,7 +136,7 @@ def main():
         ok = run.returncode == expected and line in output
         if case == "c" and ok:
             with open(out("c_spares.csv")) as listing:
-                ok = sum(row["change"] == "err_new" for row in csv.DictReader(listing)) == 12
+                ok = sum(row["change"] == "err_new" for row in csv.DictReader(listing)) == 11
         wrong += not ok
         print(f"case {case}, {title}: {'PASS' if run.returncode == 0 else 'FAIL'}, "
               f"{'as expected' if ok else 'NOT AS EXPECTED'}")
