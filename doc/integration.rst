@@ -527,6 +527,72 @@ their old wires taken out first, and the GDS is written again. The changed
 netlist is then proved against the new RTL, timed flat across both levels
 and signed off as in a release.
 
+Release 1.2: STATUS.ERR_NEW
+===========================
+
+Release 1.2 adds one status bit, ``STATUS.ERR_NEW`` (bit 3), as a change in
+metal on the routed top of release 1.1. Software reads it to tell whether
+ERRPOW0 to ERRPOW3 hold the sums of a frame it has not read yet. The bit is
+set at the ``apb_pclk`` edge at which a crossing copies new sums into the
+ERRPOW registers, and a write of STATUS with bit 3 set clears it. A copy at
+the edge of the clearing write leaves it set, as for ORDER_ERR. An APB reset
+clears it, and a core reset does not. A poll that never mixes two frames
+reads STATUS and, when bit 3 is set, writes 0x8 to STATUS, reads ERRPOW0
+to ERRPOW3 and reads STATUS again. If bit 3 is set again, a copy came
+during the reads, and the four values may belong to two frames, so the
+poll starts over. Clearing after the reads instead would lose a frame
+copied between the last read and the write. A frame
+that finishes during a copy is not sent, as in 1.1, so it neither changes
+ERRPOW nor sets the bit. The Howse-EQ interface gives the register in
+full.
+
+No cell of release 1.1 is added, removed, moved or resized, and the
+partition is unchanged. The change takes 11 spare cells of the top from
+groups ``t21`` and ``t13`` and moves the D pin of one register,
+``u_apb_regs.apb_prdata[3]``, onto the new read path. The table below gives
+every pin that the change connects, with its net. Nets named ``eco_*`` are
+new. It is ``flow/howse_eq/spares_used.csv``, which the change's stage reads
+and the spare check holds the layout to, and the hand-off carries it as
+``howse_eq_eco_connections.csv``.
+
+.. csv-table:: Pins that release 1.2 connects (``flow/howse_eq/spares_used.csv``)
+   :file: ../flow/howse_eq/spares_used.csv
+   :header-rows: 2
+
+The new register is the flop ``spare_t21_dff_0``. Its clock pin is on the
+leaf net ``clknet_leaf_3_apb_pclk`` of the ``apb_pclk`` tree, and its reset
+is synchronous, from the APB reset that ORDER_ERR and the ERRPOW registers
+use.
+
+The flop is on no scan chain, as every register that a metal change adds.
+The scan test therefore does not cover it or its next-state logic (the
+seven cells of group ``t21`` in the table), and its state in a capture
+cycle is whatever the last functional cycles left. The read path in
+``t13`` feeds ``apb_prdata[3]``, which is on chain 17. A pattern that
+captures into ``apb_prdata[3]`` with a read of STATUS in its capture cycle
+sees that unknown state, so a test program must treat that bit as unknown
+there, or write STATUS with bit 3 set and clock once before capture.
+Patterns of release 1.1 that do not read STATUS in their capture cycle
+capture the same values as before.
+
+The change rerouted 22 nets, the 11 of 1.1 whose pins it joins or leaves
+and the 11 new ones, incrementally on 1.1's routed top, and the rest of
+the wiring stayed as it was. The GDS of 1.2 differs from 1.1's in these
+masks alone, from ``scripts/mask_list.py``, which compares the two files
+layer by layer (run R26). Every base layer, M1 and the layers above M7 are
+unchanged, so a mask set of 1.1 takes the new change with these 12 masks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Kind
+     - Layers
+   * - metal
+     - M2, M3, M4, M5, M6, M7
+   * - via
+     - V1, V2, V3, V4, V5, V6
+
 Known limits and open items
 ===========================
 
@@ -550,9 +616,10 @@ Known limits and open items
   shift simulation.
 - Some mutants of the testbench's draws survive. They are argued harmless
   from simulation traces and reading, and a proof attempt settled none.
-- The spare check requires every planned spare to be tied and unloaded, so
-  it will fail on the spares that an ECO uses. The plan has no way yet to
-  mark a spare as used.
+- The metal change of release 1.2 is covered by equivalence with the
+  patched RTL and by the testbench, including a gate-level run of it in
+  sign-off. Its register and next-state logic are not covered by the scan
+  test (section Release 1.2).
 - Spare flops are unclocked registers in timing, because their clock pins
   are tied low.
 - The flat timing reports at FF list output pins below a minimum

@@ -275,6 +275,26 @@ slacks of both levels with flat timing beside them.
      - 0 partition, 0 top
      - 0
      - DEF files, netlists and GDS identical to R20 and R23
+   * - R25
+     - 0abf0b5
+     - top
+     - release 1.2's metal change on 1.1's routed top, record run of the change
+     - +41.0 top (flat +19.7)
+     - 0
+     - +10.0 top (flat +10.1)
+     - 0 top, 0 after the change's route
+     - 0
+     - 0 cells added, removed, moved or resized; 22 nets rerouted
+   * - R26
+     - R26_COMMIT
+     - both
+     - release 1.2, ``make signoff`` in one go from a clean checkout
+     - R26_SETUP
+     - 0
+     - R26_HOLD
+     - 0 partition, 0 top, 0 after the change
+     - 0
+     - R26_AREA
 
 R2 slacks are synthesis estimates with ideal clocks and fan-out wires,
 before any repair. R4 ran on an earlier partition abstract and a stand-in
@@ -308,6 +328,8 @@ Records
 - `R22, release 1.1 <r22_release.rst>`_
 - `R23, the top's global routing overflow, and its record <r23_overflow.rst>`_
 - `R24, release 1.1 <r24_release.rst>`_
+- `R25, release 1.2's metal change and its record <r25_eco.rst>`_
+- `R26, release 1.2 <r26_release.rst>`_
 
 RTL freeze
 ----------
@@ -315,7 +337,8 @@ RTL freeze
 The RTL was frozen at commit c1aac45. Since then the pair stages
 (401c69a) and their return-data assertion (1a93d74) were added, called for
 by R11's flat timing and by the Howse-EQ design review (section Review of
-the bus stages). The partition's RTL
+the bus stages), and release 1.2's patch (2892ed6) for the change request
+that adds ``STATUS.ERR_NEW``. The partition's RTL
 has not changed since its R8 layout. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and its commit message
 names it.

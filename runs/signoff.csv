@@ -14,6 +14,21 @@ howse_eq,setup_slack_ns,0.040999
 howse_eq,synth_cells,13661
 howse_eq,timed_endpoints,22820
 howse_eq,wire_length_um,511337
+howse_eq_eco,bench_bin_interval_cycles,5
+howse_eq_eco,bench_bin_latency_cycles,22
+howse_eq_eco,cell_area_um2,3522.31
+howse_eq_eco,core_area_um2,269446
+howse_eq_eco,die_area_um2,269446
+howse_eq_eco,excepted_endpoints,1964
+howse_eq_eco,exceptions,14
+howse_eq_eco,hold_slack_ns,0.010025
+howse_eq_eco,max_delays_ns,11.176
+howse_eq_eco,period_ns,1.176
+howse_eq_eco,power_mw,193.254
+howse_eq_eco,setup_slack_ns,0.041019
+howse_eq_eco,synth_cells,13654
+howse_eq_eco,timed_endpoints,22822
+howse_eq_eco,wire_length_um,511693
 rls_engine,bench_bin_interval_cycles,5
 rls_engine,bench_bin_latency_cycles,22
 rls_engine,cell_area_um2,5188.26
