@@ -17,7 +17,10 @@ commit 13f9131. R23 built the top again at commit 2d52908 around the
 partition of R20, with the placement that clears its global routing
 overflow, and the figures of the top and of flat timing come from R23. A
 figure from any other run names it. The partition passes sign-off in R20
-and the top in R23. Figures that depend on the SRAM model are
+and the top in R23. Release 1.2 changes the top in its metal and via
+layers alone (section Release 1.2). Its release build R26 signed off the
+changed top, and every figure of this document stands for 1.2 too unless
+that section gives another. Figures that depend on the SRAM model are
 estimates, and the section Estimates below lists them.
 The ports, handshakes, registers and resets are specified in Howse-EQ
 interface, and here we give what the chip needs to place, time, power and
@@ -496,7 +499,9 @@ The tables below give every spare as planned, with its lower-left corner in
 um and its orientation. In R23 the spare check found all of them at exactly
 these places, in the routed top of R23 and the routed partition of R20,
 with every input tied and no output loaded, and the 96 spare flops of a
-partition and the 60 of the top with their clocks tied. ``make handoff``
+partition and the 60 of the top with their clocks tied. In release 1.2
+(R26) 11 of the top's spares are used as the change's table lists, and
+every other spare is still as planned. ``make handoff``
 writes the same lists from the routed DEFs as ``howse_eq_spares.csv`` and
 ``rls_engine_spares.csv``.
 Partition spares are given in the partition's own coordinates. In an
@@ -684,3 +689,8 @@ Hand-off files
        place, and the worst paths from ``scan_en`` in the capture run
    * - ``timing/sdc_roundtrip.txt``
      - Worst slack of each mode's SDC against its written-out copy
+   * - ``howse_eq/howse_eq_mask_list.csv``
+     - The GDS layers whose shapes differ from release 1.1, with the area of
+       the difference, metal and via layers alone
+   * - ``howse_eq/howse_eq_eco_connections.csv``
+     - Every pin that release 1.2's change connects, with its net

@@ -286,15 +286,15 @@ slacks of both levels with flat timing beside them.
      - 0
      - 0 cells added, removed, moved or resized; 22 nets rerouted
    * - R26
-     - R26_COMMIT
+     - 2e3d5cd
      - both
      - release 1.2, ``make signoff`` in one go from a clean checkout
-     - R26_SETUP
+     - +44.2 partition, +41.0 top (flat +19.7)
      - 0
-     - R26_HOLD
+     - +10.2 partition, +10.0 top (flat +10.1)
      - 0 partition, 0 top, 0 after the change
      - 0
-     - R26_AREA
+     - the changed top identical to R25's second change
 
 R2 slacks are synthesis estimates with ideal clocks and fan-out wires,
 before any repair. R4 ran on an earlier partition abstract and a stand-in
