@@ -253,7 +253,7 @@ bench-howse_eq:
 
 # Release 1.2's RTL and testbench: release 1.1's with the change's patches, in a copy
 ECO_SRC = build/eco/src
-ECO_PATCHES = eco/err_new_rtl.patch eco/err_new_tb.patch
+ECO_PATCHES = eco/err_new_rtl.patch
 
 eco-src: $(ECO_SRC)/patched
 
