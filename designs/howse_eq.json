@@ -53,7 +53,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/cases_1_2"
     ],
     "seconds": 40,
     "plusargs": [
@@ -67,7 +68,8 @@
       "+test=restart",
       "+test=apb",
       "+test=bypass",
-      "+test=longframe"
+      "+test=longframe",
+      "+test=err_new +cases=tests/cases_1_2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -30,7 +30,8 @@ module apb_regs (
 
   // monitor crossing
   input  logic [127:0] error_power,
-  input  logic         order_error_set
+  input  logic         order_error_set,
+  input  logic         sums_copied
 );
 
   localparam logic [2:0] CONTROL = 3'd0;
@@ -54,6 +55,7 @@ module apb_regs (
 
   // Registers
   logic order_error;
+  logic sums_new;
   logic resend_seen;
   logic init_status;
   logic busy_status;
@@ -73,6 +75,7 @@ module apb_regs (
       send_init <= 1'b0;
       send_request <= 1'b1;
       order_error <= 1'b0;
+      sums_new <= 1'b0;
       resend_seen <= 1'b1;
     end else begin
       if (write & (word == CONTROL)) begin
@@ -88,6 +91,7 @@ module apb_regs (
       send_init <= (write & (word == CONTROL) & apb_pwdata[1]) | (send_init & ~send_taken);
       send_request <= (write & (word <= DELTA)) | (resend_request & ~resend_seen) | (send_request & ~send_taken);
       order_error <= order_error_set | (order_error & ~(write & (word == STATUS) & apb_pwdata[1]));
+      sums_new <= sums_copied | (sums_new & ~(write & (word == STATUS) & apb_pwdata[3]));
       resend_seen <= resend_request;
     end
   end
@@ -100,7 +104,7 @@ module apb_regs (
       CONTROL: read_value = {31'd0, send_train};
       LAMBDA: read_value = {send_lambda_inv, send_lambda};
       DELTA: read_value = {26'd0, send_delta};
-      STATUS: read_value = {29'd0, busy_status, order_error, init_status};
+      STATUS: read_value = {28'd0, sums_new, busy_status, order_error, init_status};
       3'd4: read_value = error_power[31:0];
       3'd5: read_value = error_power[63:32];
       3'd6: read_value = error_power[95:64];

@@ -103,6 +103,7 @@ module howse_eq (
   logic [127:0] frame_sums;
   logic         order_error;
   logic         order_error_set;
+  logic         sums_copied;
   logic [127:0] error_power;
 
   // Control word
@@ -555,7 +556,8 @@ module howse_eq (
     .apb_clk         (apb_pclk),
     .apb_rst_n       (apb_rst_n),
     .error_power     (error_power),
-    .order_error_set (order_error_set)
+    .order_error_set (order_error_set),
+    .sums_copied     (sums_copied)
   );
 
   // APB registers
@@ -583,7 +585,8 @@ module howse_eq (
     .core_pending    (core_pending),
     .core_init_busy  (core_init_busy),
     .error_power     (error_power),
-    .order_error_set (order_error_set)
+    .order_error_set (order_error_set),
+    .sums_copied     (sums_copied)
   );
 
 endmodule

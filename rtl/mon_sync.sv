@@ -15,7 +15,8 @@ module mon_sync (
   input  logic         apb_clk,
   input  logic         apb_rst_n,
   output logic [127:0] error_power,
-  output logic         order_error_set
+  output logic         order_error_set,
+  output logic         sums_copied
 );
 
   // Core side: held word and request
@@ -59,6 +60,7 @@ module mon_sync (
 
   assign capture = request_seen & ~acknowledge;
   assign order_error_set = capture & held_order;
+  assign sums_copied = capture & held_frame;
 
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
