@@ -211,7 +211,17 @@ foreach clock [all_clocks] {
     lappend other_roots [get_full_name [get_nets -of_objects [get_property $clock sources]]]
   }
 }
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[concat $tap_nets $other_roots]}"
+# The nets behind clock gates get a tree only if they are named too.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend gated_nets [$gated getName]
+    }
+  }
+}
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[concat $tap_nets $gated_nets $other_roots]}"
 
 dict for {name site} $sites {
   set partitions [expr {[dict exists $site_partitions $name] ? [llength [dict get $site_partitions $name]] : 0}]

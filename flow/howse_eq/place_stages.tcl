@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^(u_stage\d)\.(\S+?)(\$\S*)?$} $name -> stage register]} {
     continue
   }
-  if {![[$inst getMaster] isSequential]} {
+  if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set heights {}

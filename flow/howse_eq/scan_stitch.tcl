@@ -30,6 +30,10 @@ proc clock_port {inst} {
         set driver [$iterm getInst]
       }
     }
+    if {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
+    }
     if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
       return ""
     }

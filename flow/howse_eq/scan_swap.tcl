@@ -38,10 +38,12 @@ foreach inst [$block getInsts] {
 }
 
 # Every other flop must now be a scan flop
+# Clock gates count as sequential cells but hold no state of their own.
 set kept 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || ![$master isSequential] || [string match SDFH* [$master getName]]} {
+  if {[$master getType] ne "CORE" || ![$master isSequential] || [string match SDFH* [$master getName]]
+      || [string match ICG* [$master getName]]} {
     continue
   }
   set name [$inst getName]
