@@ -320,13 +320,14 @@ estimate_parasitics -placement
 
 # Hold of the partition outputs against their budget
 # The views give an output's real earliest change at FF, about 53 ps after the
-# partition's mean for the returns, while flat timing holds the top to the hold
-# term of the budget table (30 ps). The paths through each partition's outputs
-# therefore get the gap as a minimum delay, so that the hold repair behind
-# global routing pads them to the budget with its usual margin, and no other
-# path into the same registers is padded. Repaired against the views alone,
-# u_engine0 kept 4.4 ps of margin (R14). The extra 6 ps covers flat timing,
-# which reads the top's hold about 6 ps worse than the views do.
+# partition's mean for the returns, and the partition's sign-off guarantees the
+# hold term of the budget table (45 ps), which flat timing also holds the top
+# to. The paths through each partition's outputs therefore get the gap as a
+# minimum delay, so that the hold repair behind global routing pads only what
+# the guarantee does not cover, and no other path into the same registers is
+# padded. Repaired against the views alone, u_engine0 kept 4.4 ps of margin
+# (R14). The extra 6 ps covers flat timing, which reads the top's hold about
+# 6 ps worse than the views do.
 set budget_cushion 6.0
 source [file join $::env(DESIGN_DIR) .. .. constraints rls_engine_budgets.tcl]
 set gaps {}
