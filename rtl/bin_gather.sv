@@ -8,6 +8,7 @@
 module bin_gather (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // admitted bins
   input  logic              alloc_valid,
@@ -101,10 +102,23 @@ module bin_gather (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (gather_valid) begin
-      slot_data[fill_ptr] <= gather_y;
+  // Each slot is filled once in eight returns, so each has a clock of its own
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+    logic         slot_clk;
+    logic [127:0] data;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (gather_valid && (fill_ptr == 3'(slot))),
+      .scan_en   (scan_en),
+      .clk_gated (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      data <= gather_y;
     end
+
+    assign slot_data[slot] = data;
   end
 
   always_ff @(posedge clk) begin

@@ -6,6 +6,7 @@
 module bin_ingress (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // bin input port
   input  logic          bin_in_valid,
@@ -75,12 +76,29 @@ module bin_ingress (
   assign push = bin_in_valid & ready;
   assign held_next = held + {1'b0, push} - {1'b0, admit};
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_data[write_ptr] <= bin_in_data;
-      entry_index[write_ptr] <= bin_in_index;
-      entry_start[write_ptr] <= bin_in_frame_start;
+  // One clock gate an entry, since an entry loads once in two bins
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic         entry_clk;
+    logic [191:0] data;
+    logic [8:0]   index;
+    logic         start;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && (write_ptr == 1'(entry))),
+      .scan_en   (scan_en),
+      .clk_gated (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= bin_in_data;
+      index <= bin_in_index;
+      start <= bin_in_frame_start;
     end
+
+    assign entry_data[entry] = data;
+    assign entry_index[entry] = index;
+    assign entry_start[entry] = start;
   end
 
   always_ff @(posedge clk) begin
@@ -245,9 +263,18 @@ module bin_ingress (
   // Admission
   assign admit = head_valid & partition_free & ~address_clash & (credits != 4'd0) & ~init_pending & ~change_blocks;
 
-  // Broadcast register. The data bus loads every cycle, because partitions
-  // read it only with their bc_valid.
+  // Broadcast register
+  // The data bus loads only with an admission and holds its last bin
+  // otherwise, because partitions read it only with their bc_valid.
   logic [8:0] bc_index;
+  logic       bin_clk;
+
+  clock_gate u_bin_gate (
+    .clk       (clk),
+    .enable    (admit),
+    .scan_en   (scan_en),
+    .clk_gated (bin_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -257,7 +284,7 @@ module bin_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bin_clk) begin
     bc_index <= head_index;
     bc_x <= head_data[95:0];
     bc_ref <= head_data[191:96];

@@ -131,6 +131,7 @@ module howse_eq (
   bin_ingress u_ingress (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .bin_in_valid       (bin_in_valid),
     .bin_in_ready       (bin_in_ready),
     .bin_in_frame_start (bin_in_frame_start),
@@ -353,6 +354,7 @@ module howse_eq (
   pair_stage u_stage0 (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .root_bc_valid       (bc_valid[1:0]),
     .root_bc_addr        (bc_addr),
     .root_bc_x           (bc_x),
@@ -388,6 +390,7 @@ module howse_eq (
   pair_stage u_stage1 (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .root_bc_valid       (bc_valid[3:2]),
     .root_bc_addr        (bc_addr),
     .root_bc_x           (bc_x),
@@ -423,6 +426,7 @@ module howse_eq (
   pair_stage u_stage2 (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .root_bc_valid       (bc_valid[5:4]),
     .root_bc_addr        (bc_addr),
     .root_bc_x           (bc_x),
@@ -458,6 +462,7 @@ module howse_eq (
   pair_stage u_stage3 (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .root_bc_valid       (bc_valid[7:6]),
     .root_bc_addr        (bc_addr),
     .root_bc_x           (bc_x),
@@ -493,6 +498,7 @@ module howse_eq (
   bin_gather u_gather (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .alloc_valid    (alloc_valid),
     .alloc_index    (alloc_index),
     .rt_valid       (pair_rt_valid),

@@ -11,6 +11,7 @@ module operand_regs
   input  logic                             clk,
   input  logic [1:0]                       update_clk,
   input  logic                             shared_update_clk,
+  input  logic                             scan_en,
 
   // Newest bin and configuration
   input  logic [95:0]                      x_samples,
@@ -277,62 +278,144 @@ module operand_regs
   end
 
   // Any term above 2^40 + 2^30 gives the same clamped alpha
-  always_ff @(posedge clk) begin
-    if (prepare) begin
-      term <= (term_shifted > 56'(TERM_MAX)) ? TERM_MAX : term_shifted[ACC_BITS-1:0];
+  logic term_clk;
+
+  clock_gate u_term_gate (
+    .clk       (clk),
+    .enable    (prepare),
+    .scan_en   (scan_en),
+    .clk_gated (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    term <= (term_shifted > 56'(TERM_MAX)) ? TERM_MAX : term_shifted[ACC_BITS-1:0];
+  end
+
+  // Context clocks
+  // A context's P, W and e registers load in a few cycles of each bin that it
+  // holds, so each bank runs on a clock that ticks only when one of its loads
+  // is due. The loads keep their own conditions below.
+  logic [1:0] p_load;
+  logic [1:0] w_load;
+  logic       lane_load;
+  logic [1:0] p_clk;
+  logic [1:0] w_clk;
+  logic [1:0] e_clk;
+  logic       lane_clk;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      p_load[c] = (read_load && (newest_ctx == 1'(c))) || (norm_apply && (norm_ctx == 1'(c)));
+      w_load[c] = read_load && (newest_ctx == 1'(c));
+      for (int u = 0; u < MAC_UNITS; u++) begin
+        if (write_op[u].valid && (write_op[u].ctx == 1'(c))) begin
+          if ((write_op[u].dest == DEST_U) || (write_op[u].dest == DEST_V)) begin
+            p_load[c] = 1'b1;
+          end
+          if (write_op[u].dest == DEST_W) begin
+            w_load[c] = 1'b1;
+          end
+        end
+      end
+    end
+    lane_load = 1'b0;
+    for (int u = 0; u < MAC_UNITS; u++) begin
+      if (write_op[u].valid && (write_op[u].dest == DEST_LANE)) begin
+        lane_load = 1'b1;
+      end
     end
   end
 
+  for (genvar c = 0; c < 2; c++) begin : g_context_gate
+    clock_gate u_p_gate (
+      .clk       (clk),
+      .enable    (p_load[c]),
+      .scan_en   (scan_en),
+      .clk_gated (p_clk[c])
+    );
+
+    clock_gate u_w_gate (
+      .clk       (clk),
+      .enable    (w_load[c]),
+      .scan_en   (scan_en),
+      .clk_gated (w_clk[c])
+    );
+
+    clock_gate u_e_gate (
+      .clk       (clk),
+      .enable    (error_load && (newest_ctx == 1'(c))),
+      .scan_en   (scan_en),
+      .clk_gated (e_clk[c])
+    );
+  end
+
+  clock_gate u_lane_gate (
+    .clk       (clk),
+    .enable    (lane_load),
+    .scan_en   (scan_en),
+    .clk_gated (lane_clk)
+  );
+
   // P words: SRAM read, P entry and lambda results, renormalization
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
+  for (genvar c = 0; c < 2; c++) begin : g_p_words
+    logic [15:0][15:0] p_q;
+
+    always_ff @(posedge p_clk[c]) begin
       if (read_load && (newest_ctx == 1'(c))) begin
-        p_field[c] <= read_p;
+        p_q <= read_p;
       end else if (norm_apply && (norm_ctx == 1'(c))) begin
-        p_field[c] <= norm_result;
+        p_q <= norm_result;
       end else begin
         for (int u = 0; u < MAC_UNITS; u++) begin
           if (write_op[u].valid && (write_op[u].ctx == 1'(c)) && ((write_op[u].dest == DEST_U) || (write_op[u].dest == DEST_V))) begin
             if (write_op[u].index < 4'd4) begin
-              p_field[c][write_op[u].index] <= result_re[u];
+              p_q[write_op[u].index] <= result_re[u];
             end else if (write_op[u].index < 4'd10) begin
-              p_field[c][2*write_op[u].index-4] <= result_re[u];
-              p_field[c][2*write_op[u].index-3] <= result_im[u];
+              p_q[2*write_op[u].index-4] <= result_re[u];
+              p_q[2*write_op[u].index-3] <= result_im[u];
             end else begin
-              p_field[c][2*write_op[u].index-20] <= result_re[u];
-              p_field[c][2*write_op[u].index-19] <= result_im[u];
+              p_q[2*write_op[u].index-20] <= result_re[u];
+              p_q[2*write_op[u].index-19] <= result_im[u];
             end
           end
         end
       end
     end
+
+    assign p_field[c] = p_q;
   end
 
   // W words: SRAM read and W update results
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
+  for (genvar c = 0; c < 2; c++) begin : g_w_words
+    logic [31:0][15:0] w_q;
+
+    always_ff @(posedge w_clk[c]) begin
       if (read_load && (newest_ctx == 1'(c))) begin
-        w_field[c] <= {read_w1, read_w0};
+        w_q <= {read_w1, read_w0};
       end else begin
         for (int u = 0; u < MAC_UNITS; u++) begin
           if (write_op[u].valid && (write_op[u].ctx == 1'(c)) && (write_op[u].dest == DEST_W)) begin
-            w_field[c][2*write_op[u].index] <= result_re[u];
-            w_field[c][2*write_op[u].index+1] <= result_im[u];
+            w_q[2*write_op[u].index] <= result_re[u];
+            w_q[2*write_op[u].index+1] <= result_im[u];
           end
         end
       end
     end
+
+    assign w_field[c] = w_q;
   end
 
   // Errors, e = 4 d - y, formed once y is complete
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
-      if (error_load && (newest_ctx == 1'(c))) begin
-        for (int i = 0; i < 4; i++) begin
-          e[c][i] <= saturated_error(d_value[i], lane[i]);
-        end
+  for (genvar c = 0; c < 2; c++) begin : g_errors
+    complex_t [3:0] e_q;
+
+    always_ff @(posedge e_clk[c]) begin
+      for (int i = 0; i < 4; i++) begin
+        e_q[i] <= saturated_error(d_value[i], lane[i]);
       end
     end
+
+    assign e[c] = e_q;
   end
 
   // Update registers of each context, on the context's gated clock
@@ -375,7 +458,7 @@ module operand_regs
   end
 
   // Lanes of the newest bin
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     for (int u = 0; u < MAC_UNITS; u++) begin
       if (write_op[u].valid && (write_op[u].dest == DEST_LANE)) begin
         lane[write_op[u].index[1:0]] <= {result_re[u], result_im[u]};

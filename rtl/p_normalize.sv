@@ -9,6 +9,7 @@ module p_normalize
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // Exponent of a newly admitted bin
   input  logic [5:0]           read_addr,
@@ -111,12 +112,29 @@ module p_normalize
     assign normalized[n] = right_q ? 16'($signed(values[n]) >>> 1) : (values[n] << left_q);
   end
 
-  always_ff @(posedge clk) begin
-    if (walk_write) begin
-      store[walk_addr] <= walk_exponent;
-    end else if (apply_q) begin
-      store[addr_q] <= exponent_q;
+  // Exponent store, one clock gate a word
+  // A word is written once in each bin of its address, or by the walk, so each
+  // word's flops run on a clock of their own.
+  logic [EXP_BITS-1:0] store_data;
+
+  assign store_data = walk_write ? walk_exponent : exponent_q;
+
+  for (genvar w = 0; w < 64; w++) begin : g_store
+    logic                store_clk;
+    logic [EXP_BITS-1:0] word;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    ((walk_write && (walk_addr == 6'(w))) || (!walk_write && apply_q && (addr_q == 6'(w)))),
+      .scan_en   (scan_en),
+      .clk_gated (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      word <= store_data;
     end
+
+    assign store[w] = word;
   end
 
 endmodule

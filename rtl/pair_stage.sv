@@ -6,6 +6,7 @@
 module pair_stage (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // from the broadcast root
   input  logic [1:0]        root_bc_valid,
@@ -57,11 +58,26 @@ module pair_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The bin bus loads only for the pair's own bins, about two cycles in forty,
+  // and holds its last bin otherwise, which the partitions read only with
+  // their bc_valid.
+  logic bin_clk;
+
+  clock_gate u_bin_gate (
+    .clk       (clk),
+    .enable    (root_bc_valid[0] | root_bc_valid[1]),
+    .scan_en   (scan_en),
+    .clk_gated (bin_clk)
+  );
+
+  always_ff @(posedge bin_clk) begin
     bc_addr <= root_bc_addr;
     bc_x <= root_bc_x;
     bc_ref <= root_bc_ref;
     bc_train <= root_bc_train;
+  end
+
+  always_ff @(posedge clk) begin
     cfg_lambda <= root_cfg_lambda;
     cfg_lambda_inv <= root_cfg_lambda_inv;
     cfg_delta <= root_cfg_delta;

@@ -70,13 +70,22 @@ module rls_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (bc_valid) begin
-      in_addr <= bc_addr;
-      in_x <= bc_x;
-      in_ref <= bc_ref;
-      in_train <= bc_train;
-    end
+  // A bin arrives in about one cycle of forty, so the bin registers run on a
+  // clock that only ticks with bc_valid.
+  logic input_clk;
+
+  clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (bc_valid),
+    .scan_en   (scan_en),
+    .clk_gated (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    in_addr <= bc_addr;
+    in_x <= bc_x;
+    in_ref <= bc_ref;
+    in_train <= bc_train;
   end
 
   always_ff @(posedge clk) begin
@@ -219,6 +228,7 @@ module rls_engine
   p_normalize u_normalize (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .read_addr     (in_addr),
     .read_exponent (read_exponent),
     .walk_write    (walk),
@@ -318,6 +328,7 @@ module rls_engine
     .clk            (clk),
     .update_clk        (update_clk),
     .shared_update_clk (shared_update_clk),
+    .scan_en           (scan_en),
     .x_samples      (in_x),
     .d_samples      (in_ref),
     .cfg_lambda     (lambda),
