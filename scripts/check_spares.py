@@ -29,7 +29,8 @@ def read_plan(path):
 
 
 def read_used(path, plan, components, pins):
-    """Pins that metal changes connect, as {(instance, pin): (change, net)}."""
+    """Pins that metal changes connect, as {(instance, pin): (change, net)}.
+    A table with its header alone is that of a layout that no change has touched."""
     with open(path) as table:
         lines = [line for line in table if not line.startswith("#")]
     reader = csv.DictReader(lines)
@@ -57,8 +58,6 @@ def read_used(path, plan, components, pins):
         if pins[cell][pin] == "OUTPUT":
             drivers[net] = f"{name}/{pin}"
         used[(name, pin)] = (row["change"], net)
-    if not used:
-        raise Unreadable(f"{path}: no rows")
     return used
 
 
@@ -331,10 +330,7 @@ def main():
     if failures:
         print(f"check FAIL: spares: {len(failures)} faults in {args.def_file}")
         return 1
-    if used:
-        uses = f", {len(used_spares)} used as {os.path.basename(args.used)} lists ({len(used)} pins)"
-    else:
-        uses = ""
+    uses = f", {len(used_spares)} used as {os.path.basename(args.used)} lists ({len(used)} pins)" if args.used else ""
     print(f"check passed: spares: {len(plan)} cells in {groups} groups as planned{uses}, {len(flops)} flops with "
           f"the clock tied, in {os.path.basename(args.def_file)} and {os.path.basename(args.netlist)}")
     return 0
