@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cases of the spare check with a table of used spares, on release 1.1's routed top and text-edited copies."""
+"""Cases of the spare check with a table of used spares, on a routed top and text-edited copies of it."""
 
 import argparse
 import csv
@@ -9,6 +9,8 @@ import subprocess
 import sys
 
 CHECK = os.path.join(os.path.dirname(__file__), "..", "..", "scripts", "check_spares.py")
+sys.path.insert(0, os.path.dirname(CHECK))
+import check_spares as spares  # noqa: E402
 
 
 def def_name(name):
@@ -69,11 +71,59 @@ def write_table(path, header, rows):
         out.writelines(",".join(row) + "\n" for row in rows)
 
 
+def read_rows(path):
+    with open(path) as table:
+        return [row for row in csv.reader(line for line in table if not line.startswith("#"))]
+
+
+def example_change(plan, used, def_file, pins):
+    """Rows of a made-up change in the first spare group that the release's table leaves alone.
+    It taps the D and output nets of the first other flop in the DEF with plain net names, clocks
+    a spare flop from that flop's clock and moves the flop's D pin onto the change's last net."""
+    taken = {inst for _, inst, _, _ in used}
+    groups = {}
+    for row in plan:
+        groups.setdefault(row["group"], []).append(row["instance"])
+    group = next((name for name, members in groups.items() if not taken & set(members)), None)
+    if not group:
+        sys.exit("spares-used test: FAIL, every spare group is used already")
+    spare = {kind: f"spare_{group}_{kind}" for kind in ("inv_0", "inv_1", "nand2_0", "nand2_1", "nor2_0", "dff_0")}
+    missing = [name for name in spare.values() if name not in {row["instance"] for row in plan}]
+    if missing:
+        sys.exit(f"spares-used test: FAIL, the plan has no {' '.join(missing)}")
+
+    # A flop outside the spares and the release's table
+    _, components, nets = spares.read_def(def_file)
+    by_pin = spares.connectivity(nets)
+    for name, component in components.items():
+        cell_pins = pins.get(component["cell"], {})
+        outputs = [pin for pin, direction in cell_pins.items() if direction == "OUTPUT"]
+        if name.startswith("spare_") or name in taken or cell_pins.get("D") != "INPUT" or \
+                cell_pins.get("CLK") != "INPUT" or len(outputs) != 1:
+            continue
+        data, clock, output = (by_pin.get((name, pin)) for pin in ("D", "CLK", outputs[0]))
+        if all(net and re.fullmatch(r"[A-Za-z_]\w*", net) for net in (data, clock, output)):
+            break
+    else:
+        sys.exit(f"spares-used test: FAIL, {def_file} has no flop to tap")
+
+    rows = [
+        [spare["inv_0"], "A", data], [spare["inv_0"], "Y", "example_data_n"],
+        [spare["nand2_0"], "A", "example_data_n"], [spare["nand2_0"], "B", output],
+        [spare["nand2_0"], "Y", "example_next_n"],
+        [spare["inv_1"], "A", "example_next_n"], [spare["inv_1"], "Y", "example_next"],
+        [spare["dff_0"], "D", "example_next"], [spare["dff_0"], "CLK", clock], [spare["dff_0"], "QN", "example_held_n"],
+        [spare["nand2_1"], "A", "example_held_n"], [spare["nand2_1"], "B", data], [spare["nand2_1"], "Y", "example_out"],
+        [name, "D", "example_out"],
+    ]
+    return spare, data, output, [["example"] + row for row in rows]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--base", required=True, help="folder of release 1.1's 6_final.def and 6_final.v")
+    parser.add_argument("--base", required=True, help="folder of a routed top's 6_final.def and 6_final.v")
     parser.add_argument("--plan", default="flow/howse_eq/spares.csv")
-    parser.add_argument("--used", default="flow/howse_eq/spares_used.csv")
+    parser.add_argument("--used", default="flow/howse_eq/spares_used.csv", help="the release's table for that top")
     parser.add_argument("--out", default="build/spares-used")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -81,66 +131,81 @@ def main():
     def out(name):
         return os.path.join(args.out, name)
 
-    with open(args.used) as table:
-        rows = [row for row in csv.reader(line for line in table if not line.startswith("#"))]
-    header, rows = ",".join(rows[0]), rows[1:]
-    moves = {(inst, pin): net for _, inst, pin, net in rows}
     base = (os.path.join(args.base, "6_final.def"), os.path.join(args.base, "6_final.v"))
     for path in base:
         if not os.path.isfile(path):
             sys.exit(f"spares-used test: FAIL, no {path}")
+    release = read_rows(args.used)
+    if not release or release[0] != ["change", "instance", "pin", "net"]:
+        sys.exit(f"spares-used test: FAIL, {args.used} has no header")
+    header, release = ",".join(release[0]), release[1:]
+    plan = spares.read_plan(args.plan)
+    pins = spares.read_pins(spares.CELL_LEF)
+    spare, data, output, rows = example_change(plan, release, base[0], pins)
+    moves = {(inst, pin): net for _, inst, pin, net in rows}
+    released = len({inst for _, inst, _, _ in release if inst.startswith("spare_")})
+    flops = sum(row["cell"].startswith("DFF") for row in plan) - sum(pin == "CLK" and inst.startswith("spare_")
+                                                                  for _, inst, pin, _ in release)
+    print(f"spares-used test: change 'example' of {len(rows)} pins on {' '.join(spare.values())}, "
+          f"tapping {data} and {output}")
 
     # Inputs
-    good = (out("eco.def"), out("eco.v"))
+    good = (out("example.def"), out("example.v"))
     move_pins(moves, *base, *good)
     stray = (out("stray.def"), out("stray.v"))
-    move_pins({**moves, ("spare_t21_nor2_0", "A"): "eco_err_new"}, *base, *stray)
+    move_pins({**moves, (spare["nor2_0"], "A"): "example_held_n"}, *base, *stray)
     tables = {
-        "short": [row for row in rows if row[1] != "spare_t13_inv_0"],
-        "wrong_net": [row[:3] + ["_07683_"] if row[1:3] == ["spare_t21_inv_0", "A"] else row for row in rows],
-        "short_line": rows[:3] + [rows[3][:3]] + rows[4:],
-        "unknown_pin": rows + [["err_new", "spare_t21_inv_0", "B", "eco_err_new"]],
-        "unknown_instance": rows + [["err_new", "spare_t99_inv_0", "A", "eco_err_new"]],
-        "twice": rows + [rows[0]],
+        "change": release + rows,
+        "short": release + [row for row in rows if row[1] != spare["inv_1"]],
+        "wrong_net": release + [row[:3] + [output] if row[1:3] == [spare["inv_0"], "A"] else row for row in rows],
+        "short_line": release + rows[:3] + [rows[3][:3]] + rows[4:],
+        "unknown_pin": release + rows + [["example", spare["inv_0"], "B", "example_next"]],
+        "unknown_instance": release + rows + [["example", "spare_t99_inv_0", "A", "example_next"]],
+        "twice": release + rows + [rows[0]],
     }
     for name, table in tables.items():
         write_table(out(f"{name}.csv"), header, table)
-    write_table(out("header.csv"), "change,instance,pin", [row[:3] for row in rows])
+    write_table(out("header.csv"), "change,instance,pin", [row[:3] for row in release + rows])
+    open(out("no_header.csv"), "w").close()
+    table = out("change.csv")
+    used_name = os.path.basename(args.used)
 
     # Case, inputs, table, outcome and a line the output must hold
     cases = [
-        ("a", "1.1 with the table", base, args.used, 1, "spare_t21_dff_0 is still as planned"),
-        ("b", "1.1 without a table", base, None, 0, "60 flops with the clock tied"),
-        ("c", "text-edited ECO with the table", good, args.used, 0, "11 used as spares_used.csv lists (34 pins)"),
-        ("d", "text-edited ECO, the rows of spare_t13_inv_0 left out", good, out("short.csv"), 1,
-         "output spare_t13_inv_0/Y drives eco_prdata3_base_n"),
-        ("e", "text-edited ECO, an unlisted spare input moved", stray, args.used, 1,
-         "input spare_t21_nor2_0/A is on eco_err_new"),
-        ("f", "text-edited ECO, a listed pin on another net", good, out("wrong_net.csv"), 1,
-         "spare_t21_inv_0/A is on _07682_, but err_new lists _07683_"),
+        ("a", "the top with the release's table", base, args.used, 0,
+         f"{released} used as {used_name} lists ({len(release)} pins), {flops} flops with the clock tied"),
+        ("b", "the top with the example change listed", base, table, 1, f"{spare['dff_0']} is still as planned"),
+        ("c", "text-edited change with its table", good, table, 0,
+         f"{released + 5} used as change.csv lists ({len(release) + len(rows)} pins)"),
+        ("d", f"text-edited change, the rows of {spare['inv_1']} left out", good, out("short.csv"), 1,
+         f"output {spare['inv_1']}/Y drives example_next"),
+        ("e", "text-edited change, an unlisted spare input moved", stray, table, 1,
+         f"input {spare['nor2_0']}/A is on example_held_n"),
+        ("f", "text-edited change, a listed pin on another net", good, out("wrong_net.csv"), 1,
+         f"{spare['inv_0']}/A is on {data}, but example lists {output}"),
         ("g", "table with a wrong header", good, out("header.csv"), 1, "cannot read"),
         ("h", "table with a short line", good, out("short_line.csv"), 1, "cannot read"),
         ("i", "table with an unknown pin", good, out("unknown_pin.csv"), 1, "cannot read"),
         ("j", "table with an unknown instance", good, out("unknown_instance.csv"), 1, "cannot read"),
         ("k", "table with a pin twice", good, out("twice.csv"), 1, "cannot read"),
+        ("l", "empty file without a header", base, out("no_header.csv"), 1, "cannot read"),
     ]
     wrong = 0
-    for case, title, (def_file, netlist), table, expected, line in cases:
-        command = [sys.executable, CHECK, "--plan", args.plan, "--def", def_file, "--netlist", netlist]
-        command += ["--used", table] if table else []
+    for case, title, (def_file, netlist), used, expected, line in cases:
+        command = [sys.executable, CHECK, "--plan", args.plan, "--def", def_file, "--netlist", netlist, "--used", used]
         command += ["--list", out("c_spares.csv")] if case == "c" else []
         run = subprocess.run(command, capture_output=True, text=True)
-        output = run.stdout + run.stderr
+        output_text = run.stdout + run.stderr
         with open(out(f"{case}.log"), "w") as log:
-            log.write(" ".join(command) + "\n" + output)
-        ok = run.returncode == expected and line in output
+            log.write(" ".join(command) + "\n" + output_text)
+        ok = run.returncode == expected and line in output_text
         if case == "c" and ok:
             with open(out("c_spares.csv")) as listing:
-                ok = sum(row["change"] == "err_new" for row in csv.DictReader(listing)) == 11
+                ok = sum(row["change"] == "example" for row in csv.DictReader(listing)) == 5
         wrong += not ok
         print(f"case {case}, {title}: {'PASS' if run.returncode == 0 else 'FAIL'}, "
               f"{'as expected' if ok else 'NOT AS EXPECTED'}")
-        shown = output.splitlines()
+        shown = output_text.splitlines()
         for text in shown[:3] + (["  ..."] if len(shown) > 4 else []) + shown[3:][-1:]:
             print("    " + text)
     print(f"spares-used test: {len(cases) - wrong} of {len(cases)} cases as expected")
