@@ -1,4 +1,4 @@
-# Modes, crossings, scan and macros of the top, for release 1.1 and for the metal change of release 1.2
+# Modes, crossings, scan and macros of the top
 
 # Modes
 [[mode]]

@@ -13,3 +13,19 @@ top = "build/release/howse_eq/results/asap7/howse_eq/base"
 synth = "$top/1_2_yosys.v"
 def = "$top/6_final.def"
 gds = "$top/6_final.gds"
+
+# Faults planted in the STATUS.ERR_NEW logic of apb_regs
+[[fault]]
+name = "err_new_clear_beats_copy"
+build = "python3 tests/faults/err_new_fault.py clear_beats_copy"
+fails = "bench"
+
+[[fault]]
+name = "err_new_no_reset"
+build = "python3 tests/faults/err_new_fault.py no_reset"
+fails = "bench"
+
+[[fault]]
+name = "err_new_read_as_zero"
+build = "python3 tests/faults/err_new_fault.py read_as_zero"
+fails = "bench"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Deliberate test bug: plants one fault in the patched copy of apb_regs for the sign-off fault check."""
+"""Deliberate test bug: plants one fault in the ERR_NEW logic of apb_regs for the sign-off fault check."""
 import sys
 
 FAULTS = {
@@ -17,7 +17,7 @@ FAULTS = {
     ),
 }
 
-path = "build/eco/src/rtl/apb_regs.sv"
+path = "rtl/apb_regs.sv"
 old, new = FAULTS[sys.argv[1]]
 text = open(path).read()
 if text.count(old) != 1:
