@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-.PHONY: eco-src bench-howse_eq_eco mutants-howse_eq_eco synth-rls_engine gpl-rls_engine place-rls_engine route-rls_engine final-rls_engine views-rls_engine equiv-rls_engine early-rls_engine \
+.PHONY: synth-rls_engine gpl-rls_engine place-rls_engine route-rls_engine final-rls_engine views-rls_engine equiv-rls_engine early-rls_engine \
   bench-rls_engine mutants-howse_eq mutants-rls_engine synth-howse_eq plan-howse_eq gpl-howse_eq place-howse_eq route-howse_eq final-howse_eq partition-snapshot flat-timing early-howse_eq bench-howse_eq \
   floorplan-check spares-plan spares-rls_engine spares-howse_eq spares-used-test scan-sim-rls_engine scan-sim-howse_eq scan-ports-rls_engine \
   scan-ports-howse_eq xcheck-howse_eq mask-list-test model-test bound-study ci mutant-proof mutant-proofs spacing-files spacing-run spacing-sweep
@@ -154,7 +154,6 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/3_place.def
 	$(call layout,howse_eq,5_route.odb 5_route.sdc)
 
 # Final report, GDS with the partitions merged, and a picture of the routed top
-ifeq ($(call flow_variant,howse_eq),base)
 final-howse_eq: $(TOP_RESULTS)/6_final.gds $(FLOW_BUILD)/howse_eq/routed.png
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb scripts/gds_clear_stamps.py
@@ -163,31 +162,6 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb scripts/gds_clear_stamps.
 
 $(FLOW_BUILD)/howse_eq/routed.png: $(TOP_RESULTS)/6_final.gds flow/howse_eq/picture.tcl
 	$(call picture,howse_eq,flow/howse_eq/picture.tcl,6_final.def,$@)
-else
-# Release 1.2 (variant eco): STATUS.ERR_NEW made in metal on the routed top of the base
-# variant, which must be built first. The change's stage writes 6_1_fill.odb, and the
-# flow's final report and GDS merge follow as for the base.
-TOP_BASE = $(FLOW_BUILD)/howse_eq/results/$(FLOW_PLATFORM)/howse_eq/base
-ECO_TABLE = flow/howse_eq/spares_used.csv
-ECO_LOG = $(call flow_logs,howse_eq)/6_0_eco.log
-
-final-howse_eq: $(TOP_RESULTS)/6_final.gds $(FLOW_BUILD)/howse_eq/routed_eco.png
-
-$(TOP_RESULTS)/6_final.gds: $(TOP_BASE)/6_final.gds eco/err_new.tcl $(ECO_TABLE) scripts/gds_clear_stamps.py
-	rm -rf $(TOP_RESULTS) $(call flow_logs,howse_eq) $(FLOW_BUILD)/howse_eq/reports/$(FLOW_PLATFORM)/howse_eq/$(call flow_variant,howse_eq)
-	mkdir -p $(TOP_RESULTS) $(call flow_logs,howse_eq)
-	$(call flow_make,howse_eq) run RUN_SCRIPT=$(CURDIR)/eco/err_new.tcl ECO_BASE=$(TOP_BASE)/6_final.odb \
-	  ECO_TABLE=$(CURDIR)/$(ECO_TABLE) ECO_CHANGE=err_new RUN_LOG_NAME_STEM=6_0_eco >/dev/null 2>&1 || \
-	  { tail -40 $(ECO_LOG); exit 1; }
-	grep -E '^eco (pin|figure)|Number of violations' $(ECO_LOG) | tail -40
-	cp $(TOP_BASE)/6_final.sdc $(TOP_RESULTS)/6_1_fill.sdc
-	cp $(TOP_BASE)/6_final.sdc $(TOP_RESULTS)/6_final.sdc
-	$(call flow_make,howse_eq) do-6_report do-gds
-	python3 scripts/gds_clear_stamps.py $@
-
-$(FLOW_BUILD)/howse_eq/routed_eco.png: $(TOP_RESULTS)/6_final.gds flow/howse_eq/picture_eco.tcl $(ECO_TABLE)
-	ECO_TABLE=$(CURDIR)/$(ECO_TABLE) $(call highlight_picture,howse_eq,flow/howse_eq/picture_eco.tcl,6_final.def,$@)
-endif
 
 # Snapshot of the routed partition for the top, with the abstract and a timing view a corner
 # written from the routed database, each corner in a session of its own. Point the top's
@@ -251,26 +225,7 @@ early-howse_eq: $(TOP_RESULTS)/3_place.def
 bench-howse_eq:
 	$(call signoff_bench,howse_eq)
 
-# Release 1.2's RTL and testbench: release 1.1's with the change's patches, in a copy
-ECO_SRC = build/eco/src
-ECO_PATCHES = eco/err_new_rtl.patch
-
-eco-src: $(ECO_SRC)/patched
-
-$(ECO_SRC)/patched: $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) $(ECO_PATCHES)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 <$$patch || exit 1; done
-	touch $@
-
-bench-howse_eq_eco: eco-src
-	signoff run signoff/howse_eq_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out build/signoff/bench-howse_eq_eco
-
-# Mutants drawn over every module of release 1.2, and over the partition's alone
-mutants-howse_eq_eco: eco-src
-	signoff run signoff/howse_eq_eco.toml -j $(MUTANT_JOBS) --only mutants --out build/signoff/mutants-howse_eq_eco
-
+# Mutants drawn over every module of the top, and over the partition's alone
 mutants-howse_eq:
 	signoff run signoff/howse_eq.toml $(SIGNOFF_VARS_howse_eq) -j $(MUTANT_JOBS) --only mutants --out build/signoff/mutants-howse_eq
 
@@ -339,18 +294,20 @@ spares-rls_engine: $(ENGINE_RESULTS)/3_place.def $(ENGINE_RESULTS)/3_place_scan.
 spares-howse_eq: $(TOP_RESULTS)/3_place.def $(TOP_RESULTS)/3_place_scan.v scripts/check_spares.py
 	$(call check_spares,howse_eq,$<,$(TOP_RESULTS)/3_place_scan.v)
 
-# The spare check with the table of used spares, on release 1.1's routed top and on copies
+# Table of the pins that metal changes connect on the release's top, empty for a full-layer release
+SPARES_USED ?= flow/howse_eq/spares_used.csv
+
+# The spare check with tables of used spares, on the release's routed top and on copies
 # edited as text in build/spares-used. The copies are not a layout, only the nets differ.
-RELEASE_1_1_TOP ?= $(TOP_RELEASE_BASE)
+# The test's own change goes into the first spare group that SPARES_USED leaves alone.
+spares-used-test: scripts/check_spares.py tests/spares/used_cases.py flow/howse_eq/spares.csv $(SPARES_USED)
+	python3 tests/spares/used_cases.py --base $(TOP_RELEASE) --plan flow/howse_eq/spares.csv \
+	  --used $(SPARES_USED) --out build/spares-used
 
-spares-used-test: scripts/check_spares.py tests/spares/used_cases.py flow/howse_eq/spares.csv flow/howse_eq/spares_used.csv
-	python3 tests/spares/used_cases.py --base $(RELEASE_1_1_TOP) --plan flow/howse_eq/spares.csv \
-	  --used flow/howse_eq/spares_used.csv --out build/spares-used
-
-# Mask list of a metal ECO, tried on copies of the released top: unchanged, with an M5
+# Mask list of a metal change, tried on copies of the release's routed top: unchanged, with an M5
 # wire added, with a cell moved by a site, cut short, with an unnamed layer and with
 # the top renamed. Only the first two may pass.
-MASK_LIST_GDS ?= $(TOP_RELEASE_BASE)/6_final.gds
+MASK_LIST_GDS ?= $(TOP_RELEASE)/6_final.gds
 MASK_LIST_BUILD = build/mask_list
 MASK_LIST_JOBS ?= 4
 
@@ -485,20 +442,17 @@ bound-study:
 # partition, in RELEASE_BUILD, where sign-off's configuration looks for both.
 RELEASE_BUILD = $(CURDIR)/build/release
 PARTITION_RELEASE = $(RELEASE_BUILD)/partition
-# Release 1.2 is release 1.1's routed top (variant base) with the metal change of variant eco.
-RELEASE_VARIANT = eco
-TOP_RELEASE_BASE = $(RELEASE_BUILD)/howse_eq/results/$(FLOW_PLATFORM)/howse_eq/base
+RELEASE_VARIANT = base
 TOP_RELEASE = $(RELEASE_BUILD)/howse_eq/results/$(FLOW_PLATFORM)/howse_eq/$(RELEASE_VARIANT)
-RELEASE_MAKE_BASE = $(MAKE) --no-print-directory FLOW_BUILD=$(RELEASE_BUILD) RLS_ENGINE_RESULTS=$(PARTITION_RELEASE)
-RELEASE_MAKE = $(RELEASE_MAKE_BASE) FLOW_VARIANT_howse_eq=$(RELEASE_VARIANT)
+RELEASE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(RELEASE_BUILD) RLS_ENGINE_RESULTS=$(PARTITION_RELEASE) \
+  FLOW_VARIANT_howse_eq=$(RELEASE_VARIANT)
 ENGINE_FINAL_SCAN = $(ENGINE_RESULTS)/6_final_scan.v
 HANDOFF = build/handoff
-SIGNOFF_TARGETS = release-partition release-top spares-used-test mask-list-test release-eco route-overflow mask-list release-spares \
-  signoff-rls_engine \
-  signoff-howse_eq release-flat-timing release-scan-sim-rls_engine release-scan-sim-howse_eq release-scan-ports-rls_engine \
-  release-scan-ports-howse_eq xcheck-eco handoff
+SIGNOFF_TARGETS = release-partition release-top spares-used-test mask-list-test route-overflow release-spares \
+  signoff-rls_engine signoff-howse_eq release-flat-timing release-scan-sim-rls_engine release-scan-sim-howse_eq \
+  release-scan-ports-rls_engine release-scan-ports-howse_eq xcheck-howse_eq handoff
 
-.PHONY: release-partition release-top release-eco eco-synth mask-list xcheck-eco route-overflow release-flat-timing release-scan-sim-rls_engine release-scan-sim-howse_eq \
+.PHONY: release-partition release-top route-overflow release-flat-timing release-scan-sim-rls_engine release-scan-sim-howse_eq \
   release-scan-ports-rls_engine release-scan-ports-howse_eq release-spares signoff-rls_engine signoff-howse_eq bump-sources \
   budget-triage handoff signoff
 
@@ -506,51 +460,20 @@ release-partition: $(ENGINE_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory partition-snapshot PARTITION_SNAPSHOT=$(PARTITION_RELEASE)
 
 release-top: release-partition
-	$(RELEASE_MAKE_BASE) final-howse_eq
-
-release-eco: release-top
 	$(RELEASE_MAKE) final-howse_eq
-
-# Synthesis of the patched RTL, which sign-off proves the changed top against
-ECO_SYNTH_BUILD = $(RELEASE_BUILD)/eco_synth
-ECO_SOURCES = $(shell python3 -c 'import json; print(*json.load(open("eco/howse_eq.json"))["files"])')
-ECO_TOP_FILES = $(filter-out %/sram_64x256.sv %/cmac.sv %/recip.sv %/p_normalize.sv %/operand_regs.sv %/engine_sequencer.sv \
-  %/rls_engine.sv,$(ECO_SOURCES))
-
-ECO_NETLIST = $(RELEASE_BUILD)/eco_synth.v
-
-eco-synth: $(ECO_NETLIST)
-
-$(ECO_NETLIST): $(ECO_SRC)/patched
-	rm -rf $(ECO_SYNTH_BUILD) $@
-	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_SYNTH_BUILD) RLS_ENGINE_RESULTS=$(PARTITION_RELEASE) \
-	  VERILOG_FILES="$(abspath $(ECO_TOP_FILES))" synth-howse_eq
-	cp $(ECO_SYNTH_BUILD)/howse_eq/synth/howse_eq.v $@
-
-# GDS layers whose shapes differ between release 1.1 and 1.2, which must be metal and vias alone
-MASK_LIST = $(RELEASE_BUILD)/mask_list.csv
-
-mask-list: release-eco
-	$(KLAYOUT_PYTHON) scripts/mask_list.py $(TOP_RELEASE_BASE)/6_final.gds $(TOP_RELEASE)/6_final.gds --top howse_eq \
-	  --out $(MASK_LIST)
-
-# Four-state reset check of the patched RTL
-xcheck-eco: eco-src
-	$(MAKE) --no-print-directory xcheck-howse_eq XCHECK_SOURCES="$(ECO_SOURCES)"
 
 # Overflow of both levels' global routes where detailed routing starts, from the router's
 # own log lines; fails on any track over the adjusted capacity or on a log it cannot read
-route-overflow: release-eco
+route-overflow: release-top
 	python3 tools/route_overflow.py rls_engine=$(call flow_logs,rls_engine)/5_1_grt.log \
-	  howse_eq=$(RELEASE_BUILD)/howse_eq/logs/$(FLOW_PLATFORM)/howse_eq/base/5_1_grt.log \
-	  --change howse_eq=$(RELEASE_LOGS)/6_0_eco.log
+	  howse_eq=$(RELEASE_LOGS)/5_1_grt.log
 
-# Spares of both routed levels against their plans
-release-spares: release-eco
+# Spares of both routed levels against their plans and the table of used spares
+release-spares: release-top
 	$(call check_spares,rls_engine,$(PARTITION_RELEASE)/6_final.def,$(PARTITION_RELEASE)/6_final.v)
-	$(call check_spares,howse_eq,$(TOP_RELEASE)/6_final.def,$(TOP_RELEASE)/6_final.v,,flow/howse_eq/spares_used.csv)
+	$(call check_spares,howse_eq,$(TOP_RELEASE)/6_final.def,$(TOP_RELEASE)/6_final.v,,$(SPARES_USED))
 
-release-flat-timing: release-eco
+release-flat-timing: release-top
 	status=0; \
 	$(RELEASE_MAKE) flat-timing FLAT_SDC=constraints/howse_eq_func.sdc || status=1; \
 	$(RELEASE_MAKE) flat-timing FLAT_SDC=constraints/howse_eq_shift.sdc || status=1; \
@@ -560,17 +483,17 @@ release-flat-timing: release-eco
 release-scan-sim-rls_engine: $(ENGINE_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory scan-sim-rls_engine ENGINE_SCAN_NETLIST=$(ENGINE_FINAL_SCAN)
 
-release-scan-sim-howse_eq: release-eco release-scan-sim-rls_engine
+release-scan-sim-howse_eq: release-top release-scan-sim-rls_engine
 	$(RELEASE_MAKE) scan-sim-howse_eq TOP_SCAN_NETLIST=$(TOP_RELEASE)/6_final_scan.v ENGINE_SCAN_NETLIST=$(ENGINE_FINAL_SCAN)
 
 release-scan-ports-rls_engine: $(ENGINE_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory scan-ports-rls_engine ENGINE_SCAN_NETLIST=$(ENGINE_FINAL_SCAN)
 
-release-scan-ports-howse_eq: release-eco release-scan-ports-rls_engine
+release-scan-ports-howse_eq: release-top release-scan-ports-rls_engine
 	$(RELEASE_MAKE) scan-ports-howse_eq TOP_SCAN_NETLIST=$(TOP_RELEASE)/6_final_scan.v ENGINE_SCAN_NETLIST=$(ENGINE_FINAL_SCAN)
 
 # Bumps of the top's supply mesh for the drop analysis, from the routed top
-bump-sources: release-eco
+bump-sources: release-top
 	python3 scripts/bump_sources.py $(TOP_RELEASE)/6_final.def --out signoff/howse_eq.bumps.toml
 	git diff --exit-code signoff/howse_eq.bumps.toml
 
@@ -578,11 +501,11 @@ signoff-rls_engine: $(ENGINE_RESULTS)/6_final.gds
 	signoff run signoff/rls_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --out build/signoff/rls_engine
 
 # SIGNOFF_RECORD=--record writes the top's figures into runs/signoff.csv.
-signoff-howse_eq: release-eco eco-synth bump-sources
-	signoff run signoff/howse_eq_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) --out build/signoff/howse_eq_eco
+signoff-howse_eq: release-top bump-sources
+	signoff run signoff/howse_eq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) --out build/signoff/howse_eq
 
 # Hand-off set for chip integration, taken from the release build as it stands
-# Nothing is rebuilt here, so release-eco, mask-list and release-flat-timing must have run.
+# Nothing is rebuilt here, so release-top and release-flat-timing must have run.
 HANDOFF_WORK = $(RELEASE_BUILD)/handoff-sessions
 HANDOFF_JOBS ?= 4
 PORT_BUDGETS ?= constraints/rls_engine_budgets.tcl
@@ -605,7 +528,7 @@ HANDOFF_SDC = $(foreach mode,$(SDC_MODES),$(foreach corner,$(TOP_CORNERS),$(HAND
 SPEF_CORNERS = extracted with the kit's only RC rule set, so the one file serves every corner, as in sign-off
 
 handoff:
-	for file in $(HANDOFF_INPUTS) $(PORT_BUDGETS) $(MASK_LIST); do \
+	for file in $(HANDOFF_INPUTS) $(PORT_BUDGETS) $(SPARES_USED); do \
 	  [ -f $$file ] || { echo "handoff: $$file is missing"; exit 1; }; \
 	done
 	[ "$$(awk '$$1 == "DensityRate" { print $$2 }' $(RCX_RULES))" = 1 ] || \
@@ -645,7 +568,7 @@ handoff:
 
 	# Spare cells of both levels, as built
 	$(call check_spares,rls_engine,$(PARTITION_RELEASE)/6_final.def,$(PARTITION_RELEASE)/6_final.v,$(HANDOFF)/rls_engine/rls_engine_spares.csv)
-	$(call check_spares,howse_eq,$(TOP_RELEASE)/6_final.def,$(TOP_RELEASE)/6_final.v,$(HANDOFF)/howse_eq/howse_eq_spares.csv,flow/howse_eq/spares_used.csv)
+	$(call check_spares,howse_eq,$(TOP_RELEASE)/6_final.def,$(TOP_RELEASE)/6_final.v,$(HANDOFF)/howse_eq/howse_eq_spares.csv,$(SPARES_USED))
 
 	# Flat timing of both levels, as release-flat-timing left it
 	cp $(FLAT_LOGS) $(foreach log,$(FLAT_LOGS),$(foreach report,$(FLAT_REPORTS), \
@@ -654,9 +577,8 @@ handoff:
 	sed -i -e 's|$(CURDIR)/||g' -e 's|$(realpath build)/|build/|g' $(HANDOFF)/timing/*
 	! grep -l -e '$(CURDIR)' -e '$(realpath build)' $(HANDOFF)/timing/*
 
-	# Release 1.2's metal change: masks that differ from release 1.1, and the pins it connects
-	cp $(MASK_LIST) $(HANDOFF)/howse_eq/howse_eq_mask_list.csv
-	cp flow/howse_eq/spares_used.csv $(HANDOFF)/howse_eq/howse_eq_eco_connections.csv
+	# Pins that metal changes connect, none before the first change
+	cp $(SPARES_USED) $(HANDOFF)/howse_eq/howse_eq_eco_connections.csv
 
 	python3 scripts/handoff_manifest.py $(HANDOFF) --source $(patsubst $(CURDIR)/%,%,$(RELEASE_BUILD)) --spef-note "$(SPEF_CORNERS)"
 	cat $(HANDOFF)/timing/sdc_roundtrip.txt
@@ -699,7 +621,7 @@ signoff:
 	bash scripts/run_checks.sh $(SIGNOFF_TARGETS)
 
 # Continuous integration
-CI_TARGETS = model-test bench-howse_eq bench-howse_eq_eco bench-rls_engine mutants-howse_eq_eco mutants-rls_engine gpl-rls_engine equiv-rls_engine \
+CI_TARGETS = model-test bench-howse_eq bench-rls_engine mutants-howse_eq mutants-rls_engine gpl-rls_engine equiv-rls_engine \
   early-rls_engine plan-howse_eq spares-plan gpl-howse_eq place-howse_eq floorplan-check spares-rls_engine spares-howse_eq early-howse_eq \
   scan-sim-rls_engine scan-sim-howse_eq scan-ports-rls_engine scan-ports-howse_eq xcheck-howse_eq
 

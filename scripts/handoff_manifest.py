@@ -48,10 +48,8 @@ def describe(path, spef_note):
                 "; top nets only, each partition instance reads rls_engine.spef under its own path"
                 if design == "howse_eq" else "")),
             (rf"{design}_port_budgets\.csv", "port budgets by port group, share of the core period outside the partition"),
-            (rf"{design}_mask_list\.csv", "GDS layers whose shapes differ from release 1.1, by layer, from a comparison "
-             "of the two GDS files; metal and via layers alone"),
-            (rf"{design}_eco_connections\.csv", "pins that release 1.2's metal change connects, each with its net; "
-             "spares not named are unused"),
+            (rf"{design}_eco_connections\.csv", "pins that metal changes connect, each with its net; header alone "
+             "before the first change; spares not named are unused"),
             (rf"{design}_spares\.csv", "spare cells, each with its cell, group, lower-left corner in um in the routed layout "
              "and the metal change that uses it, if any"
              + ("; partition cells are in the partition's own coordinates" if design == "rls_engine" else "")),
