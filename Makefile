@@ -439,6 +439,21 @@ model-test:
 bound-study:
 	cd model && python3 bound_study.py
 
+# Power by kind, unit and register bank of each level's sign-off output, at TT on the workload
+# A second power run, with only the registers' clock pins toggling, splits their power.
+POWER_LEVELS ?= rls_engine howse_eq
+POWER_SIGNOFF_DIR ?= build/signoff/$(level)
+POWER_BUILD = build/power
+
+.PHONY: power-breakdown
+power-breakdown:
+	$(foreach level,$(POWER_LEVELS),mkdir -p $(POWER_BUILD)/$(level) && \
+	  POWER_SIGNOFF_DIR=$(abspath $(POWER_SIGNOFF_DIR)) POWER_OUT=$(abspath $(POWER_BUILD)/$(level))/clock_pins.tsv \
+	  openroad -no_splash -no_init -threads 4 -exit scripts/power_clock_pins.tcl >$(POWER_BUILD)/$(level)/clock_pins.log 2>&1 || \
+	  { tail -20 $(POWER_BUILD)/$(level)/clock_pins.log; exit 1; }; \
+	  python3 scripts/power_breakdown.py $(POWER_SIGNOFF_DIR) --clock-pins $(POWER_BUILD)/$(level)/clock_pins.tsv \
+	    --out $(POWER_BUILD)/$(level) || exit 1; )
+
 # Release: both levels from the RTL to GDS, sign-off of each, and the project's own checks
 # The partition is built in build/flow and the top, against a snapshot of the routed
 # partition, in RELEASE_BUILD, where sign-off's configuration looks for both.

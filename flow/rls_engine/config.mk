@@ -36,6 +36,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DF
 # Floorplan
 # core_size.tcl turns the utilization and margin into DIE_AREA and CORE_AREA.
 export CORE_UTILIZATION = 54
+# Core width of release 1.1, whose outline the top's floorplan is built around
+export CORE_WIDTH = 116.208
 export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/core_size.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl

@@ -60,6 +60,17 @@ for {set i 0} {$i < 5} {incr i} {
 }
 set core_width [expr {$step * ceil($core_width / $step - 1e-6)}]
 
+# Outline of the floorplan
+# The top's floorplan is built around the partition's outline, so a given
+# width wins over the derived one, as long as the cells still fit it.
+set derived_width $core_width
+if {[info exists ::env(CORE_WIDTH)]} {
+  if {$derived_width > $::env(CORE_WIDTH) + 1e-6} {
+    error "the cells need a core $derived_width um wide at $::env(CORE_UTILIZATION)%, more than the given $::env(CORE_WIDTH) um"
+  }
+  set core_width $::env(CORE_WIDTH)
+}
+
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
@@ -76,8 +87,9 @@ puts $report [format "total             %9.1f um2" $total]
 puts $report [format "SRAM column       %9.2f um = SRAM heights + %d x 2 x %.1f um halo" \
   $column_height [expr {[llength $macro_heights] - 1}] $halo_y]
 puts $report [format "core height       %9.2f um = %d rows of %.2f um" $core_height $rows $row_height]
-puts $report [format "core width        %9.3f um = total / %.2f / height, rounded up to %.3f um" \
-  $core_width $utilization $step]
+puts $report [format "derived width     %9.3f um = total / %.2f / height, rounded up to %.3f um" \
+  $derived_width $utilization $step]
+puts $report [format "core width        %9.3f um" $core_width]
 puts $report [format "utilization       %9.1f %%" [expr {100.0 * $total / $core_width / $core_height}]]
 puts $report [format "die               %9.3f x %.3f um (core margin %.2f um)" $die_width $die_height $margin]
 close $report
