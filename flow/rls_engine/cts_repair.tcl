@@ -34,51 +34,76 @@ proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Leaf nets of the ungated tree below a net: those that clock scan flops directly.
-# The clock gates have more than one input, so the search stops at them.
-proc ungated_leaves {root} {
-  set leaves {}
+# Nets of the free tree below a net, with the cells that drive them. Clock gates
+# have more than one input, so the walk stops at them.
+proc free_tree_drivers {root} {
+  set drivers {}
   set queue [list $root]
   while {[llength $queue]} {
     set queue [lassign $queue net]
-    set clocks_flops 0
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
-      if {[string match SDFH* [[$inst getMaster] getName]]} {
-        set clocks_flops 1
-      } elseif {[set output [tree_cell_output $inst]] ne "" && [$output getNet] ne "NULL"} {
+      if {[set output [tree_cell_output $inst]] ne "" && [$output getNet] ne "NULL"} {
+        lappend drivers $inst
         lappend queue [$output getNet]
       }
     }
-    if {$clocks_flops && [driver_of $net] ne ""} {
-      lappend leaves $net
-    }
   }
-  return $leaves
+  return $drivers
 }
 
 # SRAM clocks on the register tree
-# Each SRAM gets a copy of the nearest leaf buffer, fed from that buffer's input,
-# so that it is clocked with the registers and adds no load to their leaf.
+# Each SRAM gets a copy of a buffer of the free tree, fed from that buffer's
+# input, so that it adds no load to the registers' nets. The buffer is chosen
+# among those whose net passes within 60 um by its arrival at FF, the one
+# closest to 50 ps before the registers' mean. The SRAM's 50 ps of hold on
+# its inputs is then met by the registers' own delay, and its read data come
+# that much earlier, which the read paths can use. Copies of the nearest leaf
+# clocked two SRAMs 10 to 20 ps after their registers once the flops beside
+# them were behind gates, and their data pins took about 1,300 hold buffers
+# more.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend arrivals [get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise]
+  }
+}
+set sram_target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - 50.0}]
+set sram_reach [expr {60 * [$block getDbUnitsPerMicron]}]
+
 set index 0
 dict for {name net_name} $::sram_clock_nets {
   set sram [$block findInst $name]
   set pin [$sram findITerm clk]
   lassign [centre [$pin getBBox]] pin_x pin_y
   set best ""
-  set best_distance 0
-  foreach leaf [ungated_leaves [$block findNet $net_name]] {
-    set driver [[driver_of $leaf] getInst]
-    lassign [centre [$driver getBBox]] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
+  set best_score 0
+  foreach driver [free_tree_drivers [$block findNet $net_name]] {
+    set distance ""
+    foreach iterm [[[tree_cell_output $driver] getNet] getITerms] {
+      if {[$iterm getInst] eq $driver} continue
+      lassign [centre [$iterm getBBox]] x y
+      set reach [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance eq "" || $reach < $distance} {
+        set distance $reach
+      }
+    }
+    if {$distance eq ""} continue
+    set arrival [get_property [get_pins "[$driver getName]/[[[tree_cell_output $driver] getMTerm] getName]"] arrival_min_rise]
+    # Beyond reach, a driver counts by distance alone, so that one is always found.
+    set score [expr {$distance <= $sram_reach ? abs($arrival - $sram_target) : 1e6 + $distance}]
+    if {$best eq "" || $score < $best_score} {
       set best $driver
+      set best_score $score
       set best_distance $distance
+      set best_arrival $arrival
     }
   }
   if {$best eq ""} {
-    error "No leaf of $net_name's tree for $name"
+    error "No buffer of $net_name's tree for $name"
   }
   set feed ""
   foreach iterm [$best getITerms] {
@@ -102,8 +127,8 @@ dict for {name net_name} $::sram_clock_nets {
   $pin connect $net
   $buffer setLocation [expr {[[$sram getBBox] xMin] - 5 * [$block getDbUnitsPerMicron]}] $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "SRAM clock: %s from a copy of %s (%s), %.1f um away" $name [$best getName] \
-    [$master getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  puts [format "SRAM clock: %s from a copy of %s (%s), its net %.1f um away, %.1f ps at FF against %.1f" $name \
+    [$best getName] [$master getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] $best_arrival $sram_target]
   incr index
 }
 global_connect
