@@ -6,7 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 .PHONY: eco-src bench-howse_eq_eco mutants-howse_eq_eco synth-rls_engine gpl-rls_engine place-rls_engine route-rls_engine final-rls_engine views-rls_engine equiv-rls_engine early-rls_engine \
-  bench-rls_engine mutants-howse_eq mutants-rls_engine synth-howse_eq plan-howse_eq gpl-howse_eq place-howse_eq route-howse_eq final-howse_eq partition-snapshot flat-timing early-howse_eq bench-howse_eq \
+  bench-rls_engine mutants-howse_eq mutants-rls_engine synth-howse_eq plan-howse_eq gpl-howse_eq place-howse_eq grt-howse_eq spine-congestion route-howse_eq final-howse_eq partition-snapshot flat-timing early-howse_eq bench-howse_eq \
   floorplan-check spares-plan spares-rls_engine spares-howse_eq spares-used-test scan-sim-rls_engine scan-sim-howse_eq scan-ports-rls_engine \
   scan-ports-howse_eq xcheck-howse_eq mask-list-test model-test bound-study ci mutant-proof mutant-proofs spacing-files spacing-run spacing-sweep
 
@@ -144,6 +144,20 @@ $(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/1_2_yosys.v
 
 $(FLOW_BUILD)/howse_eq/placed.png: $(TOP_RESULTS)/3_place.def flow/howse_eq/picture.tcl
 	$(call picture,howse_eq,flow/howse_eq/picture.tcl,3_place.def,$@)
+
+# Through the clock tree and global routing, where trials of the top's placement are judged
+grt-howse_eq: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/3_place.def
+	$(call layout,howse_eq,5_1_grt.odb 5_1_grt.sdc)
+
+# Fullest gcell of the west spine and of the die on the global route, failing above SPINE_LIMIT percent
+SPINE_LIMIT ?= 90
+SPINE_DB ?= 5_1_grt.odb
+
+spine-congestion: export SPINE_LIMIT := $(SPINE_LIMIT)
+spine-congestion:
+	$(call layout_script,howse_eq,flow/howse_eq/spine_congestion.tcl,$(SPINE_DB),spine_congestion)
 
 # Clock tree, global and detailed route, filler, on 8 threads
 route-howse_eq final-howse_eq: FLOW_THREADS = 8
