@@ -19,6 +19,13 @@ export LAYOUT_ESTIMATES_TCL ?= $(CURDIR)/tools/estimates.tcl
 # Settings of the layout tool that the top's flow sources before its first repair
 export LAYOUT_SETTINGS_TCL ?= $(CURDIR)/tools/layout_settings.tcl
 
+# Perturbed builds: the global placer's seed and target density, unset for the
+# flow's own. laypnr's placer takes the seed as an option of its own.
+PLACE_SEED ?=
+PLACE_DENSITY ?=
+flow_perturbation = $(if $(PLACE_SEED),GLOBAL_PLACEMENT_ARGS="-random_seed $(PLACE_SEED)") \
+  $(if $(PLACE_DENSITY),PLACE_DENSITY=$(PLACE_DENSITY))
+
 # The stock flow with the layout tool in OpenROAD's place
 # $(1) design
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -26,7 +33,7 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(FLOW_BUILD)/$(1) \
   OPENROAD_EXE=$(LAYOUT_EXE) \
   FLOW_VARIANT=$(call flow_variant,$(1)) \
-  NUM_CORES=$(FLOW_THREADS)
+  NUM_CORES=$(FLOW_THREADS) $(flow_perturbation)
 
 flow_results = $(FLOW_BUILD)/$(1)/results/$(FLOW_PLATFORM)/$(1)/$(call flow_variant,$(1))
 flow_logs = $(FLOW_BUILD)/$(1)/logs/$(FLOW_PLATFORM)/$(1)/$(call flow_variant,$(1))
