@@ -145,3 +145,6 @@ source [file join [file dirname [info script]] spine_blockage.tcl]
 
 # The chains are stitched once the stage registers stand where they stay
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# The core reset synchronizer goes among the loads that the first placement gave it
+source [file join [file dirname [info script]] reset_place.tcl]
