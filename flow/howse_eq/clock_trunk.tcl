@@ -221,7 +221,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[concat $tap_nets $gated_nets $other_roots]}"
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[concat $gated_nets $tap_nets $other_roots]}"
 
 dict for {name site} $sites {
   set partitions [expr {[dict exists $site_partitions $name] ? [llength [dict get $site_partitions $name]] : 0}]

@@ -146,8 +146,44 @@ proc trim {inst cells tap sinks views derates means} {
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
-# Trunk, taps and what they serve
+# Clock gates on their taps' own nets
+# The tree builder takes a gate's clock pin as one more sink of its tap's tree,
+# so the registers behind a gate came a gate and a tree later than the tap's
+# other registers, about 120 ps at SS. Hung on the tap's net, the gate and its
+# tree take about as long as the tap's tree does. The walk up passes buffers
+# only, so no gate changes polarity.
 set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set net [$clock getNet]
+  set tap_net NULL
+  for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[string match clk_tap_* [$cell getName]]} {
+      set tap_net $net
+      break
+    }
+    if {![string match BUF* [[$cell getMaster] getName]]} {
+      break
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  if {$tap_net eq "NULL"} {
+    utl::error FLW 34 "no tap above the clock gate [$inst getName]"
+  }
+  $clock disconnect
+  $clock connect $tap_net
+  puts "clock gate: [$inst getName] on [$tap_net getName]"
+}
+
+# Trunk, taps and what they serve
 set dbu [$block getDbUnitsPerMicron]
 set nodes [dict create]
 set tap_sinks [dict create]

@@ -55,6 +55,18 @@ if {[llength $targets] == 0} {
   utl::error FLW 9 "no pair stage registers in the netlist"
 }
 
+# Each stage's clock gate goes to the middle of its broadcast registers. Left to
+# global placement, the gate of u_stage3 went to the trunk junction, and its
+# gated tree reached the stage 180 ps after the stage's other registers at SS.
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^(u_stage\d)\.} $name -> stage] || ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [dict get $plan::stage_regions $stage broadcast] - y_low - y_high
+  lappend targets [list [expr {($y_low + $y_high) / 2}] $stage $inst]
+}
+
 # Rows of each spine, and the sites that fixed cells such as taps take there
 set taken [dict create]
 foreach inst [$block getInsts] {

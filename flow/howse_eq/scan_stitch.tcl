@@ -105,8 +105,27 @@ foreach inst [$block getInsts] {
   dict lappend domains $clock [list $inst {*}[centre $inst]]
 }
 
+# Flops behind one clock gate follow each other in the chain. Taken by location
+# alone, the chain alternated between the output slots' gates and the free tree,
+# whose clocks stand up to 30 ps apart at FF, and shift hold took about 1,000
+# buffers on those links.
+proc clock_group {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+
 dict for {clock chain} $chains {
-  set order [serpentine [dict get $domains $clock] $column_width]
+  set groups [dict create]
+  foreach flop [dict get $domains $clock] {
+    dict lappend groups [clock_group [lindex $flop 0]] $flop
+  }
+  set order {}
+  foreach group [lsort [dict keys $groups]] {
+    lappend order {*}[serpentine [dict get $groups $group] $column_width]
+  }
   set insts [lmap flop $order {lindex $flop 0}]
   if {![llength $insts]} {
     error "No scan flops on $clock"
