@@ -56,8 +56,8 @@ proc free_tree_drivers {root} {
 # SRAM clocks on the register tree
 # Each SRAM gets a copy of a buffer of the free tree, fed from that buffer's
 # input, so that it adds no load to the registers' nets. The buffer is chosen
-# among those whose net passes within 60 um by its arrival at FF, the one
-# closest to 50 ps before the registers' mean. The SRAM's 50 ps of hold on
+# by its arrival at FF, the one closest to 50 ps before the registers' mean,
+# with each micron between its net and the SRAM counted as 0.2 ps. The SRAM's 50 ps of hold on
 # its inputs is then met by the registers' own delay, and its read data come
 # that much earlier, which the read paths can use. Copies of the nearest leaf
 # clocked two SRAMs 10 to 20 ps after their registers once the flops beside
@@ -72,7 +72,6 @@ foreach inst [$block getInsts] {
   }
 }
 set sram_target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - 50.0}]
-set sram_reach [expr {60 * [$block getDbUnitsPerMicron]}]
 
 set index 0
 dict for {name net_name} $::sram_clock_nets {
@@ -93,8 +92,8 @@ dict for {name net_name} $::sram_clock_nets {
     }
     if {$distance eq ""} continue
     set arrival [get_property [get_pins "[$driver getName]/[[[tree_cell_output $driver] getMTerm] getName]"] arrival_min_rise]
-    # Beyond reach, a driver counts by distance alone, so that one is always found.
-    set score [expr {$distance <= $sram_reach ? abs($arrival - $sram_target) : 1e6 + $distance}]
+    # A micron of the feed's way to the SRAM counts as 0.2 ps.
+    set score [expr {abs($arrival - $sram_target) + 0.2 * $distance / [$block getDbUnitsPerMicron]}]
     if {$best eq "" || $score < $best_score} {
       set best $driver
       set best_score $score
