@@ -11,7 +11,10 @@ set derates [dict create slow $late_derate fast $early_derate]
 # it or those inside its partitions, is as even as it can be at SS and FF at once.
 
 # A partition's registers are clocked on average midway between its clock-tree
-# arcs after its clk pin. The views give the arcs as tables over the pin's slew,
+# arcs after its clk pin, moved by the offset that the view's session measured.
+# Behind the partition's clock gates the mean lies 10 to 25 ps past the middle,
+# and balanced to the middle alone, flat timing put the partitions 26 ps after
+# the top's registers at SS. The views give the arcs as tables over the pin's slew,
 # without the derates of the constraints, which flat timing applies inside the
 # partition too.
 proc view_arcs {master pin corner} {
@@ -34,13 +37,18 @@ proc view_arcs {master pin corner} {
       regexp -start [string first "lu_table_template($template)" $text] {index_1\("([^"]+)"\)} $text -> slews
       lappend arcs [split $values ,]
     }
-    return [list [split $slews ,] {*}$arcs]
+    # The registers' mean against the arcs' middle, written beside the view
+    set offset_path [file rootname $lib].clock
+    if {![file exists $offset_path] || ![regexp {^mean_offset_ps (-?[0-9.]+)$} [string trim [exec cat $offset_path]] -> offset]} {
+      utl::error FLW 35 "no mean clock offset for the $corner view of $master in $offset_path"
+    }
+    return [list [split $slews ,] {*}$arcs $offset]
   }
   utl::error FLW 32 "no $corner view of $master"
 }
 
 proc view_insertion {arcs slew derate} {
-  lassign $arcs slews early late
+  lassign $arcs slews early late offset
   set index [expr {max(0, min([lsearch -real -bisect $slews $slew], [llength $slews] - 2))}]
   lassign [lrange $slews $index [expr {$index + 1}]] slew0 slew1
   set share [expr {($slew - $slew0) / ($slew1 - $slew0)}]
@@ -49,7 +57,7 @@ proc view_insertion {arcs slew derate} {
     lassign [lrange $table $index [expr {$index + 1}]] value0 value1
     set middle [expr {$middle + ($value0 + $share * ($value1 - $value0)) / 2.0}]
   }
-  return [expr {$derate * $middle}]
+  return [expr {$derate * $middle + $offset}]
 }
 
 # Clock pins of the registers and partitions below a net
@@ -357,7 +365,7 @@ estimate_parasitics -placement
 # Hold of the partition outputs against their budget
 # The views give an output's real earliest change at FF, about 53 ps after the
 # partition's mean for the returns, and the partition's sign-off guarantees the
-# hold term of the budget table (45 ps), which flat timing also holds the top
+# hold term of the budget table (60 ps), which flat timing also holds the top
 # to. The paths through each partition's outputs therefore get the gap as a
 # minimum delay, so that the hold repair behind global routing pads only what
 # the guarantee does not cover, and no other path into the same registers is

@@ -18,6 +18,11 @@ read_sdc $::env(VIEW_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
+# A placed partition has no clock tree, so its view has no insertion to correct
+set offset_file [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.clock w]
+puts $offset_file "mean_offset_ps 0.00"
+close $offset_file
+
 set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view
 puts "Timing view: $view"
