@@ -25,6 +25,9 @@ set core_clock [at_mean_arrival clk]
 # still time the shift paths. The func mode then cuts those ports.
 source [file join $constraints_dir rls_engine_budgets.tcl]
 foreach {group direction func shift hold patterns} $port_budgets {
+  if {[slow_session] && [dict exists $slow_hold_terms $group]} {
+    set hold [dict get $slow_hold_terms $group]
+  }
   set percent [expr {$budget_mode eq "shift" || $func eq "-" ? $shift : $func}]
   set outside [expr {$percent / 100.0 * $core_period}]
   set group_ports [get_ports $patterns]

@@ -10,6 +10,7 @@ if {![file exists $budgets]} {
 # port_budgets holds six words a group: group, direction, the share of the period
 # outside the partition in the func and the shift mode (percent, or a dash where
 # the mode does not time the group), the hold term in ps and the port patterns.
+# slow_hold_terms gives the terms at SS where they differ.
 set reader [interp create]
 $reader eval {proc unknown {args} {}}
 $reader eval [list source $budgets]
@@ -18,6 +19,7 @@ if {![$reader eval {info exists port_budgets}]} {
   exit 1
 }
 set rows [$reader eval {set port_budgets}]
+set slow_terms [$reader eval {expr {[info exists slow_hold_terms] ? $slow_hold_terms : {}}}]
 interp delete $reader
 
 # Signal ports of the abstract, clocks aside
@@ -50,7 +52,7 @@ if {![regexp -line {^create_clock -name clk -period ([0-9.]+)} [read $channel] -
 close $channel
 
 set output [open $csv w]
-puts $output "group,direction,ports,port_count,func_outside_percent,func_outside_ps,shift_outside_percent,hold_ps"
+puts $output "group,direction,ports,port_count,func_outside_percent,func_outside_ps,shift_outside_percent,hold_ps,hold_ss_ps"
 set placed {}
 set failed 0
 if {[llength $rows] % 6} {
@@ -79,8 +81,9 @@ foreach {group direction func shift hold patterns} $rows {
     }
   }
   set outside [expr {$func eq "-" ? "-" : [format %.1f [expr {$func / 100.0 * $period}]]}]
-  puts $output [format "%s,%s,%s,%d,%s,%s,%s,%s" $group $direction [join $patterns " "] [llength $matched] \
-    $func $outside $shift $hold]
+  set hold_ss [expr {[dict exists $slow_terms $group] ? [dict get $slow_terms $group] : $hold}]
+  puts $output [format "%s,%s,%s,%d,%s,%s,%s,%s,%s" $group $direction [join $patterns " "] [llength $matched] \
+    $func $outside $shift $hold $hold_ss]
 }
 close $output
 

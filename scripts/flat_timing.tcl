@@ -339,8 +339,15 @@ foreach group $group_names {
 }
 # Hold terms at SS
 # The hold terms bind at FF, but they are promises at every corner, so the slow
-# session checks them against the early arrivals as well.
+# session checks them against the early arrivals as well, with the terms that
+# the table gives for SS where they differ.
 if {$corner eq "slow"} {
+  foreach group $group_names {
+    set slow_term($group) $group_hold($group)
+    if {[info exists slow_hold_terms] && [dict exists $slow_hold_terms $group]} {
+      set slow_term($group) [dict get $slow_hold_terms $group]
+    }
+  }
   foreach group $group_names {
     set slow_hold_checked($group) 0
     set slow_hold_over($group) 0
@@ -367,14 +374,14 @@ if {$corner eq "slow"} {
         if {![llength $times]} {
           continue
         }
-        set margin [expr {[tcl::mathfunc::min {*}$times] - $early_mean - $group_hold($group)}]
+        set margin [expr {[tcl::mathfunc::min {*}$times] - $early_mean - $slow_term($group)}]
       } else {
         set times [lmap pin [get_pins -quiet $inner -filter "direction == output"] {get_property $pin required_min}]
         set times [lsearch -all -inline -not -regexp $times {^$|INF}]
         if {![llength $times]} {
           continue
         }
-        set margin [expr {$early_mean + $group_hold($group) - [tcl::mathfunc::max {*}$times]}]
+        set margin [expr {$early_mean + $slow_term($group) - [tcl::mathfunc::max {*}$times]}]
       }
       incr slow_hold_checked($group)
       if {$margin < 0} {
@@ -389,7 +396,7 @@ if {$corner eq "slow"} {
   foreach group $group_names {
     if {$group_percent($group) ne "-" && $slow_hold_checked($group)} {
       puts [format "flat %s %s %s hold term: %d ports checked against %s ps, %d over, worst %s" $mode $corner \
-        $group $slow_hold_checked($group) $group_hold($group) $slow_hold_over($group) [worst_text $slow_hold_worst($group)]]
+        $group $slow_hold_checked($group) $slow_term($group) $slow_hold_over($group) [worst_text $slow_hold_worst($group)]]
     }
   }
 }

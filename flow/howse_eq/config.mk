@@ -90,8 +90,14 @@ export FLOW_SDC = $(HOWSE_ROOT)/constraints/howse_eq_flow.sdc
 
 # Flat timing reads the top's own hold about 6 ps worse than the partition views
 # do, because the port budgets then count from every register's arrival, the
-# partitions' included. The margin covers that.
-export HOLD_SLACK_MARGIN = 10
+# partitions' included. Repair behind global routing pads only the ends below the
+# margin, and detailed routing then took up to 6 ps of it, so the margin is 15 ps
+# for 10 in flat timing.
+export HOLD_SLACK_MARGIN = 15
+
+# Setup margin for flat timing's +30 ps at SS: the top's error monitor sums came
+# out at +17.5 ps flat with no margin in repair.
+export SETUP_SLACK_MARGIN = 35
 
 # Final report and GDS
 # The platform gives M8 and M9 no resistance, which stops the drop analysis of

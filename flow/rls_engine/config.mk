@@ -82,5 +82,9 @@ export FLOW_SDC = $(ROOT)/constraints/rls_engine_flow.sdc
 # few picoseconds by which flat timing at the top reads hold worse than the block.
 export HOLD_SLACK_MARGIN = 10
 
+# Flat timing holds both levels to +30 ps of setup at SS. Without a margin the
+# partition's own worst path moved between +22 and +37 ps from build to build.
+export SETUP_SLACK_MARGIN = 35
+
 # Final report
 export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_timing.tcl
