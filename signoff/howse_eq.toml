@@ -14,6 +14,16 @@ synth = "$top/1_2_yosys.v"
 def = "$top/6_final.def"
 gds = "$top/6_final.gds"
 
+# Release 1.3: block power at TT on the workload 5% below release 1.2's 193.3 mW (R26),
+# and the top's own standard-cell area below R26's 3,522 um2
+[[goal]]
+figure = "power_mw"
+max = 183.6
+
+[[goal]]
+figure = "cell_area_um2"
+max = 3350
+
 # Faults planted in the STATUS.ERR_NEW logic of apb_regs
 [[fault]]
 name = "err_new_clear_beats_copy"

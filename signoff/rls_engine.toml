@@ -84,3 +84,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+
+# Release 1.3: the partition's standard-cell area not above release 1.2's (R26)
+[[goal]]
+figure = "cell_area_um2"
+max = 5188.3

@@ -363,7 +363,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Hold of the partition outputs against their budget
-# The views give an output's real earliest change at FF, about 53 ps after the
+# The views give an output's real earliest change at FF, about 105 ps after the
 # partition's mean for the returns, and the partition's sign-off guarantees the
 # hold term of the budget table (60 ps), which flat timing also holds the top
 # to. The paths through each partition's outputs therefore get the gap as a
