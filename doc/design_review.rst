@@ -403,3 +403,82 @@ the copy enable reads it.
        brackets escaped. The table keeps the plain form, which the spare
        check reads.
      - ECO stage of ``make signoff`` (R25), spare check with the table
+
+Review of release 1.3
+=====================
+
+The power breakdown of R27, the plan of clock gates and the change of the
+returns' hold budget were reviewed against the Howse-EQ specification
+before the new RTL was laid out. The first placement of the new partition
+had finished three minutes before the review reported, and none of its
+inputs changed because of the review. The review checked every gated bank's
+enable against all of the bank's old load conditions, the reset of the
+gated registers, every reader of a bank that now holds its value, the scan
+enables and the review's own sums of R26's power tables, and found them
+sound. It reported four faults and one weaker point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R30
+     - high
+     - The partition's sign-off checks an output's hold term with the
+       8 ps hold uncertainty added, so a 45 ps term asks for 53 ps after
+       the mean at FF. R26's returns changed 52 to 54 ps after it, so the
+       earliest miss by about 1 ps, and the plan's statement that the
+       guarantee costs the partition no repair was false.
+     - The term stays at 45 ps, and the partition's hold repair pads the
+       outputs that need it. The plan states the cost, which the run
+       records count, against the padding that the top no longer needs.
+     - partition sign-off, output hold at FF in both modes; the top's
+       ``budget hold`` lines
+   * - R31
+     - high
+     - A gate puts its registers a gate and a tree behind the free clock.
+       Where the enable mux went, a register takes its data straight from
+       a free-running register or a port (the output slots from the
+       gather register, the skid entries and the partition's bin registers
+       from their ports), and scan links from free to gated flops, so hold
+       padding grows, against the top's target of 2,950 hold buffers.
+     - The top hangs each gate on its tap's own net after the tree is
+       built, places the stage gates among their registers and stitches
+       the flops behind one gate in a row. The partition's tree builder
+       balances gated branches, and its SRAM clocks are chosen by arrival.
+     - run records R28 and R29 (hold buffers by level, tap spread), flat
+       timing
+   * - R32
+     - medium
+     - The specification said the pair stages' data registers load in
+       every cycle with no gate (section Bus register stages, and R19),
+       which the gated bin bus no longer does.
+     - The section now says which stage registers load in every cycle and
+       that the bin bus loads only with the pair's valids. The returns and
+       ``cfg_*`` stay as R19 requires.
+     - every run (the stage assertion), resets
+   * - R33
+     - medium
+     - The plan left the SRAM clocks free, saying only that they are not
+       register banks, although R27 finds them the largest item: 1.345 pJ
+       on each clock edge whatever ``ce_in`` does, 6.9 mW of each
+       partition at an enable rate of 0.052.
+     - The change request limits the RTL change to gates on register
+       banks and the ERR_NEW register, so the SRAM clocks stay free in
+       1.3. The item is listed as open, with R27's figures, for a later
+       change.
+     - ``signoff/pending`` (``sram_clock_gate``)
+   * - R34
+     - low
+     - R27's table of kinds mixed two bases: the SRAM row held the limits'
+       1.2 mW a macro beside the Liberty power, and the leakage row was
+       already inside the other kinds.
+     - R27 states the basis of each row: the SRAM row is the Liberty
+       power of the three macros plus the limits' 3.6 mW, and leakage of
+       the SRAMs sits in their row. The script's figures come from one
+       table each, as before.
+     - run record R27

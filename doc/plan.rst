@@ -636,11 +636,13 @@ legalizing may put cells there.
        ``rt_init_done`` of both partitions, registered once
 
 The valids, ``cfg_init``, ``rt_wb_done`` and ``rt_init_done`` are reset
-with the core reset. The data registers are not reset and load in every
-cycle, with no enable and no clock gate. The broadcast data are read only
-with their valids, the ``cfg_*`` word follows the top's one cycle later, and
-the return data are zero whenever both valids of the pair are low, which
-the gather's OR needs. The partitions clear their outputs at the second
+with the core reset. The data registers are not reset. The ``cfg_*`` word
+and the return data load in every cycle, with no enable and no clock gate,
+so the ``cfg_*`` word follows the top's one cycle later and the return data
+are zero whenever both valids of the pair are low, which the gather's OR
+needs. The bin bus (``bc_addr``, ``bc_x``, ``bc_ref``, ``bc_train``) loads
+only with one of the pair's own valids, behind a clock gate, and otherwise
+holds its last bin. The partitions read it only with their valids. The partitions clear their outputs at the second
 ``clk`` edge of a core reset and the stage's return data are zero from the
 third, well inside the minimum reset length. Since the broadcast and the
 configuration pass the same stage, a configuration word still reaches a
@@ -1518,3 +1520,133 @@ Checks
   fails unless only metal and via layers differ.
 * Flat timing, the overflow check of the incremental route, the scan shift
   simulation, the reset check and the scan port check, as in 1.1.
+
+Release 1.3: power and area re-spin
+===================================
+
+Release 1.3 is a full-layer build of release 1.2's function, with the same
+outline, pins, port names and budget groups at both levels. It lowers power
+by clock gates on the register banks that load rarely, lowers the top's
+area by padding fewer hold paths, and carries spare cells at both levels
+with an empty table of used spares, so that a later change can again be
+made in metal. The ERR_NEW register of 1.2 is now an ordinary register of
+``apb_regs`` on the ``apb_pclk`` scan chain.
+
+Clock gates
+-----------
+
+Run R27 breaks down release 1.2's power at TT on the workload. Registers'
+clocks (network and clock pins) are 6.55 mW of the partition's 12.1 mW
+that is not SRAM, and 7.11 mW of the top's own 9.7 mW. The banks below load
+in a few percent of cycles or less and get a gate each, behind the
+``clock_gate`` wrapper with SE on ``scan_en``. Each gate opens on exactly
+the bank's load conditions, so no register loads at another time than in
+1.2. Where a bank had one load condition, its feedback mux goes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 34 20
+
+   * - Bank
+     - Flops
+     - Gate enable
+     - Load rate in 1.2 (R27)
+   * - partition bin registers ``in_*``
+     - 199
+     - ``bc_valid``
+     - 0.023
+   * - P words of each context
+     - 2 x 256
+     - the context's SRAM read, renormalization or P result
+     - 0.046
+   * - W words of each context
+     - 2 x 512
+     - the context's SRAM read or W result
+     - 0.023
+   * - e of each context
+     - 2 x 128
+     - ``error_load`` for the context
+     - 0.012
+   * - lanes, alpha term
+     - 128, 42
+     - a lane result, ``prepare``
+     - 0.045 to 0.114, 0.023
+   * - block exponents, one gate a word
+     - 64 x 6
+     - the walk's or the renormalization's write of the word
+     - 0.0005
+   * - top: bin bus of each pair stage
+     - 4 x 199
+     - one of the pair's ``bc_valid``
+     - 1 (0.046 with a valid)
+   * - top: ingress broadcast register
+     - 202
+     - an admission
+     - 1 (0.19 with an admission)
+   * - top: the two skid entries
+     - 2 x 202
+     - a push into the entry
+     - 0.093
+   * - top: the eight output slots
+     - 8 x 128
+     - a return into the slot
+     - 0.023
+
+Banks that load in most cycles stay on the free clock: the MAC pipelines,
+the sequencer, the partition's output registers, the stages' ``cfg_*`` and
+return registers and the gather register. The output and return registers
+also set when the returns change, on which the hold budget below relies.
+The SRAM clocks stay free as well, although R27 finds them the largest
+item (6.9 mW a partition for an SRAM enable rate of 0.052), because this
+release changes register banks alone.
+
+The gates change the clock trees. In the partition the tree builder
+balances the branches behind gates. The flops beside the SRAMs are now
+behind gates, so each SRAM's clock buffer is chosen by its arrival on the
+free tree, about 50 ps before the registers' mean at FF, which meets the
+SRAM's 50 ps input hold without padding. In the top the trees below the
+taps are built with each gated net named, each gate is then hung on its
+tap's own net, and the tap balance starts each gate's tap early enough for
+the gate. The stage gates stand among their broadcast registers. Scan
+chains take the flops behind one gate in a row.
+
+Hold budget of the returns
+--------------------------
+
+The returns and the scan outputs of the partition guarantee that they
+change no earlier than 60 ps after the partition's mean clock arrival at FF
+and 100 ps at SS (30 ps at every corner in 1.2). At SS every delay is about
+twice that at FF, and one term for both corners had made the top pad for SS
+alone. The partition's own sign-off checks each guarantee at its corner as
+an output hold requirement, and its hold repair pads the outputs that need
+it. The top gives each output a minimum delay of what its guarantee leaves
+open, plus a cushion of 6 ps for flat timing, and its hold repair pads only
+the ends that miss the margin of 15 ps. The budget table (Howse-EQ
+integration, section Views and corners) holds the new terms.
+
+The top balances its taps with each partition's mean register arrival. The
+view of each corner carries the middle of the partition's clock tree, and
+behind the gates the mean lies 36 ps past it at SS, so the view's session
+writes the offset beside the view. The gates of each site of the top hang
+on a tap of their own.
+
+Reset synchronizer
+------------------
+
+The core reset synchronizer is found by its connections, not by name, and
+placed before global placement halfway between the ``rst_n`` pin on the
+south edge and the median of its loads. The flow stops unless exactly one
+such synchronizer exists.
+
+Targets
+-------
+
+The targets of 1.2 all hold. Release 1.3 adds, as goals of the project's
+own sign-off configuration: block power at most 183.6 mW at TT on the
+workload, the top's standard-cell area at most 3,350 um2 and the
+partition's at most 5,188 um2. The top has at most 2,950 hold buffers,
+every return and scan port group keeps at least 10 ps of hold margin at FF
+in all eight placed contexts and flat hold at FF is at least +10 ps. The
+fullest gcell of the west spine stays at most 90% of what detailed routing
+can fill, and flat setup at SS is at least +30 ps.
+
