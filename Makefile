@@ -481,7 +481,7 @@ ENGINE_FINAL_SCAN = $(ENGINE_RESULTS)/6_final_scan.v
 HANDOFF = build/handoff
 SIGNOFF_TARGETS = release-partition release-top spares-used-test mask-list-test route-overflow release-spares \
   signoff-rls_engine signoff-howse_eq release-flat-timing release-scan-sim-rls_engine release-scan-sim-howse_eq \
-  release-scan-ports-rls_engine release-scan-ports-howse_eq xcheck-howse_eq handoff
+  release-scan-ports-rls_engine release-scan-ports-howse_eq xcheck-howse_eq power-breakdown handoff
 
 .PHONY: release-partition release-top route-overflow release-flat-timing release-scan-sim-rls_engine release-scan-sim-howse_eq \
   release-scan-ports-rls_engine release-scan-ports-howse_eq release-spares signoff-rls_engine signoff-howse_eq bump-sources \
