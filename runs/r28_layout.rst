@@ -194,14 +194,50 @@ returns' worst hold margin at FF):
      - 10.4, 5.5
      - +7.3
 
-Two more trials on the returns' last margin were not kept. A cushion of
-11 ps in place of 6 left the worst return at +7.4 ps, because the path
-that binds is not held by the group's minimum delay. A minimum delay for
-each output, from its own earliest change, lifted the returns to +31.5 ps
-but took 3,734 hold buffers, and with a tap of its own for each site's
-gates flat setup fell to +22.8 ps and the spread at SS rose to 15.5 ps.
-The returns of partitions 6 and 7 therefore keep +7.3 ps at FF against
-the target of 10 ps, and the item stays open.
+Four more trials on the returns' last margin were not kept, each a full
+top build on R29's partition in a scratch folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 10 10 12
+
+   * - Trial
+     - Hold buffers
+     - Flat hold
+     - Returns
+     - Flat setup
+   * - cushion of 11 ps in place of 6
+     - 2,176
+     - +3.0
+     - +7.4
+     - +46.8
+   * - a minimum delay for each output, from its own change, cushion 0,
+       hold margin 10 ps
+     - 2,295
+     - +5.4
+     - +15.7
+     - +46.8
+   * - the same, hold margin 15 ps, the top's clk data ports held 10 ps
+       harder in the flow
+     - 2,771
+     - +5.9
+     - +25.1
+     - +46.8
+   * - the same, hold margin 16 ps, ports held 16 ps harder
+     - 3,153
+     - +10.6
+     - +28.4
+     - +46.8
+
+A larger cushion does not move the path that binds, because the group's
+minimum delay comes from its earliest output and later outputs take the
+rest of the budget as credit. A minimum delay for each output closes the
+returns, but the top's own ports then come out under 10 ps in flat timing,
+whose reference for them is a partition register with more derate, and
+holding everything hard enough for both takes 3,153 hold buffers, over the
+target of 2,950. R29 keeps the group's minimum delay: the returns of
+partitions 6 and 7 keep +7.3 ps at FF against the target of 10 ps, and the
+item stays open.
 
 The west spine
 --------------

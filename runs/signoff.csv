@@ -1,19 +1,19 @@
 name,figure,value
 howse_eq,bench_bin_interval_cycles,5
 howse_eq,bench_bin_latency_cycles,22
-howse_eq,cell_area_um2,3522.31
+howse_eq,cell_area_um2,2978.75
 howse_eq,core_area_um2,269446
 howse_eq,die_area_um2,269446
-howse_eq,excepted_endpoints,1958
+howse_eq,excepted_endpoints,1964
 howse_eq,exceptions,14
-howse_eq,hold_slack_ns,0.010025
+howse_eq,hold_slack_ns,0.010981
 howse_eq,max_delays_ns,11.176
 howse_eq,period_ns,1.176
-howse_eq,power_mw,193.254
-howse_eq,setup_slack_ns,0.040999
-howse_eq,synth_cells,13661
-howse_eq,timed_endpoints,22820
-howse_eq,wire_length_um,511337
+howse_eq,power_mw,165.507
+howse_eq,setup_slack_ns,0.068743
+howse_eq,synth_cells,11039
+howse_eq,timed_endpoints,22854
+howse_eq,wire_length_um,500766
 howse_eq_eco,bench_bin_interval_cycles,5
 howse_eq_eco,bench_bin_latency_cycles,22
 howse_eq_eco,cell_area_um2,3522.31
@@ -31,15 +31,15 @@ howse_eq_eco,timed_endpoints,22822
 howse_eq_eco,wire_length_um,511693
 rls_engine,bench_bin_interval_cycles,5
 rls_engine,bench_bin_latency_cycles,22
-rls_engine,cell_area_um2,5188.26
+rls_engine,cell_area_um2,5143.98
 rls_engine,core_area_um2,17445.1
 rls_engine,die_area_um2,18025.1
 rls_engine,excepted_endpoints,4
 rls_engine,exceptions,4
-rls_engine,hold_slack_ns,0.010155
+rls_engine,hold_slack_ns,0.010214
 rls_engine,period_ns,1.176
-rls_engine,power_mw,22.9396
-rls_engine,setup_slack_ns,0.044192
-rls_engine,synth_cells,31114
-rls_engine,timed_endpoints,19636
-rls_engine,wire_length_um,380016
+rls_engine,power_mw,19.993
+rls_engine,setup_slack_ns,0.05581
+rls_engine,synth_cells,29964
+rls_engine,timed_endpoints,19780
+rls_engine,wire_length_um,377539
