@@ -553,7 +553,7 @@ FLAT_REPORTS = setup hold partition_setup partition_hold violators budgets
 FLAT_LOGS = $(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,$(RELEASE_LOGS)/flat_howse_eq_$(mode)_$(corner).log))
 HANDOFF_INPUTS = $(addprefix $(TOP_RELEASE)/6_final.,gds def odb v spef) \
   $(addprefix $(PARTITION_RELEASE)/,$(addprefix 6_final.,gds def v spef) rls_engine.lef \
-  $(foreach corner,$(ENGINE_CORNERS),rls_engine_$(corner).lib))
+  $(foreach corner,$(ENGINE_CORNERS),rls_engine_$(corner).lib rls_engine_$(corner).clock))
 HANDOFF_SDC = $(foreach mode,$(SDC_MODES),$(foreach corner,$(TOP_CORNERS),$(HANDOFF)/howse_eq/howse_eq_$(mode)_$(corner).sdc) \
   $(foreach corner,$(ENGINE_CORNERS),$(HANDOFF)/rls_engine/rls_engine_$(mode)_$(corner).sdc))
 SPEF_CORNERS = extracted with the kit's only RC rule set, so the one file serves every corner, as in sign-off
@@ -586,8 +586,8 @@ handoff:
 	for corner in $(TOP_CORNERS); do \
 	  $(RELEASE_MAKE) handoff-views-$$corner || exit 1; \
 	done
-	cp $(PARTITION_RELEASE)/rls_engine.lef $(foreach corner,$(ENGINE_CORNERS),$(PARTITION_RELEASE)/rls_engine_$(corner).lib) \
-	  $(HANDOFF)/rls_engine/
+	cp $(PARTITION_RELEASE)/rls_engine.lef $(foreach corner,$(ENGINE_CORNERS),$(PARTITION_RELEASE)/rls_engine_$(corner).lib \
+	  $(PARTITION_RELEASE)/rls_engine_$(corner).clock) $(HANDOFF)/rls_engine/
 
 	# Constraints of each level, mode and corner, and the partition's port budgets
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) FLOW_THREADS=1 $(HANDOFF_SDC)

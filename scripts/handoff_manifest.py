@@ -60,6 +60,10 @@ def describe(path, spef_note):
         match = re.fullmatch(rf"{design}_(\w+)\.lib", name)
         if match and match.group(1) in CORNERS:
             return f"{level} {design}: timing view at the {CORNERS[match.group(1)]}, from the routed layout"
+        match = re.fullmatch(rf"{design}_(\w+)\.clock", name)
+        if match and match.group(1) in CORNERS:
+            return (f"{level} {design}: mean clock arrival of the registers against the middle of the timing view's "
+                    f"clock arcs at the {CORNERS[match.group(1)]}, in ps, for a parent's clock tree to balance to")
         match = re.fullmatch(rf"{design}_(func|shift)_(\w+)\.sdc", name)
         if match and match.group(2) in CORNERS:
             return (f"{level} {design}: constraints of {match.group(1)} mode at the {CORNERS[match.group(2)]}, "
