@@ -295,6 +295,56 @@ slacks of both levels with flat timing beside them.
      - 0 partition, 0 top, 0 after the change
      - 0
      - the changed top identical to R25's second change
+   * - R27
+     - 9428bd4
+     - both
+     - power breakdown of release 1.2 on R26's sign-off outputs, no layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 22.94 mW a partition, 9.74 mW the top's own cells at TT
+   * - R28
+     - b746de7
+     - both
+     - release 1.3 laid out to GDS in trial builds, flat timing of each
+     - flat +46.8 on the last build
+     - 0
+     - flat +10.6 on the last build
+     - 0 partition, 0 top
+     - 0
+     - cell area 5,144 and 2,979 um²
+   * - R29
+     - c0c79a6
+     - both
+     - release 1.3's record run of R28's last layouts
+     - +55.8 partition, +68.7 top (flat +46.8)
+     - 0
+     - +10.2 partition, +11.0 top (flat +10.6)
+     - 0 partition, 0 top
+     - 0
+     - 29,964 and 11,039 cells in sign-off's count; 165.5 mW block power
+   * - R30
+     - 6e4d878
+     - both
+     - first release build of 1.3, ``make signoff``; the hand-off failed
+     - +55.8 partition, +68.7 top (flat +46.8)
+     - 0
+     - +10.2 partition, +11.0 top (flat +10.6)
+     - 0 partition, 0 top
+     - 0
+     - 15 of 16 steps passed
+   * - R31
+     - de2d5e3
+     - both
+     - release 1.3, ``make signoff`` in one go from a clean checkout
+     - +55.8 partition, +68.7 top (flat +46.8)
+     - 0
+     - +10.2 partition, +11.0 top (flat +10.6)
+     - 0 partition, 0 top
+     - 0
+     - DEF files, netlists and GDS identical to R30
 
 R2 slacks are synthesis estimates with ideal clocks and fan-out wires,
 before any repair. R4 ran on an earlier partition abstract and a stand-in
@@ -330,6 +380,11 @@ Records
 - `R24, release 1.1 <r24_release.rst>`_
 - `R25, release 1.2's metal change and its record <r25_eco.rst>`_
 - `R26, release 1.2 <r26_release.rst>`_
+- `R27, power breakdown of release 1.2 <r27_power.rst>`_
+- `R28, release 1.3 laid out, clock gates and the hold budget <r28_layout.rst>`_
+- `R29, release 1.3's record run <r29_record.rst>`_
+- `R30, first release build of 1.3, hand-off failed <r30_release.rst>`_
+- `R31, release 1.3 <r31_release.rst>`_
 
 RTL freeze
 ----------
@@ -338,7 +393,10 @@ The RTL was frozen at commit c1aac45. Since then the pair stages
 (401c69a) and their return-data assertion (1a93d74) were added, called for
 by R11's flat timing and by the Howse-EQ design review (section Review of
 the bus stages), and release 1.2's patch (2892ed6) for the change request
-that adds ``STATUS.ERR_NEW``. The partition's RTL
-has not changed since its R8 layout. A later change to ``rtl/`` needs a
+that adds ``STATUS.ERR_NEW``. Release 1.3 changed the RTL of both levels
+twice, each for the reason its commit gives: clock gates on the register
+banks that R27's breakdown shows loading rarely (304c200), and the ERR_NEW
+change folded into ``rtl/`` with its register on the ``apb_pclk`` scan
+chain (d6788bc). A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and its commit message
 names it.
