@@ -9,27 +9,37 @@ L-shaped hard macro of 529.416 x 508.950 um in ASAP7 with a core clock of
 850 MHz. Eight hardened partitions (``rls_engine``, ``u_engine0`` to
 ``u_engine7``) do the arithmetic, and the top's own logic between them holds
 the bin input and output, the APB registers and the error-power monitors.
-The top has 25,836 standard cells of its own (run R23) and each partition
-36,618 (R20), none of them SLVT.
+The top has 19,350 standard cells of its own and each partition 36,468,
+none of them SLVT (flat timing of run R30).
 
-The partition's figures come from R20, the record run of release 1.1 at
-commit 13f9131. R23 built the top again at commit 2d52908 around the
-partition of R20, with the placement that clears its global routing
-overflow, and the figures of the top and of flat timing come from R23. A
-figure from any other run names it. The partition passes sign-off in R20
-and the top in R23. Release 1.2 changes the top in its metal and via
-layers alone (section Release 1.2). Its release build R26 signed off the
-changed top, and every figure of this document stands for 1.2 too unless
-that section gives another. Figures that depend on the SRAM model are
-estimates, and the section Estimates below lists them.
+Release 1.3 (commit de2d5e3) is a full-layer build of both levels with
+the function of release 1.2. Its sign-off figures come from R29, the record
+run of release 1.3, which signed off both levels on the layouts of R28's
+last builds. The release builds R30 and R31 built the same layouts from
+the commit's files, byte for byte, and the figures of flat timing and of
+the timing views come from R30, which R31 repeated. A figure from any
+other run names it. Both levels pass sign-off in R29, R30 and R31.
+Release 1.2 changed the top of release 1.1 in its
+metal and via layers alone, and the section Release 1.2 keeps that change
+as it was. Figures that depend on the SRAM model are estimates, and the
+section Estimates below lists them.
 The ports, handshakes, registers and resets are specified in Howse-EQ
 interface, and here we give what the chip needs to place, time, power and
 test the block.
 
-.. image:: ../runs/howse_eq_r23_routed.png
+Release 1.3 adds clock gates on the register banks that load rarely, at
+both levels. The gates sit inside the top and the partitions, their test
+enables are driven from ``scan_en``, and the chip sees no change at the
+block's pins. What changed for integration is the partition's port budget.
+Its returns (``rt``) and scan outputs now guarantee a minimum time from
+the partition's clock to their change, which its own sign-off checks, so
+the top pads these paths only beyond that guarantee (section Views and
+corners).
+
+.. image:: ../runs/howse_eq_r29_routed.png
    :width: 400
 
-The picture shows the routed top of R23.
+The picture shows the routed top of R29.
 
 Place in the chip
 =================
@@ -41,8 +51,8 @@ capture-memory interface. The die is drawn as the L itself, so the block
 puts no rows, supply grid or wires into the notch. The bin input pins lie on
 the notch's inner vertical edge, facing the FFT, and the equalized outputs
 leave on the west edge. Clocks, resets, APB and scan are on the south edge.
-The outline and every pin are fixed by the floorplan, and R23 places them
-exactly where release 1.0 had them.
+The outline and every pin are fixed by the floorplan, and release 1.3
+keeps them exactly where release 1.0 had them.
 
 The block routes signals on layers up to M7 and keeps M8 and M9 for its
 supply mesh. Over the partitions the top uses only M6 and M7.
@@ -128,7 +138,7 @@ between them inside, with four-phase handshakes.
 With the block empty and ``eq_out_ready`` high, the output of a bin taken at
 edge n is presented from edge n+22 on. Bins offered in order, one every 5
 cycles, are taken as offered. Both figures come from the workload run of
-R23's sign-off, and the latency limit is 24 cycles.
+R29's sign-off, and the latency limit is 24 cycles.
 
 Clocks
 ======
@@ -138,13 +148,21 @@ Clocks
 trunk of placed buffers up the west spine and along the trunk channel, on
 M6 and M7, with a tap for each partition pair's clock pins and one for the
 top's registers at each site. The partitions' taps are reached early by the
-partition's insertion delay, so the top's registers and the partitions'
-registers see an edge at about the same time. The taps are balanced at SS
-and FF together, on a global route of the whole top with the trunk already
-on the clock tree's non-default rule, so the balance prices the wires that
-the router builds. The aim is that the mean arrivals of the nine ``clk``
-register groups lie within 15 ps of each other at both corners. Flat timing
-of R23 puts them within 8.4 ps at SS and 3.8 ps at FF.
+mean clock arrival of the partition's registers, so the top's registers and
+the partitions' registers see an edge at about the same time. Behind the
+partition's clock gates that mean no longer lies in the middle of the
+clock tree paths of its timing view, so the session that writes each view
+also writes the offset of the mean from that middle, and the balance adds
+it. In R30's views the offset is +36.5 ps at SS and -1.8 ps at FF. The
+taps are balanced at SS and FF together, on a global route of the whole
+top with the trunk already on the clock tree's non-default rule, so the
+balance prices the wires that the router builds. Each clock gate of the
+top hangs on the net of its tap, and the gate of each pair stage is placed
+among the stage's registers, so the registers behind a gate see the edge
+with the other registers of their tap. The aim is that the mean arrivals
+of the nine ``clk`` register groups lie within 15 ps of each other at both
+corners. Flat timing of R30 puts them within 10.4 ps at SS and 5.5 ps at
+FF.
 
 .. list-table::
    :header-rows: 1
@@ -154,37 +172,40 @@ of R23 puts them within 8.4 ps at SS and 3.8 ps at FF.
      - Mean arrival at SS (ps)
      - Mean arrival at FF (ps)
    * - ``u_engine0``, ``u_engine1``
-     - 736.8, 737.1
-     - 359.5, 359.8
+     - 783.5, 783.9
+     - 380.0, 380.3
    * - ``u_engine2``, ``u_engine3``
-     - 735.8, 736.2
-     - 360.2, 360.5
+     - 783.0, 783.4
+     - 380.7, 381.0
    * - ``u_engine4``, ``u_engine5``
-     - 731.2, 731.3
-     - 361.6, 361.7
+     - 782.9, 783.1
+     - 384.2, 384.4
    * - ``u_engine6``, ``u_engine7``
-     - 728.8, 728.7
-     - 359.1, 359.0
+     - 779.7, 779.6
+     - 379.0, 378.9
    * - The top's ``clk`` registers
-     - 733.3
-     - 357.9
+     - 789.9
+     - 382.8
    * - Spread of the nine means
-     - 8.4
-     - 3.8
+     - 10.4
+     - 5.5
 
-The SRAM clock pins hang on the partition's register tree. ``apb_pclk`` has
-a small tree of its own in the south strip.
+The SRAM clocks are not gated. Each SRAM's clock buffer is chosen on the
+partition's free-running tree by its arrival, about 50 ps before the
+registers' mean at FF, which meets the SRAM's 50 ps input hold without
+padding. ``apb_pclk`` has a small tree of its own in the south strip.
 
 The insertion delay of ``clk`` is given below for the rising edge, with the
 on-chip variation derates applied (early for the minimum, late for the
 maximum). The block column comes from flat timing of both levels together
-over all register and SRAM clock pins (R23). The partition column is the
-clock tree path of the partition's timing views of R20 at a 20 ps
-transition on its clock pin. At TT only the top's typical view gives the
+over all register and SRAM clock pins (R30). Its earliest pins are SRAM
+clocks, which the partition clocks ahead of its registers, and its latest
+are registers of the top's ingress. The partition column is the clock tree
+path of the partition's timing views of R30 at a 20 ps transition on its
+clock pin. Behind the clock gates these paths spread over 115.3 ps at SS,
+against 32.1 ps in R20. At TT only the top's typical view gives the
 block's insertion delay, as its clock tree paths at a 20 ps transition on
-``clk``. That was 405.8 to 451.0 ps in R16, on the layout of release 1.0.
-Neither R20 nor R23 wrote views of the top, so the figure for release 1.1
-comes with the hand-off.
+``clk``. In the typical view of R30 they are 460.5 to 588.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -195,17 +216,17 @@ comes with the hand-off.
      - Spread (ps)
      - Partition ``clk`` pin to its registers (ps)
    * - SS, 0.63 V, 100 C
-     - 621.9 to 748.2
-     - 126.3
-     - 251.7 to 283.8
+     - 611.1 to 860.0
+     - 249.0
+     - 232.9 to 348.2
    * - TT, 0.70 V, 25 C
      -
      -
-     - 182.1 to 204.7
+     - 165.4 to 244.8
    * - FF, 0.77 V, 0 C
-     - 351.8 to 425.9
-     - 74.1
-     - 141.7 to 161.4
+     - 343.0 to 487.5
+     - 144.5
+     - 127.0 to 187.2
 
 The top's Liberty views carry the insertion delay of ``clk`` and
 ``apb_pclk`` as minimum and maximum clock tree paths, so a clock tree
@@ -274,13 +295,16 @@ asynchronous reset, which no scan flop of the kit has.
      - 151.6 and 152.0
    * - 17
      - the top's ``apb_pclk`` flops
-     - 257
+     - 258
      - ``apb_pclk``
      - 280.5 and 280.9
 
-The flow stitched the partition's chains in R20 and the top's (16 and 17)
-in R23, and they are counted there. At a 10 ns shift clock the longest
-chain (16) takes about 43.9 us to load.
+The flow stitched the chains of both levels in the layouts that R29 signed
+off, and the scan shift simulation of R30 counts them on the routed
+netlists. The top's chains take the flops behind one clock gate in a row.
+Chain 17 now holds the ``STATUS.ERR_NEW`` register too, one flop more than
+in release 1.2. At a 10 ns shift clock the longest chain (16) takes about
+43.9 us to load.
 
 There are two modes. In operation ``scan_en`` and ``scan_mode`` are both
 held low. In shift mode both are held high and both clocks run at 10 ns
@@ -293,7 +317,8 @@ control constant for a whole mode, so neither is timed as a signal.
 
 The ``scan_en`` tree is timed by a capture run of flat timing instead. It
 runs at the shift clock with ``scan_mode`` at 1 and ``scan_en`` free. In
-R23 every SE pin is reached from ``scan_en``, with the margins below.
+R30 every SE pin of a scan flop and every test enable of a clock gate is
+reached from ``scan_en``, with the margins below.
 
 .. list-table::
    :header-rows: 1
@@ -304,13 +329,13 @@ R23 every SE pin is reached from ``scan_en``, with the margins below.
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - SE of the scan flops
-     - 39,967
-     - +4,506.8
-     - +44.0
+     - 39,968
+     - +4,509.2
+     - +21.4
    * - Test enable (SE) of the clock gates
-     - 24
-     - +4,527.7
-     - +222.2
+     - 623
+     - +4,492.5
+     - +141.2
 
 These figures hold for a ``scan_en`` that changes at the block's pin no
 earlier than the clock edge and no later than 4,500 ps after it, counted
@@ -350,7 +375,7 @@ apart.
      - 50, 100, ... 500
      - 80
 
-The notch holds no bumps. R23 lists the bumps from its routed DEF with the
+The notch holds no bumps. R30 lists the bumps from its routed DEF with the
 counts above, and the drop figures below hold for bumps at these points.
 
 The static IR-drop limit is 3% per rail, shared between the levels because
@@ -368,14 +393,15 @@ the chip's grid above them comes on top.
      - Static drop
    * - Top, bumps to partition pins
      - 2%
-     - 1.75% (12.2 mV) on the worse rail, R23
+     - 1.51% (10.6 mV) on the worse rail, R29 and R30
    * - Partition, pins to cells
      - 1%
-     - 0.25% (1.8 mV), R20
+     - 0.30% (2.1 mV), R29 and R30
 
-The block draws 193.3 mW at the typical corner in the workload run of R23,
-with each partition counted at the 22.9 mW of its own run in R20 (estimate,
-see Estimates).
+The block draws 165.5 mW at the typical corner in the workload run of R29
+(estimate, see Estimates). Each partition counts with the 20.0 mW of its
+own run, and the top's own cells draw 5.56 mW (R29). The clock gates of
+release 1.3 take the block down from the 193.3 mW of release 1.2 (R26).
 
 Views and corners
 =================
@@ -403,15 +429,15 @@ rules serves every corner, so each level has one SPEF.
      - hold
 
 All corners have 5% on-chip variation on cells and wires, 35 ps of setup
-uncertainty and 8 ps of hold uncertainty. At these settings sign-off of R20
-finds the partition meeting setup at SS by 44.2 ps and hold at FF by
-10.2 ps, and sign-off of R23 finds the top meeting them by 41.0 ps and
-10.0 ps. Flat timing of both levels together meets setup at SS by 19.6 ps
-and hold at FF by 10.1 ps in the functional mode (R23), and every partition
-port keeps its budget in all eight places in both modes and in the capture
-run. The table gives the worst margin of each port group over the eight
-places in R23, setup at SS and hold at FF, in the functional mode and for
-the scan groups in the mode that times them.
+uncertainty and 8 ps of hold uncertainty. At these settings sign-off of R29
+finds the partition meeting setup at SS by 55.8 ps and hold at FF by
+10.2 ps, and the top meeting them by 68.7 ps and 11.0 ps. Flat timing of
+both levels together meets setup at SS by 46.8 ps and hold at FF by
+10.6 ps in the functional mode (R30), and every partition port keeps
+its budget in all eight places in both modes and in the capture run. The
+table gives the worst margin of each port group over the eight places in
+R30, setup at SS and hold at FF, in the functional mode and for the scan
+groups in the mode that times them.
 
 .. list-table::
    :header-rows: 1
@@ -423,40 +449,51 @@ the scan groups in the mode that times them.
      - Hold at FF (ps)
    * - ``bc``
      - ``func``
-     - +485.2 (``u_engine4``)
-     - +43.0 (``u_engine3``)
+     - +503.4 (``u_engine4``)
+     - +19.9 (``u_engine2``)
    * - ``cfg``
      - ``func``
-     - +538.1 (``u_engine2``)
-     - +48.7 (``u_engine6``)
+     - +543.2 (``u_engine0``)
+     - +38.5 (``u_engine5``)
    * - ``rst``
      - ``func``
-     - +94.6 (``u_engine6``)
-     - +119.3 (``u_engine2``)
+     - +261.0 (``u_engine4``)
+     - +122.4 (``u_engine2``)
    * - ``rt``
      - ``func``
-     - +312.9 (``u_engine4``)
-     - +42.3 (``u_engine7``)
+     - +456.6 (``u_engine2``)
+     - +7.3 (``u_engine6``)
    * - ``scan_in``
      - ``shift``
-     - +1,281.7 (``u_engine3``)
-     - +31.4 (``u_engine0``)
+     - +1,273.4 (``u_engine5``)
+     - +30.5 (``u_engine0``)
    * - ``scan_out``
      - ``shift``
-     - +1,196.1 (``u_engine3``)
-     - +20.9 (``u_engine0``)
+     - +1,175.3 (``u_engine5``)
+     - +40.4 (``u_engine6``)
    * - ``scan_en``
      - capture
-     - +1,018.5 (``u_engine3``)
-     - +122.2 (``u_engine0``)
+     - +980.8 (``u_engine6``)
+     - +94.0 (``u_engine2``)
 
-The returns (``rt``) are held to a hold term of 30 ps at FF in flat timing,
-while the partition's views gave their earliest change about 60 ps after
-the partition's mean clock in R18. The top's flow therefore gives the paths
-through the returns and the scan outputs a minimum delay before its hold
-repair, so that repair pads them to the budget and not to the views. In
-R23 the returns keep between 42.3 ps (``u_engine7``) and 45.2 ps
-(``u_engine3``) at FF in the eight places.
+The partition guarantees that its returns (``rt``) and scan outputs keep
+their old value for 60 ps after its mean clock arrival at FF and for
+100 ps at SS. These are the hold terms of the two groups in the port
+budgets, and the hand-off's budget table gives both. The partition's own
+sign-off checks each term at its corner as an output hold requirement, and
+its hold repair pads the outputs that need it. In R29 the SS sign-off meets
+the 100 ps term with +112 ps of slack on ``rt_y[125]``. In release 1.2 the
+term was 30 ps at every corner, well short of the time for which the
+returns actually kept their value, so the top padded these paths for time
+that the partition already gave. The top's flow now gives each path from a
+return or a scan output a minimum delay of what the term leaves open, plus
+a cushion of 6 ps, and its hold repair pads only the ends that miss its
+margin of 15 ps. Flat timing checks the terms at both corners. In R30
+every return and scan output meets them, those at SS by at least 18.5 ps.
+At FF the returns keep between +7.3 ps (``u_engine6``) and +23.1 ps
+(``u_engine5``) of hold margin in the eight places. Those of ``u_engine6``
+and ``u_engine7`` (+7.3 and +7.4 ps) miss the target of 10 ps, which stays
+open (section Known limits and open items).
 
 The SDC of each mode stands alone, with each delay written as a number, and
 the two modes are timed apart. ``func`` times operation with ``scan_en`` and
@@ -496,14 +533,14 @@ spare cells. The spare flops' clock pins are tied low, so they are on no
 clock tree and no scan chain, and timing lists them as unclocked.
 
 The tables below give every spare as planned, with its lower-left corner in
-um and its orientation. In R23 the spare check found all of them at exactly
-these places, in the routed top of R23 and the routed partition of R20,
-with every input tied and no output loaded, and the 96 spare flops of a
-partition and the 60 of the top with their clocks tied. In release 1.2
-(R26) 11 of the top's spares are used as the change's table lists, and
-every other spare is still as planned. ``make handoff``
-writes the same lists from the routed DEFs as ``howse_eq_spares.csv`` and
-``rls_engine_spares.csv``.
+um and its orientation. In R30 the spare check found all of them at exactly
+these places in both routed levels, with every input tied and no output
+loaded, and the 96 spare flops of a partition and the 60 of the top with
+their clocks tied. Release 1.3 is a full-layer build, so no spare is used
+and its table of used spares holds the header alone. The 11 spares that
+release 1.2's change used (section Release 1.2) belong to that release
+only. ``make handoff`` writes the same lists from the routed DEFs as
+``howse_eq_spares.csv`` and ``rls_engine_spares.csv``.
 Partition spares are given in the partition's own coordinates. In an
 instance placed R0 at (X, Y), a cell at (x, y) lies at (X + x, Y + y). In
 one placed MY, it lies at (X + 118.368 - x - w, Y + y), where w is the
@@ -535,8 +572,8 @@ and signed off as in a release.
 Release 1.2: STATUS.ERR_NEW
 ===========================
 
-Release 1.2 adds one status bit, ``STATUS.ERR_NEW`` (bit 3), as a change in
-metal on the routed top of release 1.1. Software reads it to tell whether
+Release 1.2 added one status bit, ``STATUS.ERR_NEW`` (bit 3), as a change
+in metal on the routed top of release 1.1. Software reads it to tell whether
 ERRPOW0 to ERRPOW3 hold the sums of a frame it has not read yet. The bit is
 set at the ``apb_pclk`` edge at which a crossing copies new sums into the
 ERRPOW registers, and a write of STATUS with bit 3 set clears it. A copy at
@@ -551,41 +588,83 @@ that finishes during a copy is not sent, as in 1.1, so it neither changes
 ERRPOW nor sets the bit. The Howse-EQ interface gives the register in
 full.
 
-No cell of release 1.1 is added, removed, moved or resized, and the
-partition is unchanged. The change takes 11 spare cells of the top from
-groups ``t21`` and ``t13`` and moves the D pin of one register,
+Release 1.3 keeps the bit and its function, but as a full-layer build from
+RTL that holds the bit, not as a change in metal. Its ERR_NEW register is
+an ordinary flop of the APB registers on chain 17, and no spare is used.
+The rest of this section describes release 1.2 alone.
+
+No cell of release 1.1 was added, removed, moved or resized, and the
+partition was unchanged. The change took 11 spare cells of the top from
+groups ``t21`` and ``t13`` and moved the D pin of one register,
 ``u_apb_regs.apb_prdata[3]``, onto the new read path. The table below gives
-every pin that the change connects, with its net. Nets named ``eco_*`` are
-new. It is ``flow/howse_eq/spares_used.csv``, which the change's stage reads
-and the spare check holds the layout to, and the hand-off carries it as
-``howse_eq_eco_connections.csv``.
+every pin that the change connected, with its net. Nets named ``eco_*``
+were new. It was release 1.2's table of used spares, which the change's
+stage read and the spare check held the layout to, and the hand-off of 1.2
+carried it as ``howse_eq_eco_connections.csv``.
 
-.. csv-table:: Pins that release 1.2 connects (``flow/howse_eq/spares_used.csv``)
-   :file: ../flow/howse_eq/spares_used.csv
-   :header-rows: 2
+.. csv-table:: Pins that release 1.2 connected
+   :header-rows: 1
 
-The new register is the flop ``spare_t21_dff_0``. Its clock pin is on the
+   change,instance,pin,net
+   err_new,spare_t21_nand2_0,A,net8697
+   err_new,spare_t21_nand2_0,B,net7870
+   err_new,spare_t21_nand2_0,Y,eco_err_new_write_n
+   err_new,spare_t21_nand2_1,A,net3206
+   err_new,spare_t21_nand2_1,B,_14991_
+   err_new,spare_t21_nand2_1,Y,eco_err_new_status_n
+   err_new,spare_t21_inv_1,A,eco_err_new_n
+   err_new,spare_t21_inv_1,Y,eco_err_new
+   err_new,spare_t21_oai22_0,A1,eco_err_new_write_n
+   err_new,spare_t21_oai22_0,A2,eco_err_new_status_n
+   err_new,spare_t21_oai22_0,B1,eco_err_new
+   err_new,spare_t21_oai22_0,Y,eco_err_new_kept_n
+   err_new,spare_t21_inv_0,A,_07682_
+   err_new,spare_t21_inv_0,Y,eco_err_new_copied_n
+   err_new,spare_t21_aoi22_0,A1,eco_err_new_copied_n
+   err_new,spare_t21_aoi22_0,A2,eco_err_new_kept_n
+   err_new,spare_t21_aoi22_0,B1,net8793
+   err_new,spare_t21_aoi22_0,B2,net8793
+   err_new,spare_t21_aoi22_0,Y,eco_err_new_next
+   err_new,spare_t21_dff_0,D,eco_err_new_next
+   err_new,spare_t21_dff_0,CLK,clknet_leaf_3_apb_pclk
+   err_new,spare_t21_dff_0,QN,eco_err_new_n
+   err_new,spare_t13_nor2_0,A,eco_err_new_status_n
+   err_new,spare_t13_nor2_0,B,net3318
+   err_new,spare_t13_nor2_0,Y,eco_err_new_read
+   err_new,spare_t13_nand2_0,A,eco_err_new
+   err_new,spare_t13_nand2_0,B,eco_err_new_read
+   err_new,spare_t13_nand2_0,Y,eco_err_new_bit_n
+   err_new,spare_t13_inv_0,A,_07509_
+   err_new,spare_t13_inv_0,Y,eco_prdata3_base_n
+   err_new,spare_t13_nand2_1,A,eco_prdata3_base_n
+   err_new,spare_t13_nand2_1,B,eco_err_new_bit_n
+   err_new,spare_t13_nand2_1,Y,eco_prdata3_next
+   err_new,u_apb_regs.apb_prdata[3]$_SDFF_PP0_,D,eco_prdata3_next
+
+The new register was the flop ``spare_t21_dff_0``. Its clock pin was on the
 leaf net ``clknet_leaf_3_apb_pclk`` of the ``apb_pclk`` tree, and its reset
-is synchronous, from the APB reset that ORDER_ERR and the ERRPOW registers
+was synchronous, from the APB reset that ORDER_ERR and the ERRPOW registers
 use.
 
-The flop is on no scan chain, as every register that a metal change adds.
-The scan test therefore does not cover it or its next-state logic (the
-seven cells of group ``t21`` in the table), and its state in a capture
+The flop was on no scan chain, as every register that a metal change adds.
+The scan test of 1.2 therefore does not cover it or its next-state logic
+(the seven cells of group ``t21`` in the table), and its state in a capture
 cycle is whatever the last functional cycles left. The read path in
-``t13`` feeds ``apb_prdata[3]``, which is on chain 17. A pattern that
-captures into ``apb_prdata[3]`` with a read of STATUS in its capture cycle
-sees that unknown state, so a test program must treat that bit as unknown
-there, or write STATUS with bit 3 set and clock once before capture.
-Patterns of release 1.1 that do not read STATUS in their capture cycle
-capture the same values as before.
+``t13`` feeds ``apb_prdata[3]``, which is on chain 17. A pattern for 1.2
+that captures into ``apb_prdata[3]`` with a read of STATUS in its capture
+cycle sees that unknown state, so a test program for 1.2 must treat that
+bit as unknown there, or write STATUS with bit 3 set and clock once before
+capture. Patterns of release 1.1 that do not read STATUS in their capture
+cycle capture the same values on 1.2 as before. None of this applies to
+release 1.3, whose scan chains hold the register.
 
-The change rerouted 22 nets, the 11 of 1.1 whose pins it joins or leaves
+The change rerouted 22 nets, the 11 of 1.1 whose pins it joined or left
 and the 11 new ones, incrementally on 1.1's routed top, and the rest of
 the wiring stayed as it was. The GDS of 1.2 differs from 1.1's in these
 masks alone, from ``scripts/mask_list.py``, which compares the two files
 layer by layer (run R26). Every base layer, M1 and the layers above M7 are
-unchanged, so a mask set of 1.1 takes the new change with these 12 masks.
+unchanged, so a mask set of 1.1 took the change with these 12 masks.
+Release 1.3, as a full-layer build, needs a full mask set.
 
 .. list-table::
    :header-rows: 1
@@ -601,12 +680,19 @@ unchanged, so a mask set of 1.1 takes the new change with these 12 masks.
 Known limits and open items
 ===========================
 
-- Both levels start detailed routing with no global routing overflow (the
-  top in R23, the partition in R20), but the top's margin is small: its
-  fullest gcells are at 97 to 99% of what detailed routing can fill, in the
-  west spine, and in one of five trial builds with a changed placement seed
-  one edge was left 1 track over. A later change to the top's placement
-  may bring an edge back; the route overflow check then fails.
+- Both levels start detailed routing with no global routing overflow (R30),
+  and so did five builds of the top with a changed placement (R29). The
+  top's margin is small, though. The fullest 2.3 um square of its west
+  spine is at 99.5% of what detailed routing can fill on the global route,
+  against the target of 90% (R28), and the five changed builds read 98.6
+  to 100% there (R29). The pair stages' buses fill the spine, and three
+  attempts to thin it missed the target (R28). A later change to the top's
+  placement may bring overflow back, and the route overflow check then
+  fails.
+- The returns of ``u_engine6`` and ``u_engine7`` keep +7.3 and +7.4 ps of
+  hold margin at FF in flat timing, against the target of 10 ps (R29,
+  R30). Four trials on it were not kept, because each missed another
+  target (R28).
 - No constraint limits the slew on the clock paths, so the clock-pin slew is
   judged by sign-off's clock check alone.
 - The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal
@@ -615,16 +701,24 @@ Known limits and open items
 - DRC ran on a sample of windows. Markers in rules that the kit's stock
   blocks break too are not judged.
 - Equivalence of the netlists with the RTL was proved with ``scan_en`` and
-  ``scan_mode`` at 0 and without the scan outputs. The chains are checked by
-  shift simulation of all 18 chains, on the routed netlists of R14 and on
-  the placed netlists with the spares in R19. Neither R20 nor R23 ran a
-  shift simulation.
+  ``scan_mode`` at 0 and without the scan outputs. In R30 sign-off's check
+  of the partition's synthesized netlist against the RTL proved the next
+  state of 4,085 of its 4,415 registers. The other 330, bits of the MAC
+  accumulators among them, rest on 64 random runs of 20,000 cycles that
+  found no difference. At the top every register's next state was proved.
+  The chains are checked by a shift simulation of all 18 chains on the
+  routed netlists, which passed in R30 (R29 did not run it). It runs
+  without cell delays, so a hold fault on a chain link is left to flat
+  timing of the shift mode.
 - Some mutants of the testbench's draws survive. They are argued harmless
   from simulation traces and reading, and a proof attempt settled none.
-- The metal change of release 1.2 is covered by equivalence with the
-  patched RTL and by the testbench, including a gate-level run of it in
-  sign-off. Its register and next-state logic are not covered by the scan
-  test (section Release 1.2).
+  Two survivors of the partition's draw on release 1.3 (97 and 98 of the
+  control draw) were not argued (run record R29). The top's draw reaches
+  the set term of ``STATUS.ERR_NEW`` in ``mon_sync`` but draws no mutant
+  in the lines of its register in ``apb_regs``, where three planted faults
+  stand in.
+- The SRAM clocks are not gated, and each SRAM draws its clock power on
+  every edge whatever its enable does, 6.9 mW of each partition (R27).
 - Spare flops are unclocked registers in timing, because their clock pins
   are tied low.
 - The flat timing reports at FF list output pins below a minimum
@@ -636,9 +730,9 @@ Known limits and open items
   limit, and leave the pins as they are. Below that point the timer
   extrapolates the delay, which errs by about a picosecond. In R16 every
   hold path through these pins kept at least 18.4 ps at FF, and the pins
-  are listed by cell in that run. R23 has 13,301 such pins (965 in the
-  top and 1,542 in each partition), whose hold paths were not traced one by
-  one. Its worst hold slack at FF is +10.1 ps over all paths.
+  are listed by cell in that run. R30 has 12,935 such pins (943 in the
+  top and 1,499 in each partition), whose hold paths were not traced one by
+  one. Its worst hold slack at FF is +10.6 ps over all paths.
 
 Hand-off files
 ==============
@@ -660,6 +754,11 @@ Hand-off files
      - Abstract of the block
    * - ``howse_eq/howse_eq_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - Timing views of the block at SS, TT and FF
+   * - ``howse_eq/howse_eq_<corner>.clock``, ``rls_engine/rls_engine_<corner>.clock``
+     - Mean clock arrival of each level's registers against the middle of
+       its view's clock arcs, in ps, at SS, TT and FF. The top balances
+       each partition's tap to the partition's figure, and a parent can do
+       the same with the block's.
    * - ``howse_eq/howse_eq.v``, ``howse_eq.def``, ``howse_eq.spef``
      - Routed netlist, layout and parasitics of the top, with the partitions
        as instances
@@ -678,7 +777,7 @@ Hand-off files
    * - ``rls_engine/rls_engine_<mode>_<corner>.sdc``
      - Constraints of the partition in both modes at SS, TT and FF
    * - ``rls_engine/rls_engine_port_budgets.csv``
-     - Port budgets by port group
+     - Port budgets by port group, with the hold terms at FF and at SS
    * - ``howse_eq/howse_eq_spares.csv``, ``rls_engine/rls_engine_spares.csv``
      - Every spare cell of each level with its cell, group, lower-left corner,
        orientation and the metal change that uses it (empty if none), read
@@ -689,8 +788,6 @@ Hand-off files
        place, and the worst paths from ``scan_en`` in the capture run
    * - ``timing/sdc_roundtrip.txt``
      - Worst slack of each mode's SDC against its written-out copy
-   * - ``howse_eq/howse_eq_mask_list.csv``
-     - The GDS layers whose shapes differ from release 1.1, with the area of
-       the difference, metal and via layers alone
    * - ``howse_eq/howse_eq_eco_connections.csv``
-     - Every pin that release 1.2's change connects, with its net
+     - Every pin that metal changes connect, with its net. It holds the
+       header alone in release 1.3, which no metal change has touched
