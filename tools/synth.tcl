@@ -20,6 +20,11 @@ flow_source $::env(LAYER_PARASITICS_FILE)
 # The flow bars the clock gates from repair. They are taken off the list here
 # because the hand-placed ones must stay legal.
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) ICG*]
+# Cells that layout may use but synthesis may not, such as a threshold voltage
+# that only timing repair is to bring in on the paths that need it
+if {[info exists ::env(SYNTH_DONT_USE_CELLS)] && [llength $::env(SYNTH_DONT_USE_CELLS)]} {
+  set_dont_use $::env(SYNTH_DONT_USE_CELLS)
+}
 set_tie_cells -per_port \
   -high [lrange $::env(TIEHI_CELL_AND_PORT) 0 1] \
   -low [lrange $::env(TIELO_CELL_AND_PORT) 0 1]
