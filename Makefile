@@ -20,8 +20,12 @@ MUTANT_JOBS ?= 12
 # The top's sign-off configuration names the release build. CI runs point it at build/flow.
 SIGNOFF_VARS_howse_eq = -D engine=$(patsubst $(CURDIR)/%,%,$(FLOW_BUILD))/rls_engine/results/$(FLOW_PLATFORM)/rls_engine/base \
   -D top=$(patsubst $(CURDIR)/%,%,$(FLOW_BUILD))/howse_eq/results/$(FLOW_PLATFORM)/howse_eq/base
-signoff_early = signoff run signoff/$(1).toml $(SIGNOFF_VARS_$(1)) -j $(SIGNOFF_JOBS) --early $(2) --out build/signoff/early-$(1)
-signoff_bench = signoff run signoff/$(1).toml $(SIGNOFF_VARS_$(1)) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out build/signoff/bench-$(1)
+# Each level's sign-off configuration: that of the 1 GHz speed grade. The 850 MHz
+# grade (release 1.3) is signed off by rls_engine and howse_eq at its own commit.
+SIGNOFF_CONFIG_rls_engine = rls_engine_1ghz
+SIGNOFF_CONFIG_howse_eq = howse_eq_1ghz
+signoff_early = signoff run signoff/$(SIGNOFF_CONFIG_$(1)).toml $(SIGNOFF_VARS_$(1)) -j $(SIGNOFF_JOBS) --early $(2) --out build/signoff/early-$(1)
+signoff_bench = signoff run signoff/$(SIGNOFF_CONFIG_$(1)).toml $(SIGNOFF_VARS_$(1)) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out build/signoff/bench-$(1)
 
 # Partition rls_engine
 ENGINE_SOURCES = $(or $(VERILOG_FILES),$(call design_files,rls_engine))
@@ -243,10 +247,10 @@ bench-howse_eq:
 
 # Mutants drawn over every module of the top, and over the partition's alone
 mutants-howse_eq:
-	signoff run signoff/howse_eq.toml $(SIGNOFF_VARS_howse_eq) -j $(MUTANT_JOBS) --only mutants --out build/signoff/mutants-howse_eq
+	signoff run signoff/$(SIGNOFF_CONFIG_howse_eq).toml $(SIGNOFF_VARS_howse_eq) -j $(MUTANT_JOBS) --only mutants --out build/signoff/mutants-howse_eq
 
 mutants-rls_engine:
-	signoff run signoff/rls_engine.toml -j $(MUTANT_JOBS) --only mutants --out build/signoff/mutants-rls_engine
+	signoff run signoff/$(SIGNOFF_CONFIG_rls_engine).toml -j $(MUTANT_JOBS) --only mutants --out build/signoff/mutants-rls_engine
 
 # Equivalence proof of one drawn mutant, MUTANT being its number in the draw MUTANT_DRAW
 # A mutant of either draw inside a partition module is proved at the partition,
@@ -456,7 +460,7 @@ bound-study:
 # Power by kind, unit and register bank of each level's sign-off output, at TT on the workload
 # A second power run, with only the registers' clock pins toggling, splits their power.
 POWER_LEVELS ?= rls_engine howse_eq
-POWER_SIGNOFF_DIR ?= build/signoff/$(level)
+POWER_SIGNOFF_DIR ?= build/signoff/$(SIGNOFF_CONFIG_$(level))
 POWER_BUILD = build/power
 
 .PHONY: power-breakdown
@@ -467,6 +471,20 @@ power-breakdown:
 	  { tail -20 $(POWER_BUILD)/$(level)/clock_pins.log; exit 1; }; \
 	  python3 scripts/power_breakdown.py $(POWER_SIGNOFF_DIR) --clock-pins $(POWER_BUILD)/$(level)/clock_pins.tsv \
 	    --out $(POWER_BUILD)/$(level) || exit 1; )
+
+# Timing plan: the worst setup path of each path class of a placed level, with
+# the level's functional SDC at SS (CLASS_SDC another, such as a copy at another period)
+CLASS_STAGE ?= 3_place.odb
+CLASS_SDC ?= $(CURDIR)/constraints/$*_func.sdc
+CLASS_OUT ?= $(FLOW_BUILD)/$*/path_classes
+
+.PHONY: path-classes-rls_engine path-classes-howse_eq
+path-classes-rls_engine path-classes-howse_eq: path-classes-%:
+	rm -rf $(CLASS_OUT)
+	$(call flow_make,$*) run RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl STAGE_DB=$(CLASS_STAGE) \
+	  CLASS_SDC=$(CLASS_SDC) CLASS_DEFINITIONS=$(CURDIR)/flow/$*/path_classes.tcl CLASS_OUT=$(CLASS_OUT) \
+	  RUN_LOG_NAME_STEM=path_classes >/dev/null 2>&1 || { tail -30 $(call flow_logs,$*)/path_classes.log; exit 1; }
+	python3 scripts/path_classes.py $(CLASS_OUT)
 
 # Release: both levels from the RTL to GDS, sign-off of each, and the project's own checks
 # The partition is built in build/flow and the top, against a snapshot of the routed
@@ -529,11 +547,13 @@ bump-sources: release-top
 	git diff --exit-code signoff/howse_eq.bumps.toml
 
 signoff-rls_engine: $(ENGINE_RESULTS)/6_final.gds
-	signoff run signoff/rls_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --out build/signoff/rls_engine
+	signoff run signoff/$(SIGNOFF_CONFIG_rls_engine).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) \
+	  --out build/signoff/$(SIGNOFF_CONFIG_rls_engine)
 
 # SIGNOFF_RECORD=--record writes the top's figures into runs/signoff.csv.
 signoff-howse_eq: release-top bump-sources
-	signoff run signoff/howse_eq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) --out build/signoff/howse_eq
+	signoff run signoff/$(SIGNOFF_CONFIG_howse_eq).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) \
+	  --out build/signoff/$(SIGNOFF_CONFIG_howse_eq)
 
 # Hand-off set for chip integration, taken from the release build as it stands
 # Nothing is rebuilt here, so release-top and release-flat-timing must have run.

@@ -1,6 +1,6 @@
 # Howse-EQ functional mode
 
-set core_period 1176
+set core_period 1000
 set apb_period 10000
 set core_input 470
 set core_output 590

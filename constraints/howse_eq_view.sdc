@@ -1,7 +1,7 @@
 # Howse-EQ constraints for writing its timing views
 
 # The views are written without the outside drivers, because the view writer would add the clock driver's delay to every arc. scan_en and scan_mode stay free, so that the views carry the scan arcs for shift mode as well.
-set core_period 1176
+set core_period 1000
 set apb_period 10000
 set core_input 470
 set core_output 590

@@ -2,7 +2,7 @@
 
 # scan_en stays free here, unlike in either sign-off mode, so that repair sees the functional and the shift paths together.
 # For the same reason the scan data ports keep their delays on the core period, which the func mode cuts.
-set core_period 1176
+set core_period 1000
 set budget_mode func
 
 # The flow reads a copy of this file from its results folder, so the files it sources are looked for in the repository's constraints folder as well.

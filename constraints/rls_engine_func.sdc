@@ -1,6 +1,6 @@
 # rls_engine functional mode
 
-set core_period 1176
+set core_period 1000
 set budget_mode func
 
 # Test controls

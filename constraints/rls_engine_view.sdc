@@ -1,7 +1,7 @@
 # rls_engine constraints for writing its timing views
 
 # The views are written without the outside drivers, because the view writer would add the clock driver's delay to every arc and the top would then read hold too optimistically. scan_en stays free, so that the views carry the scan arcs for the top's shift mode.
-set core_period 1176
+set core_period 1000
 set budget_mode func
 
 # The flow reads a copy of this file from its results folder, so the files it sources are looked for in the repository's constraints folder as well.

@@ -59,6 +59,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # Macros
 [[macro]]
 name = "rls_engine"
+# The partition's own sign-off run, under its configuration's name
+report = "build/signoff/rls_engine_1ghz/report.json"
 lef = "$engine/rls_engine.lef"
 gds = "$engine/6_final.gds"
 lib = { slow = "$engine/rls_engine_slow.lib", typical = "$engine/rls_engine_typical.lib", fast = "$engine/rls_engine_fast.lib" }

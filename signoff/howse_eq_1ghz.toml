@@ -1,4 +1,4 @@
-include = ["signoff/howse_eq.limits.toml", "signoff/howse_eq.bumps.toml", "signoff/howse_eq.common.toml"]
+include = ["signoff/howse_eq_1ghz.limits.toml", "signoff/howse_eq.bumps.toml", "signoff/howse_eq.common.toml"]
 design = "designs/howse_eq.json"
 
 # The top is read flat with its eight partitions, some 310,000 cells, so every tool gets three times its time.
@@ -9,16 +9,21 @@ patience = 3
 engine = "build/release/partition"
 top = "build/release/howse_eq/results/asap7/howse_eq/base"
 
+# Power at the grade's clock: the workload run with the bench's clock at 1.000 ns
+[power]
+workload = "test=workload +period_ns=1.0"
+
 [files]
 synth = "$top/1_2_yosys.v"
 def = "$top/6_final.def"
 gds = "$top/6_final.gds"
 
-# Release 1.3: block power at TT on the workload 5% below release 1.2's 193.3 mW (R26),
-# and the top's own standard-cell area below R26's 3,522 um2
+# Release 1.4: block power at TT on the workload at 1 GHz not above release 1.3's
+# 165.5 mW at 850 MHz (R29), the same power envelope; the top's own standard-cell
+# area held to release 1.3's goal
 [[goal]]
 figure = "power_mw"
-max = 183.6
+max = 165.5
 
 [[goal]]
 figure = "cell_area_um2"

@@ -1,5 +1,11 @@
-include = "signoff/rls_engine.limits.toml"
+# The 1 GHz speed grade (release 1.4). The 850 MHz grade is release 1.3, signed
+# off by the configuration rls_engine at its own commit.
+include = "signoff/rls_engine_1ghz.limits.toml"
 design = "designs/rls_engine.json"
+
+# Power at the grade's clock: the workload run with the bench's clock at 1.000 ns
+[power]
+workload = "test=workload +period_ns=1.0"
 
 [files]
 synth = "build/flow/rls_engine/results/asap7/rls_engine/base/1_2_yosys.v"
@@ -44,12 +50,12 @@ name = ["rst_n"]
 modes = ["shift"]
 input_pct = [0.0, 60.0]
 
-# The partition keeps its returns 30 ps past its mean clock, which is 2.55% of
+# The partition keeps its returns 30 ps past its mean clock, which is 3.0% of
 # the functional period and 0.3% of the shift period
 [[timing.port]]
 name = ["rt_valid", "rt_y*", "rt_err_valid", "rt_err*", "rt_wb_done", "rt_init_done"]
 modes = ["func"]
-output_pct = [-2.55, 60.0]
+output_pct = [-3.0, 60.0]
 
 [[timing.port]]
 name = ["rt_valid", "rt_y*", "rt_err_valid", "rt_err*", "rt_wb_done", "rt_init_done"]
@@ -85,7 +91,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
-# Release 1.3: the partition's standard-cell area not above release 1.2's (R26)
+# Release 1.4: the partition's standard-cell area at most release 1.3's 5,144 um2
+# (R29) plus 10%, for the sizing and added registers of the faster clock
 [[goal]]
 figure = "cell_area_um2"
-max = 5188.3
+max = 5660

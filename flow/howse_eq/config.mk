@@ -24,7 +24,10 @@ RLS_ENGINE_TYPICAL_LIB ?= $(RLS_ENGINE_RESULTS)/rls_engine_typical.lib
 export ADDITIONAL_LEFS = $(RLS_ENGINE_LEF)
 
 # Libraries and corners, as in the partition
-export ASAP7_USE_VT = RVT LVT
+# Release 1.4 (1 GHz): SLVT too, which only timing repair brings in, on the paths
+# that need it. Synthesis maps to RVT and LVT.
+export ASAP7_USE_VT = RVT LVT SLVT
+export SYNTH_DONT_USE_CELLS ?= *_ASAP7_75t_SL
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RLS_ENGINE_SLOW_LIB)

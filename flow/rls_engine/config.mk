@@ -18,7 +18,10 @@ export VERILOG_FILES ?= $(addprefix $(ROOT)/rtl/, \
 export SDC_FILE ?= $(ROOT)/constraints/rls_engine_flow.sdc
 
 # Libraries and corners
-export ASAP7_USE_VT = RVT LVT
+# Release 1.4 (1 GHz): SLVT too, which only timing repair brings in, on the paths
+# that need it. Synthesis maps to RVT and LVT.
+export ASAP7_USE_VT = RVT LVT SLVT
+export SYNTH_DONT_USE_CELLS ?= *_ASAP7_75t_SL
 export CORNER = WC
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
