@@ -41,7 +41,7 @@ $(ENGINE_NETLIST): $(ENGINE_SOURCES) $(ENGINE_SDC) tools/synth.tcl flow/rls_engi
 	$(call synthesize,rls_engine)
 
 # The view and picture scripts read the layout and change nothing in it
-$(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST) $(filter-out %/views.tcl %/picture.tcl,$(wildcard flow/rls_engine/*)) \
+$(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST) $(filter-out %/views.tcl %/picture.tcl %/path_classes.tcl,$(wildcard flow/rls_engine/*)) \
     scripts/place_spares.tcl
 	$(call layout_start,rls_engine)
 
@@ -131,7 +131,7 @@ $(FLOW_BUILD)/howse_eq/plan.done: scripts/floorplan.py $(wildcard $(TOP_PLAN)) $
 # The table of used spares feeds no stage of the top's own layout, so that a metal change
 # that fills it in does not restart the layout it is made on.
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(FLOW_BUILD)/howse_eq/plan.done \
-    $(filter-out %/picture.tcl %/spares_used.csv,$(wildcard flow/howse_eq/*)) scripts/place_spares.tcl
+    $(filter-out %/picture.tcl %/spares_used.csv %/path_classes.tcl,$(wildcard flow/howse_eq/*)) scripts/place_spares.tcl
 	$(call layout_start,howse_eq)
 
 # Floorplan, partitions, pins, grid and global placement with the scan chains stitched

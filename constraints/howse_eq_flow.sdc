@@ -26,6 +26,15 @@ set_input_delay {*}$core_clock -max 0 [get_ports scan_en]
 set_input_delay {*}$apb_clock -max $core_input -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
 
+# Scan data ports on clk: late arrivals
+# Setup of the scan data ports gets the whole core period here as well. The func
+# mode cuts them and the shift mode times them on its 10 ns clock, so no mode
+# of operation asks for 470 ps in and 590 ps out of a 1,000 ps period; with those,
+# repair chased scan_out paths of the far partitions 36 ps short (first 1 GHz
+# placement, timing plan R32). The early arrivals stay at 0 for hold repair.
+set_input_delay {*}$core_clock -max 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_clock -max 0 [get_ports $core_scan_out]
+
 # Test controls across the clocks
 # Each control is timed against the clock of the registers it reaches. Once the tree is built, the crossing bounds count the reference register's latency into the input delay, which would leave a clk-timed control no time to reach an apb_pclk register.
 set_false_path -from [get_clocks clk] -through [get_ports {scan_en scan_mode}] -to [get_clocks apb_pclk]
