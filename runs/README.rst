@@ -385,6 +385,7 @@ Records
 - `R29, release 1.3's record run <r29_record.rst>`_
 - `R30, first release build of 1.3, hand-off failed <r30_release.rst>`_
 - `R31, release 1.3 <r31_release.rst>`_
+- `R32, timing plan of the 1 GHz grade <r32_timing_plan.rst>`_
 
 RTL freeze
 ----------
