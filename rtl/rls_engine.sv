@@ -181,6 +181,7 @@ module rls_engine
   );
 
   // SRAMs: P upper triangle, W rows 0 and 1, W rows 2 and 3
+  // Each SRAM's clock is gated by its access enable inside sram_64x256.
   localparam logic [255:0] P_INIT = {192'd0, {4{16'd8192}}};
   localparam logic [255:0] W0_INIT = {80'd0, 16'd8192, 144'd0, 16'd8192};
   localparam logic [255:0] W1_INIT = {16'd0, 16'd8192, 144'd0, 16'd8192, 64'd0};
@@ -193,30 +194,33 @@ module rls_engine
   logic [255:0] write_w1;
 
   sram_64x256 u_pmem (
-    .clk   (clk),
-    .ce    (sram_ce[0]),
-    .we    (sram_we[0]),
-    .addr  (sram_addr[0]),
-    .wdata (walk ? P_INIT : write_p),
-    .rdata (read_p)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (sram_ce[0]),
+    .we      (sram_we[0]),
+    .addr    (sram_addr[0]),
+    .wdata   (walk ? P_INIT : write_p),
+    .rdata   (read_p)
   );
 
   sram_64x256 u_wmem0 (
-    .clk   (clk),
-    .ce    (sram_ce[1]),
-    .we    (sram_we[1]),
-    .addr  (sram_addr[1]),
-    .wdata (walk ? W0_INIT : write_w0),
-    .rdata (read_w0)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (sram_ce[1]),
+    .we      (sram_we[1]),
+    .addr    (sram_addr[1]),
+    .wdata   (walk ? W0_INIT : write_w0),
+    .rdata   (read_w0)
   );
 
   sram_64x256 u_wmem1 (
-    .clk   (clk),
-    .ce    (sram_ce[2]),
-    .we    (sram_we[2]),
-    .addr  (sram_addr[2]),
-    .wdata (walk ? W1_INIT : write_w1),
-    .rdata (read_w1)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (sram_ce[2]),
+    .we      (sram_we[2]),
+    .addr    (sram_addr[2]),
+    .wdata   (walk ? W1_INIT : write_w1),
+    .rdata   (read_w1)
   );
 
   // Block exponents and renormalization

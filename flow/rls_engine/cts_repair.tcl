@@ -54,15 +54,16 @@ proc free_tree_drivers {root} {
 }
 
 # SRAM clocks on the register tree
-# Each SRAM gets a copy of a buffer of the free tree, fed from that buffer's
-# input, so that it adds no load to the registers' nets. The buffer is chosen
-# by its arrival at FF, the one closest to 50 ps before the registers' mean,
-# with each micron between its net and the SRAM counted as 0.2 ps. The SRAM's 50 ps of hold on
-# its inputs is then met by the registers' own delay, and its read data come
-# that much earlier, which the read paths can use. Copies of the nearest leaf
-# clocked two SRAMs 10 to 20 ps after their registers once the flops beside
-# them were behind gates, and their data pins took about 1,300 hold buffers
-# more.
+# Each SRAM's clock gate gets a copy of a buffer of the free tree, fed from that
+# buffer's input, so that it adds no load to the registers' nets. The buffer is
+# chosen by its arrival at FF, the one closest to 50 ps before the registers'
+# mean less the gate's own delay, with each micron between its net and the SRAM
+# counted as 0.2 ps, and the gate and the copy stand beside the SRAM's clock pin.
+# The SRAM's 50 ps of hold on its inputs is then met by the registers' own
+# delay, and its read data come that much earlier, which the read paths can use.
+# Copies of the nearest leaf clocked two SRAMs 10 to 20 ps after their registers
+# once the flops beside them were behind gates, and their data pins took about
+# 1,300 hold buffers more.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set arrivals {}
@@ -72,12 +73,20 @@ foreach inst [$block getInsts] {
   }
 }
 set sram_target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - 50.0}]
+# The gate's clock-to-output delay at FF into an SRAM clock pin, from the first
+# 1 GHz build with the gates (the line "SRAM clock" below gives the arrival)
+set sram_gate_delay 15.0
+set feed_target [expr {$sram_target - $sram_gate_delay}]
+set dbu [$block getDbUnitsPerMicron]
 
 set index 0
-dict for {name net_name} $::sram_clock_nets {
+set sram_pins {}
+dict for {name entry} $::sram_clock_nets {
+  lassign $entry gate_name net_name
   set sram [$block findInst $name]
-  set pin [$sram findITerm clk]
-  lassign [centre [$pin getBBox]] pin_x pin_y
+  set gate [$block findInst $gate_name]
+  set pin [$gate findITerm CLK]
+  lassign [centre [[$sram findITerm clk] getBBox]] pin_x pin_y
   set best ""
   set best_score 0
   foreach driver [free_tree_drivers [$block findNet $net_name]] {
@@ -93,7 +102,7 @@ dict for {name net_name} $::sram_clock_nets {
     if {$distance eq ""} continue
     set arrival [get_property [get_pins "[$driver getName]/[[[tree_cell_output $driver] getMTerm] getName]"] arrival_min_rise]
     # A micron of the feed's way to the SRAM counts as 0.2 ps.
-    set score [expr {abs($arrival - $sram_target) + 0.2 * $distance / [$block getDbUnitsPerMicron]}]
+    set score [expr {abs($arrival - $feed_target) + 0.2 * $distance / $dbu}]
     if {$best eq "" || $score < $best_score} {
       set best $driver
       set best_score $score
@@ -124,11 +133,19 @@ dict for {name net_name} $::sram_clock_nets {
     }
   }
   $pin connect $net
-  $buffer setLocation [expr {[[$sram getBBox] xMin] - 5 * [$block getDbUnitsPerMicron]}] $pin_y
+  set left [[$sram getBBox] xMin]
+  $gate setLocation [expr {$left - 4 * $dbu}] $pin_y
+  $gate setPlacementStatus PLACED
+  $buffer setLocation [expr {$left - 7 * $dbu}] $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "SRAM clock: %s from a copy of %s (%s), its net %.1f um away, %.1f ps at FF against %.1f" $name \
-    [$best getName] [$master getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] $best_arrival $sram_target]
+  lappend sram_pins $name $gate_name $best $master $best_distance $best_arrival
   incr index
+}
+estimate_parasitics -placement
+foreach {name gate_name best master distance arrival} $sram_pins {
+  puts [format "SRAM clock: %s through its gate %s from a copy of %s (%s), its net %.1f um away, %.1f ps at FF, the SRAM pin %.1f ps against %.1f" \
+    $name $gate_name [$best getName] [$master getName] [expr {double($distance) / $dbu}] $arrival \
+    [get_property [get_pins $name/clk] arrival_min_rise] $sram_target]
 }
 global_connect
 

@@ -1,15 +1,27 @@
-# SRAM clock pins off the clock net before the tree
+# SRAM clocks off the clock net before the tree
 
-# The SRAM clock pins stay off the net until the register tree is built, and are
-# then hung on it (cts_repair.tcl). Left on the net, they would get a macro tree
-# of their own from the tree builder, clocked well before the registers, and
-# hold repair would then pay for the gap.
+# Each SRAM's clock comes through its own clock gate (sram_64x256). The gate's
+# clock pin stays off the net until the register tree is built, and is then hung
+# on it (cts_repair.tcl). Left on the net, the gates would be clocked as leaves
+# of the register tree and the SRAMs a gate's delay after the registers, and
+# hold repair would then pay for the gap into the SRAMs' data pins, as it did for
+# the SRAMs' own macro tree before they were taken off the tree in this way.
 set block [ord::get_db_block]
 set ::sram_clock_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
-  set pin [$inst findITerm clk]
-  dict set ::sram_clock_nets [$inst getName] [[$pin getNet] getName]
+  set ram_net [[$inst findITerm clk] getNet]
+  set gate ""
+  foreach iterm [$ram_net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "SRAM clock: [$inst getName] is not clocked by a clock gate"
+  }
+  set pin [$gate findITerm CLK]
+  dict set ::sram_clock_nets [$inst getName] [list [$gate getName] [[$pin getNet] getName]]
   $pin disconnect
 }
-puts "SRAM clocks: [dict size $::sram_clock_nets] pins off the tree"
+puts "SRAM clocks: [dict size $::sram_clock_nets] clock gates off the tree"
