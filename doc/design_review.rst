@@ -482,3 +482,70 @@ sound. It reported four faults and one weaker point.
        the SRAMs sits in their row. The script's figures come from one
        table each, as before.
      - run record R27
+
+Review of release 1.4
+=====================
+
+The timing plan of the 1 GHz grade (run record R32), the RTL change that
+gates each SRAM's clock and the flow steps that clock those gates were
+reviewed against the Howse-EQ specification before the new RTL was laid
+out. The review read the SRAM model and its Liberty, the gate cell's
+tables at FF and SS, the sequencer's SRAM enables and the grade's
+constraints, and ran no simulation or timing. It found the gated SRAM's
+behaviour unchanged, since the macro acts only on an edge with ``ce_in``
+high and ``ce_in`` still follows the enable, and it found the relaxed flow
+SDC for the scan data ports sound, because the shift mode times them at
+10 ns. It reported four faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R35
+     - high
+     - The flow took the gate's delay into the SRAM's clock pin as 15 ps.
+       By the kit's tables an ICGx1 takes about 80 ps at FF and 185 ps at
+       SS into the pin's 25 fF, with a 371 ps slew at SS, past the SRAM
+       view's table, so every SRAM would have been clocked after its
+       registers and its 792 input pins a partition would have needed
+       hold padding.
+     - The flow makes each SRAM's gate an ICGx4, measures the SRAM pin's
+       arrival after the gate is hung on a copy of a tree buffer, and
+       feeds it again with the target moved by the miss. The stage stops
+       when an SRAM lands more than 10 ps early or 25 ps late at FF, or
+       when its slew at SS leaves the SRAM view's table.
+     - the partition's clock tree stage (its ``SRAM clock`` lines), run
+       record R33
+   * - R36
+     - high
+     - R32 claimed that the SRAM gates cost no class its margin, but it
+       timed only the SRAM read paths, with ideal clocks and without the
+       gates. The SRAM inputs and the gates' enables, which the gates
+       change, were not timed at all.
+     - The classes ``sram_inputs`` and ``sram_gate_enables`` were added
+       and are read after the tree. R32's claim was withdrawn, and the
+       SRAM figures are marked as estimates on the typical-only view.
+     - run record R33 (path classes of the 1.4 RTL after the tree)
+   * - R37
+     - medium
+     - R32 read slack against zero, while repair aims 35 ps past it. MAC
+       accumulate, normalize and the reciprocal kept 10 to 19 ps less
+       than that margin at placement, so the plan did not show that no
+       register is needed.
+     - R32 states each class against the margin, and the decision on
+       pipeline registers rests on the routed partition (R33).
+     - run records R32 and R33, partition and flat setup at SS
+   * - R38
+     - medium
+     - The return class's worst path was the core reset synchronizer's
+       fanout into ``root_rt_init_done``, not a return, and the report
+       dropped alternatives that found no path without a message.
+     - The class runs through the partitions' ``rt_*`` pins and from the
+       root stage registers, an empty alternative fails the report, and
+       each column prints its own start and end.
+     - ``make path-classes-howse_eq`` (R32's corrected return row)

@@ -48,14 +48,11 @@ def read_run(folder):
         except json.JSONDecodeError as error:
             fail(f"{name}: {error}")
         checks = report.get("checks")
-        if checks is None:
-            fail(f"{name}: no checks in the report")
+        if not checks:
+            fail(f"{name}: the alternative found no path")
         for check in checks:
             classes.setdefault(cls, []).append(check)
         classes.setdefault(cls, [])
-    for cls, checks in classes.items():
-        if not checks:
-            fail(f"{folder}: class {cls} found no path")
     return info, {cls: min(checks, key=lambda c: c["slack"]) for cls, checks in classes.items()}
 
 
@@ -123,14 +120,15 @@ def main():
         if set(classes) != set(last):
             fail("the runs have different classes")
     slack_heads = " | ".join(f"slack {label} ps" for label in labels)
-    print(f"class | {slack_heads} | depth | cell ps | wire ps | start | end | kinds | threshold voltages ({labels[-1]})")
+    earlier = "".join(f" | start to end ({label})" for label in labels[:-1])
+    print(f"class | {slack_heads} | depth | cell ps | wire ps | start | end | kinds | threshold voltages ({labels[-1]}){earlier}")
     for cls in order:
         row = [describe(classes[cls]) for _, classes in runs]
         final = row[-1]
         slacks = " | ".join(f"{r['slack']:+.1f}" for r in row)
+        earlier = "".join(f" | {r['start']} to {r['end']}" for r in row[:-1])
         print(f"{cls} | {slacks} | {final['depth']} | {final['cell_ps']:.0f} | {final['wire_ps']:.0f} | "
-              f"{final['start']} | {final['end']} | {final['kinds']} | {final['vts']}")
-
+              f"{final['start']} | {final['end']} | {final['kinds']} | {final['vts']}{earlier}")
 
 if __name__ == "__main__":
     main()

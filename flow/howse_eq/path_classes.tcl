@@ -12,8 +12,8 @@ set classes {
     {-to [get_pins u_engine*/bc_*]}
   }
   return {
-    {-from [get_pins u_engine*/rt_*]}
-    {-to [data_pins_of u_stage*.root_rt*]}
+    {-through [get_pins u_engine*/rt_*]}
+    {-from [cells_named u_stage*.root_rt*]}
   }
   gather {
     {-from [cells_named u_stage*.root_rt*]}

@@ -9,6 +9,12 @@ set classes {
   sram_operands {
     {-from [cells_named u_pmem.u_ram u_wmem0.u_ram u_wmem1.u_ram]}
   }
+  sram_inputs {
+    {-to [get_pins -filter "direction==input" {u_pmem.u_ram/* u_wmem0.u_ram/* u_wmem1.u_ram/*}]}
+  }
+  sram_gate_enables {
+    {-to [get_pins {u_pmem.u_gate.u_icg/ENA u_wmem0.u_gate.u_icg/ENA u_wmem1.u_gate.u_icg/ENA}]}
+  }
   mac_accumulate {
     {-to [data_pins_of g_mac*]}
   }
