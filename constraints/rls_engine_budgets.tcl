@@ -15,13 +15,17 @@
 # 45 ps the partition's own sign-off found them changing 108 ps or more after
 # the mean at FF, 55 ps beyond what it checks. The reset has no stage and gets 70% outside in the
 # func mode. It goes straight to one register inside, and its haul from the
-# south strip to the top row left 7 ps at 60%.
+# south strip to the top row left 7 ps at 60%. scan_en is held in both sign-off
+# modes and only the flow's SDC and the views time it on the core clock, where
+# the top gets 40%. It reaches the SE pins of the SRAM clock gates, which are
+# clocked from high in the tree, about 300 ps before the registers' mean at SS,
+# and at 60% those pins missed by up to 92 ps at 1 GHz.
 set port_budgets {
   bc       in   60  60  0   {bc_valid bc_addr* bc_x* bc_ref* bc_train}
   cfg      in   60  60  0   {cfg_lambda* cfg_lambda_inv* cfg_delta* cfg_init}
   rst      in   70  60  0   {rst_n}
   rt       out  60  60  60  {rt_valid rt_y* rt_err_valid rt_err* rt_wb_done rt_init_done}
-  scan_en  in   60  60  0   {scan_en}
+  scan_en  in   40  60  0   {scan_en}
   scan_in  in   -   60  0   {scan_in*}
   scan_out out  -   60  60  {scan_out*}
 }

@@ -1,8 +1,9 @@
-# Worst setup paths by path class of a placed level, for the timing plan
+# Worst setup paths by path class of a level, for the timing plan
 #
-# Reads a placed database of either level with the level's functional SDC at
-# the slow corner, clocks ideal as placement has them and wires estimated from
-# the placement, and writes the worst path of each alternative of each class as
+# Reads a database of either level with the level's functional SDC at the slow
+# corner (a placed one with ideal clocks and wires estimated from the placement,
+# a later one with propagated clocks, a routed one with its extracted wires), and
+# writes the worst path of each alternative of each class as
 # JSON (CLASS_OUT/CLASS.N.json). scripts/path_classes.py sums them up.
 #
 # Variables: STAGE_DB (database in the results folder), CLASS_SDC (the mode's
@@ -12,11 +13,21 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(STAGE_DB)
 read_sdc $::env(CLASS_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
-  source $::env(LAYER_PARASITICS_FILE)
+
+# Wires from the placement, or from extraction on a routed database; a database
+# with a built tree is timed with propagated clocks
+if {[string match 6_final* $::env(STAGE_DB)]} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+    source $::env(LAYER_PARASITICS_FILE)
+  }
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
+if {![string match 3_* $::env(STAGE_DB)]} {
+  set_propagated_clock [all_clocks]
+}
 
 set registers [lmap cell [all_registers -cells] {get_full_name $cell}]
 set macros [lmap cell [get_cells -quiet -filter "is_macro==1" *] {get_full_name $cell}]

@@ -158,8 +158,9 @@ set_propagated_clock [all_clocks]
 # The tree builder takes a gate's clock pin as one more sink of its tap's tree,
 # so the registers behind a gate came a gate and a tree later than the tap's
 # other registers, about 120 ps at SS. Hung on the tap's net, the gate and its
-# tree take about as long as the tap's tree does. The walk up passes buffers
-# only, so no gate changes polarity.
+# tree take about as long as the tap's tree does. The walk up passes buffers and
+# the tree builder's clock inverters, and a gate moves only where the inverters
+# below its tap come in pairs, so that no gate changes polarity.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -168,23 +169,29 @@ foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
   set net [$clock getNet]
   set tap_net NULL
+  set walked {}
+  set inversions 0
   for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       break
     }
     set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    lappend walked "[$cell getName] ($master)"
     if {[string match clk_tap_* [$cell getName]]} {
       set tap_net $net
       break
     }
-    if {![string match BUF* [[$cell getMaster] getName]]} {
+    if {[string match CKINV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
       break
     }
     set net [[$cell findITerm A] getNet]
   }
-  if {$tap_net eq "NULL"} {
-    utl::error FLW 34 "no tap above the clock gate [$inst getName]"
+  if {$tap_net eq "NULL" || $inversions % 2} {
+    utl::error FLW 34 "no tap above the clock gate [$inst getName] with its polarity, whose clock comes from [join $walked {, }]"
   }
   $clock disconnect
   $clock connect $tap_net

@@ -59,11 +59,12 @@ export IO_PLACER_V = M5
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.15
-# The global placer swells cells until its routes fill 80% of the router's
+# The global placer swells cells until its routes fill 75% of the router's
 # capacity, not 100%. At 100% the datapath in front of u_pmem's data pins kept
 # about 100 tracks of overflow into detailed routing, once repair had added its
-# buffers and sizes, and with the spare groups 85% still kept 3.
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.80
+# buffers and sizes, and with the spare groups 85% still kept 3. At 1 GHz repair
+# sizes more of the core's datapath, and 80% left one track over in its middle.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.75
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 # Spares go in after the chains are stitched, at the places that spares.csv plans.
 export SPARES_PLAN = $(DESIGN_DIR)/spares.csv

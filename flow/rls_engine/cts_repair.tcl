@@ -35,18 +35,27 @@ proc centre {box} {
 }
 
 # Nets of the free tree below a net, with the cells that drive them. Clock gates
-# have more than one input, so the walk stops at them.
+# have more than one input, so the walk stops at them. Only cells whose output
+# has the root's polarity are listed, since a copy of one feeds a gate.
 proc free_tree_drivers {root} {
   set drivers {}
-  set queue [list $root]
+  set queue [list $root 0]
   while {[llength $queue]} {
-    set queue [lassign $queue net]
+    set queue [lassign $queue net inversions]
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
       if {[set output [tree_cell_output $inst]] ne "" && [$output getNet] ne "NULL"} {
-        lappend drivers $inst
-        lappend queue [$output getNet]
+        set below $inversions
+        if {[string match *INV* [[$inst getMaster] getName]]} {
+          incr below
+        } elseif {![string match BUF* [[$inst getMaster] getName]]} {
+          error "SRAM clock: [$inst getName] ([[$inst getMaster] getName]) in the free tree is neither a buffer nor an inverter"
+        }
+        if {$below % 2 == 0} {
+          lappend drivers $inst
+        }
+        lappend queue [$output getNet] $below
       }
     }
   }
@@ -73,23 +82,19 @@ foreach inst [$block getInsts] {
   }
 }
 set sram_target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - 50.0}]
-# The gate's clock-to-output delay at FF into an SRAM clock pin, from the first
-# 1 GHz build with the gates (the line "SRAM clock" below gives the arrival)
-set sram_gate_delay 15.0
-set feed_target [expr {$sram_target - $sram_gate_delay}]
 set dbu [$block getDbUnitsPerMicron]
 
-set index 0
-set sram_pins {}
-dict for {name entry} $::sram_clock_nets {
-  lassign $entry gate_name net_name
-  set sram [$block findInst $name]
-  set gate [$block findInst $gate_name]
-  set pin [$gate findITerm CLK]
+# A copy of the free-tree buffer whose arrival is nearest the target, on the gate's clock pin
+proc feed_gate {sram gate net_name target index} {
+  set ::feed_candidates {}
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   lassign [centre [[$sram findITerm clk] getBBox]] pin_x pin_y
   set best ""
   set best_score 0
   foreach driver [free_tree_drivers [$block findNet $net_name]] {
+    # Copies made for other SRAMs may be fed again, so none is a source.
+    if {[string match sram_clock_buffer_* [$driver getName]]} continue
     set distance ""
     foreach iterm [[[tree_cell_output $driver] getNet] getITerms] {
       if {[$iterm getInst] eq $driver} continue
@@ -101,17 +106,17 @@ dict for {name entry} $::sram_clock_nets {
     }
     if {$distance eq ""} continue
     set arrival [get_property [get_pins "[$driver getName]/[[[tree_cell_output $driver] getMTerm] getName]"] arrival_min_rise]
-    # A micron of the feed's way to the SRAM counts as 0.2 ps.
-    set score [expr {abs($arrival - $feed_target) + 0.2 * $distance / $dbu}]
+    # The copy's output reaches over to the gate beside the SRAM, and each
+    # micron of that way counts as 0.2 ps of arrival.
+    set score [expr {abs($arrival + 0.2 * $distance / $dbu - $target)}]
+    lappend ::feed_candidates [list $score [$driver getName] $arrival [expr {double($distance) / $dbu}]]
     if {$best eq "" || $score < $best_score} {
       set best $driver
       set best_score $score
-      set best_distance $distance
-      set best_arrival $arrival
     }
   }
   if {$best eq ""} {
-    error "No buffer of $net_name's tree for $name"
+    error "No buffer of $net_name's tree for [$sram getName]"
   }
   set feed ""
   foreach iterm [$best getITerms] {
@@ -119,8 +124,7 @@ dict for {name entry} $::sram_clock_nets {
       set feed $iterm
     }
   }
-  set master [$best getMaster]
-  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
+  set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
   foreach iterm [$buffer getITerms] {
@@ -132,20 +136,81 @@ dict for {name entry} $::sram_clock_nets {
       $iterm connect $net
     }
   }
-  $pin connect $net
+  [$gate findITerm CLK] connect $net
+  # The copy stands beside the buffer it copies and drives the way to the gate,
+  # which stands beside the SRAM. Beside the SRAM, a copy of the root took its
+  # input over 100 to 150 um of the port's net and clocked the SRAMs 11 to 20 ps
+  # late at FF.
   set left [[$sram getBBox] xMin]
   $gate setLocation [expr {$left - 4 * $dbu}] $pin_y
   $gate setPlacementStatus PLACED
-  $buffer setLocation [expr {$left - 7 * $dbu}] $pin_y
+  $buffer setLocation [[$best getBBox] xMin] [[$best getBBox] yMin]
   $buffer setPlacementStatus PLACED
-  lappend sram_pins $name $gate_name $best $master $best_distance $best_arrival
+  return [list $buffer $net $best]
+}
+
+proc sram_pin_arrival {name} {
+  get_property [get_pins $name/clk] arrival_min_rise
+}
+
+# The gate's delay is first taken as 36 ps, an ICGx4's at FF into the SRAM pin.
+# A gate whose SRAM pin then lands more than 5 ps off the target is fed again,
+# with the feed's target moved by the miss, up to three times.
+set feeds {}
+set targets {}
+set candidates {}
+set index 0
+dict for {name entry} $::sram_clock_nets {
+  lassign $entry gate_name net_name
+  dict set targets $name [expr {$sram_target - 36.0}]
+  set feed [feed_gate [$block findInst $name] [$block findInst $gate_name] $net_name [dict get $targets $name] $index]
+  dict set feeds $name [list $index {*}$feed]
+  dict set candidates $name $::feed_candidates
   incr index
 }
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set fed_again 0
+  dict for {name entry} $::sram_clock_nets {
+    lassign $entry gate_name net_name
+    lassign [dict get $feeds $name] index buffer net best
+    set miss [expr {[sram_pin_arrival $name] - $sram_target}]
+    if {abs($miss) <= 5.0} continue
+    dict set targets $name [expr {[dict get $targets $name] - $miss}]
+    [[$block findInst $gate_name] findITerm CLK] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set feed [feed_gate [$block findInst $name] [$block findInst $gate_name] $net_name [dict get $targets $name] $index]
+    dict set feeds $name [list $index {*}$feed]
+    dict set candidates $name $::feed_candidates
+    incr fed_again
+  }
+  if {!$fed_again} break
+}
 estimate_parasitics -placement
-foreach {name gate_name best master distance arrival} $sram_pins {
-  puts [format "SRAM clock: %s through its gate %s from a copy of %s (%s), its net %.1f um away, %.1f ps at FF, the SRAM pin %.1f ps against %.1f" \
-    $name $gate_name [$best getName] [$master getName] [expr {double($distance) / $dbu}] $arrival \
-    [get_property [get_pins $name/clk] arrival_min_rise] $sram_target]
+
+# Every SRAM clock at most 10 ps early and 25 ps late at FF, and its slew at SS
+# within the SRAM view's table. Behind its gate an SRAM is clocked about 70 ps
+# after the feed's output, so even copies of the tree's root landed 11 to 20 ps late
+# in the first 1 GHz build with the gates, 30 to 39 ps before the registers'
+# mean. Hold repair pads the SRAM inputs that this leaves short.
+dict for {name entry} $::sram_clock_nets {
+  lassign $entry gate_name net_name
+  lassign [dict get $feeds $name] index buffer net best
+  set pin_arrival [sram_pin_arrival $name]
+  set slew [get_property [get_pins $name/clk] slew_max_rise]
+  puts [format "SRAM clock: %s through %s (%s) from a copy of %s (%s), %.1f ps at FF against %.1f, slew %.1f ps at SS" \
+    $name $gate_name [[[$block findInst $gate_name] getMaster] getName] [$best getName] [[$best getMaster] getName] \
+    $pin_arrival $sram_target $slew]
+  if {$pin_arrival - $sram_target > 25.0 || $pin_arrival - $sram_target < -10.0} {
+    foreach candidate [lrange [lsort -real -index 0 [dict get $candidates $name]] 0 7] {
+      puts [format "SRAM clock candidate: score %.1f %s at %.1f ps, %.1f um" {*}$candidate]
+    }
+    error "SRAM clock: $name lands [format %.1f [expr {$pin_arrival - $sram_target}]] ps off its target"
+  }
+  if {$slew > 227.0} {
+    error "SRAM clock: $name has a slew of [format %.1f $slew] ps, past the SRAM view's table"
+  }
 }
 global_connect
 

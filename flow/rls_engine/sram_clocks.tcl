@@ -20,6 +20,9 @@ foreach inst [$block getInsts] {
   if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
     error "SRAM clock: [$inst getName] is not clocked by a clock gate"
   }
+  # By the kit's tables an ICGx1 takes about 80 ps at FF and 185 ps at SS into the SRAM's clock pin,
+  # with a slew past the SRAM view's table at SS.
+  $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
   set pin [$gate findITerm CLK]
   dict set ::sram_clock_nets [$inst getName] [list [$gate getName] [[$pin getNet] getName]]
   $pin disconnect
