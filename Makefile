@@ -353,6 +353,25 @@ mask-list-test:
 	$(call mask_list_case,unknown,2,none,FAIL: layers missing from the kit.s layer map: 63/0$$)
 	$(call mask_list_case,renamed,2,none,FAIL: .* has the top cells howse_eq_copy)
 
+# Threshold voltage mix and standard-cell leakage of both routed levels and flat, at TT
+# and SS, with SLVT held to 25% of the cells at each; then the same on a copy of the
+# partition's netlist with every RVT cell made SLVT, which must fail
+VT_MIX_BUILD = build/vt_mix
+vt_mix = python3 scripts/vt_mix.py --top howse_eq=$(1) --partition rls_engine=$(2) --instances $(PARTITION_COUNT) \
+  --macros fakeram7_64x256 --lib-dir $(FLOW_HOME)/platforms/$(FLOW_PLATFORM)/lib/NLDM
+
+.PHONY: vt-mix vt-mix-test
+vt-mix: release-top
+	mkdir -p $(VT_MIX_BUILD)
+	$(call vt_mix,$(TOP_RELEASE)/6_final.v,$(PARTITION_RELEASE)/6_final.v) --out $(VT_MIX_BUILD)/vt_mix.txt
+
+vt-mix-test: release-top
+	mkdir -p $(VT_MIX_BUILD)
+	sed -E 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(PARTITION_RELEASE)/6_final.v >$(VT_MIX_BUILD)/all_slvt.v
+	! $(call vt_mix,$(TOP_RELEASE)/6_final.v,$(VT_MIX_BUILD)/all_slvt.v) >$(VT_MIX_BUILD)/all_slvt.txt
+	grep -x 'check FAIL: rls_engine SLVT share [0-9.]*% against at most 25%' $(VT_MIX_BUILD)/all_slvt.txt
+	grep -x 'check FAIL: flat SLVT share [0-9.]*% against at most 25%' $(VT_MIX_BUILD)/all_slvt.txt
+
 # Scan shift through every chain, from X, on the newest stitched netlist of each level
 # The top's partitions are simulated from the partition's own netlist.
 DFT_BUILD = build/dft
@@ -472,7 +491,7 @@ power-breakdown:
 	  python3 scripts/power_breakdown.py $(POWER_SIGNOFF_DIR) --clock-pins $(POWER_BUILD)/$(level)/clock_pins.tsv \
 	    --out $(POWER_BUILD)/$(level) || exit 1; )
 
-# Timing plan: the worst setup path of each path class of a placed level, with
+# Timing plan: the worst setup path of each path class of a level, with
 # the level's functional SDC at SS (CLASS_SDC another, such as a copy at another period)
 CLASS_STAGE ?= 3_place.odb
 CLASS_SDC ?= $(CURDIR)/constraints/$*_func.sdc
@@ -497,7 +516,7 @@ RELEASE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(RELEASE_BUILD) RLS_ENGI
   FLOW_VARIANT_howse_eq=$(RELEASE_VARIANT)
 ENGINE_FINAL_SCAN = $(ENGINE_RESULTS)/6_final_scan.v
 HANDOFF = build/handoff
-SIGNOFF_TARGETS = release-partition release-top spares-used-test mask-list-test route-overflow release-spares \
+SIGNOFF_TARGETS = release-partition release-top spares-used-test mask-list-test route-overflow release-spares vt-mix vt-mix-test \
   signoff-rls_engine signoff-howse_eq release-flat-timing release-scan-sim-rls_engine release-scan-sim-howse_eq \
   release-scan-ports-rls_engine release-scan-ports-howse_eq xcheck-howse_eq power-breakdown handoff
 
