@@ -35,6 +35,15 @@ set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$core_clock -max 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_clock -max 0 [get_ports $core_scan_out]
 
+# Bin outputs: early arrivals
+# Flat timing measures the outputs' hold from the mean arrival of all nine
+# register groups, which at FF lies later than the top's own registers' mean,
+# and the first 1 GHz build read eq_out_data[123] at -2.3 ps there, although
+# the top's own repair had left it above zero. Flat timing read these outputs
+# about 32 ps worse than the top's own timing, so they keep 22 ps more here,
+# for the flow's hold repair alone, which with its margin of 13 ps makes 35.
+set_output_delay {*}$core_clock -min -22 [get_ports {bin_in_ready eq_out_valid eq_out_data* eq_out_index*}]
+
 # Test controls across the clocks
 # Each control is timed against the clock of the registers it reaches. Once the tree is built, the crossing bounds count the reference register's latency into the input delay, which would leave a clk-timed control no time to reach an apb_pclk register.
 set_false_path -from [get_clocks clk] -through [get_ports {scan_en scan_mode}] -to [get_clocks apb_pclk]

@@ -91,12 +91,14 @@ export POST_CTS_TCL = $(HOWSE_FLOW_DIR)/cts_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_ESTIMATES_TCL)
 export FLOW_SDC = $(HOWSE_ROOT)/constraints/howse_eq_flow.sdc
 
-# Flat timing reads the top's own hold about 6 ps worse than the partition views
-# do, because the port budgets then count from every register's arrival, the
-# partitions' included. Repair behind global routing pads only the ends below the
-# margin, and detailed routing then took up to 6 ps of it, so the margin is 15 ps
-# for 10 in flat timing.
-export HOLD_SLACK_MARGIN = 15
+# Flat timing reads the top's own hold within a few ps of the partition views,
+# except at the bin outputs, whose budgets then count from every register's
+# arrival, the partitions' included (the flow's SDC gives those outputs a
+# cushion of their own). Repair behind global routing pads only the ends below
+# the margin, and detailed routing then takes a few ps of it, so the margin is
+# 13 ps for 10 in flat timing. At 15 ps the top took 3,014 hold buffers at
+# 1 GHz, against its target of 2,950.
+export HOLD_SLACK_MARGIN = 13
 
 # Setup margin for flat timing's +30 ps at SS: the top's error monitor sums came
 # out at +17.5 ps flat with no margin in repair.
