@@ -496,12 +496,13 @@ power-breakdown:
 CLASS_STAGE ?= 3_place.odb
 CLASS_SDC ?= $(CURDIR)/constraints/$*_func.sdc
 CLASS_OUT ?= $(FLOW_BUILD)/$*/path_classes
+CLASS_DEFINITIONS ?= $(CURDIR)/flow/$*/path_classes.tcl
 
 .PHONY: path-classes-rls_engine path-classes-howse_eq
 path-classes-rls_engine path-classes-howse_eq: path-classes-%:
 	rm -rf $(CLASS_OUT)
 	$(call flow_make,$*) run RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl STAGE_DB=$(CLASS_STAGE) \
-	  CLASS_SDC=$(CLASS_SDC) CLASS_DEFINITIONS=$(CURDIR)/flow/$*/path_classes.tcl CLASS_OUT=$(CLASS_OUT) \
+	  CLASS_SDC=$(CLASS_SDC) CLASS_DEFINITIONS=$(CLASS_DEFINITIONS) CLASS_OUT=$(CLASS_OUT) \
 	  RUN_LOG_NAME_STEM=path_classes >/dev/null 2>&1 || { tail -30 $(call flow_logs,$*)/path_classes.log; exit 1; }
 	python3 scripts/path_classes.py $(CLASS_OUT)
 

@@ -16,12 +16,14 @@ of one hardened block, ``rls_engine`` (instances ``u_engine0`` to
 ``u_engine7``). Each owns 64 bins at local address index[8:3] and keeps their
 state in three 64x256 single-port SRAMs and a small exponent file. The top
 also holds the APB registers and the per-lane error-power monitors. The kit
-is ASAP7 and the core clock runs at 850 MHz.
+is ASAP7. Release 1.4 is the 1 GHz speed grade of the block, and releases
+1.0 to 1.3 run the core clock at 850 MHz.
 
 A partition has two complex multiply-accumulate units (``MAC_UNITS`` in
 ``howse_pkg``), and a bin needs about 80 MAC slots, so a partition takes a
 new bin every 40 cycles. Eight partitions in turn give one bin every 5
-cycles, 170 million bins a second, or 85 MS/s per lane at half overlap.
+cycles, 200 million bins a second at 1 GHz, or 100 MS/s per lane at half
+overlap (170 million and 85 MS/s at 850 MHz).
 
 The ports, handshakes, registers and resets are specified in Howse-EQ
 interface.
@@ -36,7 +38,8 @@ Targets
    * - Target
      - Value
    * - Core clock ``clk``
-     - 850 MHz (1.176 ns), 100 MHz in shift mode
+     - 1 GHz (1.000 ns) in release 1.4, 850 MHz (1.176 ns) up to
+       release 1.3, 100 MHz in shift mode
    * - APB clock ``apb_pclk``
      - 100 MHz, asynchronous to ``clk``
    * - Corners
@@ -1092,8 +1095,9 @@ mean arrivals within 15 ps of each other at SS and at FF, which flat timing
 reports. In release 1.0 the taps were balanced at SS on placement before
 their nets got the rule, and the groups spread 22.1 ps at SS and 13.9 ps at
 FF (R14), with pairs 6/7 and 4/5 the earliest at SS. The port budgets carry
-no skew term beyond the hold terms of section Timing budgets. SRAM clock pins hang on the partition's register
-tree. ``apb_pclk`` has a small tree of its own in the south strip. Clock
+no skew term beyond the hold terms of section Timing budgets. Each SRAM's
+clock pin hangs on the partition's register tree behind its own clock gate
+(section Release 1.4: the 1 GHz speed grade). ``apb_pclk`` has a small tree of its own in the south strip. Clock
 gates sit behind the ``clock_gate`` wrapper with SE tied to ``scan_en``.
 
 ``rst_n`` and ``apb_presetn`` enter on the south edge and each passes a
@@ -1104,7 +1108,8 @@ ASAP7 scan flop has an asynchronous reset, so every flop outside
 ``reset_sync`` has a synchronous reset or none. Howse-EQ interface (section
 Resets) gives what each reset does and its minimum length.
 
-There are two modes. ``func`` runs ``clk`` at 1.176 ns and ``apb_pclk`` at
+There are two modes. ``func`` runs ``clk`` at 1.000 ns (1.176 ns up to
+release 1.3) and ``apb_pclk`` at
 10 ns. ``shift`` holds ``scan_en`` and ``scan_mode`` at 1 with both clocks
 at 10 ns. The flow swaps in muxed scan flops (SDFH, which has only QN, so a
 chain inverts where it passes one) and stitches 18 chains: two per
@@ -1168,6 +1173,8 @@ Timing budgets
    * - Logic and wire in one cycle
      - about 940
 
+The table gives the 850 MHz budget of releases 1.0 to 1.3, to which the
+pipeline stages were sized; section Release 1.4 gives the 1 GHz one.
 Pipeline stages are sized to 940 ps of logic and wire. The SRAM read to its
 read register is budgeted at 240 ps (218 ps clock to output plus 10%,
 because the macro has a typical view only), which leaves about 850 ps for
@@ -1650,3 +1657,98 @@ in all eight placed contexts and flat hold at FF is at least +10 ps. The
 fullest gcell of the west spine stays at most 90% of what detailed routing
 can fill, and flat setup at SS is at least +30 ps.
 
+
+Release 1.4: the 1 GHz speed grade
+==================================
+
+Release 1.4 runs the function of 1.3 with the core clock at 1.000 ns, in the
+same outline, with the same pins, port names and budget groups at both
+levels, and within the power that 1.3 draws at 850 MHz. Its sign-off
+configurations are ``rls_engine_1ghz`` and ``howse_eq_1ghz``, whose locked
+limits differ from 1.3's only in the period of ``clk`` in the ``func`` mode.
+The 850 MHz grade is release 1.3 and is built and signed off from its own
+commit with the configurations ``rls_engine`` and ``howse_eq``.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Item
+     - ps
+   * - Core period
+     - 1,000
+   * - Setup uncertainty
+     - 35
+   * - RVT scan flop clock to output at SS (SDFHx1)
+     - 118
+   * - Scan flop setup
+     - 36
+   * - 5% OCV on about 770 ps of path
+     - 39
+   * - Logic and wire in one cycle
+     - about 770
+
+The bin inputs keep their 470 ps and the outputs their 590 ps outside the
+block as absolute figures, and the partition's port shares stay as
+percentages of the period. The returns and scan outputs keep the hold
+terms of release 1.3 (60 ps at FF, 100 ps at SS), and the partition's
+sign-off checks them at 30 ps past its mean, 3.0% of the period.
+
+Run record R32 sorts the worst setup paths of both levels into classes at
+placement under the new period, and R33 reads the same classes after
+routing. Every class closes with sizing and threshold voltage, so release
+1.4 moves and adds no register, and the latency (22 cycles) and interval
+(one bin every 5.00 cycles) stay as in 1.3. The SRAM read to its read register keeps its 240 ps budget, an
+estimate since the macro has a typical view only.
+
+Threshold voltage
+-----------------
+
+Synthesis maps to RVT and LVT cells. Timing repair may change a cell to
+SLVT on a path that misses, and on no other. At each level and flat, SLVT
+is at most 25% of the standard cells (taps and fill aside), which ``make
+vt-mix`` checks on the routed netlists and reports with the RVT, LVT and
+SLVT counts and the standard-cell leakage at TT and at SS.
+
+SRAM clock gates
+----------------
+
+Each SRAM's clock passes a ``clock_gate`` inside ``sram_64x256``, enabled by
+the SRAM's own access enable (``sram_ce``) with SE on ``scan_en``, and
+``ce_in`` stays on the same enable. The macro acts only on a clock edge with
+``ce_in`` high and changes ``rd_out`` only on a read, so an edge held back
+while the enable is low changes nothing that the partition sees. The
+enables come from registers (``in_valid``, the walk and the write grants),
+and in shift mode the gates pass every edge.
+
+In layout each SRAM's gate is an ICGx4, since an ICGx1 takes about 80 ps
+at FF and 185 ps at SS into the SRAM's clock pin. The gate's clock pin is
+taken off the clock net before the tree is built and then hung on a copy
+of the free-tree buffer whose arrival puts the SRAM's clock pin about 50
+ps before the registers' mean at FF. The copy stands beside the buffer it
+copies and the gate beside the SRAM. The step measures each SRAM's
+arrival, feeds the gate again when it lands more than 5 ps off, and stops
+the flow when an SRAM lands more than 10 ps early or 25 ps late, or when
+its clock slew at SS leaves the SRAM view's table (227 ps).
+
+The gates are clocked from high in the tree, about 300 ps before the
+registers' mean at SS, so ``scan_en`` has less time to their SE pins than
+to the scan flops. Both sign-off modes hold ``scan_en``, and in the flow's
+SDC and the views the top gets 40% of the period on it instead of 60%.
+
+Flat timing reads the top's bin outputs about 32 ps worse at FF than the
+top's own timing does, because it counts their budgets from the mean of all
+nine register groups. The top's flow SDC gives those outputs 22 ps more
+hold, and its hold margin is 13 ps.
+
+Targets
+-------
+
+The targets of 1.3 hold at 1.000 ns, with setup at SS free of violations
+at both levels and flat. Release 1.4 sets these goals in its own
+configurations: block power at most 165.5 mW at TT on the workload at 1
+GHz (release 1.3's at 850 MHz), the partition's standard-cell area at most
+5,660 um2 (1.3's 5,144 um2 plus 10%) and the top's at most 3,350 um2.

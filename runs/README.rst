@@ -386,6 +386,7 @@ Records
 - `R30, first release build of 1.3, hand-off failed <r30_release.rst>`_
 - `R31, release 1.3 <r31_release.rst>`_
 - `R32, timing plan of the 1 GHz grade <r32_timing_plan.rst>`_
+- `R33, release 1.4 laid out at 1 GHz, SRAM clock gates <r33_layout.rst>`_
 
 RTL freeze
 ----------
