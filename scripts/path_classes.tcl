@@ -12,10 +12,10 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(STAGE_DB)
-read_sdc $::env(CLASS_SDC)
 
-# Wires from the placement, or from extraction on a routed database; a database
-# with a built tree is timed with propagated clocks
+# Wires from the placement, or from extraction on a routed database. A database
+# with a built tree is timed with propagated clocks, and its port delays count
+# from the registers' mean arrival.
 if {[string match 6_final* $::env(STAGE_DB)]} {
   read_spef $::env(RESULTS_DIR)/6_final.spef
 } else {
@@ -25,6 +25,10 @@ if {[string match 6_final* $::env(STAGE_DB)]} {
   }
   estimate_parasitics -placement
 }
+if {![string match 3_* $::env(STAGE_DB)]} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(CLASS_SDC)
 if {![string match 3_* $::env(STAGE_DB)]} {
   set_propagated_clock [all_clocks]
 }
