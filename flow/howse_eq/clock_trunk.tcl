@@ -90,8 +90,14 @@ dict set sites corner [list $east_x $corner_y]
 
 # Registers to the nearest site
 # Registers placed in a spine beside a pair join that pair's site, and the rest
-# the junction, the west end of the trunk channel or the corner region.
+# the junction, the west end of the trunk channel or the corner region. Clock
+# gates get a tap of their own at their site. On the registers' tap, the flops
+# behind a gate came a gate and a four-level tree after the tap's other flops,
+# and at 1 GHz the skid entries, which take the bin inputs, were 55 ps past
+# the mean at SS, where sign-off holds port registers within 50 ps. A tap of
+# their own is balanced to the others like any tap.
 set site_registers [dict create]
+set site_gates [dict create]
 foreach iterm $register_pins {
   set spot [pin_spot $iterm]
   set nearest {}
@@ -102,7 +108,11 @@ foreach iterm $register_pins {
       set best $way
     }
   }
-  dict lappend site_registers $nearest $iterm
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    dict lappend site_gates $nearest $iterm
+  } else {
+    dict lappend site_registers $nearest $iterm
+  }
 }
 
 # Trunk
@@ -149,7 +159,8 @@ set trunk_insts {}
 set loads [dict create]
 dict for {name site} $sites {
   set end [expr {[distance $site $junction] <= [distance $site $east] ? "junction" : "east"}]
-  foreach {kind trunk sinks} [list partitions early $site_partitions registers late $site_registers] {
+  foreach {kind trunk sinks} [list partitions early $site_partitions registers late $site_registers \
+      gates late $site_gates] {
     if {![dict exists $sinks $name]} {
       continue
     }
@@ -226,6 +237,8 @@ set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[concat $gated_nets $tap_nets $
 dict for {name site} $sites {
   set partitions [expr {[dict exists $site_partitions $name] ? [llength [dict get $site_partitions $name]] : 0}]
   set registers [expr {[dict exists $site_registers $name] ? [llength [dict get $site_registers $name]] : 0}]
-  puts [format "clock trunk: site %-20s at (%.1f, %.1f), %d partitions, %d registers" $name {*}$site $partitions $registers]
+  set gates [expr {[dict exists $site_gates $name] ? [llength [dict get $site_gates $name]] : 0}]
+  puts [format "clock trunk: site %-20s at (%.1f, %.1f), %d partitions, %d registers, %d clock gates" $name {*}$site \
+    $partitions $registers $gates]
 }
 puts "clock trunk: [llength $trunk_insts] trunk buffers, tree builder on $::env(CTS_ARGS)"

@@ -95,10 +95,10 @@ export FLOW_SDC = $(HOWSE_ROOT)/constraints/howse_eq_flow.sdc
 # except at the bin outputs, whose budgets then count from every register's
 # arrival, the partitions' included (the flow's SDC gives those outputs a
 # cushion of their own). Repair behind global routing pads only the ends below
-# the margin, and detailed routing then takes a few ps of it, so the margin is
-# 13 ps for 10 in flat timing. At 15 ps the top took 3,014 hold buffers at
-# 1 GHz, against its target of 2,950.
-export HOLD_SLACK_MARGIN = 13
+# the margin, and detailed routing then takes 4 to 5 ps of it, so the margin is
+# 14 ps for 10 in flat timing. At 13 ps flat timing read +9.7 ps on the top's
+# own registers once the clock gates had taps of their own (R33).
+export HOLD_SLACK_MARGIN = 14
 
 # Setup margin for flat timing's +30 ps at SS: the top's error monitor sums came
 # out at +17.5 ps flat with no margin in repair.
