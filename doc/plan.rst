@@ -1742,7 +1742,13 @@ SDC and the views the top gets 40% of the period on it instead of 60%.
 Flat timing reads the top's bin outputs about 32 ps worse at FF than the
 top's own timing does, because it counts their budgets from the mean of all
 nine register groups. The top's flow SDC gives those outputs 22 ps more
-hold, and its hold margin is 13 ps.
+hold, and its hold margin is 14 ps.
+
+Sign-off holds the top's port registers within 5% of the period of the
+mean clock arrival, 50 ps at 1 GHz. The skid entries, which take the bin
+inputs behind their clock gate, came 55 ps past the mean on the junction's
+register tap, so the clock gates of each site hang on a tap of their own,
+which the tap balance evens out with the other taps.
 
 Targets
 -------

@@ -345,6 +345,36 @@ slacks of both levels with flat timing beside them.
      - 0 partition, 0 top
      - 0
      - DEF files, netlists and GDS identical to R30
+   * - R32
+     - 01dea09
+     - both
+     - timing plan: 1.3's RTL placed at 1 GHz, worst paths by class
+     - +16.3 partition, +94.2 top (placement, ideal clocks)
+     - 0
+     - \-
+     - \-
+     - \-
+     - SLVT 11.7% partition, 2.5% top
+   * - R33
+     - 460a4b0
+     - both
+     - release 1.4 laid out to GDS in trial builds, flat timing of each
+     - flat +34.2 on the last build
+     - 0
+     - flat +9.4 on the last build
+     - 0 partition, 0 top
+     - 0
+     - 3,006 hold buffers in the top
+   * - R34
+     - 460a4b0
+     - both
+     - release 1.4's record run of R33's last layouts, five changed builds
+     - +55.9 partition, +38.1 top (flat +34.2)
+     - 0
+     - +10.6 partition, +8.6 top (flat +9.4)
+     - 0 partition, 0 top; 3 in one changed build
+     - 0
+     - block power 129.0 mW
 
 R2 slacks are synthesis estimates with ideal clocks and fan-out wires,
 before any repair. R4 ran on an earlier partition abstract and a stand-in
@@ -387,6 +417,7 @@ Records
 - `R31, release 1.3 <r31_release.rst>`_
 - `R32, timing plan of the 1 GHz grade <r32_timing_plan.rst>`_
 - `R33, release 1.4 laid out at 1 GHz, SRAM clock gates <r33_layout.rst>`_
+- `R34, release 1.4's record run, and routing margin <r34_record.rst>`_
 
 RTL freeze
 ----------

@@ -1,6 +1,6 @@
-===================================================
+====================================================
 R33: release 1.4 laid out at 1 GHz, SRAM clock gates
-===================================================
+====================================================
 
 R33 takes release 1.4's RTL (the SRAM clock gates of f1e6998) through layout
 at both levels in the step-by-step build of ``build/flow`` and
@@ -8,7 +8,7 @@ at both levels in the step-by-step build of ``build/flow`` and
 row below is a full build of the level to GDS (about 4 minutes for the
 partition and 6 for the top on 8 threads), followed for the top by flat
 timing of both levels in the three runs at SS and FF. The last rows are the
-layouts of commit 5ff38bd.
+layouts of commit 460a4b0, which the record run R34 signs off.
 
 SRAM clocks behind their gates
 ------------------------------
@@ -125,6 +125,16 @@ Top
      - +7.8, flat +10.7
      - 2,234
      - 0
+   * - Clock gates on taps of their own, margin 13 ps
+     - +37.3
+     - +9.1, flat +9.7
+     - 2,967
+     - 0
+   * - The same with a margin of 14 ps (460a4b0)
+     - +31.9
+     - +9.4, flat +9.4
+     - 3,006
+     - 0
 
 Flat timing measures the bin outputs' hold from the mean arrival of all
 nine register groups, which at FF lies later than the top's own mean. It
@@ -135,26 +145,48 @@ top's hold margin is 13 ps. Detailed routing took 5 ps of it (+7.8 ps in
 the top's own timing), and flat timing, which the margin is for, keeps
 +10.7 ps.
 
+The top's sign-off of 5ff38bd failed its clocks check:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.055487 ns (at most 0.05), u_ingress.g_entry[0].data[160]$_DFF_P_/CLK
+     at 0.7912, mean 0.7357; 202 of 559 port registers over
+
+The skid entries take the bin inputs, so their registers are port
+registers, which sign-off holds within 5% of the period of the mean arrival
+(58.8 ps at 850 MHz, where 1.3 kept 56.8 ps). Behind their gate on the
+junction's register tap they came a gate and a four-level tree after the
+tap's other registers. Each site's clock gates now hang on a tap of their
+own, which the tap balance evens out with the rest, and the check passes
+(16 of 16 items, flat spread 5.0 ps at SS and 4.5 ps at FF). The move cost
+hold buffers, and flat hold at FF now stands at +9.4 to +9.7 ps, on a scan
+link of the ingress (``u_ingress.cfg_lambda[15]`` to
+``cfg_lambda_inv[0]``) or the error monitor. Raising the hold margin from
+13 to 14 ps moved flat hold by no more than the build-to-build spread and
+took 39 buffers more. The target of 2,950 hold buffers and the flat hold
+of +10 ps stay open with the figures of 460a4b0 (``top_hold_buffers`` and
+``flat_hold_margin`` in ``signoff/pending``).
+
 One build stopped when the tree builder had put a clock inverter between a
 tap and a stage gate, which the step that hangs each gate on its tap's net
 refused. The step now passes pairs of clock inverters as well.
 
-Flat timing of 5ff38bd
+Flat timing of 460a4b0
 ----------------------
 
 .. code-block:: text
 
-   flat howse_eq_func slow: setup WNS 29.2 TNS 0.0, hold WNS 25.8 TNS 0.0
-   flat howse_eq_func slow mean clock: ... howse_eq 788.1, spread 9.4
-   flat howse_eq_func fast: setup WNS 185.8 TNS 0.0, hold WNS 10.7 TNS 0.0
-   flat howse_eq_func fast mean clock: ... howse_eq 381.2, spread 3.4
-   flat howse_eq_func fast rt: 1568 of 1568 ports checked at 60% in 8 places, 0 over, worst 8.9 at u_engine7/rt_err[13]
+   flat howse_eq_func slow: setup WNS 34.2 TNS 0.0, hold WNS 19.6 TNS 0.0
+   flat howse_eq_func slow mean clock: ... howse_eq 787.7, spread 5.0
+   flat howse_eq_func fast: setup WNS 195.1 TNS 0.0, hold WNS 9.4 TNS 0.0
+   flat howse_eq_func fast mean clock: ... howse_eq 382.1, spread 4.5
+   flat howse_eq_func fast rt: 1568 of 1568 ports checked at 60% in 8 places, 0 over, worst 9.8 at u_engine7/rt_y[64]
    flat howse_eq_capture slow enables: 0 of 40615 SE and TE pins untimed or negative
    flat howse_eq_capture fast enables: 0 of 40615 SE and TE pins untimed or negative
 
-The returns of partitions 6 and 7 keep +8.9 ps of hold at FF against the
-target of 10 ps (1.3: +7.3 ps), so ``return_hold_margin`` stays open. The
-west spine's fullest 2.3 um square is at 99.3% on the global route (``make
+The returns keep +9.8 ps of hold at FF against the target of 10 ps (1.3:
++7.3 ps), so ``return_hold_margin`` stays open. The west spine's fullest
+2.3 um square is at 99.3% on the global route of 460a4b0 (``make
 spine-congestion``, 1.3: 99.5%), so ``overflow_margin`` stays open.
 
 Path classes after routing
@@ -193,27 +225,27 @@ layouts of 1.3 at 1.176 ns and 1.4 at 1.000 ns:
      - +55.9, +35.3
    * - Top: ingress
      - +149.4
-     - +33.0
+     - +31.6
    * - Top: broadcast, return
      - +260.0, +234.8
-     - +140.7, +174.1
+     - +165.3, +194.1
    * - Top: gather, output port
      - +159.7, +159.7
-     - +85.3, +62.4
+     - +49.6, +49.6
    * - Top: worst of the level
      - +59.1 (error monitor's lane sums)
-     - +33.0 (``bin_in_data`` to the skid entries)
+     - +31.6 (``bin_in_data`` to the skid entries)
 
 Every class of both levels keeps at least the flow's 35 ps at SS after
-routing except the partition's outputs, at +35.3 ps, and the top's ingress,
-whose worst path now runs from ``bin_in_data`` through nine hold buffers
-into the skid entries. So release 1.4 needs no pipeline register, which
+routing except the top's ingress, at +31.6 ps, whose worst path now runs
+from ``bin_in_data`` through eight hold buffers into the skid entries, and
+the partition's outputs sit at +35.3 ps. So release 1.4 needs no pipeline register, which
 answers design review R37.
 
 Threshold voltage and leakage
 -----------------------------
 
-``make vt-mix`` on the routed netlists of 5ff38bd and of R31:
+``make vt-mix`` on the routed netlists of 460a4b0 and of R31:
 
 .. list-table::
    :header-rows: 1
@@ -243,11 +275,11 @@ Threshold voltage and leakage
      - 0%
      - 0.005, 0.065
    * - Top 1.4
-     - 18,371
-     - 1,037
-     - 431
-     - 2.2%
-     - 0.011, 0.099
+     - 18,945
+     - 1,143
+     - 816
+     - 3.9%
+     - 0.016, 0.131
    * - Flat 1.3
      - 209,509
      - 101,585
@@ -255,11 +287,11 @@ Threshold voltage and leakage
      - 0%
      - 0.183, 1.912
    * - Flat 1.4
-     - 209,475
-     - 79,261
-     - 27,927
-     - 8.8%
-     - 0.555, 4.040
+     - 210,049
+     - 79,367
+     - 28,312
+     - 8.9%
+     - 0.560, 4.072
 
 The leakage is the kit's Liberty figure of each standard cell (taps and fill
 aside), with no state dependence. SLVT triples it, and at TT it stays under
