@@ -6,19 +6,25 @@ Howse-EQ (``howse_eq``) is the frequency-domain RLS equalizer of one core
 pair. It takes 512-bin frames from the FFT, runs one 4x4 complex RLS step on
 every bin and returns the equalized outputs in bin order. The block is an
 L-shaped hard macro of 529.416 x 508.950 um in ASAP7 with a core clock of
-850 MHz. Eight hardened partitions (``rls_engine``, ``u_engine0`` to
+1 GHz. Eight hardened partitions (``rls_engine``, ``u_engine0`` to
 ``u_engine7``) do the arithmetic, and the top's own logic between them holds
 the bin input and output, the APB registers and the error-power monitors.
-The top has 19,350 standard cells of its own and each partition 36,468,
-none of them SLVT (flat timing of run R30).
+The top has 20,904 standard cells of its own and each partition 37,103, taps
+and fill aside. Of these, 816 in the top (3.9%) and 3,437 in each partition
+(9.3%) are SLVT (flat timing of R34).
 
-Release 1.3 (commit de2d5e3) is a full-layer build of both levels with
-the function of release 1.2. Its sign-off figures come from R29, the record
-run of release 1.3, which signed off both levels on the layouts of R28's
-last builds. The release builds R30 and R31 built the same layouts from
-the commit's files, byte for byte, and the figures of flat timing and of
-the timing views come from R30, which R31 repeated. A figure from any
-other run names it. Both levels pass sign-off in R29, R30 and R31.
+Release 1.4 is the 1 GHz speed grade of release 1.3. It runs the core
+clock ``clk`` at 1.000 ns instead of 1.176 ns, with the function of release
+1.3, in the same outline and with the same pins, port names and partition
+budget groups. Its sign-off figures come from R34, the record run of
+release 1.4, which signed off both levels with the configurations
+``rls_engine_1ghz`` and ``howse_eq_1ghz`` on the layouts of R33's last
+builds (commit 460a4b0). The figures of flat timing and of the timing views
+come from R34's hand-off. A figure from any other run names it.
+Both levels pass sign-off in R34.
+The 850 MHz grade is release 1.3 (commit de2d5e3), which is built and
+signed off from its own commit with the configurations ``rls_engine`` and
+``howse_eq``.
 Release 1.2 changed the top of release 1.1 in its
 metal and via layers alone, and the section Release 1.2 keeps that change
 as it was. Figures that depend on the SRAM model are estimates, and the
@@ -27,19 +33,26 @@ The ports, handshakes, registers and resets are specified in Howse-EQ
 interface, and here we give what the chip needs to place, time, power and
 test the block.
 
-Release 1.3 adds clock gates on the register banks that load rarely, at
-both levels. The gates sit inside the top and the partitions, their test
-enables are driven from ``scan_en``, and the chip sees no change at the
-block's pins. What changed for integration is the partition's port budget.
-Its returns (``rt``) and scan outputs now guarantee a minimum time from
-the partition's clock to their change, which its own sign-off checks, so
-the top pads these paths only beyond that guarantee (section Views and
-corners).
+At the block's pins release 1.4 changes only the period of ``clk``. The bin
+inputs keep their 470 ps and the outputs their 590 ps outside the block as
+absolute figures, so the timing that the FFT and the consumer see at the
+pins is the same as with release 1.3. Inside the partitions each SRAM's
+clock now passes a clock gate on the SRAM's own enable, whose test enable
+is driven from ``scan_en``, and timing repair may use SLVT cells. In the
+top the clock gates of each site hang on a clock tap of their own. The
+clock gates of release 1.3 on the register banks that load rarely stay at
+both levels. The partition's returns (``rt``) and scan outputs still
+guarantee a minimum time from the partition's clock to their change, which
+its own sign-off checks, so the top pads these paths only beyond that
+guarantee (section Views and corners). In the partition's port budget the
+share of ``scan_en`` in the func column is now 40% instead of 60%. Both
+sign-off modes hold ``scan_en`` constant, so this share binds only the
+flow's constraints and the views.
 
-.. image:: ../runs/howse_eq_r29_routed.png
+.. image:: ../runs/howse_eq_r34_routed.png
    :width: 400
 
-The picture shows the routed top of R29.
+The picture shows the routed top of R34.
 
 Place in the chip
 =================
@@ -51,7 +64,7 @@ capture-memory interface. The die is drawn as the L itself, so the block
 puts no rows, supply grid or wires into the notch. The bin input pins lie on
 the notch's inner vertical edge, facing the FFT, and the equalized outputs
 leave on the west edge. Clocks, resets, APB and scan are on the south edge.
-The outline and every pin are fixed by the floorplan, and release 1.3
+The outline and every pin are fixed by the floorplan, and release 1.4
 keeps them exactly where release 1.0 had them.
 
 The block routes signals on layers up to M7 and keeps M8 and M9 for its
@@ -130,15 +143,15 @@ and load each output with 10 fF.
      - 4,500, shift mode only
 
 The FFT thus has 470 ps from the edge to the bin input pins, and the outputs
-are valid 586 ps after the edge, which leaves 590 ps to the receiving side.
-``clk`` runs at 1.176 ns and ``apb_pclk`` at 10 ns, and the two are
+are valid 410 ps after the edge, which leaves 590 ps to the receiving side.
+``clk`` runs at 1.000 ns and ``apb_pclk`` at 10 ns, and the two are
 asynchronous. Each data port belongs to one of them, and the block crosses
 between them inside, with four-phase handshakes.
 
 With the block empty and ``eq_out_ready`` high, the output of a bin taken at
 edge n is presented from edge n+22 on. Bins offered in order, one every 5
 cycles, are taken as offered. Both figures come from the workload run of
-R29's sign-off, and the latency limit is 24 cycles.
+R34's sign-off, and the latency limit is 24 cycles.
 
 Clocks
 ======
@@ -146,23 +159,26 @@ Clocks
 ``clk`` enters on the south edge at the foot of the west spine, and
 ``apb_pclk`` enters with the APB pins, 119 um east of it. ``clk`` runs on a
 trunk of placed buffers up the west spine and along the trunk channel, on
-M6 and M7, with a tap for each partition pair's clock pins and one for the
-top's registers at each site. The partitions' taps are reached early by the
+M6 and M7, with a tap for each partition pair's clock pins, one for the
+top's registers at each site and one for the top's clock gates at each
+site. The partitions' taps are reached early by the
 mean clock arrival of the partition's registers, so the top's registers and
 the partitions' registers see an edge at about the same time. Behind the
 partition's clock gates that mean no longer lies in the middle of the
 clock tree paths of its timing view, so the session that writes each view
 also writes the offset of the mean from that middle, and the balance adds
-it. In R30's views the offset is +36.5 ps at SS and -1.8 ps at FF. The
+it. In R34's views the offset is +80.5 ps at SS and +14.4 ps at FF. The
 taps are balanced at SS and FF together, on a global route of the whole
 top with the trunk already on the clock tree's non-default rule, so the
-balance prices the wires that the router builds. Each clock gate of the
-top hangs on the net of its tap, and the gate of each pair stage is placed
-among the stage's registers, so the registers behind a gate see the edge
-with the other registers of their tap. The aim is that the mean arrivals
-of the nine ``clk`` register groups lie within 15 ps of each other at both
-corners. Flat timing of R30 puts them within 10.4 ps at SS and 5.5 ps at
-FF.
+balance prices the wires that the router builds. The gates' own tap at
+each site is balanced to the other taps like any tap, and the gate of each
+pair stage is placed among the stage's registers, so the registers behind
+a gate see the edge with the other registers of their site. The aim is
+that the mean arrivals of the nine ``clk`` register groups lie within
+15 ps of each other at both corners. Flat timing of R34 puts them within
+5.0 ps at SS and 4.5 ps at FF. Sign-off holds each port register of the top
+within 5% of the period (50 ps) of the mean arrival of the top's registers,
+and in R34 the worst lies 34.3 ps from it at SS.
 
 .. list-table::
    :header-rows: 1
@@ -172,40 +188,48 @@ FF.
      - Mean arrival at SS (ps)
      - Mean arrival at FF (ps)
    * - ``u_engine0``, ``u_engine1``
-     - 783.5, 783.9
-     - 380.0, 380.3
+     - 782.7, 783.1
+     - 379.2, 379.5
    * - ``u_engine2``, ``u_engine3``
-     - 783.0, 783.4
-     - 380.7, 381.0
+     - 782.8, 783.2
+     - 380.8, 381.1
    * - ``u_engine4``, ``u_engine5``
-     - 782.9, 783.1
-     - 384.2, 384.4
+     - 783.2, 783.4
+     - 383.5, 383.7
    * - ``u_engine6``, ``u_engine7``
-     - 779.7, 779.6
-     - 379.0, 378.9
+     - 783.5, 783.5
+     - 380.2, 380.1
    * - The top's ``clk`` registers
-     - 789.9
-     - 382.8
+     - 787.7
+     - 382.1
    * - Spread of the nine means
-     - 10.4
-     - 5.5
+     - 5.0
+     - 4.5
 
-The SRAM clocks are not gated. Each SRAM's clock buffer is chosen on the
-partition's free-running tree by its arrival, about 50 ps before the
-registers' mean at FF, which meets the SRAM's 50 ps input hold without
-padding. ``apb_pclk`` has a small tree of its own in the south strip.
+Each SRAM's clock passes a clock gate (``ICGx4``) on the SRAM's own enable
+inside the partition, with its test enable on ``scan_en``, so the macro
+sees an edge only in the cycles that access it. The gate is fed from a
+copy of a buffer of the partition's free-running tree, chosen by its
+arrival so that the SRAM's clock pin lands about 50 ps before the
+registers' mean at FF (Howse-EQ specification, section Release 1.4: the
+1 GHz speed grade), which meets the SRAM's 50 ps input hold. In the
+layout that R34 signs off, the three SRAMs of the partition land at 99.6 to
+106.0 ps at FF against their target of 103.2 ps, with a clock slew of at
+most 78.1 ps at SS (R33). ``apb_pclk`` has a small tree of its own in the
+south strip.
 
 The insertion delay of ``clk`` is given below for the rising edge, with the
 on-chip variation derates applied (early for the minimum, late for the
 maximum). The block column comes from flat timing of both levels together
-over all register and SRAM clock pins (R30). Its earliest pins are SRAM
+over all register and SRAM clock pins (R34). Its earliest pins are SRAM
 clocks, which the partition clocks ahead of its registers, and its latest
 are registers of the top's ingress. The partition column is the clock tree
-path of the partition's timing views of R30 at a 20 ps transition on its
-clock pin. Behind the clock gates these paths spread over 115.3 ps at SS,
-against 32.1 ps in R20. At TT only the top's typical view gives the
-block's insertion delay, as its clock tree paths at a 20 ps transition on
-``clk``. In the typical view of R30 they are 460.5 to 588.7 ps.
+path of the partition's timing views of R34 at a 20 ps transition on its
+clock pin. Behind the clock gates these paths spread over 150.5 ps at SS,
+against 115.3 ps in release 1.3 (R30) and 32.1 ps in R20. At TT only the
+top's typical view gives the block's insertion delay, as its clock tree
+paths at a 20 ps transition on ``clk``. In the typical view of R34 they are
+422.7 to 572.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -216,17 +240,17 @@ block's insertion delay, as its clock tree paths at a 20 ps transition on
      - Spread (ps)
      - Partition ``clk`` pin to its registers (ps)
    * - SS, 0.63 V, 100 C
-     - 611.1 to 860.0
-     - 249.0
-     - 232.9 to 348.2
+     - 552.9 to 843.0
+     - 290.1
+     - 170.4 to 320.9
    * - TT, 0.70 V, 25 C
      -
      -
-     - 165.4 to 244.8
+     - 124.6 to 230.1
    * - FF, 0.77 V, 0 C
-     - 343.0 to 487.5
-     - 144.5
-     - 127.0 to 187.2
+     - 316.8 to 471.3
+     - 154.5
+     - 97.6 to 180.4
 
 The top's Liberty views carry the insertion delay of ``clk`` and
 ``apb_pclk`` as minimum and maximum clock tree paths, so a clock tree
@@ -256,7 +280,7 @@ both clocks running at their functional periods. With ``clk`` at 10 ns, as
 in shift mode, it must be held for seven ``apb_pclk`` cycles (70 ns). A
 shorter reset, or one with a clock stopped, can leave a clock-domain
 handshake with a stale level, and its outcome is not specified. The
-constraints bound each reset pin to one period of its clock (1,176 ps for
+constraints bound each reset pin to one period of its clock (1,000 ps for
 ``rst_n`` and 10 ns for ``apb_presetn``) and ask no hold time of it, because
 its release is synchronized.
 
@@ -299,26 +323,30 @@ asynchronous reset, which no scan flop of the kit has.
      - ``apb_pclk``
      - 280.5 and 280.9
 
-The flow stitched the chains of both levels in the layouts that R29 signed
-off, and the scan shift simulation of R30 counts them on the routed
-netlists. The top's chains take the flops behind one clock gate in a row.
-Chain 17 now holds the ``STATUS.ERR_NEW`` register too, one flop more than
-in release 1.2. At a 10 ns shift clock the longest chain (16) takes about
+The flow stitched the chains of both levels in the layouts that R34 signed
+off, and the scan shift simulation of the release build R35 traced and
+shifted all 18 chains on the routed netlists with the lengths above (39,968
+scan flops, none unknown after 8,780 shift cycles), the same as in release
+1.3. The top's chains take the
+flops behind one clock gate in a row. Chain 17 holds the
+``STATUS.ERR_NEW`` register too, as in release 1.3, one flop more than in
+release 1.2. At a 10 ns shift clock the longest chain (16) takes about
 43.9 us to load.
 
 There are two modes. In operation ``scan_en`` and ``scan_mode`` are both
 held low. In shift mode both are held high and both clocks run at 10 ns
 (100 MHz). ``scan_en`` selects the scan input of the flops and also opens
-the clock gates, so all flops shift at each edge. ``scan_mode`` makes each
-reset pin drive its domain directly, bypassing its synchronizer, so a reset
-release takes effect at the next edge of the domain's clock. The tester
+the clock gates, the SRAMs' among them, so all flops shift and every SRAM
+sees each edge. ``scan_mode`` makes each reset pin drive its domain
+directly, bypassing its synchronizer, so a reset release takes effect at
+the next edge of the domain's clock. The tester
 holds both resets inactive while shifting. The constraints hold each
 control constant for a whole mode, so neither is timed as a signal.
 
 The ``scan_en`` tree is timed by a capture run of flat timing instead. It
 runs at the shift clock with ``scan_mode`` at 1 and ``scan_en`` free. In
-R30 every SE pin of a scan flop and every test enable of a clock gate is
-reached from ``scan_en``, with the margins below.
+R34 every SE pin of a scan flop and every test enable of a clock gate, the
+SRAM gates' included, is reached from ``scan_en``, with the margins below.
 
 .. list-table::
    :header-rows: 1
@@ -330,12 +358,12 @@ reached from ``scan_en``, with the margins below.
      - Hold at FF (ps)
    * - SE of the scan flops
      - 39,968
-     - +4,509.2
-     - +21.4
+     - +4,657.8
+     - +14.4
    * - Test enable (SE) of the clock gates
-     - 623
-     - +4,492.5
-     - +141.2
+     - 647
+     - +4,631.4
+     - +142.1
 
 These figures hold for a ``scan_en`` that changes at the block's pin no
 earlier than the clock edge and no later than 4,500 ps after it, counted
@@ -375,8 +403,9 @@ apart.
      - 50, 100, ... 500
      - 80
 
-The notch holds no bumps. R30 lists the bumps from its routed DEF with the
-counts above, and the drop figures below hold for bumps at these points.
+The notch holds no bumps. R34's sign-off feeds the drop analysis at 375
+points on VDD and 400 on VSS, five for each bump of the counts above, and
+the drop figures below hold for bumps at these points.
 
 The static IR-drop limit is 3% per rail, shared between the levels because
 their drops add. The top gets 2% (12.6 mV) from the bumps to the partition
@@ -393,15 +422,55 @@ the chip's grid above them comes on top.
      - Static drop
    * - Top, bumps to partition pins
      - 2%
-     - 1.51% (10.6 mV) on the worse rail, R29 and R30
+     - 1.17% (8.2 mV) on the worse rail (VSS), R34
    * - Partition, pins to cells
      - 1%
-     - 0.30% (2.1 mV), R29 and R30
+     - 0.23% (1.6 mV) on the worse rail (VSS), R34
 
-The block draws 165.5 mW at the typical corner in the workload run of R29
-(estimate, see Estimates). Each partition counts with the 20.0 mW of its
-own run, and the top's own cells draw 5.56 mW (R29). The clock gates of
-release 1.3 take the block down from the 193.3 mW of release 1.2 (R26).
+The block draws 129.0 mW at the typical corner in the workload run of R34
+at 1 GHz (estimate, see Estimates), against the goal of at most 165.5 mW,
+which release 1.3 draws at 850 MHz (R29). Each partition counts with the
+15.3 mW of its own run, which leaves 6.75 mW to the top's own cells (R34).
+The SRAM clock gates take a partition down from the 20.0 mW of release 1.3
+at 850 MHz (R29), although its clock runs faster. The table gives the
+partition's power and the top's own by kind at TT on the workload at 1 GHz
+(R34).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Kind
+     - Partition (mW)
+     - Top's own (mW)
+   * - Clock network
+     - 1.760
+     - 2.182
+   * - Register clock pins
+     - 2.317
+     - 2.559
+   * - Register data
+     - 0.789
+     - 0.495
+   * - Combinational logic
+     - 5.950
+     - 1.496
+   * - SRAM, with an allowance of 1.2 mW for each of the three
+     - 4.423
+     - -
+   * - Leakage of standard cells
+     - 0.047
+     - 0.013
+   * - Total
+     - 15.286
+     - 6.745
+
+The SLVT cells raise the standard-cell leakage. Summed from the kit's
+Liberty without state dependence, it is 0.068 mW in a partition and
+0.016 mW in the top at TT, and 0.493 mW and 0.131 mW at SS. For the whole
+block it is 0.560 mW at TT and 4.072 mW at SS (threshold voltage mix of
+R33, on the layouts that R34 signs off). The power breakdown weighs the
+cells' states and gives a partition 0.047 mW at TT.
 
 Views and corners
 =================
@@ -429,15 +498,16 @@ rules serves every corner, so each level has one SPEF.
      - hold
 
 All corners have 5% on-chip variation on cells and wires, 35 ps of setup
-uncertainty and 8 ps of hold uncertainty. At these settings sign-off of R29
-finds the partition meeting setup at SS by 55.8 ps and hold at FF by
-10.2 ps, and the top meeting them by 68.7 ps and 11.0 ps. Flat timing of
-both levels together meets setup at SS by 46.8 ps and hold at FF by
-10.6 ps in the functional mode (R30), and every partition port keeps
-its budget in all eight places in both modes and in the capture run. The
-table gives the worst margin of each port group over the eight places in
-R30, setup at SS and hold at FF, in the functional mode and for the scan
-groups in the mode that times them.
+uncertainty and 8 ps of hold uncertainty. At these settings sign-off of R34
+finds the partition meeting setup at SS by 55.9 ps and hold at FF by
+10.6 ps, and the top meeting them by 38.1 ps and 8.6 ps. Flat timing of
+both levels together meets setup at SS by 34.2 ps and hold at FF by
+9.4 ps in the functional mode (R34). The flat hold margin at FF falls short
+of its target of 10 ps, which stays open (section Known limits and open
+items). Every partition port keeps its budget in all eight places in both
+modes and in the capture run. The table gives the worst margin of each
+port group over the eight places in R34, setup at SS and hold at FF, in
+the functional mode and for the scan groups in the mode that times them.
 
 .. list-table::
    :header-rows: 1
@@ -449,55 +519,55 @@ groups in the mode that times them.
      - Hold at FF (ps)
    * - ``bc``
      - ``func``
-     - +503.4 (``u_engine4``)
-     - +19.9 (``u_engine2``)
+     - +412.0 (``u_engine4``)
+     - +49.8 (``u_engine1``)
    * - ``cfg``
      - ``func``
-     - +543.2 (``u_engine0``)
-     - +38.5 (``u_engine5``)
+     - +434.1 (``u_engine2``)
+     - +53.5 (``u_engine1``)
    * - ``rst``
      - ``func``
-     - +261.0 (``u_engine4``)
-     - +122.4 (``u_engine2``)
+     - +224.5 (``u_engine7``)
+     - +118.2 (``u_engine2``)
    * - ``rt``
      - ``func``
-     - +456.6 (``u_engine2``)
-     - +7.3 (``u_engine6``)
+     - +328.5 (``u_engine5``)
+     - +9.8 (``u_engine7``)
    * - ``scan_in``
      - ``shift``
-     - +1,273.4 (``u_engine5``)
-     - +30.5 (``u_engine0``)
+     - +1,115.0 (``u_engine4``)
+     - +30.1 (``u_engine0``)
    * - ``scan_out``
      - ``shift``
-     - +1,175.3 (``u_engine5``)
-     - +40.4 (``u_engine6``)
+     - +963.2 (``u_engine4``)
+     - +44.6 (``u_engine0``)
    * - ``scan_en``
      - capture
-     - +980.8 (``u_engine6``)
-     - +94.0 (``u_engine2``)
+     - +1,180.5 (``u_engine4``)
+     - +124.0 (``u_engine0``)
 
 The partition guarantees that its returns (``rt``) and scan outputs keep
 their old value for 60 ps after its mean clock arrival at FF and for
 100 ps at SS. These are the hold terms of the two groups in the port
 budgets, and the hand-off's budget table gives both. The partition's own
 sign-off checks each term at its corner as an output hold requirement, and
-its hold repair pads the outputs that need it. In R29 the SS sign-off meets
-the 100 ps term with +112 ps of slack on ``rt_y[125]``. In release 1.2 the
+its hold repair pads the outputs that need it. In R34 the SS sign-off meets
+the 100 ps term with +92.6 ps of slack on ``rt_init_done``. In release 1.2 the
 term was 30 ps at every corner, well short of the time for which the
 returns actually kept their value, so the top padded these paths for time
 that the partition already gave. The top's flow now gives each path from a
 return or a scan output a minimum delay of what the term leaves open, plus
 a cushion of 6 ps, and its hold repair pads only the ends that miss its
-margin of 15 ps. Flat timing checks the terms at both corners. In R30
-every return and scan output meets them, those at SS by at least 18.5 ps.
-At FF the returns keep between +7.3 ps (``u_engine6``) and +23.1 ps
-(``u_engine5``) of hold margin in the eight places. Those of ``u_engine6``
-and ``u_engine7`` (+7.3 and +7.4 ps) miss the target of 10 ps, which stays
-open (section Known limits and open items).
+margin of 14 ps. Flat timing checks the terms at both corners. In R34
+every return and scan output meets them, those at SS by at least 25.1 ps.
+At FF the returns keep between +9.8 ps (``u_engine7``) and +15.7 ps
+(``u_engine5``) of hold margin in the eight places. Those of ``u_engine7``
+(+9.8 ps) miss the target of 10 ps, which stays open (section Known limits
+and open items).
 
 The SDC of each mode stands alone, with each delay written as a number, and
 the two modes are timed apart. ``func`` times operation with ``scan_en`` and
-``scan_mode`` at 0, ``clk`` at 1.176 ns and ``apb_pclk`` at 10 ns. ``shift``
+``scan_mode`` at 0, ``clk`` at 1.000 ns and ``apb_pclk`` at 10 ns. ``shift``
 times scan shift with both controls at 1 and both clocks at 10 ns.
 
 The top's netlist instantiates ``rls_engine`` eight times. To time the block
@@ -515,7 +585,10 @@ derate of the cells (0.90 early, 1.10 late), and any path through an SRAM is
 therefore an estimate. These are the reads into the read registers and the
 paths into the SRAM's address, data and control pins. The partition
 registers its ports next to the pins, so none of these paths reaches a port
-of the block without a register between. The SRAM's power comes from its
+of the block without a register between. The arrival at which each SRAM's
+clock gate is fed and the bound on the slew at the SRAM's clock pin come
+from the same view, so the SRAM clock figures of section Clocks are
+estimates too. The SRAM's power comes from its
 Liberty and an allowance of 1.2 mW for each SRAM, so the power and IR-drop
 figures are estimates as well. Power also leaves out glitches, because its
 activity comes from a simulation without cell delays.
@@ -533,11 +606,13 @@ spare cells. The spare flops' clock pins are tied low, so they are on no
 clock tree and no scan chain, and timing lists them as unclocked.
 
 The tables below give every spare as planned, with its lower-left corner in
-um and its orientation. In R30 the spare check found all of them at exactly
-these places in both routed levels, with every input tied and no output
-loaded, and the 96 spare flops of a partition and the 60 of the top with
-their clocks tied. Release 1.3 is a full-layer build, so no spare is used
-and its table of used spares holds the header alone. The 11 spares that
+um and its orientation. The lists that R34's hand-off reads from the routed
+DEFs of both levels hold every spare at exactly these places, and none of
+them is used by a change. Release 1.4 is a full-layer build, so its table
+of used spares holds the header alone. The spare check of the routed
+levels, which also finds every input tied, no output loaded and the spare
+flops' clocks tied (the 96 of a partition and the 60 of the top), passed
+on the release build R35. The 11 spares that
 release 1.2's change used (section Release 1.2) belong to that release
 only. ``make handoff`` writes the same lists from the routed DEFs as
 ``howse_eq_spares.csv`` and ``rls_engine_spares.csv``.
@@ -588,9 +663,10 @@ that finishes during a copy is not sent, as in 1.1, so it neither changes
 ERRPOW nor sets the bit. The Howse-EQ interface gives the register in
 full.
 
-Release 1.3 keeps the bit and its function, but as a full-layer build from
-RTL that holds the bit, not as a change in metal. Its ERR_NEW register is
-an ordinary flop of the APB registers on chain 17, and no spare is used.
+Releases 1.3 and 1.4 keep the bit and its function, but as full-layer
+builds from RTL that holds the bit, not as a change in metal. In both the
+ERR_NEW register is an ordinary flop of the APB registers on chain 17, and
+no spare is used.
 The rest of this section describes release 1.2 alone.
 
 No cell of release 1.1 was added, removed, moved or resized, and the
@@ -656,7 +732,7 @@ cycle sees that unknown state, so a test program for 1.2 must treat that
 bit as unknown there, or write STATUS with bit 3 set and clock once before
 capture. Patterns of release 1.1 that do not read STATUS in their capture
 cycle capture the same values on 1.2 as before. None of this applies to
-release 1.3, whose scan chains hold the register.
+releases 1.3 and 1.4, whose scan chains hold the register.
 
 The change rerouted 22 nets, the 11 of 1.1 whose pins it joined or left
 and the 11 new ones, incrementally on 1.1's routed top, and the rest of
@@ -664,7 +740,7 @@ the wiring stayed as it was. The GDS of 1.2 differs from 1.1's in these
 masks alone, from ``scripts/mask_list.py``, which compares the two files
 layer by layer (run R26). Every base layer, M1 and the layers above M7 are
 unchanged, so a mask set of 1.1 took the change with these 12 masks.
-Release 1.3, as a full-layer build, needs a full mask set.
+Releases 1.3 and 1.4, as full-layer builds, need a full mask set.
 
 .. list-table::
    :header-rows: 1
@@ -680,19 +756,24 @@ Release 1.3, as a full-layer build, needs a full mask set.
 Known limits and open items
 ===========================
 
-- Both levels start detailed routing with no global routing overflow (R30),
-  and so did five builds of the top with a changed placement (R29). The
-  top's margin is small, though. The fullest 2.3 um square of its west
-  spine is at 99.5% of what detailed routing can fill on the global route,
-  against the target of 90% (R28), and the five changed builds read 98.6
-  to 100% there (R29). The pair stages' buses fill the spine, and three
-  attempts to thin it missed the target (R28). A later change to the top's
-  placement may bring overflow back, and the route overflow check then
-  fails.
-- The returns of ``u_engine6`` and ``u_engine7`` keep +7.3 and +7.4 ps of
-  hold margin at FF in flat timing, against the target of 10 ps (R29,
-  R30). Four trials on it were not kept, because each missed another
-  target (R28).
+- Flat timing keeps +9.4 ps of hold at FF over all paths, on a scan link
+  of the ingress, against the target of 10 ps (R34), and the top has 3,006
+  hold buffers against the target of 2,950 (R33). Both moved when the
+  top's clock gates got taps of their own, which sign-off's port-register
+  skew needs at 1 GHz (R33). Both stay open.
+- The returns of ``u_engine7`` keep +9.8 ps of hold margin at FF in flat
+  timing, against the target of 10 ps (R34). This stays open.
+- Both levels start detailed routing with no global routing overflow
+  (R34), but one of five builds of the top with a changed placement
+  (placer seed 3) starts with 3 tracks of overflow, at the west spine's
+  junction with the trunk channel, where the clock gates' new tap stands
+  (R34). The other four start with none. The fullest 2.3 um square of the
+  west spine is at 99.3% of what detailed routing can fill on the global
+  route, against the target of 90% (R33), and the changed builds read
+  98.8 to 99.8% there (R34). The pair stages' buses fill the spine, and
+  three attempts to thin it missed the target (R28). A later change to the
+  top's placement may bring overflow back, and the route overflow check
+  then fails. Both targets stay open.
 - No constraint limits the slew on the clock paths, so the clock-pin slew is
   judged by sign-off's clock check alone.
 - The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal
@@ -701,24 +782,23 @@ Known limits and open items
 - DRC ran on a sample of windows. Markers in rules that the kit's stock
   blocks break too are not judged.
 - Equivalence of the netlists with the RTL was proved with ``scan_en`` and
-  ``scan_mode`` at 0 and without the scan outputs. In R30 sign-off's check
+  ``scan_mode`` at 0 and without the scan outputs. In R34 sign-off's check
   of the partition's synthesized netlist against the RTL proved the next
-  state of 4,085 of its 4,415 registers. The other 330, bits of the MAC
+  state of 4,082 of its 4,418 registers. The other 336, bits of the MAC
   accumulators among them, rest on 64 random runs of 20,000 cycles that
-  found no difference. At the top every register's next state was proved.
+  found no difference. At the top every register's next state was
+  proved (R34).
   The chains are checked by a shift simulation of all 18 chains on the
-  routed netlists, which passed in R30 (R29 did not run it). It runs
-  without cell delays, so a hold fault on a chain link is left to flat
-  timing of the shift mode.
+  routed netlists, which passed on the release build R35. It runs without
+  cell delays, so a
+  hold fault on a chain link is left to flat timing of the shift mode.
 - Some mutants of the testbench's draws survive. They are argued harmless
   from simulation traces and reading, and a proof attempt settled none.
-  Two survivors of the partition's draw on release 1.3 (97 and 98 of the
-  control draw) were not argued (run record R29). The top's draw reaches
-  the set term of ``STATUS.ERR_NEW`` in ``mon_sync`` but draws no mutant
-  in the lines of its register in ``apb_regs``, where three planted faults
-  stand in.
-- The SRAM clocks are not gated, and each SRAM draws its clock power on
-  every edge whatever its enable does, 6.9 mW of each partition (R27).
+  The partition's draw in R34 leaves the same survivors as in R29, and two
+  of them (97 and 98 of the control draw) were not argued (run record
+  R29). The top's draw reaches the set term of ``STATUS.ERR_NEW`` in
+  ``mon_sync`` but draws no mutant in the lines of its register in
+  ``apb_regs``, where three planted faults stand in.
 - Spare flops are unclocked registers in timing, because their clock pins
   are tied low.
 - The flat timing reports at FF list output pins below a minimum
@@ -730,9 +810,9 @@ Known limits and open items
   limit, and leave the pins as they are. Below that point the timer
   extrapolates the delay, which errs by about a picosecond. In R16 every
   hold path through these pins kept at least 18.4 ps at FF, and the pins
-  are listed by cell in that run. R30 has 12,935 such pins (943 in the
-  top and 1,499 in each partition), whose hold paths were not traced one by
-  one. Its worst hold slack at FF is +10.6 ps over all paths.
+  are listed by cell in that run. R34 has 10,862 such pins (982 in the
+  top and 1,235 in each partition), whose hold paths were not traced one
+  by one. Its worst hold slack at FF is +9.4 ps over all paths.
 
 Hand-off files
 ==============
@@ -790,4 +870,4 @@ Hand-off files
      - Worst slack of each mode's SDC against its written-out copy
    * - ``howse_eq/howse_eq_eco_connections.csv``
      - Every pin that metal changes connect, with its net. It holds the
-       header alone in release 1.3, which no metal change has touched
+       header alone in release 1.4, which no metal change has touched
