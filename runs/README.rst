@@ -375,6 +375,16 @@ slacks of both levels with flat timing beside them.
      - 0 partition, 0 top; 3 in one changed build
      - 0
      - block power 129.0 mW
+   * - R35
+     - 9091bf9
+     - both
+     - release 1.4, ``make signoff`` in one go from a clean checkout
+     - +55.9 partition, +38.1 top (flat +34.2)
+     - 0
+     - +10.6 partition, +8.6 top (flat +9.4)
+     - 0 partition, 0 top
+     - 0
+     - DEF files, netlists and GDS identical to R34; 18 of 18 steps in 79 minutes
 
 R2 slacks are synthesis estimates with ideal clocks and fan-out wires,
 before any repair. R4 ran on an earlier partition abstract and a stand-in
@@ -418,6 +428,7 @@ Records
 - `R32, timing plan of the 1 GHz grade <r32_timing_plan.rst>`_
 - `R33, release 1.4 laid out at 1 GHz, SRAM clock gates <r33_layout.rst>`_
 - `R34, release 1.4's record run, and routing margin <r34_record.rst>`_
+- `R35, release 1.4 <r35_release.rst>`_
 
 RTL freeze
 ----------
