@@ -6,7 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 .PHONY: synth-rls_engine gpl-rls_engine place-rls_engine route-rls_engine final-rls_engine views-rls_engine equiv-rls_engine early-rls_engine \
-  bench-rls_engine mutants-howse_eq mutants-rls_engine synth-howse_eq plan-howse_eq gpl-howse_eq place-howse_eq grt-howse_eq spine-congestion route-howse_eq final-howse_eq partition-snapshot flat-timing early-howse_eq bench-howse_eq \
+  bench-rls_engine mutants-howse_eq mutants-rls_engine synth-howse_eq plan-howse_eq gpl-howse_eq place-howse_eq grt-howse_eq channel-congestion route-howse_eq final-howse_eq partition-snapshot flat-timing early-howse_eq bench-howse_eq \
   floorplan-check spares-plan spares-rls_engine spares-howse_eq spares-used-test scan-sim-rls_engine scan-sim-howse_eq scan-ports-rls_engine \
   scan-ports-howse_eq xcheck-howse_eq mask-list-test model-test bound-study ci mutant-proof mutant-proofs spacing-files spacing-run spacing-sweep
 
@@ -131,7 +131,7 @@ $(FLOW_BUILD)/howse_eq/plan.done: scripts/floorplan.py $(wildcard $(TOP_PLAN)) $
 # The table of used spares feeds no stage of the top's own layout, so that a metal change
 # that fills it in does not restart the layout it is made on.
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(FLOW_BUILD)/howse_eq/plan.done \
-    $(filter-out %/picture.tcl %/spares_used.csv %/path_classes.tcl,$(wildcard flow/howse_eq/*)) scripts/place_spares.tcl
+    $(filter-out %/picture.tcl %/spares_used.csv %/path_classes.tcl %/channel_congestion.tcl,$(wildcard flow/howse_eq/*)) scripts/place_spares.tcl
 	$(call layout_start,howse_eq)
 
 # Floorplan, partitions, pins, grid and global placement with the scan chains stitched
@@ -157,13 +157,14 @@ grt-howse_eq: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/3_place.def
 	$(call layout,howse_eq,5_1_grt.odb 5_1_grt.sdc)
 
-# Fullest gcell of the west spine and of the die on the global route, failing above SPINE_LIMIT percent
-SPINE_LIMIT ?= 90
-SPINE_DB ?= 5_1_grt.odb
+# Routing use of each of the top's channels on the global route: the fullest 2.3 um
+# square and the average by 20 um band, failing when a bus channel is above CHANNEL_LIMIT percent
+CHANNEL_LIMIT ?= 90
+CHANNEL_DB ?= 5_1_grt.odb
 
-spine-congestion: export SPINE_LIMIT := $(SPINE_LIMIT)
-spine-congestion:
-	$(call layout_script,howse_eq,flow/howse_eq/spine_congestion.tcl,$(SPINE_DB),spine_congestion)
+channel-congestion: export CHANNEL_LIMIT := $(CHANNEL_LIMIT)
+channel-congestion:
+	$(call layout_script,howse_eq,flow/howse_eq/channel_congestion.tcl,$(CHANNEL_DB),channel_congestion)
 
 # Clock tree, global and detailed route, filler, on 8 threads
 route-howse_eq final-howse_eq: FLOW_THREADS = 8

@@ -15,7 +15,8 @@ SITE = "asap7sc7p5t"
 PARTITION = "rls_engine"
 
 # Channels in um
-SPINE_UM = 22
+WEST_SPINE_UM = 22
+SOUTHEAST_SPINE_UM = 22
 PLAIN_UM = 12
 TRUNK_UM = 18
 SOUTH_STRIP_UM = 22
@@ -192,7 +193,8 @@ def above(value, step):
 
 
 def derive(width, height, spans, site_width, row_height, port_pitch, pitches, dbu):
-    spine = SPINE_UM * dbu
+    west_spine = WEST_SPINE_UM * dbu
+    southeast_spine = SOUTHEAST_SPINE_UM * dbu
     plain = PLAIN_UM * dbu
     trunk = TRUNK_UM * dbu
 
@@ -201,9 +203,9 @@ def derive(width, height, spans, site_width, row_height, port_pitch, pitches, db
     # partition port meets a track of the top. Spines and the trunk round to the
     # nearer step, a plain channel always down, so that it keeps to its limit.
     columns = [0]
-    columns.append(nearest(columns[0] + width + spine, site_width))
+    columns.append(nearest(columns[0] + width + west_spine, site_width))
     columns.append(below(columns[1] + width + plain, site_width))
-    columns.append(nearest(columns[2] + width + spine, site_width))
+    columns.append(nearest(columns[2] + width + southeast_spine, site_width))
     rows = [nearest(SOUTH_STRIP_UM * dbu, port_pitch)]
     rows.append(nearest(rows[0] + height + trunk, port_pitch))
     rows.append(below(rows[1] + height + plain, port_pitch))
