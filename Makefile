@@ -6,7 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 .PHONY: synth-rls_engine gpl-rls_engine place-rls_engine route-rls_engine final-rls_engine views-rls_engine equiv-rls_engine early-rls_engine \
-  bench-rls_engine mutants-howse_eq mutants-rls_engine synth-howse_eq plan-howse_eq gpl-howse_eq place-howse_eq grt-howse_eq channel-congestion route-howse_eq final-howse_eq partition-snapshot flat-timing early-howse_eq bench-howse_eq \
+  bench-rls_engine mutants-howse_eq mutants-rls_engine synth-howse_eq plan-howse_eq gpl-howse_eq place-howse_eq grt-howse_eq channel-congestion route-howse_eq final-howse_eq partition-snapshot clock-pins clock-offset flat-timing early-howse_eq bench-howse_eq \
   floorplan-check spares-plan spares-rls_engine spares-howse_eq spares-used-test scan-sim-rls_engine scan-sim-howse_eq scan-ports-rls_engine \
   scan-ports-howse_eq xcheck-howse_eq mask-list-test model-test bound-study ci mutant-proof mutant-proofs spacing-files spacing-run spacing-sweep
 
@@ -209,6 +209,24 @@ partition-snapshot:
 	  grep -hE '^(Worst slack|Timing view|Abstract)' $(abspath $(PARTITION_SNAPSHOT))/views/logs/*/rls_engine/base/views_$$corner.log; \
 	done; \
 	mv $(PARTITION_SNAPSHOT)/source.md5 $(PARTITION_SNAPSHOT)/snapshot.md5
+
+# Clock pins of a routed partition snapshot by kind, one corner a session, and
+# its view offset taken apart against an older snapshot measured the same way.
+# An older release's snapshot needs that release's view SDC (CLOCK_PINS_SDC).
+CLOCK_PINS_SDC ?= $(CURDIR)/constraints/rls_engine_view.sdc
+CLOCK_PINS_CORNERS ?= slow fast
+
+clock-pins:
+	for corner in $(CLOCK_PINS_CORNERS); do \
+	  $(call flow_make,rls_engine) WORK_HOME=$(abspath $(PARTITION_SNAPSHOT))/views run \
+	    RESULTS_DIR=$(abspath $(PARTITION_SNAPSHOT)) CLOCK_PINS_DIR=$(abspath $(PARTITION_SNAPSHOT)) \
+	    RUN_SCRIPT=$(CURDIR)/scripts/view_clock_pins.tcl VIEW_SOURCE=6_final.odb \
+	    VIEW_SDC=$(CLOCK_PINS_SDC) CORNERS=$$corner RUN_LOG_NAME_STEM=clock_pins_$$corner >/dev/null 2>&1 || exit 1; \
+	  grep -h '^Clock pins' $(abspath $(PARTITION_SNAPSHOT))/views/logs/*/rls_engine/base/clock_pins_$$corner.log; \
+	done
+
+clock-offset:
+	python3 scripts/view_clock_offset.py $(OFFSET_BASE) $(PARTITION_SNAPSHOT) --corners $(CLOCK_PINS_CORNERS)
 
 # Flat timing of the routed top with the routed partitions, one corner a session
 # The partition's port budgets come from its table of port groups.
