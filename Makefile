@@ -6,7 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 .PHONY: synth-rls_engine gpl-rls_engine place-rls_engine route-rls_engine final-rls_engine views-rls_engine equiv-rls_engine early-rls_engine \
-  bench-rls_engine mutants-howse_eq mutants-rls_engine synth-howse_eq plan-howse_eq gpl-howse_eq place-howse_eq grt-howse_eq channel-congestion route-howse_eq final-howse_eq partition-snapshot clock-pins clock-offset flat-timing early-howse_eq bench-howse_eq \
+  bench-rls_engine mutants-howse_eq mutants-rls_engine synth-howse_eq plan-howse_eq gpl-howse_eq place-howse_eq grt-howse_eq channel-congestion route-howse_eq final-howse_eq partition-snapshot clock-pins clock-offset flat-timing port-reference early-howse_eq bench-howse_eq \
   floorplan-check spares-plan spares-rls_engine spares-howse_eq spares-used-test scan-sim-rls_engine scan-sim-howse_eq scan-ports-rls_engine \
   scan-ports-howse_eq xcheck-howse_eq mask-list-test model-test bound-study ci mutant-proof mutant-proofs spacing-files spacing-run spacing-sweep
 
@@ -252,6 +252,20 @@ flat-timing: $(TOP_RESULTS)/6_final.gds
 	done
 	! grep -hE '^flat [^ ]+ [^ ]+: setup WNS -|hold WNS -|budgets: [1-9]|groups: [1-9]|enables: [1-9]' \
 	  $(addprefix $(call flow_logs,howse_eq)/flat_$(FLAT_MODE)_,slow.log fast.log)
+
+# Hold of the bin outputs against their reference register, the top alone and flat,
+# at both corners, with the register nearest the mean in each group tried as well.
+# Nothing is rebuilt: FLOW_BUILD and RLS_ENGINE_RESULTS name a routed build.
+REF_SDC ?= constraints/howse_eq_func.sdc
+port-reference:
+	mkdir -p $(FLOW_BUILD)/port_reference
+	for view in top flat; do for corner in slow fast; do \
+	  $(call flow_make,howse_eq) run RUN_SCRIPT=$(CURDIR)/scripts/port_reference.tcl REF_VIEW=$$view REF_CORNER=$$corner \
+	    REF_SDC=$(abspath $(REF_SDC)) REF_OUT=$(FLOW_BUILD)/port_reference REF_EACH=1 \
+	    RUN_LOG_NAME_STEM=port_reference_$${view}_$$corner >/dev/null 2>&1 || \
+	    { tail -20 $(call flow_logs,howse_eq)/port_reference_$${view}_$$corner.log; exit 1; }; \
+	  grep -h '^ref' $(call flow_logs,howse_eq)/port_reference_$${view}_$$corner.log; \
+	done; done
 
 # Partition port budgets of the flat timing runs, by port group and placed context
 budget-triage:
