@@ -33,16 +33,19 @@ module bin_gather (
 );
 
   // Merge along the west spine, then with the southeast spine
-  logic         upper_valid;
+  // The upper merge (pairs 1 and 2) is kept as a net of its own, so that its
+  // gates stand in the west spine beside pair 1's return registers and one
+  // return bus, not two, runs down the spine to the gather.
+  (* keep *) logic         upper_valid;
   logic         lower_valid;
   logic         east_valid;
-  logic [127:0] upper_y;
+  (* keep *) logic [127:0] upper_y;
   logic [127:0] lower_y;
   logic [127:0] east_y;
-  logic         upper_err_valid;
+  (* keep *) logic         upper_err_valid;
   logic         lower_err_valid;
   logic         east_err_valid;
-  logic [63:0]  upper_err;
+  (* keep *) logic [63:0]  upper_err;
   logic [63:0]  lower_err;
   logic [63:0]  east_err;
 
