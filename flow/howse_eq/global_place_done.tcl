@@ -1,4 +1,4 @@
-# After global placement: the spine's partial blockage goes, then the notch, then the spares
+# After global placement: the bus channels' partial blockages go, then the notch, then the spares
 
 set removed 0
 foreach blockage [[ord::get_db_block] getBlockages] {
@@ -7,10 +7,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     incr removed
   }
 }
-if {$removed != 1} {
-  utl::error FLW 40 "expected the spine's partial blockage after global placement, found $removed"
+if {$removed != 6} {
+  utl::error FLW 40 "expected the bus channels' six partial blockages after global placement, found $removed"
 }
-puts "Spine: blockage removed after global placement"
+puts "Bus channels: $removed blockages removed after global placement"
 
 source [file join [file dirname [info script]] notch_clear.tcl]
 source $::env(SPARES_TCL)

@@ -78,6 +78,22 @@ foreach inst [$block getInsts] {
     dict lappend taken $y [list [$box xMin] [$box xMax]]
   }
 }
+
+# The spares go in after global placement, so their planned sites are kept free
+set spares [open $::env(SPARES_PLAN)]
+while {[gets $spares line] >= 0} {
+  if {[string match #* $line] || [string match instance,* $line]} {
+    continue
+  }
+  lassign [split $line ,] - cell - x_um y_um
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 12 "spares plan names an unknown cell $cell"
+  }
+  set x [expr {round($x_um * $plan::dbu)}]
+  dict lappend taken [expr {round($y_um * $plan::dbu)}] [list $x [expr {$x + [$master getWidth]}]]
+}
+close $spares
 set spine_rows [dict create]
 dict for {stage buses} $plan::stage_regions {
   lassign [dict get $buses broadcast] x_low - x_high
@@ -99,9 +115,19 @@ dict for {stage buses} $plan::stage_regions {
 # middle of the spine that the rows take in turn. With every register at the
 # middle, the registers stood as one wall through a column of gcells, the hold
 # chains and OR gates beside them crossed it from both sides, and that column's
-# horizontal edges were the top's global routing overflow (R23). The lanes stay
-# within 3.3 um of the middle, clear of the spare groups 4 um east of it.
-set lanes [lmap um {0.0 3.3 -1.65 1.65 -3.3} {expr {round($um * $plan::dbu)}}]
+# horizontal edges were the top's global routing overflow (R23). Lanes within
+# 3.3 um of the middle left the spine's outer thirds nearly empty while the
+# buses filled the vertical tracks over the registers, so the lanes now spread
+# over the spine's width, 3 um clear of the partitions' halos.
+set lane_order {4 0 8 2 6 1 5 3 7}
+set lanes [dict create]
+dict for {stage buses} $plan::stage_regions {
+  lassign [dict get $buses broadcast] x_low - x_high
+  set reach [expr {max(0, ($x_high - $x_low) / 2 - round(4.0 * $plan::dbu))}]
+  dict set lanes $stage [lmap step $lane_order {
+    expr {round(-$reach + 2.0 * $reach * $step / ([llength $lane_order] - 1))}
+  }]
+}
 foreach target [lsort -real -index 0 $targets] {
   lassign $target height stage inst
   lassign [dict get $plan::stage_regions $stage broadcast] x_low - x_high
@@ -118,7 +144,8 @@ foreach target [lsort -real -index 0 $targets] {
     set origin [lindex [$row getOrigin] 0]
     set left [expr {max($x_low, [$box xMin])}]
     set right [expr {min($x_high, [$box xMax])}]
-    set lane [lindex $lanes [expr {([$box yMin] / $plan::row_height) % [llength $lanes]}]]
+    set stage_lanes [dict get $lanes $stage]
+    set lane [lindex $stage_lanes [expr {([$box yMin] / $plan::row_height) % [llength $stage_lanes]}]]
     set start [expr {$origin + (($middle + $lane - $width / 2 - $origin) / $site) * $site}]
     set spans [expr {[dict exists $taken [$box yMin]] ? [dict get $taken [$box yMin]] : {}}]
     for {set step 0} {$step <= ($right - $left) / $site} {incr step} {
