@@ -18,9 +18,11 @@ except ImportError:
 NOTCH_SHARE = 0.25
 NOTCH_SHARE_TOLERANCE = 0.01
 PLAIN_CHANNEL_MAX_UM = 12.0
-SPINE_UM = 22.0
-TRUNK_UM = 18.0
-SOUTH_STRIP_UM = 22.0
+# Spines by the partitions that face each other across them (R36)
+SPINE_UM = {"west": 30.8, "southeast": 18.0}
+SOUTHEAST_PARTITIONS = {"u_engine6", "u_engine7"}
+TRUNK_UM = 22.0
+SOUTH_STRIP_UM = 18.0
 WIDE_CHANNEL_TOLERANCE_UM = 0.5
 FLUSH_UM = 1.0
 PARTITION_ORIENTATIONS = {"R0", "MY"}
@@ -361,7 +363,10 @@ def check_top(args):
     def lower_top(name, other):
         return min(boxes[name][3], boxes[other][3])
 
-    kinds = {"spine": [], "trunk": [], "south strip": [], "plain": []}
+    def spine_of(names):
+        return "southeast" if set(names) & SOUTHEAST_PARTITIONS else "west"
+
+    kinds = {"west spine": [], "southeast spine": [], "trunk": [], "south strip": [], "plain": []}
     for channel in channels.values():
         gap = channel["gap"]
         first, other = channel["names"]
@@ -369,7 +374,7 @@ def check_top(args):
         if other not in boxes and gap < FLUSH_UM:
             continue
         if other in boxes and channel["vertical"] and channel["ports"]:
-            kinds["spine"].append((label, gap))
+            kinds[f"{spine_of((first, other))} spine"].append((label, gap))
         elif other in boxes and not channel["vertical"] and eq_span and \
                 lower_top(first, other) <= eq_span[0] and eq_span[1] <= lower_top(first, other) + gap:
             kinds["trunk"].append((label, gap))
@@ -379,7 +384,8 @@ def check_top(args):
             note(f"trunk and corner region over {first}", f"{gap:.3f} um")
         else:
             kinds["plain"].append((label, gap))
-    for kind, plan in (("spine", SPINE_UM), ("trunk", TRUNK_UM), ("south strip", SOUTH_STRIP_UM)):
+    for kind, plan in (("west spine", SPINE_UM["west"]), ("southeast spine", SPINE_UM["southeast"]),
+                       ("trunk", TRUNK_UM), ("south strip", SOUTH_STRIP_UM)):
         off = [(label, round(gap, 3)) for label, gap in kinds[kind] if abs(gap - plan) > WIDE_CHANNEL_TOLERANCE_UM]
         widths = sorted({round(gap, 3) for _, gap in kinds[kind]})
         check(kind, kinds[kind] and not off, f"{len(kinds[kind])} channels of {widths} um (plan {plan} "
@@ -392,7 +398,8 @@ def check_top(args):
 
     unfaced = {name: (facing[name][0], round(facing[name][1], 3)) if name in facing else None for name in boxes
                if not (facing.get(name) and facing[name][0] in boxes
-                       and abs(facing[name][1] - SPINE_UM) <= WIDE_CHANNEL_TOLERANCE_UM)}
+                       and abs(facing[name][1] - SPINE_UM[spine_of((name, facing[name][0]))])
+                       <= WIDE_CHANNEL_TOLERANCE_UM)}
     check("port edges face a spine", not unfaced,
           "every partition" if not unfaced else f"not facing a spine: {unfaced}")
 

@@ -15,11 +15,15 @@ SITE = "asap7sc7p5t"
 PARTITION = "rls_engine"
 
 # Channels in um
-WEST_SPINE_UM = 22
-SOUTHEAST_SPINE_UM = 22
+# Release 1.5 widens the west spine, which carries the pair stages of
+# partitions 0 to 5, and the trunk, with room from the southeast spine, the
+# south strip and the bounding box (R36).
+WEST_SPINE_UM = Decimal("30.8")
+SOUTHEAST_SPINE_UM = 18
 PLAIN_UM = 12
-TRUNK_UM = 18
-SOUTH_STRIP_UM = 22
+TRUNK_UM = 22
+SOUTH_STRIP_UM = 18
+BOX_LIMIT_UM2 = 272000
 NOTCH_SHARE = Fraction(1, 4)
 NOTCH_SHARE_TOLERANCE = Fraction(1, 100)
 
@@ -193,7 +197,7 @@ def above(value, step):
 
 
 def derive(width, height, spans, site_width, row_height, port_pitch, pitches, dbu):
-    west_spine = WEST_SPINE_UM * dbu
+    west_spine = int(WEST_SPINE_UM * dbu)
     southeast_spine = SOUTHEAST_SPINE_UM * dbu
     plain = PLAIN_UM * dbu
     trunk = TRUNK_UM * dbu
@@ -215,6 +219,9 @@ def derive(width, height, spans, site_width, row_height, port_pitch, pitches, db
     # and north edges.
     die_width = above(columns[3] + width, site_width)
     die_height = above(rows[2] + height, row_height)
+
+    if die_width * die_height > BOX_LIMIT_UM2 * dbu * dbu:
+        raise PlanError(f"bounding box {die_width / dbu} x {die_height / dbu} um is over {BOX_LIMIT_UM2} um2")
 
     # Notch
     # It starts at the west edge of the southeast arm and is as deep as a quarter
