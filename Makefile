@@ -602,11 +602,13 @@ bump-sources: release-top
 signoff-rls_engine: $(ENGINE_RESULTS)/6_final.gds
 	signoff run signoff/$(SIGNOFF_CONFIG_rls_engine).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) \
 	  --out build/signoff/$(SIGNOFF_CONFIG_rls_engine)
+	$(if $(SIGNOFF_RECORD),python3 scripts/record_rows.py runs/signoff.csv)
 
-# SIGNOFF_RECORD=--record writes the top's figures into runs/signoff.csv.
+# SIGNOFF_RECORD=--record writes the level's figures into runs/signoff.csv, then each row gets its grade and release.
 signoff-howse_eq: release-top bump-sources
 	signoff run signoff/$(SIGNOFF_CONFIG_howse_eq).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) \
 	  --out build/signoff/$(SIGNOFF_CONFIG_howse_eq)
+	$(if $(SIGNOFF_RECORD),python3 scripts/record_rows.py runs/signoff.csv)
 
 # Hand-off set for chip integration, taken from the release build as it stands
 # Nothing is rebuilt here, so release-top and release-flat-timing must have run.
