@@ -36,12 +36,11 @@ set_input_delay {*}$core_clock -max 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_clock -max 0 [get_ports $core_scan_out]
 
 # Bin outputs: early arrivals
-# Flat timing measures the outputs' hold from the mean arrival of all nine
-# register groups, which at FF lies later than the top's own registers' mean,
-# and the first 1 GHz build read eq_out_data[123] at -2.3 ps there, although
-# the top's own repair had left it above zero. Flat timing read these outputs
-# about 32 ps worse than the top's own timing, so they keep 22 ps more here,
-# for the flow's hold repair alone, which with its margin of 13 ps makes 35.
+# Flat timing reads these outputs' hold 17 to 46 ps worse at FF than the top
+# alone. Its reference register sits in a partition, which leaves the clock
+# trunk at the junction, while the top's own shares the trunk's late branch
+# with the output registers and earns more reconvergence credit (R37). The
+# outputs keep 22 ps more here, for the flow's hold repair alone.
 set_output_delay {*}$core_clock -min -22 [get_ports {bin_in_ready eq_out_valid eq_out_data* eq_out_index*}]
 
 # Test controls across the clocks

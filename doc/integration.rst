@@ -167,7 +167,14 @@ the partitions' registers see an edge at about the same time. Behind the
 partition's clock gates that mean no longer lies in the middle of the
 clock tree paths of its timing view, so the session that writes each view
 also writes the offset of the mean from that middle, and the balance adds
-it. In R34's views the offset is +80.5 ps at SS and +14.4 ps at FF. The
+it. In R34's views the offset is +80.5 ps at SS, +54.9 ps at TT and
++14.4 ps at FF. An integrator must add each corner's offset, from the
+``.clock`` file beside the view, to the derated middle of that same
+corner's clock tree arcs at the partition's clock pin slew, and never mix
+views and offsets of two releases: 1.3's offset with 1.4's arcs would put
+the partitions about 44 ps late at SS. The offset grew from +36.5 ps at SS
+in 1.3 because the SRAM clock gates clock the SRAMs, which set the earliest
+arc, 59 ps earlier; the partition's mean moved by 0.1 ps (R37). The
 taps are balanced at SS and FF together, on a global route of the whole
 top with the trunk already on the clock tree's non-default rule, so the
 balance prices the wires that the router builds. The gates' own tap at
@@ -408,8 +415,10 @@ points on VDD and 400 on VSS, five for each bump of the counts above, and
 the drop figures below hold for bumps at these points.
 
 The static IR-drop limit is 3% per rail, shared between the levels because
-their drops add. The top gets 2% (12.6 mV) from the bumps to the partition
-supply pins and a partition 1% (6.3 mV) from its pins to its cells. The
+their drops add. Every drop figure is in percent of the 0.7 V nominal
+supply, as the drop analysis reports it. The top gets 2% (14.0 mV) from the
+bumps to the partition supply pins and a partition 1% (7.0 mV) from its pins
+to its cells. The
 analysis takes ideal supplies at the bumps, so any drop in the package and
 the chip's grid above them comes on top.
 

@@ -1144,9 +1144,9 @@ bumps over the L, which ``scripts/bump_sources.py`` lists from the routed
 DEF for sign-off.
 
 The static IR-drop limit of 3% per rail is shared between the levels,
-because their drops add. At 0.63 V the top gets 2% (12.6 mV from the bumps
-to the partition supply pins) and a partition 1% (6.3 mV from its pins to
-its cells). IR analysis counts 1.2 mW for each SRAM, 3.6 mW per partition
+because their drops add. The drop analysis reports percent of the 0.7 V
+nominal supply, so the top gets 2% (14.0 mV from the bumps to the partition
+supply pins) and a partition 1% (7.0 mV from its pins to its cells). IR analysis counts 1.2 mW for each SRAM, 3.6 mW per partition
 and 28.8 mW for the 24 SRAMs.
 
 Timing budgets
@@ -1739,10 +1739,16 @@ registers' mean at SS, so ``scan_en`` has less time to their SE pins than
 to the scan flops. Both sign-off modes hold ``scan_en``, and in the flow's
 SDC and the views the top gets 40% of the period on it instead of 60%.
 
-Flat timing reads the top's bin outputs about 32 ps worse at FF than the
-top's own timing does, because it counts their budgets from the mean of all
-nine register groups. The top's flow SDC gives those outputs 22 ps more
-hold, and its hold margin is 14 ps.
+Flat timing reads the top's bin outputs 16.6 to 45.5 ps worse at FF than
+the top's own timing does (R37). Both time them from a reference register
+near the mean clock arrival, and the mean is the same within 1 ps. The top
+alone takes one of its own registers, which shares the clock trunk's late
+branch with the bin-output registers, and clock reconvergence pessimism
+removal credits it 29 to 45 ps at FF, while flat timing takes a partition
+register that leaves the trunk at the junction, with 13.2 ps of credit. The
+credit depends on each output's launching register, so no figure in the
+top's constraints can stand for it. The top's flow SDC gives those outputs
+22 ps more hold, and its hold margin is 14 ps.
 
 Sign-off holds the top's port registers within 5% of the period of the
 mean clock arrival, 50 ps at 1 GHz. The skid entries, which take the bin
