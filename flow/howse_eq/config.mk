@@ -92,13 +92,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_ESTIMATES_TCL)
 export FLOW_SDC = $(HOWSE_ROOT)/constraints/howse_eq_flow.sdc
 
 # Flat timing reads the top's own hold within a few ps of the partition views,
-# except at the bin outputs, whose budgets then count from every register's
-# arrival, the partitions' included (the flow's SDC gives those outputs a
-# cushion of their own). Repair behind global routing pads only the ends below
-# the margin, and detailed routing then takes 4 to 5 ps of it, so the margin is
-# 14 ps for 10 in flat timing. At 13 ps flat timing read +9.7 ps on the top's
-# own registers once the clock gates had taps of their own (R33).
+# except at the bin outputs, whose reference register earns less reconvergence
+# credit there (the flow's SDC gives those outputs a cushion of their own, R37).
+# Repair behind global routing pads only the ends below the margin, detailed
+# routing then takes 4 to 5 ps of it, and the ends short of the margin after
+# routing are padded again on extracted wires (route_repair.tcl).
 export HOLD_SLACK_MARGIN = 14
+export POST_DETAIL_ROUTE_TCL = $(HOWSE_FLOW_DIR)/route_repair.tcl
 
 # Setup margin for flat timing's +30 ps at SS: the top's error monitor sums came
 # out at +17.5 ps flat with no margin in repair.

@@ -1,0 +1,16 @@
+# Hold after detailed routing
+
+# Hold repair at global route aims 14 ps past zero on estimated wires, and in
+# release 1.4 the routed wires took up to 5 ps of that on the shortest paths
+# (+9.4 ps at FF in the final report), which flat timing read below its 10 ps.
+# Once extracted, the ends short of the margin get their delay here and are
+# routed again. Only those ends are padded, as at global route.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+repair_routed_timing -rounds 2 -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_args {-hold_missed_only} \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+foreach corner {slow fast} {
+  puts [format "route repair %s: setup WNS %.1f, hold WNS %.1f" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
