@@ -603,22 +603,27 @@ Each pair of partitions that face each other across a spine has a
 to ``u_stage3`` for ``u_engine6`` and ``u_engine7``). Its registers stand
 in the spine between the pair's port edges, each on the row nearest the
 partition ports that it serves, so each partition port is a short hop from
-a top register. Along the spine the rows take five lanes in turn, at 0,
-+3.3, -1.65, +1.65 and -3.3 um from the spine's middle, and each register
-goes as near its row's lane as a free run of sites allows. With all of them
-at the middle they stood as one wall through a single column of gcells,
-which the stages' hold chains crossed from both sides and which overflowed
-in global routing (run record R23). The placement script fixes them there
-before the scan chains are stitched.
+a top register. Along the spine the rows take nine lanes in turn, spread
+evenly across the spine from 4 um inside one partition's halo to 4 um inside
+the other's, and each register goes as near its row's lane as a free run of
+sites allows, clear of the sites that the spares plan keeps. With all of
+them at the middle they stood as one wall through a single column of
+gcells, which the stages' hold chains crossed from both sides and which
+overflowed in global routing (run record R23). Within 3.3 um of the middle
+they drew the buses onto the vertical tracks over them, which filled while
+the spine's outer thirds stayed nearly empty (R36). The placement script
+fixes them there before the scan chains are stitched.
 
 Around the junction of the west spine and the trunk channel, from 34 um
-below the channel to 53 um above it, the spine carries the returns of
+below the channel to 53 um above it, the spine carries the merged returns of
 ``u_stage1`` and ``u_stage2`` (partitions 2 to 5) down to the gather and
 their broadcasts up. For global placement a
 partial blockage holds the cells there to 15% of the area, the fixed stage
 registers included, so that the gather's registers and logic go into the
 trunk channel on both sides of the junction instead of among those wires.
-The blockage is taken away after global placement, and repair and
+The rest of the spines and the trunk channel are held to 40%, which keeps
+the monitor's accumulators and the gather's slots from packing the trunk.
+The blockages are taken away after global placement, and repair and
 legalizing may put cells there.
 
 .. list-table::
@@ -757,9 +762,10 @@ occupancy. The workload run offers a bin every 5 cycles for many frames with
 Floorplan
 =========
 
-The outline is an L in a 529.416 x 508.950 um box. The northeast notch,
-258.714 x 260.280 um (x 270.702 to 529.416, y 248.670 to 508.950), is
-24.99% of the box and holds the FFT block, which must sit beside the
+The outline is an L in a 534.222 x 508.950 um box (271,893 um2, release
+1.5). The northeast notch, 254.718 x 266.760 um (x 279.504 to 534.222, y
+242.190 to 508.950), is 24.99% of the box, and the L itself covers
+203,944 um2. The notch holds the FFT block, which must sit beside the
 capture-memory interface. The die and the core are drawn as the L itself,
 so no rows, power grid or routing enter the notch. The core stops one row
 below the notch floor, because a rail on an inner edge of the die would be
@@ -777,17 +783,17 @@ two vertical spines.
      - Orientation
      - Faces
    * - ``u_engine0``
-     - 140.346 to 258.714
-     - 21.984 to 174.264
+     - 149.148 to 267.516
+     - 18.000 to 170.280
      - R0
      - west spine
    * - ``u_engine1``
      - 0 to 118.368
-     - 21.984 to 174.264
+     - 18.000 to 170.280
      - MY
      - west spine
    * - ``u_engine2``
-     - 140.346 to 258.714
+     - 149.148 to 267.516
      - 192.288 to 344.568
      - R0
      - west spine
@@ -797,7 +803,7 @@ two vertical spines.
      - MY
      - west spine
    * - ``u_engine4``
-     - 140.346 to 258.714
+     - 149.148 to 267.516
      - 356.544 to 508.824
      - R0
      - west spine
@@ -807,13 +813,13 @@ two vertical spines.
      - MY
      - west spine
    * - ``u_engine6``
-     - 270.702 to 389.070
-     - 21.984 to 174.264
+     - 279.504 to 397.872
+     - 18.000 to 170.280
      - MY
      - southeast spine
    * - ``u_engine7``
-     - 411.048 to 529.416
-     - 21.984 to 174.264
+     - 415.854 to 534.222
+     - 18.000 to 170.280
      - R0
      - southeast spine
 
@@ -822,24 +828,37 @@ their pins facing west into the logic (``u_pmem`` in the middle) and all
 its ports on the west edge. Partitions left of a spine are placed MY, so
 every port edge faces a spine. Only R0 and MY are used.
 
-The four columns start at x = 0, 140.346, 270.702 and 411.048 um and the
-three rows at y = 21.984, 192.288 and 356.544 um. A column steps by the
+The four columns start at x = 0, 149.148, 279.504 and 415.854 um and the
+three rows at y = 18.000, 192.288 and 356.544 um. A column steps by the
 partition width plus its channel, rounded to the placement site, and a row
 by the partition height plus its channel, rounded to the pitch of the
 partition's port layer, so that every port lies on a track of the top.
 Spines and the trunk are rounded either way, and a plain channel is always
 rounded down so that it stays within its limit of 12 um.
 
-The west spine (x 118.368 to 140.346) and the southeast spine (x 389.070 to
-411.048) are 21.978 um wide. They carry the broadcast bus and the merged
-returns and hold their repeaters. The trunk channel (y 174.264 to 192.288,
-18.024 um) joins both spines and the output pins on the west edge. The
-plain channels are 11.976 um (y 344.568 to 356.544) and 11.988 um (x
-258.714 to 270.702). The south strip (y 0 to 21.984) holds the pins for
-APB, scan, clocks and resets, and the APB logic. The corner region under
-the notch (x 270.702 to 529.416, y 192.288 to 248.670) holds the ingress,
-admission and the broadcast root next to the ``bin_in`` pins. The gather
-root and the output FIFO sit at the west end of the trunk.
+The west spine (x 118.368 to 149.148, 30.780 um) carries the broadcast bus
+and the returns of partitions 0 to 5 and holds their pair stages, and the
+southeast spine (x 397.872 to 415.854, 17.982 um) those of partitions 6 and
+7. The trunk channel (y 170.280 to 192.288, 22.008 um) joins both spines
+and the output pins on the west edge. The plain channels are 11.976 um (y
+344.568 to 356.544) and 11.988 um (x 267.516 to 279.504). The south strip
+(y 0 to 18.000) holds the pins for APB, scan, clocks and resets, and the APB
+logic. The corner region under the notch (x 279.504 to 534.222, y 192.288
+to 242.190) holds the ingress, admission and the broadcast root next to the
+``bin_in`` pins. The gather root and the output FIFO sit at the west end of
+the trunk.
+
+Release 1.5 widened the west spine from 21.978 um and the trunk from
+18.024 um, and took the room from the southeast spine (21.978 um before),
+the south strip (21.984 um before) and the bounding box (269,446 um2
+before, 272,000 allowed). The pair stages' registers stand in nine lanes
+across each spine, 4 um clear of the partitions' halos, and the gather
+keeps the merge of pairs 1 and 2 as nets of its own, so that those gates
+stand beside pair 1's return registers and one return bus runs down the
+spine below them. Global placement may fill the bus channels to 40% and the
+spine around the trunk junction to 15%. With these, every bus channel's
+fullest 2.3 um square stays at most 90% of what detailed routing can fill
+on the global route (run record R36).
 
 .. list-table::
    :header-rows: 1
@@ -850,7 +869,7 @@ root and the output FIFO sit at the west end of the trunk.
      - Edge
    * - ``bin_in_*``
      - 204
-     - inner vertical edge of the notch (x 270.702, y 248.670 to 508.950),
+     - inner vertical edge of the notch (x 279.504, y 242.190 to 508.950),
        facing the FFT
    * - ``eq_out_*``
      - 139
@@ -988,9 +1007,9 @@ group. In R14 the middle of the sequencer's cells is 9 um from group
 from ``e37``.
 
 In the top the groups stand along the channels, at the places below. The
-spine groups sit 4 um east of the spine's middle, where the pair stages'
-registers are placed in a column, so two groups stand beside each pair stage
-and clear of the clock trunk's sites.
+spine groups sit 4 um east of the spine's middle, two beside each pair
+stage and clear of the clock trunk's sites, and the stage registers' lanes
+leave their sites free.
 
 .. list-table::
    :header-rows: 1
