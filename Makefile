@@ -550,11 +550,12 @@ RELEASE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(RELEASE_BUILD) RLS_ENGI
   FLOW_VARIANT_howse_eq=$(RELEASE_VARIANT)
 ENGINE_FINAL_SCAN = $(ENGINE_RESULTS)/6_final_scan.v
 HANDOFF = build/handoff
-SIGNOFF_TARGETS = release-partition release-top spares-used-test mask-list-test route-overflow release-spares vt-mix vt-mix-test \
+SIGNOFF_TARGETS = release-partition release-top spares-used-test mask-list-test route-overflow release-channel-congestion \
+  release-spares vt-mix vt-mix-test \
   signoff-rls_engine signoff-howse_eq release-flat-timing release-scan-sim-rls_engine release-scan-sim-howse_eq \
   release-scan-ports-rls_engine release-scan-ports-howse_eq xcheck-howse_eq power-breakdown handoff
 
-.PHONY: release-partition release-top route-overflow release-flat-timing release-scan-sim-rls_engine release-scan-sim-howse_eq \
+.PHONY: release-partition release-top route-overflow release-channel-congestion release-flat-timing release-scan-sim-rls_engine release-scan-sim-howse_eq \
   release-scan-ports-rls_engine release-scan-ports-howse_eq release-spares signoff-rls_engine signoff-howse_eq bump-sources \
   budget-triage handoff signoff
 
@@ -569,6 +570,10 @@ release-top: release-partition
 route-overflow: release-top
 	python3 tools/route_overflow.py rls_engine=$(call flow_logs,rls_engine)/5_1_grt.log \
 	  howse_eq=$(RELEASE_LOGS)/5_1_grt.log
+
+# Each bus channel of the release top at most CHANNEL_LIMIT percent full on its global route
+release-channel-congestion: release-top
+	$(RELEASE_MAKE) channel-congestion
 
 # Spares of both routed levels against their plans and the table of used spares
 release-spares: release-top

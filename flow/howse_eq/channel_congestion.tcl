@@ -40,23 +40,23 @@ foreach direction {HORIZONTAL VERTICAL} {
 # start outside it
 set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $plan::dbu)}]
 
-# Channels: name, whether the pair stages' buses use it, the direction that
-# runs along it, and its box in database units, from the floorplan's columns
-# and rows. Partitions stand in columns x0 to x3 and rows y0 to y2; the
-# southeast arm is the lower row of columns 2 and 3, under the notch.
+# Channels: name, whether the buses use it, the direction that runs along it,
+# and its box in database units, from the floorplan's columns and rows.
+# Partitions stand in columns x0 to x3 and rows y0 to y2; the southeast arm is
+# the lower row of columns 2 and 3, under the notch. The column channel counts
+# as a bus channel, since the bin inputs and the broadcast root's buses leave
+# the ingress along it.
 set w $plan::width
 set h $plan::height
 set channels [list \
   [list "west spine" 1 VERTICAL [list [expr {$plan::x0 + $w}] 0 $plan::x1 $plan::die_height]] \
   [list "southeast spine" 1 VERTICAL [list [expr {$plan::x2 + $w}] 0 $plan::x3 $plan::notch_y]] \
   [list "trunk" 1 HORIZONTAL [list 0 [expr {$plan::y0 + $h}] $plan::die_width $plan::y1]] \
-  [list "column channel" 0 VERTICAL [list [expr {$plan::x1 + $w}] 0 $plan::x2 $plan::die_height]] \
+  [list "column channel" 1 VERTICAL [list [expr {$plan::x1 + $w}] 0 $plan::x2 $plan::die_height]] \
   [list "row channel" 0 HORIZONTAL [list 0 [expr {$plan::y1 + $h}] [expr {$plan::x1 + $w}] $plan::y2]] \
   [list "south strip" 0 HORIZONTAL [list 0 0 $plan::die_width $plan::y0]] \
   [list "band under the notch" 0 HORIZONTAL [list $plan::x2 $plan::y1 $plan::die_width $plan::notch_y]] \
 ]
-# A plan may name other bus channels: CHANNEL_BUSES lists names to mark as bus channels.
-set extra_buses [expr {[info exists ::env(CHANNEL_BUSES)] ? $::env(CHANNEL_BUSES) : ""}]
 
 # The router keeps, for every gcell and layer, the tracks that detailed routing
 # may use there and how many of them its routes, the blockages and its reserve
@@ -157,9 +157,6 @@ set failures {}
 set limit [expr {[info exists ::env(CHANNEL_LIMIT)] && $::env(CHANNEL_LIMIT) ne "" ? $::env(CHANNEL_LIMIT) : ""}]
 foreach channel $channels {
   lassign $channel name bus along box
-  if {$name in $extra_buses} {
-    set bus 1
-  }
   lassign $box bx0 by0 bx1 by1
   lassign [span $edges_x $bx0 $bx1] i0 i1
   lassign [span $edges_y $by0 $by1] j0 j1

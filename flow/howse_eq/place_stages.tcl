@@ -79,21 +79,36 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The spares go in after global placement, so their planned sites are kept free
+# The spares go in after global placement, and their placement refuses any
+# fixed cell within a group's box, so each group's whole box is kept free
 set spares [open $::env(SPARES_PLAN)]
+set groups [dict create]
 while {[gets $spares line] >= 0} {
   if {[string match #* $line] || [string match instance,* $line]} {
     continue
   }
-  lassign [split $line ,] - cell - x_um y_um
+  lassign [split $line ,] - cell group x_um y_um
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} {
     utl::error FLW 12 "spares plan names an unknown cell $cell"
   }
   set x [expr {round($x_um * $plan::dbu)}]
-  dict lappend taken [expr {round($y_um * $plan::dbu)}] [list $x [expr {$x + [$master getWidth]}]]
+  set y [expr {round($y_um * $plan::dbu)}]
+  set box [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
+  if {[dict exists $groups $group]} {
+    lassign [dict get $groups $group] x0 y0 x1 y1
+    set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, [lindex $box 2])}] \
+      [expr {max($y1, [lindex $box 3])}]]
+  }
+  dict set groups $group $box
 }
 close $spares
+dict for {group box} $groups {
+  lassign $box x0 y0 x1 y1
+  for {set y $y0} {$y < $y1} {incr y $plan::row_height} {
+    dict lappend taken $y [list $x0 $x1]
+  }
+}
 set spine_rows [dict create]
 dict for {stage buses} $plan::stage_regions {
   lassign [dict get $buses broadcast] x_low - x_high
