@@ -549,3 +549,63 @@ SDC for the scan data ports sound, because the shift mode times them at
        root stage registers, an empty alternative fails the report, and
        each column prints its own start and end.
      - ``make path-classes-howse_eq`` (R32's corrected return row)
+
+Review of release 1.5
+=====================
+
+The floorplan plans of release 1.5 (run record R36), the floorplan and
+placement scripts' changes, the pin assignment and the partition's budget
+table were reviewed against the Howse-EQ specification before the chosen
+plan was laid out. The review ran the floorplan and spares generators, which
+gave the committed files byte for byte, and found every pin group on its
+edge inside the new outline, the bus channels' blockages apart, no spare
+group within a halo, the merge's gates in the west spine and no register
+added by the merge. The budgets are shares of the period and do not depend
+on the floorplan. It reported three faults, and five lesser remarks of which
+the spare group's box, the lane clearance in the documents and the column
+channel's standing were fixed with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R39
+     - high
+     - The integration guide, the README and the specification still gave
+       release 1.4's outline, notch and pin places. An FFT placed from the
+       guide would overlap 8.8 um of the block's column channel along the
+       notch, and its wires would miss the ``bin_in`` pins, which moved
+       8.8 um east and 6.5 um down. The notch is 4.0 um narrower and
+       6.5 um taller, which the guide did not say.
+     - The specification's floorplan section and the guide's outline,
+       notch and pin rows come from the generated plan and the release
+       DEF, and the guide states what changed for the notch's owner.
+     - release build's hand-off DEF against the guide's rows; the README
+       section Release 1.5
+   * - R40
+     - high
+     - The channel target was measured by no step of ``make signoff``,
+       the README said the spine's check ran by hand, and the pending
+       row ``overflow_margin`` named a target that no longer existed. A
+       release would have passed whatever its channels read.
+     - ``release-channel-congestion`` runs the channel check on the
+       release top's global route in ``make signoff`` and fails above
+       90%. It fails on R35's global route (99.3% and 97.3%). The pending
+       row is closed only on the release build's figures.
+     - ``make signoff`` (its channel step), run record R36
+   * - R41
+     - medium
+     - R36 put P6's loss of placed setup (+117.2 to +95.9 ps) on the
+       stage registers' distance from the partition ports. P4 and P5,
+       with the same lanes, placed at +118.6 and +118.5 ps, and P6's
+       worst placed path is the monitor's accumulator
+       (``u_monitor.lane_sums[0]`` to ``u_mon_sync.held_sums[28]``).
+     - R36 states the cost on the monitor's path, which the trunk's
+       blockage spreads together with the merge's gates, and the routed
+       layout's setup and path classes are read again.
+     - run records R36 and R38 (setup at SS, flat timing)

@@ -604,9 +604,10 @@ to ``u_stage3`` for ``u_engine6`` and ``u_engine7``). Its registers stand
 in the spine between the pair's port edges, each on the row nearest the
 partition ports that it serves, so each partition port is a short hop from
 a top register. Along the spine the rows take nine lanes in turn, spread
-evenly across the spine from 4 um inside one partition's halo to 4 um inside
-the other's, and each register goes as near its row's lane as a free run of
-sites allows, clear of the sites that the spares plan keeps. With all of
+evenly across the spine, the outer lanes centred 4 um from the partitions'
+edges (3 um from their halos), and each register goes as near its row's lane as a free run of
+sites allows, clear of the boxes that the spares plan keeps for its
+groups. With all of
 them at the middle they stood as one wall through a single column of
 gcells, which the stages' hold chains crossed from both sides and which
 overflowed in global routing (run record R23). Within 3.3 um of the middle
@@ -852,7 +853,7 @@ Release 1.5 widened the west spine from 21.978 um and the trunk from
 18.024 um, and took the room from the southeast spine (21.978 um before),
 the south strip (21.984 um before) and the bounding box (269,446 um2
 before, 272,000 allowed). The pair stages' registers stand in nine lanes
-across each spine, 4 um clear of the partitions' halos, and the gather
+across each spine, and the gather
 keeps the merge of pairs 1 and 2 as nets of its own, so that those gates
 stand beside pair 1's return registers and one return bus runs down the
 spine below them. Global placement may fill the bus channels to 40% and the

@@ -132,8 +132,9 @@ two runs down to the gather. Alone, with the lanes unchanged, it moved the
 fullest square from the junction to the bottom of pair 2's stage and left
 the gather's slots packed in the 18 um trunk (98.9%).
 
-P4 spreads the stage registers over nine lanes across the spine, 4 um clear
-of the partitions' halos, and keeps the spares' planned sites free. That
+P4 spreads the stage registers over nine lanes across the spine, the outer
+lanes centred 4 um from the partitions' edges (3 um from their halos), and
+keeps the spares' planned sites free. That
 took the spine to 85.7%. The trunk's fullest square then lay east of the
 spine, where the monitor's accumulators (``u_mon_sync.held_sums`` and their
 adders) were packed to the placer's density, and their local wiring filled
@@ -150,7 +151,10 @@ for the trial only.
 Choice
 ------
 
-P6 is release 1.5's plan. It is the only plan that meets the 90% target in
+P6 is release 1.5's plan. The commit that brought the lanes to main
+(a175ab8) credits them with the spine's fall from 98.0% to 85.7%, but that
+is P4 against P1, and P4 has the merge as well. P5, with the lanes and
+without the merge, stayed at 95.1%. It is the only plan that meets the 90% target in
 every bus channel, with no overflow, and it leaves the partition, the
 latency and the interval as they are. Its costs:
 
@@ -160,8 +164,12 @@ latency and the interval as they are. Its costs:
 - Outline: the bounding box grows from 269,446 to 271,893 um2 (limit
   272,000), and the L's own area from 202,108 to 203,944 um2. The notch is
   254.718 x 266.760 um, 24.99% of the box.
-- Placement: placed setup at SS falls from +117.2 to +95.9 ps, since the
-  stage registers stand farther from the partition ports.
+- Placement: placed setup at SS falls from +117.2 to +95.9 ps. The stage
+  lanes do not cost it (P4 and P5 place at +118.6 and +118.5 ps). P6's worst
+  placed path is the monitor's accumulator, from ``u_monitor.lane_sums[0]``
+  to ``u_mon_sync.held_sums[28]``, which the trunk's 40% blockage spreads out
+  together with the merge's gates. The monitor's class is read again after
+  routing (next record).
 
 The partition keeps release 1.4's outline, 118.368 x 152.280 um (18,025 um2,
 limit 18,200) at 53.7% utilization at synthesis and 55.3% placed, and its
