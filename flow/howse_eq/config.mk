@@ -99,6 +99,8 @@ export FLOW_SDC = $(HOWSE_ROOT)/constraints/howse_eq_flow.sdc
 # routing are padded again on extracted wires (route_repair.tcl).
 export HOLD_SLACK_MARGIN = 14
 export POST_DETAIL_ROUTE_TCL = $(HOWSE_FLOW_DIR)/route_repair.tcl
+# The routing stage clears HOLD_SLACK_MARGIN, so its hook takes the margin under a name of its own.
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Setup margin for flat timing's +30 ps at SS: the top's error monitor sums came
 # out at +17.5 ps flat with no margin in repair.

@@ -7,7 +7,7 @@
 # routed again. Only those ends are padded, as at global route.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-repair_routed_timing -rounds 2 -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_args {-hold_missed_only} \
+repair_routed_timing -rounds 2 -hold_margin $::env(ROUTE_HOLD_MARGIN) -hold_args {-hold_missed_only} \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 foreach corner {slow fast} {
