@@ -2,7 +2,7 @@
 
 # Constraints first, for the derates and the hold uncertainty
 source $::env(FLOW_SDC)
-set derates [dict create slow $late_derate fast $early_derate]
+set derates [dict create early $early_derate late $late_derate]
 
 # Tap delays
 # The trunk reaches its taps at different times, and the trees below the register
@@ -16,7 +16,10 @@ set derates [dict create slow $late_derate fast $early_derate]
 # and balanced to the middle alone, flat timing put the partitions 26 ps after
 # the top's registers at SS. The views give the arcs as tables over the pin's slew,
 # without the derates of the constraints, which flat timing applies inside the
-# partition too.
+# partition too. The session took the middle of the earliest pin's early and the
+# latest pin's late arrival, so the early arc takes the early derate and the late
+# arc the late one at every corner. One derate on both put the partitions 8 ps
+# late at SS and 9 ps early at FF (R37, R38).
 proc view_arcs {master pin corner} {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
     if {![string match ${master}* [file tail $lib]]} {
@@ -47,17 +50,17 @@ proc view_arcs {master pin corner} {
   utl::error FLW 32 "no $corner view of $master"
 }
 
-proc view_insertion {arcs slew derate} {
+proc view_insertion {arcs slew derates} {
   lassign $arcs slews early late offset
   set index [expr {max(0, min([lsearch -real -bisect $slews $slew], [llength $slews] - 2))}]
   lassign [lrange $slews $index [expr {$index + 1}]] slew0 slew1
   set share [expr {($slew - $slew0) / ($slew1 - $slew0)}]
   set middle 0.0
-  foreach table [list $early $late] {
+  foreach table [list $early $late] kind {early late} {
     lassign [lrange $table $index [expr {$index + 1}]] value0 value1
-    set middle [expr {$middle + ($value0 + $share * ($value1 - $value0)) / 2.0}]
+    set middle [expr {$middle + [dict get $derates $kind] * ($value0 + $share * ($value1 - $value0)) / 2.0}]
   }
-  return [expr {$derate * $middle + $offset}]
+  return [expr {$middle + $offset}]
 }
 
 # Clock pins of the registers and partitions below a net
@@ -114,7 +117,7 @@ proc tap_means {tap_sinks views derates} {
         set arrival [get_property $pin arrival_${edge}_rise]
         if {[dict exists $views $key]} {
           set arrival [expr {$arrival + [view_insertion [dict get $views $key $corner] \
-            [get_property $pin slew_${edge}_rise] [dict get $derates $corner]]}]
+            [get_property $pin slew_${edge}_rise] $derates]}]
         }
         dict set totals $corner [expr {[dict get $totals $corner] + $arrival}]
       }
@@ -386,7 +389,7 @@ foreach instance [get_cells u_engine*] {
   set name [get_full_name $instance]
   set clock_pin [get_pins $name/clk]
   set mean [expr {[get_property $clock_pin arrival_min_rise] + [view_insertion [dict get $views rls_engine/clk fast] \
-    [get_property $clock_pin slew_min_rise] $early_derate]}]
+    [get_property $clock_pin slew_min_rise] $derates]}]
   foreach {group direction func shift hold patterns} $port_budgets {
     if {$direction ne "out" || $hold <= 0} {
       continue
