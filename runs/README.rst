@@ -385,6 +385,26 @@ slacks of both levels with flat timing beside them.
      - 0 partition, 0 top
      - 0
      - DEF files, netlists and GDS identical to R34; 18 of 18 steps in 79 minutes
+   * - R36
+     - 9196647
+     - howse_eq
+     - six floorplan plans of release 1.5 through global route
+     - +95.9 to +118.6 (placement)
+     - 0
+     - \-
+     - 0 to 12; 0 in the chosen plan P6
+     - \-
+     - west spine's fullest square 85.9% in P6 against 99.3% in 1.4
+   * - R37
+     - 7367e4c
+     - both
+     - R31's and R35's release builds measured, nothing rebuilt
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - view offset +44 ps at SS from the SRAM pins; bin outputs' reconvergence credit
 
 R2 slacks are synthesis estimates with ideal clocks and fan-out wires,
 before any repair. R4 ran on an earlier partition abstract and a stand-in
@@ -429,6 +449,8 @@ Records
 - `R33, release 1.4 laid out at 1 GHz, SRAM clock gates <r33_layout.rst>`_
 - `R34, release 1.4's record run, and routing margin <r34_record.rst>`_
 - `R35, release 1.4 <r35_release.rst>`_
+- `R36, floorplan plans of release 1.5 <r36_floorplan_plans.rst>`_
+- `R37, the partition view's clock offset and the bin outputs' hold <r37_clock_references.rst>`_
 
 RTL freeze
 ----------
