@@ -380,10 +380,11 @@ estimate_parasitics -placement
 # minimum delay, so that the hold repair behind global routing pads only what
 # the guarantee does not cover, and no other path into the same registers is
 # padded. Repaired against the views alone, u_engine0 kept 4.4 ps of margin
-# (R14). The cushion covers flat timing, which reads the returns' hold after
-# routing about 11 ps worse than this estimate once the partitions' mean is
-# estimated with both derates (R38), and the 10 ps that flat timing asks.
-set budget_cushion 15.0
+# (R14). The cushion covers flat timing, which reads some returns' hold after
+# routing up to 21 ps worse than this estimate once the partitions' mean is
+# estimated with both derates, and the 10 ps that flat timing asks. At 6 and
+# 15 ps the worst return kept +3.1 and +7.2 ps in flat timing (R38).
+set budget_cushion 20.0
 source [file join $::env(DESIGN_DIR) .. .. constraints rls_engine_budgets.tcl]
 set gaps {}
 foreach instance [get_cells u_engine*] {
