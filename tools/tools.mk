@@ -176,3 +176,14 @@ define mutant_equivalence
 	SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) THREADS=$(FLOW_THREADS) PROOF_BUDGET_S=$(MUTANT_BUDGET_S) \
 	  bash tools/mutant_equivalence.sh $(1) $(FLOW_BUILD)/$(2)/vars/vars.sh
 endef
+
+# Equivalence of two netlists of a level, register by register, such as a routed
+# top before and after a metal change; its folder holds the job, log and result.txt
+# $(1) golden netlist, $(2) candidate netlist, $(3) work folder, $(4) design whose flow
+# variables are read, $(5) clocks
+define netlist_equivalence
+	mkdir -p $(FLOW_BUILD)/$(4)/vars
+	$(call flow_make,$(4)) OBJECTS_DIR=$(FLOW_BUILD)/$(4)/vars vars >/dev/null
+	EQUIV_EXE=$(EQUIV_EXE) THREADS=$(FLOW_THREADS) PROOF_CLOCKS="$(5)" \
+	  bash tools/netlist_equivalence.sh $(1) $(2) $(3) $(FLOW_BUILD)/$(4)/vars/vars.sh $(4)
+endef
