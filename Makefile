@@ -731,6 +731,132 @@ signoff: export SIGNOFF_RELEASE = --release
 signoff:
 	bash scripts/run_checks.sh $(SIGNOFF_TARGETS)
 
+# Trial of a metal-only change in the west spine's fullest band, never released
+# The trial copies the routed top and partition of a release build (TRIAL_RELEASE)
+# into TRIAL_BUILD and writes its own variant beside the copy's base, so the release
+# build is only read. The band comes from the channel check on the copy, or TRIAL_BAND
+# gives it in um along the spine ("240 260").
+TRIAL_RELEASE ?= $(RELEASE_BUILD)
+TRIAL_BUILD ?= $(CURDIR)/build/trial
+override TRIAL_RELEASE := $(abspath $(TRIAL_RELEASE))
+override TRIAL_BUILD := $(abspath $(TRIAL_BUILD))
+TRIAL_BAND ?=
+TRIAL_TABLE ?= flow/howse_eq/spine_trial.csv
+TRIAL_VARIANT = spine_trial
+TRIAL_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(TRIAL_BUILD) RLS_ENGINE_RESULTS=$(TRIAL_BUILD)/partition
+TRIAL_BASE = $(TRIAL_BUILD)/howse_eq/results/$(FLOW_PLATFORM)/howse_eq/base
+TRIAL_RESULTS = $(TRIAL_BUILD)/howse_eq/results/$(FLOW_PLATFORM)/howse_eq/$(TRIAL_VARIANT)
+TRIAL_LOGS = $(TRIAL_BUILD)/howse_eq/logs/$(FLOW_PLATFORM)/howse_eq/$(TRIAL_VARIANT)
+TRIAL_RELEASE_FILES = $(addprefix $(TRIAL_RELEASE)/howse_eq/results/$(FLOW_PLATFORM)/howse_eq/base/,5_1_grt.odb $(addprefix 6_final.,odb def gds v)) \
+  $(addprefix $(TRIAL_RELEASE)/partition/6_final.,gds def v)
+TRIAL_SIGNOFF_DRC ?= 1
+TRIAL_TARGETS = trial-copy trial-stage trial-cells-test trial-spares trial-equivalence trial-equivalence-test trial-timing \
+  trial-mask-list $(if $(filter 1,$(TRIAL_SIGNOFF_DRC)),trial-signoff-drc) trial-release-unchanged
+
+.PHONY: eco-trial trial-copy trial-stage trial-layout trial-cells-test trial-cells-run trial-spares trial-equivalence \
+  trial-equivalence-test trial-equivalence-run trial-timing trial-mask-list trial-signoff-drc trial-release-unchanged
+
+eco-trial:
+	bash scripts/run_checks.sh $(TRIAL_TARGETS)
+
+# The copy, with the sums of the release's files to show afterwards that it was only read
+trial-copy:
+	[ -f $(TRIAL_RELEASE)/howse_eq/results/$(FLOW_PLATFORM)/howse_eq/base/6_final.odb ] || \
+	  { echo "trial: $(TRIAL_RELEASE) holds no routed top"; exit 1; }
+	trial=$$(realpath -m $(TRIAL_BUILD))/; release=$$(realpath $(TRIAL_RELEASE))/; \
+	  [[ $$trial != $$release* && $$release != $$trial* ]] || \
+	  { echo "trial: TRIAL_BUILD and the release build must not hold one another"; exit 1; }
+	rm -rf $(TRIAL_BUILD)
+	mkdir -p $(TRIAL_BUILD)/howse_eq
+	md5sum $(TRIAL_RELEASE_FILES) >$(TRIAL_BUILD)/release.md5
+	cp -a $(TRIAL_RELEASE)/partition $(TRIAL_BUILD)/
+	for folder in results logs reports; do \
+	  mkdir -p $(TRIAL_BUILD)/howse_eq/$$folder/$(FLOW_PLATFORM)/howse_eq && \
+	  cp -a $(TRIAL_RELEASE)/howse_eq/$$folder/$(FLOW_PLATFORM)/howse_eq/base \
+	    $(TRIAL_BUILD)/howse_eq/$$folder/$(FLOW_PLATFORM)/howse_eq/ || exit 1; \
+	done
+	echo "trial: copied $(TRIAL_RELEASE) to $(TRIAL_BUILD)"
+
+# The channel check on the copy's global route, then the stage, the final report and the GDS merge
+trial-stage:
+	rm -f $(TRIAL_BUILD)/howse_eq/reports/$(FLOW_PLATFORM)/howse_eq/base/5_1_grt_channels.rpt
+	$(if $(TRIAL_BAND),,$(TRIAL_MAKE) channel-congestion CHANNEL_LIMIT= | grep 'west spine')
+	$(TRIAL_MAKE) FLOW_VARIANT_howse_eq=$(TRIAL_VARIANT) trial-layout
+
+trial-layout: FLOW_THREADS = 8
+trial-layout:
+	rm -rf $(TOP_RESULTS) $(call flow_logs,howse_eq) $(FLOW_BUILD)/howse_eq/reports/$(FLOW_PLATFORM)/howse_eq/$(TRIAL_VARIANT)
+	mkdir -p $(TOP_RESULTS) $(call flow_logs,howse_eq)
+	$(call flow_make,howse_eq) run RUN_SCRIPT=$(CURDIR)/flow/howse_eq/spine_trial.tcl TRIAL_BASE=$(TRIAL_BASE)/6_final.odb \
+	  TRIAL_CHANNELS=$(TRIAL_BUILD)/howse_eq/reports/$(FLOW_PLATFORM)/howse_eq/base/5_1_grt_channels.rpt \
+	  TRIAL_BAND="$(TRIAL_BAND)" TRIAL_CHANGE=$(TRIAL_VARIANT) TRIAL_PLACES=$(TOP_RESULTS)/base_cells.txt \
+	  TRIAL_SPARES=$(CURDIR)/flow/howse_eq/spares.csv TRIAL_USED=$(CURDIR)/$(SPARES_USED) \
+	  RUN_LOG_NAME_STEM=6_0_trial >/dev/null 2>&1 || { tail -40 $(TRIAL_LOGS)/6_0_trial.log; exit 1; }
+	grep -E '^trial (band|bit|spares|pin|figure)|Number of violations|DRT-9916' $(TRIAL_LOGS)/6_0_trial.log | tail -40
+	cp $(TOP_RESULTS)/spine_trial.csv $(TRIAL_TABLE)
+	git diff --stat $(TRIAL_TABLE)
+	cp $(TRIAL_BASE)/6_final.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	cp $(TRIAL_BASE)/6_final.sdc $(TOP_RESULTS)/6_final.sdc
+	$(call flow_make,howse_eq) NUM_CORES=4 do-6_report do-gds >$(TRIAL_LOGS)/final.log 2>&1 || \
+	  { tail -30 $(TRIAL_LOGS)/final.log; exit 1; }
+	python3 scripts/gds_clear_stamps.py $(TOP_RESULTS)/6_final.gds
+
+# The cells of the trial's final database against the base's, then with one cell moved, which must fail
+trial-cells-test:
+	$(TRIAL_MAKE) FLOW_VARIANT_howse_eq=$(TRIAL_VARIANT) \
+	  TRIAL_PLACES=$(TRIAL_RESULTS)/base_cells.txt FLOW_THREADS=4 trial-cells-run
+
+trial-cells-run: export TRIAL_PLACES := $(TRIAL_PLACES)
+trial-cells-run:
+	$(call layout_script,howse_eq,flow/howse_eq/cells_unchanged_test.tcl,6_final.odb,cells_test)
+	grep -E '^(cells error|trial figure)' $(call flow_logs,howse_eq)/cells_test.log
+
+# Spares of the trial against the plan and the tables of used spares, the trial's included
+trial-spares:
+	cat $(SPARES_USED) >$(TRIAL_BUILD)/spares_used.csv
+	grep -v '^#' $(TRIAL_RESULTS)/spine_trial.csv | tail -n +2 >>$(TRIAL_BUILD)/spares_used.csv
+	$(call check_spares,howse_eq,$(TRIAL_RESULTS)/6_final.def,$(TRIAL_RESULTS)/6_final.v,,$(TRIAL_BUILD)/spares_used.csv)
+
+# The trial's netlist against the base's routed netlist, and a copy of it in which the
+# second inverter of the broadcast bit is bypassed, which must not pass
+trial-equivalence:
+	$(TRIAL_MAKE) FLOW_THREADS=4 trial-equivalence-run TRIAL_CANDIDATE=$(TRIAL_RESULTS)/6_final.v \
+	  TRIAL_PROOF=$(TRIAL_BUILD)/equivalence
+
+trial-equivalence-test:
+	sed '/\.Y(spine_trial_broadcast_out)/! s/(spine_trial_broadcast_out)/(spine_trial_broadcast_middle)/' \
+	  $(TRIAL_RESULTS)/6_final.v >$(TRIAL_BUILD)/one_inverter.v
+	! cmp -s $(TRIAL_RESULTS)/6_final.v $(TRIAL_BUILD)/one_inverter.v
+	! $(TRIAL_MAKE) FLOW_THREADS=4 trial-equivalence-run TRIAL_CANDIDATE=$(TRIAL_BUILD)/one_inverter.v \
+	  TRIAL_PROOF=$(TRIAL_BUILD)/equivalence_one_inverter
+	grep -x 'NOT EQUIVALENT .*' $(TRIAL_BUILD)/equivalence_one_inverter/result.txt
+
+trial-equivalence-run:
+	$(call netlist_equivalence,$(TRIAL_BASE)/6_final.v,$(TRIAL_CANDIDATE),$(TRIAL_PROOF),howse_eq,clk apb_pclk)
+
+# Flat timing of the trial with the partitions, both modes at SS and FF
+trial-timing:
+	status=0; \
+	for sdc in constraints/howse_eq_func.sdc constraints/howse_eq_shift.sdc; do \
+	  $(TRIAL_MAKE) FLOW_VARIANT_howse_eq=$(TRIAL_VARIANT) -o $(TRIAL_RESULTS)/6_final.gds flat-timing FLAT_SDC=$$sdc || status=1; \
+	done; exit $$status
+
+# GDS layers whose shapes differ between the copy's base and the trial, which must be metal and vias alone
+trial-mask-list:
+	$(KLAYOUT_PYTHON) scripts/mask_list.py $(TRIAL_BASE)/6_final.gds $(TRIAL_RESULTS)/6_final.gds --top howse_eq \
+	  --jobs $(MASK_LIST_JOBS) --out $(TRIAL_BUILD)/mask_list.csv
+
+# Sign-off's DRC of the trial's layout, about 40 minutes
+trial-signoff-drc:
+	signoff run signoff/$(SIGNOFF_CONFIG_howse_eq).toml -j $(SIGNOFF_JOBS) \
+	  -D engine=$(patsubst $(CURDIR)/%,%,$(TRIAL_BUILD))/partition -D top=$(patsubst $(CURDIR)/%,%,$(TRIAL_RESULTS)) \
+	  --only drc --out $(TRIAL_BUILD)/signoff-drc
+
+# The release build's files as they were before the copy
+trial-release-unchanged:
+	md5sum --quiet -c $(TRIAL_BUILD)/release.md5
+	echo "trial: $(TRIAL_RELEASE) unchanged"
+
 # Continuous integration
 CI_TARGETS = model-test bench-howse_eq bench-rls_engine mutants-howse_eq mutants-rls_engine gpl-rls_engine equiv-rls_engine \
   early-rls_engine plan-howse_eq spares-plan gpl-howse_eq place-howse_eq floorplan-check spares-rls_engine spares-howse_eq early-howse_eq \
