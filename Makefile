@@ -834,11 +834,16 @@ trial-equivalence-test:
 trial-equivalence-run:
 	$(call netlist_equivalence,$(TRIAL_BASE)/6_final.v,$(TRIAL_CANDIDATE),$(TRIAL_PROOF),howse_eq,clk apb_pclk)
 
-# Flat timing of the trial with the partitions, both modes at SS and FF
+# Flat timing of the trial with the partitions, both modes at SS and FF, and of the copy's
+# base with the same scripts for comparison; only the trial's result counts
 trial-timing:
 	status=0; \
 	for sdc in constraints/howse_eq_func.sdc constraints/howse_eq_shift.sdc; do \
+	  $(TRIAL_MAKE) -o $(TRIAL_BASE)/6_final.gds flat-timing FLAT_SDC=$$sdc >/dev/null 2>&1; \
 	  $(TRIAL_MAKE) FLOW_VARIANT_howse_eq=$(TRIAL_VARIANT) -o $(TRIAL_RESULTS)/6_final.gds flat-timing FLAT_SDC=$$sdc || status=1; \
+	done; \
+	for variant in base $(TRIAL_VARIANT); do \
+	  grep -h 'setup WNS' $(TRIAL_BUILD)/howse_eq/logs/$(FLOW_PLATFORM)/howse_eq/$$variant/flat_howse_eq_{func,shift}_*.log | sed "s/^/$$variant: /"; \
 	done; exit $$status
 
 # GDS layers whose shapes differ between the copy's base and the trial, which must be metal and vias alone
