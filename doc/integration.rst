@@ -5,23 +5,28 @@ Howse-EQ integration
 Howse-EQ (``howse_eq``) is the frequency-domain RLS equalizer of one core
 pair. It takes 512-bin frames from the FFT, runs one 4x4 complex RLS step on
 every bin and returns the equalized outputs in bin order. The block is an
-L-shaped hard macro of 529.416 x 508.950 um in ASAP7 with a core clock of
+L-shaped hard macro of 534.222 x 508.950 um in ASAP7 with a core clock of
 1 GHz. Eight hardened partitions (``rls_engine``, ``u_engine0`` to
 ``u_engine7``) do the arithmetic, and the top's own logic between them holds
 the bin input and output, the APB registers and the error-power monitors.
-The top has 20,904 standard cells of its own and each partition 37,103, taps
-and fill aside. Of these, 816 in the top (3.9%) and 3,437 in each partition
-(9.3%) are SLVT (flat timing of R34).
+Each partition has 37,103 standard cells, taps and fill aside, and 3,437 of
+them (9.3%) are SLVT (flat timing of R34). The top has 20,904 standard cells
+of its own, and 816 of them (3.9%) are SLVT (R34, release 1.4).
 
-Release 1.4 is the 1 GHz speed grade of release 1.3. It runs the core
-clock ``clk`` at 1.000 ns instead of 1.176 ns, with the function of release
-1.3, in the same outline and with the same pins, port names and partition
-budget groups. Its sign-off figures come from R34, the record run of
-release 1.4, which signed off both levels with the configurations
-``rls_engine_1ghz`` and ``howse_eq_1ghz`` on the layouts of R33's last
-builds (commit 460a4b0). The figures of flat timing and of the timing views
-come from R34's hand-off. A figure from any other run names it.
-Both levels pass sign-off in R34.
+Release 1.5 is the 1 GHz grade on a new floorplan, derived from release
+1.4. It keeps the function, clocks, modes, port names, pin edges and
+partition budget groups of release 1.4 and changes the outline (section
+Place in the chip). Its sign-off figures come from R39, the record run of
+release 1.5, which signs off both levels with the configurations
+``rls_engine_1ghz`` and ``howse_eq_1ghz``, and its release build is R40.
+The figures of flat timing and of the timing views come from R39's
+hand-off. A figure from any other run names it. The partition's layout is
+that of release 1.4, byte for byte, so its views, the clock offsets of its
+views and its own figures are those of R34 and R35. They hold for release
+1.5's partition too. A figure of the top that still comes from release 1.4
+is marked (R34, release 1.4).
+Release 1.4 (commit 9091bf9) is the same grade in release 1.3's outline,
+signed off in R34 and built for release in R35.
 The 850 MHz grade is release 1.3 (commit de2d5e3), which is built and
 signed off from its own commit with the configurations ``rls_engine`` and
 ``howse_eq``.
@@ -33,11 +38,11 @@ The ports, handshakes, registers and resets are specified in Howse-EQ
 interface, and here we give what the chip needs to place, time, power and
 test the block.
 
-At the block's pins release 1.4 changes only the period of ``clk``. The bin
+Release 1.4 changed only the period of ``clk`` at the block's pins. The bin
 inputs keep their 470 ps and the outputs their 590 ps outside the block as
 absolute figures, so the timing that the FFT and the consumer see at the
 pins is the same as with release 1.3. Inside the partitions each SRAM's
-clock now passes a clock gate on the SRAM's own enable, whose test enable
+clock passes a clock gate on the SRAM's own enable, whose test enable
 is driven from ``scan_en``, and timing repair may use SLVT cells. In the
 top the clock gates of each site hang on a clock tap of their own. The
 clock gates of release 1.3 on the register banks that load rarely stay at
@@ -45,27 +50,149 @@ both levels. The partition's returns (``rt``) and scan outputs still
 guarantee a minimum time from the partition's clock to their change, which
 its own sign-off checks, so the top pads these paths only beyond that
 guarantee (section Views and corners). In the partition's port budget the
-share of ``scan_en`` in the func column is now 40% instead of 60%. Both
+share of ``scan_en`` in the func column is 40% instead of 60%. Both
 sign-off modes hold ``scan_en`` constant, so this share binds only the
 flow's constraints and the views.
+
+Release 1.5 changes the top's layout and keeps its function. The west spine
+is 30.780 um wide instead of 21.978 um and the trunk channel 22.008 um
+instead of 18.024 um, and the room comes from the southeast spine, the
+south strip and a larger bounding box. The registers of the pair stages
+stand in nine lanes across each spine. The gather keeps the merge of pairs
+1 and 2 as nets of its own, with no change of function, so that the merge
+sits beside pair 1's return registers and one return bus runs down the
+spine below it. Global placement sees partial blockages over the bus
+channels, and the top's hold repair runs again after detailed routing on
+extracted wires. These changes kept every bus channel within 90% of what
+detailed routing can fill on the global route of run record R36's plan
+build. The port delays are those of release 1.4, and the pins moved with
+the outline (section Place in the chip).
 
 .. image:: ../runs/howse_eq_r34_routed.png
    :width: 400
 
-The picture shows the routed top of R34.
+The picture shows the routed top of release 1.4, in its old outline
+(R34, release 1.4).
 
 Place in the chip
 =================
 
 Coordinates are in um from the lower-left corner of the block's bounding
-box. The northeast notch (x 270.702 to 529.416, y 248.670 to 508.950,
-258.714 x 260.280 um) is left for the FFT, which must also sit beside the
-capture-memory interface. The die is drawn as the L itself, so the block
-puts no rows, supply grid or wires into the notch. The bin input pins lie on
-the notch's inner vertical edge, facing the FFT, and the equalized outputs
-leave on the west edge. Clocks, resets, APB and scan are on the south edge.
-The outline and every pin are fixed by the floorplan, and release 1.4
-keeps them exactly where release 1.0 had them.
+box, which is 534.222 x 508.950 um (271,893 um2). The northeast notch
+(x 279.504 to 534.222, y 242.190 to 508.950, 254.718 x 266.760 um, 24.99%
+of the box) is left for the FFT, which must also sit beside the
+capture-memory interface. The L itself covers 203,944 um2. The die is drawn
+as the L itself, so the block puts no rows, supply grid or wires into the
+notch. The bin input pins lie on the notch's inner vertical edge, facing
+the FFT, and the equalized outputs leave on the west edge. Clocks, resets,
+APB and scan are on the south edge. The outline and every pin are fixed by
+the floorplan.
+
+The notch of release 1.4 was x 270.702 to 529.416 and y 248.670 to
+508.950 (258.714 x 260.280 um). Release 1.5's notch is 4.0 um narrower and
+6.5 um taller. Its inner edge moved 8.8 um east and its floor 6.5 um down,
+and the block's east edge lies 4.8 um further east. An FFT placed to
+release 1.4's notch would overlap the block's column channel along the
+notch by 8.8 um. Its west side must move 8.8 um east, and an FFT that
+filled the old notch must lose 4.0 um of width. It may reach 6.5 um lower
+than before. The ``bin_in`` pins moved with the inner edge and the floor,
+8.8 um east and 6.5 um down, so the FFT's bin wires must be drawn again to
+the places in section Signal pins.
+
+Release 1.5 keeps every pin on its edge, on its layer and in its order,
+and moves the pins with the new outline. The ``bin_in`` pins keep their
+distance from the notch floor, the outputs stay centred on the trunk
+channel, ``clk`` and its neighbours on the west spine, the APB pins on the
+column channel and the east scan pins on the southeast spine. Every pin
+place of release 1.5 in this guide comes from the placed DEF of its
+release build R40, where the pins are final, and the moves compare it with
+the hand-off DEF of R35.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 14 26
+
+   * - Pins
+     - Count
+     - Edge
+     - Move from release 1.4 (um)
+   * - ``bin_in_*``
+     - 204
+     - notch
+     - 8.802 east, 6.480 down
+   * - ``eq_out_*``
+     - 139
+     - west
+     - 1.968 down
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``
+     - 4
+     - south
+     - 4.416 east
+   * - APB, with ``apb_pclk`` and ``apb_presetn``, and the scan pins of
+       chains 0 to 11, 16 and 17
+     - 111
+     - south
+     - 8.784 east
+   * - Scan chains 12 to 15
+     - 8
+     - south
+     - 6.816 east
+
+The partitions stand in three rows on the west and one row in the
+southeast arm, each with its port edge facing a spine. The table gives
+each instance's lower-left corner and orientation from the placed DEF of
+R40. A partition's 442 ports lie on M4 on its port edge, from
+10.9 to 141.4 um above its lower edge, as in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 14 18 24
+
+   * - Instance
+     - Lower-left corner
+     - Orientation
+     - Port edge x
+     - Move from release 1.4 (um)
+   * - ``u_engine0``
+     - 149.148, 18.000
+     - R0
+     - 149.148
+     - 8.802 east, 3.984 down
+   * - ``u_engine1``
+     - 0, 18.000
+     - MY
+     - 118.368
+     - 3.984 down
+   * - ``u_engine2``
+     - 149.148, 192.288
+     - R0
+     - 149.148
+     - 8.802 east
+   * - ``u_engine3``
+     - 0, 192.288
+     - MY
+     - 118.368
+     - none
+   * - ``u_engine4``
+     - 149.148, 356.544
+     - R0
+     - 149.148
+     - 8.802 east
+   * - ``u_engine5``
+     - 0, 356.544
+     - MY
+     - 118.368
+     - none
+   * - ``u_engine6``
+     - 279.504, 18.000
+     - MY
+     - 397.872
+     - 8.802 east, 3.984 down
+   * - ``u_engine7``
+     - 415.854, 18.000
+     - R0
+     - 415.854
+     - 4.806 east, 3.984 down
 
 The block routes signals on layers up to M7 and keeps M8 and M9 for its
 supply mesh. Over the partitions the top uses only M6 and M7.
@@ -92,48 +219,48 @@ and load each output with 10 fF.
    * - Bin input
      - ``bin_in_valid``, ``bin_in_frame_start``, ``bin_in_index[8:0]``,
        ``bin_in_data[191:0]`` in
-     - notch, x 270.702, y 250.9 to 289.7, M4
+     - notch, x 279.504, y 244.4 to 283.2, M4
      - ``clk``
      - 470 in
    * -
      - ``bin_in_ready`` out
-     - notch, y 250.716, M4
+     - notch, y 244.236, M4
      - ``clk``
      - 590 out
    * - Equalized output
      - ``eq_out_valid``, ``eq_out_index[8:0]``, ``eq_out_data[127:0]`` out
-     - west, y 176.7 to 189.9, M4
+     - west, y 174.8 to 187.9, M4
      - ``clk``
      - 590 out
    * -
      - ``eq_out_ready`` in
-     - west, y 176.652, M4
+     - west, y 174.684, M4
      - ``clk``
      - 470 in
    * - APB
      - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
        ``apb_pwdata[31:0]`` in
-     - south, x 249.4 to 267.0, M5
+     - south, x 258.2 to 275.8, M5
      - ``apb_pclk``
      - 4,500 in
    * -
      - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` out
-     - south, x 267.4 to 280.1, M5
+     - south, x 276.2 to 288.9, M5
      - ``apb_pclk``
      - 4,500 out
    * - Clocks
      - ``clk``, ``apb_pclk``
-     - south, x 129.180 and 248.604, M5
+     - south, x 133.596 and 257.388, M5
      -
      -
    * - Resets
      - ``rst_n``, ``apb_presetn``
-     - south, x 128.796 and 248.988, M5
+     - south, x 133.212 and 257.772, M5
      -
      - see Resets
    * - Test controls
      - ``scan_en``, ``scan_mode``
-     - south, x 129.564 and 129.948, M5
+     - south, x 133.980 and 134.364, M5
      -
      - static, see Scan
    * - Scan data
@@ -151,13 +278,13 @@ between them inside, with four-phase handshakes.
 With the block empty and ``eq_out_ready`` high, the output of a bin taken at
 edge n is presented from edge n+22 on. Bins offered in order, one every 5
 cycles, are taken as offered. Both figures come from the workload run of
-R34's sign-off, and the latency limit is 24 cycles.
+R34's sign-off (R34, release 1.4), and the latency limit is 24 cycles.
 
 Clocks
 ======
 
 ``clk`` enters on the south edge at the foot of the west spine, and
-``apb_pclk`` enters with the APB pins, 119 um east of it. ``clk`` runs on a
+``apb_pclk`` enters with the APB pins, 124 um east of it. ``clk`` runs on a
 trunk of placed buffers up the west spine and along the trunk channel, on
 M6 and M7, with a tap for each partition pair's clock pins, one for the
 top's registers at each site and one for the top's clock gates at each
@@ -172,7 +299,8 @@ it. In R34's views the offset is +80.5 ps at SS, +54.9 ps at TT and
 ``.clock`` file beside the view, to the derated middle of that same
 corner's clock tree arcs at the partition's clock pin slew, and never mix
 views and offsets of two releases: 1.3's offset with 1.4's arcs would put
-the partitions about 44 ps late at SS. The offset grew from +36.5 ps at SS
+the partitions about 44 ps late at SS. Release 1.5 has the partition views
+and offsets of release 1.4. The offset grew from +36.5 ps at SS
 in 1.3 because the SRAM clock gates clock the SRAMs, which set the earliest
 arc, 59 ps earlier; the partition's mean moved by 0.1 ps (R37). The
 taps are balanced at SS and FF together, on a global route of the whole
@@ -183,17 +311,18 @@ pair stage is placed among the stage's registers, so the registers behind
 a gate see the edge with the other registers of their site. The aim is
 that the mean arrivals of the nine ``clk`` register groups lie within
 15 ps of each other at both corners. Flat timing of R34 puts them within
-5.0 ps at SS and 4.5 ps at FF. Sign-off holds each port register of the top
-within 5% of the period (50 ps) of the mean arrival of the top's registers,
-and in R34 the worst lies 34.3 ps from it at SS.
+5.0 ps at SS and 4.5 ps at FF (R34, release 1.4). Sign-off holds each port
+register of the top within 5% of the period (50 ps) of the mean arrival of
+the top's registers, and in R34 the worst lies 34.3 ps from it at SS
+(R34, release 1.4).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Register group
-     - Mean arrival at SS (ps)
-     - Mean arrival at FF (ps)
+     - Mean arrival at SS (ps), (R34, release 1.4)
+     - Mean arrival at FF (ps), (R34, release 1.4)
    * - ``u_engine0``, ``u_engine1``
      - 782.7, 783.1
      - 379.2, 379.5
@@ -228,23 +357,23 @@ south strip.
 The insertion delay of ``clk`` is given below for the rising edge, with the
 on-chip variation derates applied (early for the minimum, late for the
 maximum). The block column comes from flat timing of both levels together
-over all register and SRAM clock pins (R34). Its earliest pins are SRAM
-clocks, which the partition clocks ahead of its registers, and its latest
-are registers of the top's ingress. The partition column is the clock tree
-path of the partition's timing views of R34 at a 20 ps transition on its
-clock pin. Behind the clock gates these paths spread over 150.5 ps at SS,
-against 115.3 ps in release 1.3 (R30) and 32.1 ps in R20. At TT only the
-top's typical view gives the block's insertion delay, as its clock tree
-paths at a 20 ps transition on ``clk``. In the typical view of R34 they are
-422.7 to 572.2 ps.
+over all register and SRAM clock pins (R34, release 1.4). Its earliest
+pins are SRAM clocks, which the partition clocks ahead of its registers,
+and its latest are registers of the top's ingress. The partition column
+is the clock tree path of the partition's timing views of R34 at a 20 ps
+transition on its clock pin. Behind the clock gates these paths spread
+over 150.5 ps at SS, against 115.3 ps in release 1.3 (R30) and 32.1 ps in
+R20. At TT only the top's typical view gives the block's insertion delay,
+as its clock tree paths at a 20 ps transition on ``clk``. In the typical
+view of R34 they are 422.7 to 572.2 ps (R34, release 1.4).
 
 .. list-table::
    :header-rows: 1
    :widths: 22 34 14 30
 
    * - Corner
-     - ``clk`` pin to the block's registers (ps)
-     - Spread (ps)
+     - ``clk`` pin to the block's registers (ps), (R34, release 1.4)
+     - Spread (ps), (R34, release 1.4)
      - Partition ``clk`` pin to its registers (ps)
    * - SS, 0.63 V, 100 C
      - 552.9 to 843.0
@@ -313,29 +442,29 @@ asynchronous reset, which no scan flop of the kit has.
      - partitions 0 to 5, chain c of partition p is index 2p+c
      - 2,207 (c = 0), 2,208 (c = 1)
      - ``clk``
-     - 142.4 to 151.2
+     - 151.2 to 160.0
    * - 12 to 15
      - partitions 6 and 7
      - 2,207 (c = 0), 2,208 (c = 1)
      - ``clk``
-     - 398.7 to 401.4
+     - 405.6 to 408.3
    * - 16
      - the top's ``clk`` flops, the pair stages' among them
      - 4,390
      - ``clk``
-     - 151.6 and 152.0
+     - 160.4 and 160.8
    * - 17
      - the top's ``apb_pclk`` flops
      - 258
      - ``apb_pclk``
-     - 280.5 and 280.9
+     - 289.3 and 289.6
 
-The flow stitched the chains of both levels in the layouts that R34 signed
-off, and the scan shift simulation of the release build R35 traced and
-shifted all 18 chains on the routed netlists with the lengths above (39,968
-scan flops, none unknown after 8,780 shift cycles), the same as in release
-1.3. The top's chains take the
-flops behind one clock gate in a row. Chain 17 holds the
+The flow stitches the chains of both levels in the layout. In release
+1.4 the scan shift simulation of the release build R35 traced and shifted
+all 18 chains on the routed netlists with the lengths above (39,968 scan
+flops, none unknown after 8,780 shift cycles), the same as in release 1.3
+(R35, release 1.4). The top's chains take the flops behind one clock gate
+in a row. Chain 17 holds the
 ``STATUS.ERR_NEW`` register too, as in release 1.3, one flop more than in
 release 1.2. At a 10 ns shift clock the longest chain (16) takes about
 43.9 us to load.
@@ -353,7 +482,8 @@ control constant for a whole mode, so neither is timed as a signal.
 The ``scan_en`` tree is timed by a capture run of flat timing instead. It
 runs at the shift clock with ``scan_mode`` at 1 and ``scan_en`` free. In
 R34 every SE pin of a scan flop and every test enable of a clock gate, the
-SRAM gates' included, is reached from ``scan_en``, with the margins below.
+SRAM gates' included, is reached from ``scan_en``, with the margins below
+(R34, release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -361,8 +491,8 @@ SRAM gates' included, is reached from ``scan_en``, with the margins below.
 
    * - Pins
      - Count
-     - Setup at SS (ps)
-     - Hold at FF (ps)
+     - Setup at SS (ps), (R34, release 1.4)
+     - Hold at FF (ps), (R34, release 1.4)
    * - SE of the scan flops
      - 39,968
      - +4,657.8
@@ -410,9 +540,12 @@ apart.
      - 50, 100, ... 500
      - 80
 
-The notch holds no bumps. R34's sign-off feeds the drop analysis at 375
-points on VDD and 400 on VSS, five for each bump of the counts above, and
-the drop figures below hold for bumps at these points.
+The notch holds no bumps. Release 1.5's straps lie at the x of release
+1.4's, and its notch floor falls between the same two rows of bumps, so
+the pattern and the counts are unchanged. R34's sign-off feeds the drop
+analysis at 375 points on VDD and 400 on VSS, five for each bump of the
+counts above, and the drop figures below hold for bumps at these points
+(R34, release 1.4).
 
 The static IR-drop limit is 3% per rail, shared between the levels because
 their drops add. Every drop figure is in percent of the 0.7 V nominal
@@ -431,15 +564,16 @@ the chip's grid above them comes on top.
      - Static drop
    * - Top, bumps to partition pins
      - 2%
-     - 1.17% (8.2 mV) on the worse rail (VSS), R34
+     - 1.17% (8.2 mV) on the worse rail (VSS), (R34, release 1.4)
    * - Partition, pins to cells
      - 1%
      - 0.23% (1.6 mV) on the worse rail (VSS), R34
 
-The block draws 129.0 mW at the typical corner in the workload run of R34
-at 1 GHz (estimate, see Estimates), against the goal of at most 165.5 mW,
-which release 1.3 draws at 850 MHz (R29). Each partition counts with the
-15.3 mW of its own run, which leaves 6.75 mW to the top's own cells (R34).
+In the workload run at 1 GHz the block draws 129.0 mW at the typical
+corner (R34, release 1.4). This is an estimate (section Estimates),
+against the goal of at most 165.5 mW, which release 1.3 draws at 850 MHz
+(R29). Each partition counts with the 15.3 mW of its own run (R34), which
+leaves 6.75 mW to the top's own cells (R34, release 1.4).
 The SRAM clock gates take a partition down from the 20.0 mW of release 1.3
 at 850 MHz (R29), although its clock runs faster. The table gives the
 partition's power and the top's own by kind at TT on the workload at 1 GHz
@@ -451,7 +585,7 @@ partition's power and the top's own by kind at TT on the workload at 1 GHz
 
    * - Kind
      - Partition (mW)
-     - Top's own (mW)
+     - Top's own (mW), (R34, release 1.4)
    * - Clock network
      - 1.760
      - 2.182
@@ -475,11 +609,12 @@ partition's power and the top's own by kind at TT on the workload at 1 GHz
      - 6.745
 
 The SLVT cells raise the standard-cell leakage. Summed from the kit's
-Liberty without state dependence, it is 0.068 mW in a partition and
-0.016 mW in the top at TT, and 0.493 mW and 0.131 mW at SS. For the whole
-block it is 0.560 mW at TT and 4.072 mW at SS (threshold voltage mix of
-R33, on the layouts that R34 signs off). The power breakdown weighs the
-cells' states and gives a partition 0.047 mW at TT.
+Liberty without state dependence, it is 0.068 mW in a partition at TT and
+0.493 mW at SS (threshold voltage mix of R33, on the partition layout that
+R34 signs off). The top's own cells leak 0.016 mW at TT and 0.131 mW at
+SS, and the whole block 0.560 mW at TT and 4.072 mW at SS
+(R34, release 1.4). The power breakdown weighs the cells' states and gives
+a partition 0.047 mW at TT.
 
 Views and corners
 =================
@@ -509,14 +644,16 @@ rules serves every corner, so each level has one SPEF.
 All corners have 5% on-chip variation on cells and wires, 35 ps of setup
 uncertainty and 8 ps of hold uncertainty. At these settings sign-off of R34
 finds the partition meeting setup at SS by 55.9 ps and hold at FF by
-10.6 ps, and the top meeting them by 38.1 ps and 8.6 ps. Flat timing of
-both levels together meets setup at SS by 34.2 ps and hold at FF by
-9.4 ps in the functional mode (R34). The flat hold margin at FF falls short
-of its target of 10 ps, which stays open (section Known limits and open
-items). Every partition port keeps its budget in all eight places in both
-modes and in the capture run. The table gives the worst margin of each
-port group over the eight places in R34, setup at SS and hold at FF, in
-the functional mode and for the scan groups in the mode that times them.
+10.6 ps. It finds the top meeting them by 38.1 ps and 8.6 ps
+(R34, release 1.4). Flat timing of both levels together meets setup at SS
+by 34.2 ps and hold at FF by 9.4 ps in the functional mode
+(R34, release 1.4). The flat hold margin at FF falls short of its target
+of 10 ps, which stays open (section Known limits and open items). Every
+partition port keeps its budget in all eight places in both modes and in
+the capture run (R34, release 1.4). The table gives the worst margin of
+each port group over the eight places in R34, setup at SS and hold at FF,
+in the functional mode and for the scan groups in the mode that times
+them.
 
 .. list-table::
    :header-rows: 1
@@ -524,8 +661,8 @@ the functional mode and for the scan groups in the mode that times them.
 
    * - Group
      - Run
-     - Setup at SS (ps)
-     - Hold at FF (ps)
+     - Setup at SS (ps), (R34, release 1.4)
+     - Hold at FF (ps), (R34, release 1.4)
    * - ``bc``
      - ``func``
      - +412.0 (``u_engine4``)
@@ -567,12 +704,13 @@ returns actually kept their value, so the top padded these paths for time
 that the partition already gave. The top's flow now gives each path from a
 return or a scan output a minimum delay of what the term leaves open, plus
 a cushion of 6 ps, and its hold repair pads only the ends that miss its
-margin of 14 ps. Flat timing checks the terms at both corners. In R34
-every return and scan output meets them, those at SS by at least 25.1 ps.
-At FF the returns keep between +9.8 ps (``u_engine7``) and +15.7 ps
-(``u_engine5``) of hold margin in the eight places. Those of ``u_engine7``
-(+9.8 ps) miss the target of 10 ps, which stays open (section Known limits
-and open items).
+margin of 14 ps. In release 1.5 the repair runs after the clock tree and
+again after detailed routing, on extracted wires. Flat timing checks the
+terms at both corners. In R34 every return and scan output meets them,
+those at SS by at least 25.1 ps. At FF the returns keep between +9.8 ps
+(``u_engine7``) and +15.7 ps (``u_engine5``) of hold margin in the eight
+places (R34, release 1.4). Those of ``u_engine7`` (+9.8 ps) miss the
+target of 10 ps, which stays open (section Known limits and open items).
 
 The SDC of each mode stands alone, with each delay written as a number, and
 the two modes are timed apart. ``func`` times operation with ``scan_en`` and
@@ -615,20 +753,23 @@ spare cells. The spare flops' clock pins are tied low, so they are on no
 clock tree and no scan chain, and timing lists them as unclocked.
 
 The tables below give every spare as planned, with its lower-left corner in
-um and its orientation. The lists that R34's hand-off reads from the routed
-DEFs of both levels hold every spare at exactly these places, and none of
-them is used by a change. Release 1.4 is a full-layer build, so its table
-of used spares holds the header alone. The spare check of the routed
-levels, which also finds every input tied, no output loaded and the spare
-flops' clocks tied (the 96 of a partition and the 60 of the top), passed
-on the release build R35. The 11 spares that
+um and its orientation. The top's plan was generated again for release
+1.5's outline, and the partition's is that of release 1.4. The lists that
+R34's hand-off reads from the routed DEFs of both levels hold every spare
+at exactly these places, and none of them is used by a change
+(R34, release 1.4). Release 1.5 is a full-layer build, so its table of
+used spares holds the header alone. The spare check of the routed levels,
+which also finds every input tied, no output loaded and the spare flops'
+clocks tied (the 96 of a partition and the 60 of the top), passed on
+release 1.4's release build (R35, release 1.4). The 11 spares that
 release 1.2's change used (section Release 1.2) belong to that release
 only. ``make handoff`` writes the same lists from the routed DEFs as
 ``howse_eq_spares.csv`` and ``rls_engine_spares.csv``.
 Partition spares are given in the partition's own coordinates. In an
 instance placed R0 at (X, Y), a cell at (x, y) lies at (X + x, Y + y). In
 one placed MY, it lies at (X + 118.368 - x - w, Y + y), where w is the
-cell's width, and N and FS become FN and S.
+cell's width, and N and FS become FN and S. The partitions' places are
+given in section Place in the chip.
 
 .. csv-table:: Spare cells of the top (``flow/howse_eq/spares.csv``)
    :file: ../flow/howse_eq/spares.csv
@@ -672,10 +813,10 @@ that finishes during a copy is not sent, as in 1.1, so it neither changes
 ERRPOW nor sets the bit. The Howse-EQ interface gives the register in
 full.
 
-Releases 1.3 and 1.4 keep the bit and its function, but as full-layer
-builds from RTL that holds the bit, not as a change in metal. In both the
-ERR_NEW register is an ordinary flop of the APB registers on chain 17, and
-no spare is used.
+Releases 1.3 to 1.5 keep the bit and its function, but as full-layer
+builds from RTL that holds the bit, not as a change in metal. In each of
+them the ERR_NEW register is an ordinary flop of the APB registers on
+chain 17, and no spare is used.
 The rest of this section describes release 1.2 alone.
 
 No cell of release 1.1 was added, removed, moved or resized, and the
@@ -741,7 +882,7 @@ cycle sees that unknown state, so a test program for 1.2 must treat that
 bit as unknown there, or write STATUS with bit 3 set and clock once before
 capture. Patterns of release 1.1 that do not read STATUS in their capture
 cycle capture the same values on 1.2 as before. None of this applies to
-releases 1.3 and 1.4, whose scan chains hold the register.
+releases 1.3 to 1.5, whose scan chains hold the register.
 
 The change rerouted 22 nets, the 11 of 1.1 whose pins it joined or left
 and the 11 new ones, incrementally on 1.1's routed top, and the rest of
@@ -749,7 +890,7 @@ the wiring stayed as it was. The GDS of 1.2 differs from 1.1's in these
 masks alone, from ``scripts/mask_list.py``, which compares the two files
 layer by layer (run R26). Every base layer, M1 and the layers above M7 are
 unchanged, so a mask set of 1.1 took the change with these 12 masks.
-Releases 1.3 and 1.4, as full-layer builds, need a full mask set.
+Releases 1.3 to 1.5, as full-layer builds, need a full mask set.
 
 .. list-table::
    :header-rows: 1
@@ -766,23 +907,23 @@ Known limits and open items
 ===========================
 
 - Flat timing keeps +9.4 ps of hold at FF over all paths, on a scan link
-  of the ingress, against the target of 10 ps (R34), and the top has 3,006
-  hold buffers against the target of 2,950 (R33). Both moved when the
-  top's clock gates got taps of their own, which sign-off's port-register
-  skew needs at 1 GHz (R33). Both stay open.
+  of the ingress, against the target of 10 ps (R34, release 1.4). The top
+  that R34 signs off has 3,006 hold buffers against the target of 2,950
+  (R34, release 1.4). Both moved when the top's clock gates got taps of
+  their own, which sign-off's port-register skew needs at 1 GHz (R33).
+  Release 1.5 repairs hold again after detailed routing. Both stay open.
 - The returns of ``u_engine7`` keep +9.8 ps of hold margin at FF in flat
-  timing, against the target of 10 ps (R34). This stays open.
-- Both levels start detailed routing with no global routing overflow
-  (R34), but one of five builds of the top with a changed placement
-  (placer seed 3) starts with 3 tracks of overflow, at the west spine's
-  junction with the trunk channel, where the clock gates' new tap stands
-  (R34). The other four start with none. The fullest 2.3 um square of the
-  west spine is at 99.3% of what detailed routing can fill on the global
-  route, against the target of 90% (R33), and the changed builds read
-  98.8 to 99.8% there (R34). The pair stages' buses fill the spine, and
-  three attempts to thin it missed the target (R28). A later change to the
-  top's placement may bring overflow back, and the route overflow check
-  then fails. Both targets stay open.
+  timing, against the target of 10 ps (R34, release 1.4). This stays open.
+- In release 1.4 the fullest 2.3 um square of the west spine was at 99.3%
+  of what detailed routing can fill on the global route and the trunk's at
+  97.3%, against the target of 90% (R33, R36). One of five builds of that
+  top with a changed placement (placer seed 3) started detailed routing
+  with 3 tracks of overflow at the west spine's junction with the trunk
+  channel (R34). Release 1.5's floorplan met the target in every bus
+  channel with no overflow on its plan build, at 85.9% in the west spine
+  and 82.7% in the trunk (R36). ``make signoff`` checks every bus channel
+  of the release top's global route against 90% and fails above it. The
+  channel figures of release 1.5's own top are those of R40.
 - No constraint limits the slew on the clock paths, so the clock-pin slew is
   judged by sign-off's clock check alone.
 - The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal
@@ -796,11 +937,11 @@ Known limits and open items
   state of 4,082 of its 4,418 registers. The other 336, bits of the MAC
   accumulators among them, rest on 64 random runs of 20,000 cycles that
   found no difference. At the top every register's next state was
-  proved (R34).
+  proved (R34, release 1.4).
   The chains are checked by a shift simulation of all 18 chains on the
-  routed netlists, which passed on the release build R35. It runs without
-  cell delays, so a
-  hold fault on a chain link is left to flat timing of the shift mode.
+  routed netlists, which passed on release 1.4's release build
+  (R35, release 1.4). It runs without cell delays, so a hold fault on a
+  chain link is left to flat timing of the shift mode.
 - Some mutants of the testbench's draws survive. They are argued harmless
   from simulation traces and reading, and a proof attempt settled none.
   The partition's draw in R34 leaves the same survivors as in R29, and two
@@ -821,7 +962,8 @@ Known limits and open items
   hold path through these pins kept at least 18.4 ps at FF, and the pins
   are listed by cell in that run. R34 has 10,862 such pins (982 in the
   top and 1,235 in each partition), whose hold paths were not traced one
-  by one. Its worst hold slack at FF is +9.4 ps over all paths.
+  by one (R34, release 1.4). Its worst hold slack at FF is +9.4 ps over
+  all paths (R34, release 1.4).
 
 Hand-off files
 ==============
@@ -879,4 +1021,4 @@ Hand-off files
      - Worst slack of each mode's SDC against its written-out copy
    * - ``howse_eq/howse_eq_eco_connections.csv``
      - Every pin that metal changes connect, with its net. It holds the
-       header alone in release 1.4, which no metal change has touched
+       header alone in release 1.5, which no metal change has touched
