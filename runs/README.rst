@@ -405,6 +405,16 @@ slacks of both levels with flat timing beside them.
      - \-
      - \-
      - view offset +44 ps at SS from the SRAM pins; bin outputs' reconvergence credit
+   * - R38
+     - e2ca477
+     - howse_eq
+     - release 1.5 laid out four times to GDS, flat timing of each
+     - flat +34.6 on layout D
+     - 0
+     - flat +10.7 on layout D
+     - 0 top
+     - 0
+     - returns +11.4 at FF; 2,796 hold buffers in the top
 
 R2 slacks are synthesis estimates with ideal clocks and fan-out wires,
 before any repair. R4 ran on an earlier partition abstract and a stand-in
@@ -451,6 +461,8 @@ Records
 - `R35, release 1.4 <r35_release.rst>`_
 - `R36, floorplan plans of release 1.5 <r36_floorplan_plans.rst>`_
 - `R37, the partition view's clock offset and the bin outputs' hold <r37_clock_references.rst>`_
+- `R38, release 1.5 laid out, clock balance and hold <r38_layout.rst>`_
+- `R39, release 1.5's record run, changed builds and metal trial <r39_record.rst>`_
 
 RTL freeze
 ----------
