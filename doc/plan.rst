@@ -1784,3 +1784,47 @@ at both levels and flat. Release 1.4 sets these goals in its own
 configurations: block power at most 165.5 mW at TT on the workload at 1
 GHz (release 1.3's at 850 MHz), the partition's standard-cell area at most
 5,660 um2 (1.3's 5,144 um2 plus 10%) and the top's at most 3,350 um2.
+
+Release 1.5: routing room in the bus channels
+=============================================
+
+Release 1.5 is a derivative floorplan of release 1.4 at 1 GHz, with the
+same function, clocks, modes, pins by edge and budget groups, signed off by
+the configurations ``rls_engine_1ghz`` and ``howse_eq_1ghz``. The partition
+and its layout are those of 1.4. The top's outline, channels, stage lanes
+and bus channel blockages are given in section Floorplan, and the gather's
+merge of pairs 1 and 2 in section Bus stages.
+
+Channel target
+--------------
+
+Every bus channel of the top, that is the two spines, the trunk and the
+column channel along the notch, keeps its fullest 2.3 um square within 90%
+of what detailed routing can fill on the global route. The square is the
+one the router judges by: 4 by 4 gcells, each layer's usage and capacity
+summed by direction, over gcells wholly outside the partitions, the notch
+and their halos. The room left is for metal-only changes of the buses. The
+channel check also reports each channel's average use across its width in
+20 um bands along it. Neither level, nor any of five builds of the top with
+a changed placement (placer seeds 2 to 5, target density 0.55), may start
+detailed routing with overflow.
+
+Clock and hold terms
+--------------------
+
+A partition's mean clock arrival is estimated from its view as the early
+derate times the early clock-tree arc plus the late derate times the late
+arc, halved, plus the view's offset. The returns' and scan outputs' hold
+budgets get a cushion of 20 ps over the gap between the views' earliest
+change and the budget's term, and the top repairs hold after detailed
+routing to its 14 ps margin on extracted wires.
+
+Targets
+-------
+
+The targets of 1.4 hold. Release 1.5 adds the channel target above, a
+trial of a metal-only change in the west spine's fullest band on a copy of
+the routed top (not released), flat hold at FF of at least 10 ps, every
+return and scan output port group with at least 10 ps of hold margin at FF,
+and at most 2,950 hold buffers in the top. The bounding box may grow to
+272,000 um2 and the partition to 18,200 um2.
