@@ -415,6 +415,16 @@ slacks of both levels with flat timing beside them.
      - 0 top
      - 0
      - returns +11.4 at FF; 2,796 hold buffers in the top
+   * - R39
+     - dfe05a5
+     - both
+     - release 1.5's record run of R38's layout D, five changed builds, metal trial
+     - +55.9 partition, +45.1 top (flat +34.6)
+     - 0
+     - +10.6 partition, +11.1 top (flat +10.7)
+     - 0 partition, 0 top, 0 in five changed builds
+     - 0
+     - block power 129.1 mW; trial routed clean in the spine's fullest band
 
 R2 slacks are synthesis estimates with ideal clocks and fan-out wires,
 before any repair. R4 ran on an earlier partition abstract and a stand-in
