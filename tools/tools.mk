@@ -19,6 +19,9 @@ export LAYOUT_ESTIMATES_TCL ?= $(CURDIR)/tools/estimates.tcl
 # Settings of the layout tool that the top's flow sources before its first repair
 export LAYOUT_SETTINGS_TCL ?= $(CURDIR)/tools/layout_settings.tcl
 
+# Hold repair on extracted wires after detailed routing, with laypnr's own command
+export LAYOUT_ROUTE_REPAIR_TCL ?= $(CURDIR)/tools/route_repair.tcl
+
 # Perturbed builds: the global placer's seed and target density, unset for the
 # flow's own. laypnr's placer takes the seed as an option of its own.
 PLACE_SEED ?=
