@@ -132,7 +132,8 @@ $(FLOW_BUILD)/howse_eq/plan.done: scripts/floorplan.py $(wildcard $(TOP_PLAN)) $
 # that fills it in does not restart the layout it is made on.
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(FLOW_BUILD)/howse_eq/plan.done \
     $(filter-out %/picture.tcl %/spares_used.csv %/path_classes.tcl %/channel_congestion.tcl %/spine_trial.tcl %/spine_trial.csv \
-      %/cells_unchanged.tcl %/cells_unchanged_test.tcl,$(wildcard flow/howse_eq/*)) scripts/place_spares.tcl
+      %/cells_unchanged.tcl %/cells_unchanged_test.tcl,$(wildcard flow/howse_eq/*)) scripts/place_spares.tcl \
+    $(LAYOUT_ROUTE_REPAIR_TCL)
 	$(call layout_start,howse_eq)
 
 # Floorplan, partitions, pins, grid and global placement with the scan chains stitched

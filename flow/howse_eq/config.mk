@@ -96,9 +96,9 @@ export FLOW_SDC = $(HOWSE_ROOT)/constraints/howse_eq_flow.sdc
 # credit there (the flow's SDC gives those outputs a cushion of their own, R37).
 # Repair behind global routing pads only the ends below the margin, detailed
 # routing then takes 4 to 5 ps of it, and the ends short of the margin after
-# routing are padded again on extracted wires (route_repair.tcl).
+# routing are padded again on extracted wires (the hold repair after routing).
 export HOLD_SLACK_MARGIN = 14
-export POST_DETAIL_ROUTE_TCL = $(HOWSE_FLOW_DIR)/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(LAYOUT_ROUTE_REPAIR_TCL)
 # The routing stage clears HOLD_SLACK_MARGIN, so its hook takes the margin under a name of its own.
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
