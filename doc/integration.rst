@@ -10,21 +10,22 @@ L-shaped hard macro of 534.222 x 508.950 um in ASAP7 with a core clock of
 ``u_engine7``) do the arithmetic, and the top's own logic between them holds
 the bin input and output, the APB registers and the error-power monitors.
 Each partition has 37,103 standard cells, taps and fill aside, and 3,437 of
-them (9.3%) are SLVT (flat timing of R34). The top has 20,904 standard cells
-of its own, and 816 of them (3.9%) are SLVT (R34, release 1.4).
+them (9.3%) are SLVT (flat timing of R34). The top has 20,149 standard cells
+of its own, and 412 of them (2.0%) are SLVT (flat timing of R38).
 
 Release 1.5 is the 1 GHz grade on a new floorplan, derived from release
 1.4. It keeps the function, clocks, modes, port names, pin edges and
 partition budget groups of release 1.4 and changes the outline (section
-Place in the chip). Its sign-off figures come from R39, the record run of
-release 1.5, which signs off both levels with the configurations
-``rls_engine_1ghz`` and ``howse_eq_1ghz``, and its release build is R40.
-The figures of flat timing and of the timing views come from R39's
-hand-off. A figure from any other run names it. The partition's layout is
-that of release 1.4, byte for byte, so its views, the clock offsets of its
-views and its own figures are those of R34 and R35. They hold for release
-1.5's partition too. A figure of the top that still comes from release 1.4
-is marked (R34, release 1.4).
+Place in the chip). Its layout is layout D of run record R38, and every
+figure names the run that made it. Flat timing of both levels comes from
+R38, and the sign-off figures from R39, the record run of release 1.5,
+which signs off both levels with the configurations ``rls_engine_1ghz`` and
+``howse_eq_1ghz``. The release build R40 lays out the same layout again from
+a clean checkout, and the timing views, the hand-off, the power breakdown by
+kind, the threshold voltage mix, the scan shift simulation and the spare
+check come from it. The partition's layout is that of release 1.4, byte for
+byte, so its views, the clock offsets of its views and its own figures are
+those of R34 and R35. They hold for release 1.5's partition too.
 Release 1.4 (commit 9091bf9) is the same grade in release 1.3's outline,
 signed off in R34 and built for release in R35.
 The 850 MHz grade is release 1.3 (commit de2d5e3), which is built and
@@ -68,11 +69,11 @@ detailed routing can fill on the global route of run record R36's plan
 build. The port delays are those of release 1.4, and the pins moved with
 the outline (section Place in the chip).
 
-.. image:: ../runs/howse_eq_r34_routed.png
+.. image:: ../runs/howse_eq_r39_routed.png
    :width: 400
 
-The picture shows the routed top of release 1.4, in its old outline
-(R34, release 1.4).
+The picture shows the routed top of release 1.5, layout D of R38, which R39
+signs off.
 
 Place in the chip
 =================
@@ -278,7 +279,7 @@ between them inside, with four-phase handshakes.
 With the block empty and ``eq_out_ready`` high, the output of a bin taken at
 edge n is presented from edge n+22 on. Bins offered in order, one every 5
 cycles, are taken as offered. Both figures come from the workload run of
-R34's sign-off (R34, release 1.4), and the latency limit is 24 cycles.
+R39's sign-off, and the latency limit is 24 cycles.
 
 Clocks
 ======
@@ -310,37 +311,36 @@ each site is balanced to the other taps like any tap, and the gate of each
 pair stage is placed among the stage's registers, so the registers behind
 a gate see the edge with the other registers of their site. The aim is
 that the mean arrivals of the nine ``clk`` register groups lie within
-15 ps of each other at both corners. Flat timing of R34 puts them within
-5.0 ps at SS and 4.5 ps at FF (R34, release 1.4). Sign-off holds each port
-register of the top within 5% of the period (50 ps) of the mean arrival of
-the top's registers, and in R34 the worst lies 34.3 ps from it at SS
-(R34, release 1.4).
+15 ps of each other at both corners. Flat timing of R38 puts them within
+7.0 ps at SS and 4.4 ps at FF. Sign-off holds each port register of the top
+within 5% of the period (50 ps) of the mean arrival of the top's registers,
+and in R39 the worst lies 10.7 ps from it at SS.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Register group
-     - Mean arrival at SS (ps), (R34, release 1.4)
-     - Mean arrival at FF (ps), (R34, release 1.4)
+     - Mean arrival at SS (ps), R38
+     - Mean arrival at FF (ps), R38
    * - ``u_engine0``, ``u_engine1``
-     - 782.7, 783.1
-     - 379.2, 379.5
+     - 778.6, 778.9
+     - 374.1, 374.4
    * - ``u_engine2``, ``u_engine3``
-     - 782.8, 783.2
-     - 380.8, 381.1
+     - 776.5, 776.9
+     - 371.0, 371.3
    * - ``u_engine4``, ``u_engine5``
-     - 783.2, 783.4
-     - 383.5, 383.7
+     - 773.9, 774.2
+     - 375.1, 375.3
    * - ``u_engine6``, ``u_engine7``
-     - 783.5, 783.5
-     - 380.2, 380.1
+     - 772.0, 771.9
+     - 373.3, 373.2
    * - The top's ``clk`` registers
-     - 787.7
-     - 382.1
+     - 774.5
+     - 375.1
    * - Spread of the nine means
-     - 5.0
-     - 4.5
+     - 7.0
+     - 4.4
 
 Each SRAM's clock passes a clock gate (``ICGx4``) on the SRAM's own enable
 inside the partition, with its test enable on ``scan_en``, so the macro
@@ -481,9 +481,8 @@ control constant for a whole mode, so neither is timed as a signal.
 
 The ``scan_en`` tree is timed by a capture run of flat timing instead. It
 runs at the shift clock with ``scan_mode`` at 1 and ``scan_en`` free. In
-R34 every SE pin of a scan flop and every test enable of a clock gate, the
-SRAM gates' included, is reached from ``scan_en``, with the margins below
-(R34, release 1.4).
+R38 every SE pin of a scan flop and every test enable of a clock gate, the
+SRAM gates' included, is reached from ``scan_en``, with the margins below.
 
 .. list-table::
    :header-rows: 1
@@ -491,16 +490,16 @@ SRAM gates' included, is reached from ``scan_en``, with the margins below
 
    * - Pins
      - Count
-     - Setup at SS (ps), (R34, release 1.4)
-     - Hold at FF (ps), (R34, release 1.4)
+     - Setup at SS (ps), R38
+     - Hold at FF (ps), R38
    * - SE of the scan flops
      - 39,968
-     - +4,657.8
-     - +14.4
+     - +4,557.7
+     - +33.9
    * - Test enable (SE) of the clock gates
      - 647
-     - +4,631.4
-     - +142.1
+     - +4,513.8
+     - +191.4
 
 These figures hold for a ``scan_en`` that changes at the block's pin no
 earlier than the clock edge and no later than 4,500 ps after it, counted
@@ -542,10 +541,9 @@ apart.
 
 The notch holds no bumps. Release 1.5's straps lie at the x of release
 1.4's, and its notch floor falls between the same two rows of bumps, so
-the pattern and the counts are unchanged. R34's sign-off feeds the drop
+the pattern and the counts are unchanged. R39's sign-off feeds the drop
 analysis at 375 points on VDD and 400 on VSS, five for each bump of the
-counts above, and the drop figures below hold for bumps at these points
-(R34, release 1.4).
+counts above, and the drop figures below hold for bumps at these points.
 
 The static IR-drop limit is 3% per rail, shared between the levels because
 their drops add. Every drop figure is in percent of the 0.7 V nominal
@@ -564,16 +562,16 @@ the chip's grid above them comes on top.
      - Static drop
    * - Top, bumps to partition pins
      - 2%
-     - 1.17% (8.2 mV) on the worse rail (VSS), (R34, release 1.4)
+     - 1.21% (8.5 mV) on the worse rail (VSS), R39
    * - Partition, pins to cells
      - 1%
      - 0.23% (1.6 mV) on the worse rail (VSS), R34
 
-In the workload run at 1 GHz the block draws 129.0 mW at the typical
-corner (R34, release 1.4). This is an estimate (section Estimates),
+In the workload run at 1 GHz the block draws 129.1 mW at the typical
+corner (R39). This is an estimate (section Estimates),
 against the goal of at most 165.5 mW, which release 1.3 draws at 850 MHz
 (R29). Each partition counts with the 15.3 mW of its own run (R34), which
-leaves 6.75 mW to the top's own cells (R34, release 1.4).
+leaves 6.77 mW to the top's own cells (R39).
 The SRAM clock gates take a partition down from the 20.0 mW of release 1.3
 at 850 MHz (R29), although its clock runs faster. The table gives the
 partition's power and the top's own by kind at TT on the workload at 1 GHz
@@ -642,18 +640,17 @@ rules serves every corner, so each level has one SPEF.
      - hold
 
 All corners have 5% on-chip variation on cells and wires, 35 ps of setup
-uncertainty and 8 ps of hold uncertainty. At these settings sign-off of R34
-finds the partition meeting setup at SS by 55.9 ps and hold at FF by
-10.6 ps. It finds the top meeting them by 38.1 ps and 8.6 ps
-(R34, release 1.4). Flat timing of both levels together meets setup at SS
-by 34.2 ps and hold at FF by 9.4 ps in the functional mode
-(R34, release 1.4). The flat hold margin at FF falls short of its target
-of 10 ps, which stays open (section Known limits and open items). Every
-partition port keeps its budget in all eight places in both modes and in
-the capture run (R34, release 1.4). The table gives the worst margin of
-each port group over the eight places in R34, setup at SS and hold at FF,
-in the functional mode and for the scan groups in the mode that times
-them.
+uncertainty and 8 ps of hold uncertainty. At these settings sign-off finds
+the partition meeting setup at SS by 55.9 ps and hold at FF by 10.6 ps
+(R34, and the same in R39). It finds the top meeting them by 45.1 ps and
+11.1 ps (R39). Flat timing of both levels together meets setup at SS by
+34.6 ps and hold at FF by 10.7 ps in the functional mode (R38), so the flat
+hold margin meets its target of 10 ps. The worst flat hold path at FF is a
+scan link inside each partition. Every partition port keeps its budget in
+all eight places in both modes and in the capture run (R38). The table
+gives the worst margin of each port group over the eight places in R38,
+setup at SS and hold at FF, in the functional mode and for the scan groups
+in the mode that times them.
 
 .. list-table::
    :header-rows: 1
@@ -661,36 +658,36 @@ them.
 
    * - Group
      - Run
-     - Setup at SS (ps), (R34, release 1.4)
-     - Hold at FF (ps), (R34, release 1.4)
+     - Setup at SS (ps), R38
+     - Hold at FF (ps), R38
    * - ``bc``
      - ``func``
-     - +412.0 (``u_engine4``)
-     - +49.8 (``u_engine1``)
+     - +422.7 (``u_engine0``)
+     - +48.1 (``u_engine5``)
    * - ``cfg``
      - ``func``
-     - +434.1 (``u_engine2``)
-     - +53.5 (``u_engine1``)
+     - +399.1 (``u_engine2``)
+     - +54.7 (``u_engine5``)
    * - ``rst``
      - ``func``
-     - +224.5 (``u_engine7``)
-     - +118.2 (``u_engine2``)
+     - +216.6 (``u_engine5``)
+     - +81.9 (``u_engine2``)
    * - ``rt``
      - ``func``
-     - +328.5 (``u_engine5``)
-     - +9.8 (``u_engine7``)
+     - +318.2 (``u_engine3``)
+     - +11.4 (``u_engine6``)
    * - ``scan_in``
      - ``shift``
-     - +1,115.0 (``u_engine4``)
-     - +30.1 (``u_engine0``)
+     - +1,086.5 (``u_engine4``)
+     - +27.0 (``u_engine0``)
    * - ``scan_out``
      - ``shift``
-     - +963.2 (``u_engine4``)
-     - +44.6 (``u_engine0``)
+     - +985.8 (``u_engine5``)
+     - +47.6 (``u_engine7``)
    * - ``scan_en``
      - capture
-     - +1,180.5 (``u_engine4``)
-     - +124.0 (``u_engine0``)
+     - +1,063.8 (``u_engine7``)
+     - +133.0 (``u_engine2``)
 
 The partition guarantees that its returns (``rt``) and scan outputs keep
 their old value for 60 ps after its mean clock arrival at FF and for
@@ -703,14 +700,16 @@ term was 30 ps at every corner, well short of the time for which the
 returns actually kept their value, so the top padded these paths for time
 that the partition already gave. The top's flow now gives each path from a
 return or a scan output a minimum delay of what the term leaves open, plus
-a cushion of 6 ps, and its hold repair pads only the ends that miss its
-margin of 14 ps. In release 1.5 the repair runs after the clock tree and
-again after detailed routing, on extracted wires. Flat timing checks the
-terms at both corners. In R34 every return and scan output meets them,
-those at SS by at least 25.1 ps. At FF the returns keep between +9.8 ps
-(``u_engine7``) and +15.7 ps (``u_engine5``) of hold margin in the eight
-places (R34, release 1.4). Those of ``u_engine7`` (+9.8 ps) miss the
-target of 10 ps, which stays open (section Known limits and open items).
+a cushion of 20 ps, and its hold repair pads only the ends that miss its
+margin of 14 ps. Release 1.4 had a cushion of 6 ps. On release 1.5's
+floorplan the worst return kept only +3.1 ps at FF in flat timing with
+6 ps and +7.2 ps with 15 ps (R38), hence the 20 ps. In release 1.5 the repair runs after the clock tree
+and again after detailed routing, on extracted wires. Flat timing checks
+the terms at both corners. In R38 every return and scan output meets them,
+those at SS by at least 23.2 ps. At FF the returns keep between +11.4 ps
+(``u_engine1``, ``u_engine6`` and ``u_engine7``) and +22.1 ps
+(``u_engine3``) of hold margin in the eight places, which meets the target
+of 10 ps (R38).
 
 The SDC of each mode stands alone, with each delay written as a number, and
 the two modes are timed apart. ``func`` times operation with ``scan_en`` and
@@ -906,24 +905,38 @@ Releases 1.3 to 1.5, as full-layer builds, need a full mask set.
 Known limits and open items
 ===========================
 
-- Flat timing keeps +9.4 ps of hold at FF over all paths, on a scan link
-  of the ingress, against the target of 10 ps (R34, release 1.4). The top
-  that R34 signs off has 3,006 hold buffers against the target of 2,950
-  (R34, release 1.4). Both moved when the top's clock gates got taps of
-  their own, which sign-off's port-register skew needs at 1 GHz (R33).
-  Release 1.5 repairs hold again after detailed routing. Both stay open.
-- The returns of ``u_engine7`` keep +9.8 ps of hold margin at FF in flat
-  timing, against the target of 10 ps (R34, release 1.4). This stays open.
-- In release 1.4 the fullest 2.3 um square of the west spine was at 99.3%
-  of what detailed routing can fill on the global route and the trunk's at
-  97.3%, against the target of 90% (R33, R36). One of five builds of that
-  top with a changed placement (placer seed 3) started detailed routing
-  with 3 tracks of overflow at the west spine's junction with the trunk
-  channel (R34). Release 1.5's floorplan met the target in every bus
-  channel with no overflow on its plan build, at 85.9% in the west spine
-  and 82.7% in the trunk (R36). ``make signoff`` checks every bus channel
-  of the release top's global route against 90% and fails above it. The
-  channel figures of release 1.5's own top are those of R40.
+Release 1.4 left three targets open that release 1.5 meets. Flat hold at
+FF is +10.7 ps against 10 ps (R38), the returns keep at least +11.4 ps of
+hold margin at FF in flat timing (R38), and the top has 2,796 hold buffers
+against 2,950, 2,783 from the repair behind global routing and 13 from the
+one after detailed routing (R38, R39). Every bus channel of the top keeps
+its fullest 2.3 um square within 90% of what detailed routing can fill on
+the global route (west spine 88.9%, trunk 82.7%, column channel 86.5%,
+southeast spine 66.2%), against 99.3% in release 1.4's west spine, and
+neither level starts detailed routing with overflow (R38, R39).
+``make signoff`` checks every bus channel of the release top's global
+route against 90% and fails above it.
+
+Three items stay open at sign-off. Two concern the mutant draws and are
+given below with the other limits of the checks. The third is the build
+option with three MAC units, which retires a bin up to three cycles late
+and takes 4.19 cycles a bin against the 4 that the requirements give for
+that option. The released block has two MAC units in each partition, so
+the option does not affect it. The following weaknesses of release 1.5 were found and left, and
+the rest of the list gives the limits of the checks.
+
+- The top's hold buffers vary from build to build. Five builds with a
+  changed placement (placer seeds 2 to 5 and a target density of 0.55)
+  inserted 2,853 to 3,131 at global routing, so three of them would miss
+  the target of 2,950 (R39). None of them overflowed.
+- The column channel along the notch came to 89.4% in one of those builds,
+  within 90% but near it (R39).
+- No spare group stands inside the west spine's fullest band
+  (y = 140 to 160 um). A metal-only change of two bits that cross the band
+  routed clean on a copy of the routed top, with inverters 8 and 21 um
+  outside it whose nets cross it (R39).
+- One layout of R38 (B) read +4.5 ps of flat setup at SS, which was not
+  traced before the next layout replaced it. Layout D reads +34.6 ps.
 - No constraint limits the slew on the clock paths, so the clock-pin slew is
   judged by sign-off's clock check alone.
 - The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal
@@ -937,18 +950,20 @@ Known limits and open items
   state of 4,082 of its 4,418 registers. The other 336, bits of the MAC
   accumulators among them, rest on 64 random runs of 20,000 cycles that
   found no difference. At the top every register's next state was
-  proved (R34, release 1.4).
+  proved (4,652 registers, R39).
   The chains are checked by a shift simulation of all 18 chains on the
   routed netlists, which passed on release 1.4's release build
   (R35, release 1.4). It runs without cell delays, so a hold fault on a
   chain link is left to flat timing of the shift mode.
-- Some mutants of the testbench's draws survive. They are argued harmless
-  from simulation traces and reading, and a proof attempt settled none.
-  The partition's draw in R34 leaves the same survivors as in R29, and two
-  of them (97 and 98 of the control draw) were not argued (run record
-  R29). The top's draw reaches the set term of ``STATUS.ERR_NEW`` in
+- Some mutants of the testbench's draws survive, which stays open. They
+  are argued harmless from simulation traces and reading, and a proof
+  attempt settled none. The partition's draw in R34 leaves the same
+  survivors as in R29, and two of them (97 and 98 of the control draw)
+  were not argued (run record R29). The draws of R39 leave both levels
+  under the same numbers (93.3% of 30 and 90% of 20 in control at the
+  top). The top's draw reaches the set term of ``STATUS.ERR_NEW`` in
   ``mon_sync`` but draws no mutant in the lines of its register in
-  ``apb_regs``, where three planted faults stand in.
+  ``apb_regs``, where three planted faults stand in. This too stays open.
 - Spare flops are unclocked registers in timing, because their clock pins
   are tied low.
 - The flat timing reports at FF list output pins below a minimum
@@ -960,10 +975,9 @@ Known limits and open items
   limit, and leave the pins as they are. Below that point the timer
   extrapolates the delay, which errs by about a picosecond. In R16 every
   hold path through these pins kept at least 18.4 ps at FF, and the pins
-  are listed by cell in that run. R34 has 10,862 such pins (982 in the
+  are listed by cell in that run. R38 has 10,935 such pins (1,055 in the
   top and 1,235 in each partition), whose hold paths were not traced one
-  by one (R34, release 1.4). Its worst hold slack at FF is +9.4 ps over
-  all paths (R34, release 1.4).
+  by one. Its worst hold slack at FF is +10.7 ps over all paths.
 
 Hand-off files
 ==============
