@@ -11,7 +11,8 @@ L-shaped hard macro of 534.222 x 508.950 um in ASAP7 with a core clock of
 the bin input and output, the APB registers and the error-power monitors.
 Each partition has 37,103 standard cells, taps and fill aside, and 3,437 of
 them (9.3%) are SLVT (flat timing of R34). The top has 20,149 standard cells
-of its own, and 412 of them (2.0%) are SLVT (flat timing of R38).
+of its own, and 412 of them (2.0%) are SLVT (flat timing of R38, and the same in the threshold
+voltage mix of R40).
 
 Release 1.5 is the 1 GHz grade on a new floorplan, derived from release
 1.4. It keeps the function, clocks, modes, port names, pin edges and
@@ -609,9 +610,9 @@ partition's power and the top's own by kind at TT on the workload at 1 GHz
 The SLVT cells raise the standard-cell leakage. Summed from the kit's
 Liberty without state dependence, it is 0.068 mW in a partition at TT and
 0.493 mW at SS (threshold voltage mix of R33, on the partition layout that
-R34 signs off). The top's own cells leak 0.016 mW at TT and 0.131 mW at
-SS, and the whole block 0.560 mW at TT and 4.072 mW at SS
-(R34, release 1.4). The power breakdown weighs the cells' states and gives
+R34 signs off). The top's own cells leak 0.011 mW at TT and 0.098 mW at
+SS, and the whole block 0.554 mW at TT and 4.039 mW at SS (threshold
+voltage mix of R40). The power breakdown weighs the cells' states and gives
 a partition 0.047 mW at TT.
 
 Views and corners
@@ -760,7 +761,7 @@ at exactly these places, and none of them is used by a change
 used spares holds the header alone. The spare check of the routed levels,
 which also finds every input tied, no output loaded and the spare flops'
 clocks tied (the 96 of a partition and the 60 of the top), passed on
-release 1.4's release build (R35, release 1.4). The 11 spares that
+release 1.5's release build (R40). The 11 spares that
 release 1.2's change used (section Release 1.2) belong to that release
 only. ``make handoff`` writes the same lists from the routed DEFs as
 ``howse_eq_spares.csv`` and ``rls_engine_spares.csv``.
@@ -913,8 +914,8 @@ one after detailed routing (R38, R39). Every bus channel of the top keeps
 its fullest 2.3 um square within 90% of what detailed routing can fill on
 the global route (west spine 88.9%, trunk 82.7%, column channel 86.5%,
 southeast spine 66.2%), against 99.3% in release 1.4's west spine, and
-neither level starts detailed routing with overflow (R38, R39).
-``make signoff`` checks every bus channel of the release top's global
+neither level starts detailed routing with overflow (R38, R39, and the
+same in R40). ``make signoff`` checks every bus channel of the release top's global
 route against 90% and fails above it.
 
 Three items stay open at sign-off. Two concern the mutant draws and are
