@@ -425,6 +425,16 @@ slacks of both levels with flat timing beside them.
      - 0 partition, 0 top, 0 in five changed builds
      - 0
      - block power 129.1 mW; trial routed clean in the spine's fullest band
+   * - R40
+     - 54dfb68
+     - both
+     - release 1.5, ``make signoff`` in one go from a clean checkout
+     - +55.9 partition, +45.1 top (flat +34.6)
+     - 0
+     - +10.6 partition, +11.1 top (flat +10.7)
+     - 0 partition, 0 top
+     - 0
+     - GDS identical to R39; 19 of 19 steps in 105 minutes
 
 R2 slacks are synthesis estimates with ideal clocks and fan-out wires,
 before any repair. R4 ran on an earlier partition abstract and a stand-in
@@ -473,6 +483,7 @@ Records
 - `R37, the partition view's clock offset and the bin outputs' hold <r37_clock_references.rst>`_
 - `R38, release 1.5 laid out, clock balance and hold <r38_layout.rst>`_
 - `R39, release 1.5's record run, changed builds and metal trial <r39_record.rst>`_
+- `R40, release 1.5 <r40_release.rst>`_
 
 RTL freeze
 ----------
