@@ -358,35 +358,39 @@ south strip.
 The insertion delay of ``clk`` is given below for the rising edge, with the
 on-chip variation derates applied (early for the minimum, late for the
 maximum). The block column comes from flat timing of both levels together
-over all register and SRAM clock pins (R34, release 1.4). Its earliest
-pins are SRAM clocks, which the partition clocks ahead of its registers,
-and its latest are registers of the top's ingress. The partition column
+over all register and SRAM clock pins (release build R40, on release 1.5's
+layout D). Its earliest pins are SRAM clocks, which the partition clocks
+ahead of its registers, and its latest are registers of the top: the
+gather's at SS and the configuration synchronizer's at FF. In release 1.4
+(R34) the block spread over 552.9 to 843.0 ps at SS and 316.8 to 471.3 ps
+at FF. The partition column
 is the clock tree path of the partition's timing views of R34 at a 20 ps
 transition on its clock pin. Behind the clock gates these paths spread
 over 150.5 ps at SS, against 115.3 ps in release 1.3 (R30) and 32.1 ps in
 R20. At TT only the top's typical view gives the block's insertion delay,
 as its clock tree paths at a 20 ps transition on ``clk``. In the typical
-view of R34 they are 422.7 to 572.2 ps (R34, release 1.4).
+view of the release build R40 they are 413.9 to 535.2 ps for the rising
+edge (422.7 to 572.2 ps in release 1.4's view of R34).
 
 .. list-table::
    :header-rows: 1
    :widths: 22 34 14 30
 
    * - Corner
-     - ``clk`` pin to the block's registers (ps), (R34, release 1.4)
-     - Spread (ps), (R34, release 1.4)
+     - ``clk`` pin to the block's registers (ps), R40
+     - Spread (ps), R40
      - Partition ``clk`` pin to its registers (ps)
    * - SS, 0.63 V, 100 C
-     - 552.9 to 843.0
-     - 290.1
+     - 544.4 to 787.2
+     - 242.9
      - 170.4 to 320.9
    * - TT, 0.70 V, 25 C
      -
      -
      - 124.6 to 230.1
    * - FF, 0.77 V, 0 C
-     - 316.8 to 471.3
-     - 154.5
+     - 308.6 to 446.4
+     - 137.9
      - 97.6 to 180.4
 
 The top's Liberty views carry the insertion delay of ``clk`` and
@@ -460,11 +464,11 @@ asynchronous reset, which no scan flop of the kit has.
      - ``apb_pclk``
      - 289.3 and 289.6
 
-The flow stitches the chains of both levels in the layout. In release
-1.4 the scan shift simulation of the release build R35 traced and shifted
-all 18 chains on the routed netlists with the lengths above (39,968 scan
-flops, none unknown after 8,780 shift cycles), the same as in release 1.3
-(R35, release 1.4). The top's chains take the flops behind one clock gate
+The flow stitches the chains of both levels in the layout. The scan shift
+simulation of release 1.5's release build R40 traced and shifted all 18
+chains on the routed netlists with the lengths above (39,968 scan flops,
+none unknown after 8,780 shift cycles), the same as in releases 1.3 and
+1.4 (R35). The top's chains take the flops behind one clock gate
 in a row. Chain 17 holds the
 ``STATUS.ERR_NEW`` register too, as in release 1.3, one flop more than in
 release 1.2. At a 10 ns shift clock the longest chain (16) takes about
@@ -576,7 +580,8 @@ leaves 6.77 mW to the top's own cells (R39).
 The SRAM clock gates take a partition down from the 20.0 mW of release 1.3
 at 850 MHz (R29), although its clock runs faster. The table gives the
 partition's power and the top's own by kind at TT on the workload at 1 GHz
-(R34).
+(power breakdown of the release build R40; the partition's figures are
+those of R34, whose layout it is).
 
 .. list-table::
    :header-rows: 1
@@ -584,28 +589,33 @@ partition's power and the top's own by kind at TT on the workload at 1 GHz
 
    * - Kind
      - Partition (mW)
-     - Top's own (mW), (R34, release 1.4)
+     - Top's own (mW)
    * - Clock network
      - 1.760
-     - 2.182
+     - 2.331
    * - Register clock pins
      - 2.317
-     - 2.559
+     - 2.565
    * - Register data
      - 0.789
-     - 0.495
+     - 0.507
    * - Combinational logic
      - 5.950
-     - 1.496
+     - 1.359
    * - SRAM, with an allowance of 1.2 mW for each of the three
      - 4.423
      - -
    * - Leakage of standard cells
      - 0.047
-     - 0.013
+     - 0.010
    * - Total
      - 15.286
-     - 6.745
+     - 6.773
+
+Against release 1.4 (6.745 mW, R34) the top's clock network draws 0.149 mW
+more, over the wider spine and the stage registers spread across it, and its
+combinational cells 0.137 mW less, with 2,796 hold buffers in place of
+3,006.
 
 The SLVT cells raise the standard-cell leakage. Summed from the kit's
 Liberty without state dependence, it is 0.068 mW in a partition at TT and
@@ -755,9 +765,10 @@ clock tree and no scan chain, and timing lists them as unclocked.
 The tables below give every spare as planned, with its lower-left corner in
 um and its orientation. The top's plan was generated again for release
 1.5's outline, and the partition's is that of release 1.4. The lists that
-R34's hand-off reads from the routed DEFs of both levels hold every spare
-at exactly these places, and none of them is used by a change
-(R34, release 1.4). Release 1.5 is a full-layer build, so its table of
+the hand-off of the release build R40 reads from the routed DEFs of both
+levels hold every spare at exactly these places (420 at the top, 672 in the
+partition), and none of them is used by a change. Release 1.5 is a
+full-layer build, so its table of
 used spares holds the header alone. The spare check of the routed levels,
 which also finds every input tied, no output loaded and the spare flops'
 clocks tied (the 96 of a partition and the 60 of the top), passed on
@@ -953,8 +964,7 @@ the rest of the list gives the limits of the checks.
   found no difference. At the top every register's next state was
   proved (4,652 registers, R39).
   The chains are checked by a shift simulation of all 18 chains on the
-  routed netlists, which passed on release 1.4's release build
-  (R35, release 1.4). It runs without cell delays, so a hold fault on a
+  routed netlists, which passed on release 1.5's release build (R40). It runs without cell delays, so a hold fault on a
   chain link is left to flat timing of the shift mode.
 - Some mutants of the testbench's draws survive, which stays open. They
   are argued harmless from simulation traces and reading, and a proof
