@@ -96,7 +96,9 @@ LAMBDA_LOW = lambda_word(0.75)
 LAMBDA_HALF = lambda_word(0.5)
 LAMBDA_LAST = lambda_word(0.6)
 LAMBDA_ZERO = 1 << 30
+LAMBDA_WALK = lambda_word(0x840F / 65536)
 assert RESET_LAMBDA == 0x4104FC00
+assert LAMBDA_WALK == 0x7C11840F
 
 
 def delta_signed(field):
@@ -664,17 +666,166 @@ def reset_sweep(case, count, step):
     return shown
 
 
+# The walk after a core reset, with the control word crossing at the reset
+RESET_TRAIN_PS = 40500
+
+
+def long_core_reset(case, length_ns, picoseconds=137):
+    """A core reset of about length_ns as a train of the bench's resets.
+
+    The bench holds a reset pin low for one fixed length. The pulses follow
+    one another with gaps of about half a nanosecond, less than a clk cycle,
+    so the core's reset synchronizer, which releases only at its second edge
+    with the pin high, stays asserted from the first pulse to the last. The
+    source waits for the last release.
+    """
+    pulses = max(1, -(-length_ns * 1000 // RESET_TRAIN_PS))
+    for pulse in range(pulses):
+        case.reset(CORE, 0, picoseconds + pulse * RESET_TRAIN_PS, hold=pulse == pulses - 1)
+    return pulses
+
+
+def apb_delay(case, transfers):
+    """APB reads that match anything, each three apb_pclk cycles long, to place a later transfer."""
+    for _ in range(transfers):
+        case.read(STATUS, 0, 0)
+
+
+def walk_shown(case, stale, width=8):
+    """True when the check sequence differs after a walk with the stale configuration."""
+    base = copy.deepcopy(case)
+    trial = copy.deepcopy(case)
+    trial.block = Block(stale)
+    trial.pending = None
+    return check_sequence(base, width) != check_sequence(trial, width)
+
+
+def walk_check(case, stale):
+    """Waits for the walk and the crossings, then sends the check sequence, which must show the stale values."""
+    case.action(WAIT_APB)
+    case.poll(STATUS, 0, INIT_BUSY | CFG_BUSY)
+    shown = walk_shown(case, stale)
+    check_sequence(case)
+    case.action(DRAIN)
+    case.action(WAIT_APB)
+    return shown
+
+
+def reset_walks(case):
+    """After a core reset the walk runs with the programmed values, whatever crossed before the release.
+
+    1. LAMBDA and DELTA written while the core is in reset, well inside a long
+       reset and 30 to 60 ns after a short one starts.
+    2. The core reset 0 to 10 ns after the last of four writes, while the
+       crossing that carries the write before it is open.
+    3. Both resets, the APB reset 0.5 to 9 ns before the core reset ends.
+    Each trial checks that its outputs differ under the values that crossed
+    before the release. Returns the number of trials and of those that show them.
+    """
+    trials = 0
+    shown = 0
+    stale_init = Config(lambda_m=RESET_LAMBDA & 0xFFFF, lambda_inv=RESET_LAMBDA >> 16, delta_exp=-3, train=1)
+
+    # Writes inside a long core reset: 0.5 to 1.5 us after it starts, released 0.5 to 1.5 us later
+    for trial, (before, after) in enumerate(((17, 500), (33, 1000), (50, 1500), (20, 1400), (45, 600), (28, 900))):
+        case.action(MARK, value=2000 + trial)
+        case.write(LAMBDA, RESET_LAMBDA)
+        case.write(DELTA, 0x3D)
+        case.action(WAIT_APB)
+        case.settle()
+        apb_delay(case, before)
+        case.write(LAMBDA, LAMBDA_WALK)
+        case.write(DELTA, 0x2C)
+        long_core_reset(case, (before + 3) * 30 + after)
+        case.model_reset(CORE)
+        shown += walk_check(case, stale_init)
+        trials += 1
+
+    # A write that completes 30 to 60 ns after a core reset of about 80 ns starts
+    for trial, picoseconds in enumerate(range(137, 30137, 2500)):
+        case.action(MARK, value=2100 + trial)
+        case.write(LAMBDA, RESET_LAMBDA)
+        case.write(DELTA, 0x3D)
+        case.action(WAIT_APB)
+        case.settle()
+        case.action(ALIGN_CLOCKS)
+        apb_delay(case, 1)
+        case.write(DELTA, 0x2C)
+        long_core_reset(case, 80, picoseconds)
+        case.model_reset(CORE)
+        shown += walk_check(case, stale_init)
+        trials += 1
+
+    # A core reset of 40 ns 0 to 10 ns after the last of four writes. From the
+    # clock alignment, apb_pclk rises 5.5 ns after a multiple of 10 ns, and the
+    # writes complete at 25.5 (LAMBDA), 55.5 (DELTA -3), 125.5 (LAMBDA) and
+    # 155.5 ns (DELTA 4). The crossings then start at 35.5, 95.5 and 155.5 ns,
+    # the last at the edge that completes DELTA 4, so that it carries DELTA -3
+    # and the reset comes while it is open.
+    for trial in range(12):
+        case.action(MARK, value=2200 + trial)
+        case.write(LAMBDA, RESET_LAMBDA)
+        case.write(DELTA, 4)
+        case.action(WAIT_APB)
+        case.settle()
+        case.action(ALIGN_CLOCKS)
+        case.write(LAMBDA, LAMBDA_WALK)
+        case.write(DELTA, 0x3D)
+        case.action(PAUSE, arg=85)
+        case.write(LAMBDA, RESET_LAMBDA)
+        case.write(DELTA, 4)
+        case.reset(CORE, 0, 55600 + 800 * trial, hold=True)
+        case.model_reset(CORE)
+        shown += walk_check(case, stale_init)
+        trials += 1
+
+    # Both resets of 40 ns, the APB reset 0.5 to 9 ns before the core reset ends
+    stale_both = Config(lambda_m=LAMBDA_WALK & 0xFFFF, lambda_inv=LAMBDA_WALK >> 16, delta_exp=-3, train=1)
+    for trial, early in enumerate((500, 1300, 2100, 2900, 3700, 4500, 5300, 6100, 6900, 7700, 8500, 9000)):
+        case.action(MARK, value=2300 + trial)
+        case.write(LAMBDA, LAMBDA_WALK)
+        case.write(DELTA, 0x3D)
+        case.write(CONTROL, TRAIN)
+        case.action(WAIT_APB)
+        case.settle()
+        case.action(ALIGN_CLOCKS)
+        start = 137 + 731 * trial
+        case.reset(CORE, 0, start)
+        case.reset(APB, 0, start + 40000 - early, hold=True)
+        case.model_reset(CORE | APB)
+        case.after_reset_reads(monitor=False)
+        shown += walk_check(case, stale_both)
+        trials += 1
+    # An APB reset while a finished frame's error powers cross: the registers
+    # read 0 after it, and the sums that were crossing never reach them
+    for trial in range(10):
+        case.action(MARK, value=2400 + trial)
+        check_sequence(case)
+        case.action(DRAIN)
+        case.reset(APB, 0, 137 + 3000 * trial, hold=True)
+        case.model_reset(APB)
+        case.after_reset_reads()
+        case.action(WAIT_APB)
+        case.action(PAUSE, arg=1300)
+        case.read(STATUS, 0, ORDER_ERR | ERR_NEW)
+        case.read_errpow()
+        case.action(WAIT_APB)
+    return trials, shown
+
+
 def resets(folder, count, step):
-    """The three reset scenarios one after another, each from both resets."""
+    """The three reset scenarios one after another, each from both resets, and the walk after a core reset."""
     case = Case("resets", 37)
     reset_core(case)
     section_gap(case)
     reset_apb(case)
     section_gap(case)
     shown = reset_sweep(case, count, step)
+    section_gap(case)
+    walks = reset_walks(case)
     case.write_stream(folder)
     case.write_actions(folder, "resets")
-    return case, shown
+    return case, shown, walks
 
 
 def section_gap(case):
@@ -1237,7 +1388,7 @@ def main():
         print("%-12s %5d bins %4d actions" % (case.name, len(case.bins), len(case.actions)))
         return
 
-    reset_case, shown = resets(folder, args.sweep_count, args.sweep_step)
+    reset_case, shown, walks = resets(folder, args.sweep_count, args.sweep_step)
     cases = [traffic(folder), config(folder), reset_case, restart(folder), registers(folder), bypass(folder),
              longframe(folder)]
     for case in cases:
@@ -1245,6 +1396,8 @@ def main():
     print("longframe: ERRPOW0 to ERRPOW3 %s" % " ".join("0x%08x" % total for total in cases[-1].finished))
     print("reset_sweep: %d of %d resets change the check outputs" % (shown, args.sweep_count))
     assert shown == args.sweep_count
+    print("reset_walks: %d of %d walks after a core reset change the check outputs" % (walks[1], walks[0]))
+    assert walks[1] == walks[0]
     total = sum(os.path.getsize(os.path.join(folder, name)) for name in os.listdir(folder))
     print("%s: %d bytes" % (folder, total))
 
