@@ -25,7 +25,7 @@ module apb_regs (
   input  logic         crossing_busy,
   input  logic         init_crossing,
   input  logic         resend_request,
-  input  logic         core_pending,
+  input  logic         core_busy,
   input  logic         core_init_busy,
 
   // monitor crossing
@@ -61,7 +61,7 @@ module apb_regs (
   logic busy_status;
 
   assign init_status = send_init | init_crossing | core_init_busy;
-  assign busy_status = send_request | crossing_busy | core_pending;
+  assign busy_status = send_request | crossing_busy | core_busy;
 
   // The request edge detector starts set, because the reset values are sent
   // after an APB reset anyway and a core request already high needs no second

@@ -1,8 +1,11 @@
 // Control word crossing from the APB clock to the core clock. One word is
 // held on the APB side while a four-phase request and acknowledge moves it,
 // and the core keeps the received word as pending until admission applies
-// it. After a core reset the core asks for the word again, and its pending
-// and init state come back as levels for the status register.
+// it. After a core reset the core first completes, without taking it, any
+// crossing that the APB side opened before the release, and then asks for
+// the word again, so the walk after a core reset runs with a word sent after
+// the release. Its busy and init state come back as levels for the status
+// register.
 module cfg_sync (
   // APB side
   input  logic        apb_clk,
@@ -17,7 +20,7 @@ module cfg_sync (
   output logic        crossing_busy,
   output logic        init_crossing,
   output logic        resend_request,
-  output logic        core_pending,
+  output logic        core_busy,
   output logic        core_init_busy,
 
   // core side
@@ -69,24 +72,48 @@ module cfg_sync (
   end
 
   // Core side: acknowledge follows the request
-  logic request_seen;
-  logic acknowledge;
-  logic capture;
-  logic word_wanted;
+  // After a core reset, settle counts the first two edges out of reset. From
+  // the third on, request_seen shows the request as sampled after the
+  // release, so a low request_seen then ends the wait of stale: any request
+  // seen later was raised after the release. Until then the acknowledge still
+  // follows the request, so a crossing that was open across the reset ends
+  // without its word being taken.
+  logic       request_seen;
+  logic       acknowledge;
+  logic       capture;
+  logic       word_wanted;
+  logic [1:0] settle;
+  logic       stale;
+  logic       stale_end;
+  logic       pending_next;
+  logic       word_wanted_next;
 
-  assign capture = request_seen & ~acknowledge;
+  assign capture = request_seen & ~acknowledge & ~stale;
+  assign stale_end = stale & settle[1] & ~request_seen;
+  assign pending_next = capture | (pending & ~apply);
+  assign word_wanted_next = stale_end | (word_wanted & ~capture);
+
+  // busy tells the APB side that the core waits for a word or holds one it
+  // has not applied
+  logic busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
       pending <= 1'b0;
       pending_init <= 1'b1;
-      word_wanted <= 1'b1;
+      word_wanted <= 1'b0;
+      settle <= 2'b00;
+      stale <= 1'b1;
+      busy <= 1'b1;
     end else begin
       acknowledge <= request_seen;
-      pending <= capture | (pending & ~apply);
+      pending <= pending_next;
       pending_init <= (capture & held_init) | (pending_init & ~apply);
-      word_wanted <= word_wanted & ~capture;
+      word_wanted <= word_wanted_next;
+      settle <= {settle[0], 1'b1};
+      stale <= stale & ~stale_end;
+      busy <= pending_next | word_wanted_next | (stale & ~stale_end);
     end
   end
 
@@ -119,10 +146,10 @@ module cfg_sync (
     .q   (resend_request)
   );
 
-  sync_bit u_pending_sync (
+  sync_bit u_busy_sync (
     .clk (apb_clk),
-    .d   (pending),
-    .q   (core_pending)
+    .d   (busy),
+    .q   (core_busy)
   );
 
   sync_bit u_init_busy_sync (

@@ -125,7 +125,7 @@ module howse_eq (
   logic        crossing_busy;
   logic        init_crossing;
   logic        resend_request;
-  logic        core_pending;
+  logic        core_busy;
   logic        core_init_busy;
 
   bin_ingress u_ingress (
@@ -539,7 +539,7 @@ module howse_eq (
     .crossing_busy      (crossing_busy),
     .init_crossing      (init_crossing),
     .resend_request     (resend_request),
-    .core_pending       (core_pending),
+    .core_busy          (core_busy),
     .core_init_busy     (core_init_busy),
     .clk                (clk),
     .rst_n              (core_rst_n),
@@ -588,7 +588,7 @@ module howse_eq (
     .crossing_busy   (crossing_busy),
     .init_crossing   (init_crossing),
     .resend_request  (resend_request),
-    .core_pending    (core_pending),
+    .core_busy       (core_busy),
     .core_init_busy  (core_init_busy),
     .error_power     (error_power),
     .order_error_set (order_error_set),

@@ -2,7 +2,10 @@
 // to the APB clock. A finished frame or an order error starts a four-phase
 // request and acknowledge over one held word. A frame that finishes while
 // the previous crossing is still under way is not sent, which can happen
-// only when bins arrive out of order.
+// only when bins arrive out of order. After an APB reset the APB side first
+// completes, without taking it, any crossing that the core opened before the
+// release, so that no sums or order error from before the reset reach the
+// registers after it.
 module mon_sync (
   // core side
   input  logic         clk,
@@ -54,11 +57,18 @@ module mon_sync (
   end
 
   // APB side: acknowledge follows the request
-  logic request_seen;
-  logic acknowledge;
-  logic capture;
+  // After an APB reset, settle counts the first two edges out of reset. From
+  // the third on, request_seen shows the request as sampled after the
+  // release, so a low request_seen then ends the wait of stale. Until then
+  // the acknowledge still follows the request, so a crossing that was open
+  // across the reset ends without its word being taken.
+  logic       request_seen;
+  logic       acknowledge;
+  logic       capture;
+  logic [1:0] settle;
+  logic       stale;
 
-  assign capture = request_seen & ~acknowledge;
+  assign capture = request_seen & ~acknowledge & ~stale;
   assign order_error_set = capture & held_order;
   assign sums_copied = capture & held_frame;
 
@@ -66,8 +76,12 @@ module mon_sync (
     if (!apb_rst_n) begin
       acknowledge <= 1'b0;
       error_power <= '0;
+      settle <= 2'b00;
+      stale <= 1'b1;
     end else begin
       acknowledge <= request_seen;
+      settle <= {settle[0], 1'b1};
+      stale <= stale & ~(settle[1] & ~request_seen);
       if (capture & held_frame) begin
         error_power <= held_sums;
       end

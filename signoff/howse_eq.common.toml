@@ -17,7 +17,7 @@ reason = "four-phase requests and acknowledges from the APB side, each into a sy
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_sync.acknowledge", "u_cfg_sync.word_wanted", "u_cfg_sync.pending", "u_ingress.init_busy", "u_mon_sync.request"]
+from = ["u_cfg_sync.acknowledge", "u_cfg_sync.word_wanted", "u_cfg_sync.busy", "u_ingress.init_busy", "u_mon_sync.request"]
 reason = "handshake levels and status levels from the core, each into a sync_bit on the APB side"
 
 [[crossing]]
