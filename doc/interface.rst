@@ -13,7 +13,7 @@ specification (section Arithmetic) and in the bit-exact model.
 Top-level ports
 ===============
 
-``clk`` is the core clock (1.176 ns) and ``apb_pclk`` the APB clock (10 ns).
+``clk`` is the core clock (1.000 ns) and ``apb_pclk`` the APB clock (10 ns).
 The two are asynchronous. Every port other than the clocks, the resets and
 scan belongs to the domain shown.
 
@@ -244,17 +244,19 @@ the last output on them after it is taken.
 
 Every bin that is taken produces one output, unless a core reset
 intervenes. Outputs leave in the order their bins were taken, whatever their
-indices. Without contention (empty block, ``eq_out_ready`` high) the output
-of a bin taken at edge n is presented from edge n+22 on, so
-``eq_out_valid`` is high in the 22nd cycle after the cycle of the
-handshake. No bin is dropped under back-pressure. The top admits a bin to
+indices. Without contention (empty block, ``eq_out_ready`` high)
+``eq_out_valid`` rises at edge n+L-1 and the output can be taken at edge
+n+L at the earliest, where n is the edge that takes the bin and L is the
+port-to-port latency of the Howse-EQ specification's table (section
+Latency and throughput; 22 at two MAC units). No bin is dropped under back-pressure. The top admits a bin to
 a partition only when an output FIFO entry is reserved for it, and once all
 eight entries are reserved (and the input skid buffer is full)
 ``bin_in_ready`` falls. An entry is reserved when its bin is admitted and
 freed in the cycle after its output is taken.
 
-With bins offered in order, one every 5 cycles or slower, and
-``eq_out_ready`` high, every bin is taken in the cycle it is offered, except
+With bins offered in order, each offered 5 or more cycles after the bin
+before it was taken, as were the eight bins before it, and ``eq_out_ready``
+high, every bin is taken in the cycle it is offered, except
 while a configuration change or a walk is pending. With
 ``bin_in_valid`` held high the block takes one bin every 5 cycles on average.
 
@@ -331,7 +333,7 @@ Registers
    * - 0x00C
      - STATUS
      - ro, w1c
-     - 0x0000_0000
+     - 0x0000_0000; INIT_BUSY and CFG_BUSY as their meaning
      - [0] INIT_BUSY, [1] ORDER_ERR, [2] CFG_BUSY, [3] ERR_NEW
    * - 0x010
      - ERRPOW0
@@ -669,7 +671,11 @@ rises as soon as the synchronized core reset is released.
        sent to the core as an ordinary change, without a walk. The core
        applies them at the next frame boundary as for any change, so traffic
        goes on and the open frame finishes with the old values. CFG_BUSY
-       reads 1 until then. ERRPOW reads 0 until the next error-power crossing,
+       reads 1 until then. An INIT request that has not started crossing is
+       dropped, and one that has runs its walk with the values it carries,
+       so an INIT written less than a microsecond before the reset may or
+       may not run. Software that needs the walk writes INIT again after the
+       reset. ERRPOW reads 0 until the next error-power crossing,
        which may carry a frame that finished before the reset.
    * - Both
      - Everything restarts. The core receives the reset values (in one or two
@@ -719,28 +725,28 @@ for that under the four-phase rules.
      - Worst time
    * - Core reset: core levels cleared
      - 1 ``clk``
-     - 1.2 ns
+     - 1.0 ns
    * - Partition flops cleared
      - 2 ``clk``
-     - 2.4 ns
+     - 2.0 ns
    * - APB side sees the cleared levels
      - 3 ``apb_pclk``, first within 10 ns
-     - 31.2 ns
+     - 31.0 ns
    * - Its earlier answers reach the core
      - 3 ``clk``
-     - 34.7 ns
+     - 34.0 ns
    * - APB reset: APB levels cleared
      - 1 ``apb_pclk``
      - 10 ns
    * - Core sees them and answers
      - 3 + 1 ``clk``
-     - 14.7 ns
+     - 14.0 ns
    * - Answers reach the APB side
      - 3 ``apb_pclk``, counted from the clearing edge
      - 30 ns
 
-The longer of the two is 34.7 ns, so four ``apb_pclk`` cycles leave about
-5 ns, and the release synchronizer adds at least one more ``clk`` cycle.
+The longer of the two is 34.0 ns, so four ``apb_pclk`` cycles leave about
+6 ns, and the release synchronizer adds at least one more ``clk`` cycle.
 With ``clk`` at 10 ns, as in shift mode, the same count gives 70 ns, so a
 reset applied with the slow core clock must last seven ``apb_pclk`` cycles.
 
