@@ -411,10 +411,14 @@ at the first ``clk`` edge after ``rst_n`` is asserted.
 The two resets need no order. Together they restart everything, and when
 ``apb_presetn`` is released after ``rst_n`` the core waits for the APB side.
 ``rst_n`` alone drops all bins in the block and reruns the initialization
-with the programmed register values, which the APB registers keep.
+with the programmed register values, which the APB registers keep. Registers
+may be written while ``rst_n`` is low: the walk after it uses the values
+that they hold when the core, after its release, asks for them.
 ``apb_presetn`` alone returns the registers to their reset values and sends
 them to the core as an ordinary change at the next frame boundary, so
-traffic goes on. Howse-EQ interface (section Resets) gives the full effects.
+traffic goes on, and error powers or an order error that were crossing when
+it came are dropped. Howse-EQ interface (section Resets) gives the full
+effects.
 
 Each reset must be held for at least four ``apb_pclk`` cycles (40 ns) with
 both clocks running at their functional periods. With ``clk`` at 10 ns, as

@@ -404,7 +404,9 @@ Registers
    * - STATUS.CFG_BUSY
      - 1 while a control word waits to be sent (after a write to CONTROL,
        LAMBDA or DELTA, an APB reset or a request from the core), while a
-       crossing is open and while the core holds a word it has not applied.
+       crossing is open, while the core is in reset or waits for the word
+       after a core reset, and while the core holds a word it has not
+       applied.
        It falls a synchronizer delay after the core has applied the values,
        so frames admitted after CFG_BUSY reads 0 use the register values.
    * - ERRPOW0 to ERRPOW3
@@ -425,6 +427,15 @@ A crossing starts when the handshake is idle and one of these is waiting:
 * the end of an APB reset,
 * a request from the core, which it raises after a core reset and which
   counts once, when its rising edge reaches the APB domain.
+
+After a core reset the core takes only a word that the APB side sent after
+the core left reset. It first waits until its request synchronizer holds a
+sample taken after the release and shows no request. Until then it
+acknowledges without taking the word, so a crossing that was open or
+started across the reset ends unused. Only then does it raise its request,
+and the crossing that answers it, or one that a write starts after the wait,
+carries the register values of its start to the walk. The APB side treats
+the error-power crossing in the same way after an APB reset.
 
 The word holds the register values at the start of the crossing. A write
 during a crossing is therefore sent by the next crossing, and a read always
@@ -675,8 +686,10 @@ rises as soon as the synchronized core reset is released.
        dropped, and one that has runs its walk with the values it carries,
        so an INIT written less than a microsecond before the reset may or
        may not run. Software that needs the walk writes INIT again after the
-       reset. ERRPOW reads 0 until the next error-power crossing,
-       which may carry a frame that finished before the reset.
+       reset. An error-power crossing that the core opened before the APB
+       side left reset ends without being taken, so the sums and the order
+       error it carries are dropped. ERRPOW then reads 0 until a frame that
+       finishes later has crossed.
    * - Both
      - Everything restarts. The core receives the reset values (in one or two
        crossings) and runs one walk with them. If one reset is released later,
@@ -708,13 +721,22 @@ each received through a two-flop synchronizer whose flops have no reset and
 keep sampling through a reset. A level that changes is seen on the other
 side after at most three edges of that side's clock, two for the
 synchronizer and one when the first sample falls in its metastable window.
-When one side is reset, its levels go to their reset values at its first
-edge. The reset must last until the other side has seen them, and until
-anything the other side sent before that has passed back through the reset
-side's own synchronizers. After release the reset side then does not act on a
-stale level. The other side's answer to the reset levels may still be on its
-way, but it can only show the other side as still busy, and both sides wait
-for that under the four-phase rules.
+
+The receiving side of a handshake (the core for the control word, the APB
+side for the error powers) needs no length for what was sent before its
+reset: after its release it takes no word until its request synchronizer
+has shown no request in a sample taken after the release, and acknowledges
+until then without taking one (section Control values and error powers
+across the clocks). The length serves the other levels. When one side is
+reset, its levels go to their reset values at its first edge. The reset
+must last until the other side has seen them, and until any acknowledge
+that the other side raised before that has passed back through the reset
+side's own synchronizer. After release the sending side then does not take
+an old acknowledge for the answer to a new request, and the APB side has
+seen the core's request for the control values low, so that the request
+the core raises after the release counts. The other side's answer to the
+reset levels may still be on its way, but it can only show the other side
+as still busy, and both sides wait for that under the four-phase rules.
 
 .. list-table::
    :header-rows: 1
@@ -732,7 +754,7 @@ for that under the four-phase rules.
    * - APB side sees the cleared levels
      - 3 ``apb_pclk``, first within 10 ns
      - 31.0 ns
-   * - Its earlier answers reach the core
+   * - Its earlier acknowledges reach the core
      - 3 ``clk``
      - 34.0 ns
    * - APB reset: APB levels cleared
@@ -742,13 +764,16 @@ for that under the four-phase rules.
      - 3 + 1 ``clk``
      - 14.0 ns
    * - Answers reach the APB side
-     - 3 ``apb_pclk``, counted from the clearing edge
-     - 30 ns
+     - 3 ``apb_pclk`` after the clearing edge
+     - 40 ns
 
-The longer of the two is 34.0 ns, so four ``apb_pclk`` cycles leave about
-6 ns, and the release synchronizer adds at least one more ``clk`` cycle.
-With ``clk`` at 10 ns, as in shift mode, the same count gives 70 ns, so a
-reset applied with the slow core clock must last seven ``apb_pclk`` cycles.
+The core reset needs 34.0 ns, so four ``apb_pclk`` cycles leave 6 ns, and
+the release synchronizer adds at least one more ``clk`` cycle. The APB
+reset needs 40 ns, and the released APB side acts first at the third
+``apb_pclk`` edge after the pin rises, at least 20 ns later.
+With ``clk`` at 10 ns, as in shift mode, the core reset's count gives 70 ns,
+so a reset applied with the slow core clock must last seven ``apb_pclk``
+cycles.
 
 Wrappers
 ========
