@@ -439,12 +439,13 @@ the error-power crossing in the same way after an APB reset.
 
 The word holds the register values at the start of the crossing. A write
 during a crossing is therefore sent by the next crossing, and a read always
-returns the register, not the core's copy. The core takes the word at once
-and keeps it pending until it is applied. A word that arrives while an
-earlier one is still pending replaces it, and an INIT request in either is
-kept, so two changes can take effect at the same frame boundary. CFG_BUSY is
-high while a write waits to be sent, while a crossing is open and while the
-core holds a word it has not applied.
+returns the register, not the core's copy. Outside that wait after a core
+reset the core takes the word at once and keeps it pending until it is
+applied. A word that arrives while an earlier one is still pending replaces
+it, and an INIT request in either is kept, so two changes can take effect at
+the same frame boundary. CFG_BUSY is high while a write waits to be sent,
+while a crossing is open, from a core reset until the core has its word,
+and while the core holds a word it has not applied.
 
 The core applies a word at a frame boundary. It does so in the first cycle
 in which every partition has retired every bin it was given, no walk is
