@@ -796,6 +796,7 @@ def reset_walks(case):
         case.after_reset_reads(monitor=False)
         shown += walk_check(case, stale_both)
         trials += 1
+
     # An APB reset while a finished frame's error powers cross: the registers
     # read 0 after it, and the sums that were crossing never reach them
     for trial in range(10):
@@ -810,6 +811,29 @@ def reset_walks(case):
         case.read(STATUS, 0, ORDER_ERR | ERR_NEW)
         case.read_errpow()
         case.action(WAIT_APB)
+
+    # A crossing that opens in the last two clk cycles before the core leaves
+    # reset, which the core's request synchronizer has not shown yet, and a
+    # write just after it. From the clock alignment, the write of DELTA 6
+    # completes at 55.5 ns and its crossing opens at 65.5 ns; the reset pin
+    # rises 1.5 to 2.1 ns earlier, so the synchronized reset is released at
+    # the clk edge before or at that apb_pclk edge. The walk must run with the
+    # DELTA written next (-9), whose crossing starts after the release.
+    stale_late = Config(lambda_m=RESET_LAMBDA & 0xFFFF, lambda_inv=RESET_LAMBDA >> 16, delta_exp=6, train=1)
+    for trial, release in enumerate((63500, 63800, 64100, 64400)):
+        case.action(MARK, value=2500 + trial)
+        case.write(LAMBDA, RESET_LAMBDA)
+        case.write(DELTA, 4)
+        case.action(WAIT_APB)
+        case.settle()
+        case.action(ALIGN_CLOCKS)
+        apb_delay(case, 1)
+        case.write(DELTA, 6)
+        case.write(DELTA, 0x37)
+        case.reset(CORE, 0, release - 40000, hold=True)
+        case.model_reset(CORE)
+        shown += walk_check(case, stale_late)
+        trials += 1
     return trials, shown
 
 
