@@ -412,12 +412,13 @@ The two resets need no order. Together they restart everything, and when
 ``apb_presetn`` is released after ``rst_n`` the core waits for the APB side.
 ``rst_n`` alone drops all bins in the block and reruns the initialization
 with the programmed register values, which the APB registers keep. Registers
-may be written while ``rst_n`` is low: the walk after it uses the values
-that they hold when the core, after its release, asks for them.
+may be written while ``rst_n`` is low. The walk after it uses the values
+that they hold when the first crossing that the core takes after its
+release starts.
 ``apb_presetn`` alone returns the registers to their reset values and sends
 them to the core as an ordinary change at the next frame boundary, so
-traffic goes on, and error powers or an order error that were crossing when
-it came are dropped. Howse-EQ interface (section Resets) gives the full
+traffic goes on, and error powers or an order error that were crossing
+when it came are dropped. Howse-EQ interface (section Resets) gives the full
 effects.
 
 Each reset must be held for at least four ``apb_pclk`` cycles (40 ns) with

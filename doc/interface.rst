@@ -684,13 +684,17 @@ rises as soon as the synchronized core reset is released.
        applies them at the next frame boundary as for any change, so traffic
        goes on and the open frame finishes with the old values. CFG_BUSY
        reads 1 until then. An INIT request that has not started crossing is
-       dropped, and one that has runs its walk with the values it carries,
-       so an INIT written less than a microsecond before the reset may or
-       may not run. Software that needs the walk writes INIT again after the
-       reset. An error-power crossing that the core opened before the APB
-       side left reset ends without being taken, so the sums and the order
-       error it carries are dropped. ERRPOW then reads 0 until a frame that
-       finishes later has crossed.
+       dropped, and one that has runs its walk, with the values it carries
+       unless the reset values reach the core before the walk starts. So an
+       INIT written less than a microsecond before the reset may or may not
+       run. Software that needs the walk writes INIT again after the reset.
+       An error-power crossing that the core opened before the APB side's
+       first ``apb_pclk`` edge out of reset (the third after
+       ``apb_presetn`` rises) ends without being taken, so the sums and the
+       order error it carries are dropped. ERRPOW then reads 0 until a frame
+       that finishes later has crossed. An order error that came while that
+       crossing was open is still sent by the next crossing and sets
+       ORDER_ERR.
    * - Both
      - Everything restarts. The core receives the reset values (in one or two
        crossings) and runs one walk with them. If one reset is released later,
@@ -772,9 +776,12 @@ The core reset needs 34.0 ns, so four ``apb_pclk`` cycles leave 6 ns, and
 the release synchronizer adds at least one more ``clk`` cycle. The APB
 reset needs 40 ns, and the released APB side acts first at the third
 ``apb_pclk`` edge after the pin rises, at least 20 ns later.
-With ``clk`` at 10 ns, as in shift mode, the core reset's count gives 70 ns,
-so a reset applied with the slow core clock must last seven ``apb_pclk``
-cycles.
+
+With ``clk`` at 10 ns, as in shift mode, the core's steps take ten times as
+long. The core reset then needs at most 70 ns and the APB reset at most
+60 ns, counted without the release synchronizers' edges, which
+``scan_mode`` at 1 bypasses. A reset applied with the slow core clock must
+therefore last seven ``apb_pclk`` cycles.
 
 Wrappers
 ========

@@ -701,7 +701,10 @@ def walk_shown(case, stale, width=8):
 
 
 def walk_check(case, stale):
-    """Waits for the walk and the crossings, then sends the check sequence, which must show the stale values."""
+    """Waits for the walk and the crossings, then sends the check sequence.
+
+    Returns whether its outputs differ from those after a walk with the stale configuration.
+    """
     case.action(WAIT_APB)
     case.poll(STATUS, 0, INIT_BUSY | CFG_BUSY)
     shown = walk_shown(case, stale)
@@ -719,8 +722,13 @@ def reset_walks(case):
     2. The core reset 0 to 10 ns after the last of four writes, while the
        crossing that carries the write before it is open.
     3. Both resets, the APB reset 0.5 to 9 ns before the core reset ends.
+    4. APB resets around the error-power crossings, which must be dropped.
+    5. A crossing that opens in the last two clk cycles of a core reset.
     Each trial checks that its outputs differ under the values that crossed
     before the release. Returns the number of trials and of those that show them.
+    The placements are timed for the bench's clk of 1.176 ns and hold at
+    1.000 ns. With clk at 10 ns the bench's resets last 70 ns, and the trains
+    of long_core_reset then release the core between their pulses.
     """
     trials = 0
     shown = 0
@@ -797,8 +805,9 @@ def reset_walks(case):
         shown += walk_check(case, stale_both)
         trials += 1
 
-    # An APB reset while a finished frame's error powers cross: the registers
-    # read 0 after it, and the sums that were crossing never reach them
+    # An APB reset around the error-power crossings of a frame's end and its
+    # order error: the crossing open at the reset's assertion, or opened
+    # during it, is dropped, and the registers read 0 after it
     for trial in range(10):
         case.action(MARK, value=2400 + trial)
         check_sequence(case)

@@ -4,8 +4,8 @@
 // the previous crossing is still under way is not sent, which can happen
 // only when bins arrive out of order. After an APB reset the APB side first
 // completes, without taking it, any crossing that the core opened before the
-// release, so that no sums or order error from before the reset reach the
-// registers after it.
+// APB side's first edge out of reset, so the registers take only words that
+// the core sent after that edge.
 module mon_sync (
   // core side
   input  logic         clk,
