@@ -609,3 +609,82 @@ channel's standing were fixed with them.
        blockage spreads together with the merge's gates, and the routed
        layout's setup and path classes are read again.
      - run records R36 and R38 (setup at SS, flat timing)
+
+Review of release 1.6
+=====================
+
+The crossing mend of release 1.6 (``cfg_sync`` and ``mon_sync``) and the
+interface's sections on the crossings, the resets and the minimum reset
+length were reviewed against the RTL before the top was signed off. Besides
+reasoning edge by edge, the review ran the resets case at clk 1.176 and
+1.000 ns and a testbench of its own around ``apb_regs``, ``cfg_sync``,
+``mon_sync`` and ``bin_ingress``, with synchronizer and reset models that may
+take one more edge. About 35,000 random placements of core, APB, both and
+repeated resets, at the minimum length and longer, against writes, INIT and
+monitor events, at clk 1.0, 1.176 and 10 ns and with ``scan_mode`` at 0 and
+1, found no word taken from before a release, no deadlock, no walk missed
+or doubled, no lost write and no busy bit at 0 while a change or walk was
+due. The RTL before the mend failed that testbench at once. Its findings
+were in the documents and comments, and all were fixed before the release
+build. The own testbench ran no bins or frames, no gate-level netlist and
+no metastability model beyond the extra edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R42
+     - medium
+     - ``mon_sync``'s header said that no order error from before an APB
+       reset reaches the registers after it. An order error that comes
+       while the dropped crossing is open waits in the core and is sent by
+       the next crossing, which the APB side takes, so ORDER_ERR is set
+       after the reset.
+     - The comment and the interface's Resets row say so. The RTL is
+       unchanged, since that crossing is sent after the release.
+     - reviewer's testbench (directed run); interface section Resets
+   * - R43
+     - low
+     - The Resets row said that only crossings opened before the APB
+       release are dropped. A crossing opened before the APB side's first
+       edge out of reset, one ``apb_pclk`` cycle later, is dropped too, so
+       a frame finishing in that cycle loses its sums.
+     - The row and the comment name the first edge out of reset.
+     - reviewer's testbench
+   * - R44
+     - low
+     - The minimum-length table counted the APB reset's answers from the
+       clearing edge, which holds at clk 1.000 ns only, and the slow-clock
+       sentence leaned on the release synchronizer, which ``scan_mode``
+       bypasses.
+     - Minimum reset length gives the counts at clk 10 ns without those
+       edges (70 and 60 ns), so the seven-cycle rule stands.
+     - reviewer's length sweep at clk 10 ns
+   * - R45
+     - low
+     - The Resets row said that an INIT that has started crossing runs its
+       walk with the values it carries. When that word waits for a frame
+       boundary, the reset values replace it and the walk runs with them.
+     - The row says so.
+     - reading of ``cfg_sync`` (a pending word is replaced, INIT kept)
+   * - R46
+     - low
+     - The integration guide said the walk uses the values the registers
+       hold when the core asks for them. It uses those at the start of the
+       first crossing the core takes, which can include a later write.
+     - The guide says so.
+     - interface section Control values and error powers across the clocks
+   * - R47
+     - low
+     - The resets case's comment said its APB resets come while a frame's
+       error powers cross. In its trials the crossing opens during the
+       reset, or an order error's crossing is open at it. The case's timing
+       holds for clk at 1.176 and 1.000 ns only.
+     - The comments say what the trials place and at which clocks they
+       hold.
+     - resets case (``model/gen_cases.py``)
