@@ -1828,3 +1828,19 @@ the routed top (not released), flat hold at FF of at least 10 ps, every
 return and scan output port group with at least 10 ps of hold margin at FF,
 and at most 2,950 hold buffers in the top. The bounding box may grow to
 272,000 um2 and the partition to 18,200 um2.
+
+Release 1.6: the control word after a reset
+===========================================
+
+Release 1.6 is release 1.5 with the two crossings mended so that a side,
+after its own reset, takes no word that the other side sent before its
+release (Howse-EQ interface, sections Control values and error powers
+across the clocks and Minimum reset length). The walk after a core reset
+then runs with the values that the registers hold when the core asks for
+them, writes made during the reset included. The partition, the floorplan,
+the clocks, modes, pins and budget groups are those of 1.5. The top is laid
+out again from its new netlist, which adds seven registers (three on each
+side's wait and one for the core's busy level).
+
+Release 1.6 keeps the targets of 1.5, and the five builds with a changed placement are
+made again on the new netlist.
