@@ -435,6 +435,26 @@ slacks of both levels with flat timing beside them.
      - 0 partition, 0 top
      - 0
      - GDS identical to R39; 19 of 19 steps in 105 minutes
+   * - R41
+     - 9dbc1b5
+     - both
+     - release 1.6's top laid out and its record run, five changed builds, metal trial
+     - +55.9 partition, +47.2 top (flat +31.2)
+     - 0
+     - +10.6 partition, +13.0 top (flat +10.7)
+     - 0 partition, 0 top, 0 in five changed builds
+     - 0
+     - 3,061 hold buffers in the top against 2,950; resets case fails on 1.5's RTL
+   * - R42
+     - 3602126
+     - both
+     - release 1.6, ``make signoff`` in one go from a clean checkout
+     - +55.9 partition, +47.2 top (flat +31.2)
+     - 0
+     - +10.6 partition, +13.0 top (flat +10.7)
+     - 0 partition, 0 top
+     - 0
+     - GDS identical to R41; 19 of 19 steps in 76 minutes
 
 R2 slacks are synthesis estimates with ideal clocks and fan-out wires,
 before any repair. R4 ran on an earlier partition abstract and a stand-in
@@ -484,6 +504,8 @@ Records
 - `R38, release 1.5 laid out, clock balance and hold <r38_layout.rst>`_
 - `R39, release 1.5's record run, changed builds and metal trial <r39_record.rst>`_
 - `R40, release 1.5 <r40_release.rst>`_
+- `R41, release 1.6 laid out, and its record run <r41_record.rst>`_
+- `R42, release 1.6 <r42_release.rst>`_
 
 RTL freeze
 ----------
