@@ -1842,5 +1842,5 @@ the clocks, modes, pins and budget groups are those of 1.5. The top is laid
 out again from its new netlist, which adds seven registers (three on each
 side's wait and one for the core's busy level).
 
-Release 1.6 keeps the targets of 1.5, and the five builds with a changed placement are
-made again on the new netlist.
+Release 1.6 keeps the targets of 1.5, and the five builds with a changed
+placement are made again on the new netlist.
