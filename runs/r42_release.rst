@@ -42,8 +42,10 @@ The GDS files have the MD5 sums of R41's layouts (top
 bfd13214a4e51956c37720171874f7c2, partition
 dc7e05b85d3485e883214550ebaa1b2a, the partition of releases 1.4 and 1.5),
 and sign-off's figures equal R41's. Commit 3602126 differs from R41's
-commit 9dbc1b5 in the documents, the resets case and one comment in
-``mon_sync``, with which synthesis gives the same netlist.
+commit 9dbc1b5 in the documents, the resets case and its generator, the
+sign-off record with R41's rows, a pending row and one comment in
+``mon_sync``, with which synthesis gives the same netlist. The top's
+mutant draw and the metal trial's sign-off DRC ran side by side here.
 
 The channel check and the overflow check read what R41 read:
 
