@@ -91,7 +91,7 @@ dict set sites corner [list $east_x $corner_y]
 # Registers to the nearest site
 # Registers placed in a spine beside a pair join that pair's site, and the rest
 # the junction, the west end of the trunk channel or the corner region. Clock
-# gates get a tap of their own at their site. On the registers' tap, the flops
+# gates get taps of their own at their site. On the registers' tap, the flops
 # behind a gate came a gate and a four-level tree after the tap's other flops,
 # and at 1 GHz the skid entries, which take the bin inputs, were 55 ps past
 # the mean at SS, where sign-off holds port registers within 50 ps. A tap of
@@ -164,10 +164,27 @@ dict for {name site} $sites {
     if {![dict exists $sinks $name]} {
       continue
     }
-    set tap [drive [dict get $sinks $name] $site $tap_cell clk_tap_${name}_$kind]
-    lappend taps $tap
-    if {$kind eq "registers"} {
-      lappend tap_nets [[[$tap findITerm Y] getNet] getName]
+    if {$kind eq "gates" && [llength [dict get $sinks $name]] > 1} {
+      # Where a site has several clock gates, each gate gets a tap of its own
+      # beside it, so that each gated group is balanced on its own, and a buffer
+      # at the site feeds their taps. The pads that all of them need go in front
+      # of that buffer.
+      set gate_inputs {}
+      set index 0
+      foreach iterm [dict get $sinks $name] {
+        set tap [drive [list $iterm] [pin_spot $iterm] $tap_cell clk_tap_${name}_gate$index]
+        lappend taps $tap
+        lappend gate_inputs [$tap findITerm A]
+        incr index
+      }
+      set tap [drive $gate_inputs $site $trunk_cell clk_trunk_${name}_gates]
+      lappend trunk_insts $tap
+    } else {
+      set tap [drive [dict get $sinks $name] $site $tap_cell clk_tap_${name}_$kind]
+      lappend taps $tap
+      if {$kind eq "registers"} {
+        lappend tap_nets [[[$tap findITerm Y] getNet] getName]
+      }
     }
     lassign [segment [list [$tap findITerm A]] [dict get $ends $end] $site $trunk_cell $longest_segment clk_trunk_${name}_$kind] \
       inputs repeaters

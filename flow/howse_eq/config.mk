@@ -76,9 +76,9 @@ export SKIP_REPORT_METRICS = 1
 
 # Clock tree
 # clk runs on a trunk of its own (clock_trunk.tcl) up the west spine and along
-# the trunk channel, with taps for each partition pair and each group of the
-# top's registers. The tree builder builds only below the register taps. The
-# early taps are then delayed until the registers of both levels are clocked
+# the trunk channel, with taps for each partition pair, each group of the top's
+# registers and each clock gate. The tree builder builds only below the register
+# taps and the clock gates. The early taps are then delayed until the registers of both levels are clocked
 # together on average at SS, the partitions' registers taken one insertion delay
 # (from the clock-tree arcs of their views) after the clk pin. Repair waits for
 # the tree and the port budgets set again from its mean arrival (cts_repair.tcl).

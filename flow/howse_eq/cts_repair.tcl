@@ -132,11 +132,20 @@ proc corner_spread {means corner} {
   expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
 }
 
-# The larger spread decides, and the smaller one breaks ties.
+# Mean distance of the taps from their average at one corner
+proc corner_deviation {means corner} {
+  set values [lmap {tap mean} $means {dict get $mean $corner}]
+  set average [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  expr {[tcl::mathop::+ {*}[lmap value $values {expr {abs($value - $average)}}]] / [llength $values]}
+}
+
+# The larger spread decides, and the smaller one breaks ties. Each tap's
+# distance from the average counts as well, so that the sizes move every tap
+# toward the middle and not only the earliest and the latest.
 proc imbalance {means} {
   set slow [corner_spread $means slow]
   set fast [corner_spread $means fast]
-  expr {max($slow, $fast) + 0.25 * min($slow, $fast)}
+  expr {max($slow, $fast) + 0.25 * min($slow, $fast) + 0.5 * ([corner_deviation $means slow] + [corner_deviation $means fast])}
 }
 
 # The cell that makes the taps most even
