@@ -101,6 +101,8 @@ export HOLD_SLACK_MARGIN = 14
 export POST_DETAIL_ROUTE_TCL = $(LAYOUT_ROUTE_REPAIR_TCL)
 # The routing stage clears HOLD_SLACK_MARGIN, so its hook takes the margin under a name of its own.
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# The hold repair after routing keeps the setup margin below, as the repair behind global routing does.
+export ROUTE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 
 # Setup margin for flat timing's +30 ps at SS: the top's error monitor sums came
 # out at +17.5 ps flat with no margin in repair.
