@@ -139,32 +139,13 @@ proc corner_deviation {means corner} {
   expr {[tcl::mathop::+ {*}[lmap value $values {expr {abs($value - $average)}}]] / [llength $values]}
 }
 
-# How far a pair's register tap comes after its partitions at FF, on average
-# over the pairs. The returns from the partitions are captured there, so a
-# lag at FF is hold that their repair has to pad.
-proc return_lag {means} {
-  set registers [dict create]
-  set partitions [dict create]
-  dict for {tap mean} $means {
-    if {[regexp {^clk_tap_(u_engine\d+_u_engine\d+)_(registers|partitions)} [$tap getName] -> pair kind]} {
-      dict set $kind $pair [dict get $mean fast]
-    }
-  }
-  set lag 0.0
-  dict for {pair fast} $registers {
-    set lag [expr {$lag + max(0.0, $fast - [dict get $partitions $pair])}]
-  }
-  expr {$lag / max(1, [dict size $registers])}
-}
-
 # The larger spread decides, and the smaller one breaks ties. Each tap's
 # distance from the average counts as well, so that the sizes move every tap
-# toward the middle and not only the earliest and the latest, and so does the
-# returns' lag.
+# toward the middle and not only the earliest and the latest.
 proc imbalance {means} {
   set slow [corner_spread $means slow]
   set fast [corner_spread $means fast]
-  expr {max($slow, $fast) + 0.25 * min($slow, $fast) + 0.5 * ([corner_deviation $means slow] + [corner_deviation $means fast]) + [return_lag $means]}
+  expr {max($slow, $fast) + 0.25 * min($slow, $fast) + 0.5 * ([corner_deviation $means slow] + [corner_deviation $means fast])}
 }
 
 # The cell that makes the taps most even
