@@ -1844,3 +1844,17 @@ side's wait and one for the core's busy level).
 
 Release 1.6 keeps the targets of 1.5, and the five builds with a changed
 placement are made again on the new netlist.
+
+Release 1.7: the top's clock taps
+=================================
+
+Release 1.7 is release 1.6 with the top laid out again. The RTL, the
+partition, the floorplan, the clocks, modes, pins and budget groups are
+those of 1.6. In the top's clock tree each clock gate has a clock tap of
+its own, so that the registers behind each gate are balanced with the rest
+of the top and with the partitions, and the hold repair after routing
+keeps the setup margin that the repair behind global routing keeps.
+
+Release 1.7 keeps the targets of 1.6, among them at most 2,950 hold
+buffers in the top, counted over every hold buffer of the routed top, and
+the five builds with a changed placement are made again on its flow.

@@ -14,21 +14,21 @@ howse_eq,setup_slack_ns,0.068743,850 MHz,1.3
 howse_eq,synth_cells,11039,850 MHz,1.3
 howse_eq,timed_endpoints,22854,850 MHz,1.3
 howse_eq,wire_length_um,500766,850 MHz,1.3
-howse_eq_1ghz,bench_bin_interval_cycles,5,1 GHz,1.6
-howse_eq_1ghz,bench_bin_latency_cycles,22,1 GHz,1.6
-howse_eq_1ghz,cell_area_um2,3028.35,1 GHz,1.6
-howse_eq_1ghz,core_area_um2,271892,1 GHz,1.6
-howse_eq_1ghz,die_area_um2,271892,1 GHz,1.6
-howse_eq_1ghz,excepted_endpoints,1978,1 GHz,1.6
-howse_eq_1ghz,exceptions,14,1 GHz,1.6
-howse_eq_1ghz,hold_slack_ns,0.012968,1 GHz,1.6
-howse_eq_1ghz,max_delays_ns,11,1 GHz,1.6
-howse_eq_1ghz,period_ns,1,1 GHz,1.6
-howse_eq_1ghz,power_mw,129.305,1 GHz,1.6
-howse_eq_1ghz,setup_slack_ns,0.047213,1 GHz,1.6
-howse_eq_1ghz,synth_cells,11249,1 GHz,1.6
-howse_eq_1ghz,timed_endpoints,22882,1 GHz,1.6
-howse_eq_1ghz,wire_length_um,513360,1 GHz,1.6
+howse_eq_1ghz,bench_bin_interval_cycles,5,1 GHz,1.7
+howse_eq_1ghz,bench_bin_latency_cycles,22,1 GHz,1.7
+howse_eq_1ghz,cell_area_um2,2956.74,1 GHz,1.7
+howse_eq_1ghz,core_area_um2,271892,1 GHz,1.7
+howse_eq_1ghz,die_area_um2,271892,1 GHz,1.7
+howse_eq_1ghz,excepted_endpoints,1978,1 GHz,1.7
+howse_eq_1ghz,exceptions,14,1 GHz,1.7
+howse_eq_1ghz,hold_slack_ns,0.011995,1 GHz,1.7
+howse_eq_1ghz,max_delays_ns,11,1 GHz,1.7
+howse_eq_1ghz,period_ns,1,1 GHz,1.7
+howse_eq_1ghz,power_mw,129.245,1 GHz,1.7
+howse_eq_1ghz,setup_slack_ns,0.043548,1 GHz,1.7
+howse_eq_1ghz,synth_cells,11249,1 GHz,1.7
+howse_eq_1ghz,timed_endpoints,22882,1 GHz,1.7
+howse_eq_1ghz,wire_length_um,514398,1 GHz,1.7
 howse_eq_eco,bench_bin_interval_cycles,5,850 MHz,1.2
 howse_eq_eco,bench_bin_latency_cycles,22,850 MHz,1.2
 howse_eq_eco,cell_area_um2,3522.31,850 MHz,1.2

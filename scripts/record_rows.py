@@ -12,7 +12,7 @@ ROWS = {
     "howse_eq_eco": ("850 MHz", "1.2"),
     "howse_eq": ("850 MHz", "1.3"),
     "rls_engine": ("850 MHz", "1.3"),
-    "howse_eq_1ghz": ("1 GHz", "1.6"),
+    "howse_eq_1ghz": ("1 GHz", "1.7"),
     "rls_engine_1ghz": ("1 GHz", "1.5"),
 }
 COLUMNS = ["name", "figure", "value", "grade", "release"]
