@@ -269,6 +269,35 @@ port-reference:
 	  grep -h '^ref' $(call flow_logs,howse_eq)/port_reference_$${view}_$$corner.log; \
 	done; done
 
+# Hold buffers of a routed top, by the register bank or port where their chains end,
+# against the top's target; the test must see a limit one below the count fail.
+# Nothing is rebuilt: FLOW_BUILD names a routed build, the release build by default.
+HOLD_NETLIST ?= $(TOP_RELEASE)/6_final.v
+HOLD_LIMIT ?= 2950
+
+.PHONY: hold-buffers hold-buffers-test clock-groups
+hold-buffers:
+	python3 scripts/hold_buffers.py $(HOLD_NETLIST) --limit $(HOLD_LIMIT)
+
+hold-buffers-test:
+	count=$$(python3 scripts/hold_buffers.py $(HOLD_NETLIST) --limit 1000000 | sed -n 's/^hold buffers \([0-9]*\) .*/\1/p'); \
+	  [ -n "$$count" ] || { echo "hold-buffers-test: no count"; exit 1; }; \
+	  ! python3 scripts/hold_buffers.py $(HOLD_NETLIST) --limit $$((count - 1)) >$(FLOW_BUILD)/hold_buffers_test.txt && \
+	  grep -x "check FAIL: $$count hold buffers against at most $$((count - 1))" $(FLOW_BUILD)/hold_buffers_test.txt
+
+# Mean clock arrival behind each clock gate and tap of a routed top, and of the register
+# banks whose hold chains the run records follow, top alone at SS and FF
+GROUP_BANKS ?= u_ingress.bc_x* u_ingress.bc_ref* u_ingress.g_entry* u_stage0.root_rt_y* u_stage1.root_rt_y* \
+  u_stage2.root_rt_y* u_stage3.root_rt_y* u_gather.eq_out_data*
+clock-groups:
+	for corner in slow fast; do \
+	  $(call flow_make,howse_eq) run RUN_SCRIPT=$(CURDIR)/scripts/clock_groups.tcl GROUP_CORNER=$$corner \
+	    GROUP_SDC=$(CURDIR)/constraints/howse_eq_func.sdc GROUP_BANKS="$(GROUP_BANKS)" \
+	    RUN_LOG_NAME_STEM=clock_groups_$$corner >/dev/null 2>&1 || \
+	    { tail -20 $(call flow_logs,howse_eq)/clock_groups_$$corner.log; exit 1; }; \
+	  grep -h '^clock group' $(call flow_logs,howse_eq)/clock_groups_$$corner.log; \
+	done
+
 # Partition port budgets of the flat timing runs, by port group and placed context
 budget-triage:
 	python3 scripts/budget_triage.py $(call flow_logs,howse_eq)
