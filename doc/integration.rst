@@ -10,9 +10,17 @@ L-shaped hard macro of 534.222 x 508.950 um in ASAP7 with a core clock of
 ``u_engine7``) do the arithmetic, and the top's own logic between them holds
 the bin input and output, the APB registers and the error-power monitors.
 Each partition has 37,103 standard cells, taps and fill aside, and 3,437 of
-them (9.3%) are SLVT (flat timing of R34). The top has 20,083 standard cells
-of its own, and 632 of them (3.1%) are SLVT (flat timing of R41, and the
-same in the threshold voltage mix of R42).
+them (9.3%) are SLVT (flat timing of R34). The top has 19,846 standard cells
+of its own, and 341 of them (1.7%) are SLVT (flat timing of R43, and the
+same in the threshold voltage mix of R44).
+
+Release 1.7 (commit 50f34e3) is release 1.6 with the top laid out again on
+a mended clock tree. Each clock gate at the junction hangs on a clock tap
+of its own (section Clocks), and the top's hold repair after detailed
+routing keeps the flow's setup margin of 35 ps, as the repair behind global
+routing does. The RTL, the partition and its layout, the floorplan,
+outline, pins, bumps, supply grid, clocks, modes and partition budget
+groups are those of release 1.6.
 
 Release 1.6 (commit 3602126) is release 1.5 with the two clock-domain
 crossings mended after a reset. After its own reset, the receiving side of
@@ -20,37 +28,34 @@ each crossing takes no word that was sent before its release, and the core
 raises its request for the control values only after that wait. The walk
 after a core reset therefore runs with the values that the registers hold
 when the first crossing that the core takes after its release starts,
-writes made during the reset included (section Resets). The top gains seven registers for this and was laid out
-again from its new netlist. The partition and its layout, the floorplan,
-outline, pins, bumps, supply grid, clocks, modes and partition budget
-groups are those of release 1.5.
+writes made during the reset included (section Resets). The top gained
+seven registers for this.
 
-Every figure names the run that made it. The record run R41 lays out the
-top from commit 9dbc1b5 and signs off both levels with the configurations
-``rls_engine_1ghz`` and ``howse_eq_1ghz``. Flat timing in the functional
-mode and the sign-off figures come from it. The release build R42 makes the
-same top layout again from a clean checkout (GDS MD5
-bfd13214a4e51956c37720171874f7c2), and the shift and capture runs, the
-timing views, the hand-off, the power breakdown by kind, the threshold
-voltage mix, the scan shift simulation and the spare check come from it.
-The partition's layout is that of release 1.4, byte for byte (GDS MD5
-dc7e05b85d3485e883214550ebaa1b2a), so its views, the clock offsets of its
-views and its own figures are those of R34 and R35.
+Every figure names the run that made it. The record run R43 lays out the
+top from commit 05b7c64 (GDS MD5 0ff64e46a1c20d516f7c788c208e0e2a) and
+signs off both levels with the configurations ``rls_engine_1ghz`` and
+``howse_eq_1ghz``. Flat timing in the functional mode and the sign-off
+figures come from it. The release build R44 makes the same top layout
+again from a clean checkout of commit 50f34e3, and the shift and capture
+runs, the timing views, the hand-off, the power breakdown by kind, the
+threshold voltage mix, the scan shift simulation and the spare check come
+from it. The partition's layout is that of release 1.4, byte for byte (GDS
+MD5 dc7e05b85d3485e883214550ebaa1b2a), so its views, the clock offsets of
+its views and its own figures are those of R34 and R35.
 
 Release 1.5 (commit 54dfb68) is the 1 GHz grade on the floorplan that
-release 1.6 keeps, with the outline of release 1.4 changed (section Place
-in the chip). Its top is layout D of run record R38, signed off in R39 and
-built in R40. Release 1.4 (commit 9091bf9) is the same grade in release
+releases 1.6 and 1.7 keep, with the outline of release 1.4 changed (section
+Place in the chip). Its top is layout D of run record R38, signed off in R39
+and built in R40. Release 1.4 (commit 9091bf9) is the same grade in release
 1.3's outline, signed off in R34 and built for release in R35. The 850 MHz
 grade is release 1.3 (commit de2d5e3), which is built and signed off from
 its own commit with the configurations ``rls_engine`` and ``howse_eq``.
 Release 1.2 changed the top of release 1.1 in its metal and via layers
-alone, and the section Release 1.2 keeps that change as it was. Figures
-that depend on the SRAM model are estimates, and the section Estimates
-below lists them.
-The ports, handshakes, registers and resets are specified in Howse-EQ
-interface, and here we give what the chip needs to place, time, power and
-test the block.
+alone, and the section Release 1.2 keeps that change as it was. Figures that
+depend on the SRAM model are estimates, and the section Estimates below
+lists them. The ports, handshakes, registers and resets are specified in
+Howse-EQ interface, and here we give what the chip needs to place, time,
+power and test the block.
 
 Release 1.4 changed only the period of ``clk`` at the block's pins. The bin
 inputs keep their 470 ps and the outputs their 590 ps outside the block as
@@ -58,7 +63,7 @@ absolute figures, so the timing that the FFT and the consumer see at the
 pins is the same as with release 1.3. Inside the partitions each SRAM's
 clock passes a clock gate on the SRAM's own enable, whose test enable
 is driven from ``scan_en``, and timing repair may use SLVT cells. In the
-top the clock gates of each site hang on a clock tap of their own. The
+top the clock gates hang on clock taps of their own (section Clocks). The
 clock gates of release 1.3 on the register banks that load rarely stay at
 both levels. The partition's returns (``rt``) and scan outputs still
 guarantee a minimum time from the partition's clock to their change, which
@@ -68,11 +73,11 @@ share of ``scan_en`` in the func column is 40% instead of 60%. Both
 sign-off modes hold ``scan_en`` constant, so this share binds only the
 flow's constraints and the views.
 
-Release 1.5 changed the top's layout and kept its function, and release
-1.6 keeps that layout's floorplan. The west spine is 30.780 um wide instead
-of 21.978 um and the trunk channel 22.008 um instead of 18.024 um, and the
-room comes from the southeast spine, the south strip and a larger bounding
-box. The registers of the pair stages
+Release 1.5 changed the top's layout and kept its function, and releases
+1.6 and 1.7 keep that layout's floorplan. The west spine is 30.780 um wide
+instead of 21.978 um and the trunk channel 22.008 um instead of 18.024 um,
+and the room comes from the southeast spine, the south strip and a larger
+bounding box. The registers of the pair stages
 stand in nine lanes across each spine. The gather keeps the merge of pairs
 1 and 2 as nets of its own, with no change of function, so that the merge
 sits beside pair 1's return registers and one return bus runs down the
@@ -83,13 +88,13 @@ detailed routing can fill on the global route of run record R36's plan
 build. The port delays are those of release 1.4, and the pins moved with
 the outline (section Place in the chip).
 
-.. image:: ../runs/howse_eq_r42_routed.png
+.. image:: ../runs/howse_eq_r43_routed.png
    :width: 400
 
-The picture shows the routed top of release 1.6 from its release build
-R42, the layout that R41 signs off. Release 1.5's top (layout D of R38) has
-the same floorplan, partitions and channels, with other cell places and
-wires.
+The picture shows the routed top of release 1.7 from the record run R43.
+Its placed DEF is that of release 1.6 (R41) byte for byte, and the two
+differ from the clock tree on. Release 1.5's top (layout D of R38) has the
+same floorplan, partitions and channels, with other cell places and wires.
 
 Place in the chip
 =================
@@ -123,8 +128,8 @@ channel, ``clk`` and its neighbours on the west spine, the APB pins on the
 column channel and the east scan pins on the southeast spine. Every pin
 place of release 1.5 in this guide comes from the placed DEF of its
 release build R40, where the pins are final, and the moves compare it with
-the hand-off DEF of R35. Release 1.6 keeps them, and the placed DEF of its
-release build R42 has every pin at the same place.
+the hand-off DEF of R35. Releases 1.6 and 1.7 keep them, and the placed
+DEF of R43 has every pin at the same place.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +164,7 @@ release build R42 has every pin at the same place.
 The partitions stand in three rows on the west and one row in the
 southeast arm, each with its port edge facing a spine. The table gives
 each instance's lower-left corner and orientation from the placed DEF of
-R40, and R42's is the same. A partition's 442 ports lie on M4 on its port
+R40, and R43's is the same. A partition's 442 ports lie on M4 on its port
 edge, from 10.9 to 141.4 um above its lower edge, as in release 1.4.
 
 .. list-table::
@@ -296,7 +301,7 @@ between them inside, with four-phase handshakes.
 With the block empty and ``eq_out_ready`` high, the output of a bin taken at
 edge n is presented from edge n+22 on. Bins offered in order, one every 5
 cycles, are taken as offered. Both figures come from the workload run of
-R41's sign-off, and the latency limit is 24 cycles.
+R43's sign-off, and the latency limit is 24 cycles.
 
 Clocks
 ======
@@ -304,11 +309,17 @@ Clocks
 ``clk`` enters on the south edge at the foot of the west spine, and
 ``apb_pclk`` enters with the APB pins, 124 um east of it. ``clk`` runs on a
 trunk of placed buffers up the west spine and along the trunk channel, on
-M6 and M7, with a tap for each partition pair's clock pins, one for the
-top's registers at each site and one for the top's clock gates at each
-site. The partitions' taps are reached early by the
-mean clock arrival of the partition's registers, so the top's registers and
-the partitions' registers see an edge at about the same time. Behind the
+M6 and M7, with a tap for each partition pair's clock pins and one for the
+top's registers at each site. The top's clock gates have taps of their own.
+The single gate of each pair stage has its tap at the site. At the
+junction the eleven gates (the two skid entries, the ingress's broadcast
+registers and the eight gather slots) each have a tap beside the gate, and
+all eleven are fed from one buffer at the site, so pads that every gate
+needs go in front of that buffer and the rest in front of each gate's tap.
+
+The partitions' taps are reached early by the mean clock arrival of the
+partition's registers, so the top's registers and the partitions'
+registers see an edge at about the same time. Behind the
 partition's clock gates that mean no longer lies in the middle of the
 clock tree paths of its timing view, so the session that writes each view
 also writes the offset of the mean from that middle, and the balance adds
@@ -317,53 +328,59 @@ it. In R34's views the offset is +80.5 ps at SS, +54.9 ps at TT and
 ``.clock`` file beside the view, to the derated middle of that same
 corner's clock tree arcs at the partition's clock pin slew, and never mix
 views and offsets of two releases: 1.3's offset with 1.4's arcs would put
-the partitions about 44 ps late at SS. Releases 1.5 and 1.6 have the
+the partitions about 44 ps late at SS. Releases 1.5 to 1.7 have the
 partition views and offsets of release 1.4. The offset grew from +36.5 ps
 at SS in 1.3 because the SRAM clock gates clock the SRAMs, which set the
 earliest arc, 59 ps earlier; the partition's mean moved by 0.1 ps (R37).
+
 The taps are balanced at SS and FF together, on a global route of the whole
 top with the trunk already on the clock tree's non-default rule, so the
-balance prices the wires that the router builds. The gates' own tap at
-each site is balanced to the other taps like any tap, and the gate of each
-pair stage is placed among the stage's registers, so the registers behind
-a gate see the edge with the other registers of their site. The ingress's
-broadcast registers (``bc_x`` and ``bc_ref``) in release 1.6 are the
-exception. Behind their clock gate they are clocked at 384.6 ps on average
-at FF, against 371.2 ps for the skid entries that feed them, where release
-1.5 had both at about 371 ps (R41). Their hold repair takes more buffers
-for this (section Known limits and open items). The aim is that the mean
-arrivals of the nine ``clk`` register groups lie within 15 ps of each
-other at both corners. Flat timing of R41 puts them within 10.6 ps at SS
-and 5.8 ps at FF. Sign-off holds each port register of the top within 5%
-of the period (50 ps) of the mean arrival of the top's registers, and in
-R41 the worst (an entry register of the ingress) lies 17.3 ps from it at
-SS.
+balance prices the wires that the router builds. The sizing passes of the
+balance minimize the spread from the earliest to the latest tap plus each
+tap's mean distance from the average at SS and FF, which also pulls the
+taps in between towards the average. A gate's tap is balanced to the other
+taps like any tap, and the gate of each pair stage is placed among the
+stage's registers, so the registers behind a gate see the edge with the
+other registers of their site. At FF, on R43's routed top timed alone, the
+registers behind the junction's gates are clocked at 377.6 to 382.0 ps on
+average, gate by gate. The ingress's broadcast registers (``bc_x`` and
+``bc_ref``) come at 382.2 and 382.0 ps and the skid entries that feed them
+at 379.2 and 380.9 ps. The pair stages' register taps, which capture the
+returns, come a few ps after their partitions at FF (section Known limits
+and open items).
+
+The aim is that the mean arrivals of the nine ``clk`` register groups lie
+within 15 ps of each other at both corners. Flat timing of R43 puts them
+within 3.7 ps at SS and 4.8 ps at FF. Sign-off holds each port register of
+the top within 5% of the period (50 ps) of the mean arrival of the top's
+registers, and in R43 the worst (an entry register of the ingress) lies
+5.6 ps from it at SS.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Register group
-     - Mean arrival at SS (ps), R41
-     - Mean arrival at FF (ps), R41
+     - Mean arrival at SS (ps), R43
+     - Mean arrival at FF (ps), R43
    * - ``u_engine0``, ``u_engine1``
-     - 779.0, 779.4
-     - 372.3, 372.6
+     - 776.2, 776.6
+     - 374.7, 375.1
    * - ``u_engine2``, ``u_engine3``
-     - 778.0, 778.4
-     - 372.5, 372.9
+     - 778.7, 779.0
+     - 374.5, 374.8
    * - ``u_engine4``, ``u_engine5``
-     - 780.4, 780.7
-     - 377.7, 378.0
+     - 778.7, 779.0
+     - 377.3, 377.6
    * - ``u_engine6``, ``u_engine7``
-     - 770.2, 770.1
-     - 373.7, 373.5
+     - 776.2, 776.1
+     - 376.2, 376.1
    * - The top's ``clk`` registers
-     - 778.9
-     - 378.1
+     - 779.8
+     - 379.3
    * - Spread of the nine means
-     - 10.6
-     - 5.8
+     - 3.7
+     - 4.8
 
 Each SRAM's clock passes a clock gate (``ICGx4``) on the SRAM's own enable
 inside the partition, with its test enable on ``scan_en``, so the macro
@@ -380,39 +397,38 @@ south strip.
 The insertion delay of ``clk`` is given below for the rising edge, with the
 on-chip variation derates applied (early for the minimum, late for the
 maximum). The block column comes from flat timing of both levels together
-over all register and SRAM clock pins (release build R42, on the layout
-of R41). Its earliest pins are SRAM clocks, which the partition clocks
-ahead of its registers, and its latest are the ingress's broadcast
-registers at both corners. In release 1.5 (R40) the block spread over
-544.4 to 787.2 ps at SS and 308.6 to 446.4 ps at FF, so release 1.6's
-latest pins come 7.9 ps later at SS and 3.7 ps later at FF. The partition
-column is the clock tree path of the partition's timing views of R34 at a 20 ps
+over all register and SRAM clock pins (release build R44). Its earliest
+pins are SRAM clocks, which the partition clocks ahead of its registers.
+Its latest is a register of a gather slot at SS and a MAC register of
+``u_engine5`` at FF. In release 1.6 (R42) the block spread over 542.9 to
+795.1 ps at SS and 309.9 to 450.1 ps at FF. The partition column is the
+clock tree path of the partition's timing views of R34 at a 20 ps
 transition on its clock pin. Behind the clock gates these paths spread
 over 150.5 ps at SS, against 115.3 ps in release 1.3 (R30) and 32.1 ps in
 R20. At TT only the top's typical view gives the block's insertion delay,
 as its clock tree paths at a 20 ps transition on ``clk``. In the typical
-view of the release build R42 they are 413.6 to 542.8 ps for the rising
-edge (413.9 to 535.2 ps in release 1.5's view of R40).
+view of the release build R44 they are 417.3 to 536.4 ps for the rising
+edge (413.6 to 542.8 ps in release 1.6's view of R42).
 
 .. list-table::
    :header-rows: 1
    :widths: 22 34 14 30
 
    * - Corner
-     - ``clk`` pin to the block's registers (ps), R42
-     - Spread (ps), R42
+     - ``clk`` pin to the block's registers (ps), R44
+     - Spread (ps), R44
      - Partition ``clk`` pin to its registers (ps)
    * - SS, 0.63 V, 100 C
-     - 542.9 to 795.1
-     - 252.2
+     - 548.6 to 786.2
+     - 237.6
      - 170.4 to 320.9
    * - TT, 0.70 V, 25 C
      -
      -
      - 124.6 to 230.1
    * - FF, 0.77 V, 0 C
-     - 309.9 to 450.1
-     - 140.2
+     - 312.1 to 446.4
+     - 134.3
      - 97.6 to 180.4
 
 The top's Liberty views carry the insertion delay of ``clk`` and
@@ -492,12 +508,13 @@ asynchronous reset, which no scan flop of the kit has.
      - 289.3 and 289.6
 
 The flow stitches the chains of both levels in the layout. The scan shift
-simulation of release 1.6's release build R42 traced and shifted all 18
+simulation of release 1.7's release build R44 traced and shifted all 18
 chains on the routed netlists with the lengths above (39,975 scan flops,
 none unknown after 8,788 shift cycles). The seven registers that release
-1.6 adds are on the top's chains, four on chain 16 and three on chain 17,
+1.6 added are on the top's chains, four on chain 16 and three on chain 17,
 which had 4,390 and 258 flops in releases 1.3 to 1.5, so scan patterns
-must be generated again for release 1.6. The top's chains take the flops
+of 1.5 must be generated again. Release 1.7's chains are stitched on the
+placement of release 1.6, whose placed DEF it has byte for byte. The top's chains take the flops
 behind one clock gate in a row. Chain 17 holds the ``STATUS.ERR_NEW``
 register too, as it has since release 1.3. At a 10 ns shift clock the
 longest chain (16) takes about 43.9 us to load.
@@ -514,7 +531,7 @@ control constant for a whole mode, so neither is timed as a signal.
 
 The ``scan_en`` tree is timed by a capture run of flat timing instead. It
 runs at the shift clock with ``scan_mode`` at 1 and ``scan_en`` free. In
-R42 every SE pin of a scan flop and every test enable of a clock gate, the
+R44 every SE pin of a scan flop and every test enable of a clock gate, the
 SRAM gates' included, is reached from ``scan_en``, with the margins below.
 
 .. list-table::
@@ -523,16 +540,16 @@ SRAM gates' included, is reached from ``scan_en``, with the margins below.
 
    * - Pins
      - Count
-     - Setup at SS (ps), R42
-     - Hold at FF (ps), R42
+     - Setup at SS (ps), R44
+     - Hold at FF (ps), R44
    * - SE of the scan flops
      - 39,975
-     - +4,569.4
-     - +31.9
+     - +4,594.6
+     - +22.3
    * - Test enable (SE) of the clock gates
      - 647
-     - +4,544.8
-     - +189.6
+     - +4,564.8
+     - +171.4
 
 These figures hold for a ``scan_en`` that changes at the block's pin no
 earlier than the clock edge and no later than 4,500 ps after it, counted
@@ -574,7 +591,7 @@ apart.
 
 The notch holds no bumps. Release 1.5's straps lie at the x of release
 1.4's, and its notch floor falls between the same two rows of bumps, so
-the pattern and the counts are unchanged. R41's sign-off feeds the drop
+the pattern and the counts are unchanged. R43's sign-off feeds the drop
 analysis at 375 points on VDD and 400 on VSS, five for each bump of the
 counts above, and the drop figures below hold for bumps at these points.
 
@@ -595,21 +612,21 @@ the chip's grid above them comes on top.
      - Static drop
    * - Top, bumps to partition pins
      - 2%
-     - 1.21% (8.5 mV) on the worse rail (VSS), R41
+     - 1.21% (8.5 mV) on the worse rail (VSS), R43
    * - Partition, pins to cells
      - 1%
      - 0.23% (1.6 mV) on the worse rail (VSS), R34
 
-In the workload run at 1 GHz the block draws 129.3 mW at the typical
-corner (R41). This is an estimate (section Estimates),
+In the workload run at 1 GHz the block draws 129.25 mW at the typical
+corner (R43). This is an estimate (section Estimates),
 against the goal of at most 165.5 mW, which release 1.3 draws at 850 MHz
 (R29). Each partition counts with the 15.3 mW of its own run (R34), which
-leaves 7.02 mW to the top's own cells (R41).
+leaves 6.96 mW to the top's own cells (R43).
 The SRAM clock gates take a partition down from the 20.0 mW of release 1.3
 at 850 MHz (R29), although its clock runs faster. The table gives the
 partition's power and the top's own by kind at TT on the workload at 1 GHz
-(power breakdown of the release build R42; the partition's figures are
-those of R34, whose layout it is, and R42 gives the same).
+(power breakdown of the release build R44; the partition's figures are
+those of R34, whose layout it is, and R44 gives the same).
 
 .. list-table::
    :header-rows: 1
@@ -620,37 +637,38 @@ those of R34, whose layout it is, and R42 gives the same).
      - Top's own (mW)
    * - Clock network
      - 1.760
-     - 2.504
+     - 2.589
    * - Register clock pins
      - 2.317
-     - 2.605
+     - 2.539
    * - Register data
      - 0.789
-     - 0.519
+     - 0.505
    * - Combinational logic
      - 5.950
-     - 1.378
+     - 1.317
    * - SRAM, with an allowance of 1.2 mW for each of the three
      - 4.423
      - -
    * - Leakage of standard cells
      - 0.047
-     - 0.013
+     - 0.009
    * - Total
      - 15.286
-     - 7.019
+     - 6.959
 
-Against release 1.5 (6.773 mW, R40) the top's own cells draw 0.246 mW
-more. Most of it is in the clock network (0.173 mW more), whose tree was
-built again for the new placement. The combinational cells, with 3,061 hold
-buffers in place of 2,808, draw 0.019 mW more.
+Against release 1.6 (7.019 mW, R42) the top's own cells draw 0.060 mW
+less. The clock network draws 0.086 mW more, and its tree has 36 trunk
+buffers and 256 pads against 35 and 238 (R43, R41). The register clock
+pins draw 0.066 mW less, and the combinational cells, with 2,768 hold
+buffers in place of 3,061, draw 0.062 mW less.
 
 The SLVT cells raise the standard-cell leakage. Summed from the kit's
 Liberty without state dependence, it is 0.068 mW in a partition at TT and
 0.493 mW at SS (threshold voltage mix of R33, on the partition layout that
-R34 signs off). The top's own cells leak 0.015 mW at TT and 0.122 mW at
-SS, and the whole block 0.558 mW at TT and 4.063 mW at SS (threshold
-voltage mix of R42). The power breakdown weighs the cells' states and gives
+R34 signs off). The top's own cells leak 0.010 mW at TT and 0.092 mW at
+SS, and the whole block 0.554 mW at TT and 4.033 mW at SS (threshold
+voltage mix of R44). The power breakdown weighs the cells' states and gives
 a partition 0.047 mW at TT.
 
 Views and corners
@@ -681,13 +699,13 @@ rules serves every corner, so each level has one SPEF.
 All corners have 5% on-chip variation on cells and wires, 35 ps of setup
 uncertainty and 8 ps of hold uncertainty. At these settings sign-off finds
 the partition meeting setup at SS by 55.9 ps and hold at FF by 10.6 ps
-(R34, and the same in R39 and R41). It finds the top meeting them by
-47.2 ps and 13.0 ps (R41). Flat timing of both levels together meets setup
-at SS by 31.2 ps and hold at FF by 10.7 ps in the functional mode (R41), so
+(R34, and the same in R39, R41 and R43). It finds the top meeting them by
+43.5 ps and 12.0 ps (R43). Flat timing of both levels together meets setup
+at SS by 43.5 ps and hold at FF by 10.7 ps in the functional mode (R43), so
 the flat hold margin meets its target of 10 ps. The worst flat hold path at
 FF is a scan link inside each partition. Every partition port keeps its
-budget in all eight places in both modes and in the capture run (R41 for
-the functional mode, R42 for the others). The table gives the worst margin of
+budget in all eight places in both modes and in the capture run (R43 for
+the functional mode, R44 for the others). The table gives the worst margin of
 each port group over the eight places, setup at SS and hold at FF, in the
 functional mode and for the scan groups in the mode that times them.
 
@@ -700,33 +718,33 @@ functional mode and for the scan groups in the mode that times them.
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - ``bc``
-     - ``func``, R41
-     - +420.2 (``u_engine2``)
-     - +51.7 (``u_engine6``)
+     - ``func``, R43
+     - +424.2 (``u_engine1``)
+     - +50.9 (``u_engine6``)
    * - ``cfg``
-     - ``func``, R41
-     - +395.6 (``u_engine3``)
-     - +58.4 (``u_engine6``)
+     - ``func``, R43
+     - +396.0 (``u_engine3``)
+     - +56.0 (``u_engine0``)
    * - ``rst``
-     - ``func``, R41
-     - +212.5 (``u_engine7``)
-     - +132.8 (``u_engine0``)
+     - ``func``, R43
+     - +176.5 (``u_engine7``)
+     - +168.0 (``u_engine0``)
    * - ``rt``
-     - ``func``, R41
-     - +315.6 (``u_engine3``)
-     - +12.4 (``u_engine6``)
+     - ``func``, R43
+     - +326.5 (``u_engine3``)
+     - +10.5 (``u_engine1``)
    * - ``scan_in``
-     - ``shift``, R42
-     - +1,099.1 (``u_engine5``)
-     - +28.8 (``u_engine0``)
+     - ``shift``, R44
+     - +1,025.5 (``u_engine4``)
+     - +29.3 (``u_engine0``)
    * - ``scan_out``
-     - ``shift``, R42
-     - +1,022.4 (``u_engine5``)
-     - +42.9 (``u_engine0``)
+     - ``shift``, R44
+     - +1,003.8 (``u_engine4``)
+     - +46.2 (``u_engine0``)
    * - ``scan_en``
-     - capture, R42
-     - +1,094.8 (``u_engine7``)
-     - +169.6 (``u_engine0``)
+     - capture, R44
+     - +1,120.0 (``u_engine2``)
+     - +147.1 (``u_engine6``)
 
 The partition guarantees that its returns (``rt``) and scan outputs keep
 their old value for 60 ps after its mean clock arrival at FF and for
@@ -742,13 +760,16 @@ return or a scan output a minimum delay of what the term leaves open, plus
 a cushion of 20 ps, and its hold repair pads only the ends that miss its
 margin of 14 ps. Release 1.4 had a cushion of 6 ps. On release 1.5's
 floorplan the worst return kept only +3.1 ps at FF in flat timing with
-6 ps and +7.2 ps with 15 ps (R38), hence the 20 ps. Since release 1.5 the
-repair runs after the clock tree and again after detailed routing, on
-extracted wires. Flat timing checks the terms at both corners. Every return
-and scan output meets them, those at SS by at least 25.3 ps (R41 and
-R42). At FF the returns keep between +12.4 ps (``u_engine6``) and +18.5 ps
-(``u_engine5``) of hold margin in the eight places, which meets the target
-of 10 ps (R41).
+6 ps and +7.2 ps with 15 ps (R38), hence the 20 ps. The repair runs after
+the clock tree and again after detailed routing, on extracted wires. The
+repair after detailed routing keeps the flow's setup margin of 35 ps, as
+the one behind global routing does. Without that margin its pads on this
+clock tree took flat setup at SS down to +8.4 ps at ``eq_out_data[49]``
+(run record R43). Flat timing checks the terms at both corners. Every
+return and scan output meets them, those at SS by at least 24.5 ps (R43
+and R44). At FF the returns keep between +10.5 ps
+(``u_engine1``) and +21.3 ps (``u_engine5``) of hold margin in the eight
+places, which meets the target of 10 ps (R43).
 
 The SDC of each mode stands alone, with each delay written as a number, and
 the two modes are timed apart. ``func`` times operation with ``scan_en`` and
@@ -792,23 +813,22 @@ clock tree and no scan chain, and timing lists them as unclocked.
 
 The tables below give every spare as planned, with its lower-left corner in
 um and its orientation. The top's plan was generated for release 1.5's
-outline, which release 1.6 keeps, and the partition's is that of release
-1.4. The lists that the hand-off of the release build R42 reads from the
-routed DEFs of both levels hold every spare at exactly these places (420 at
-the top, 672 in the partition), and none of them is used by a change.
-Release 1.6 is a full-layer build, so its table of used spares holds the
+outline, which releases 1.6 and 1.7 keep, and the partition's is that of
+release 1.4. The lists that the hand-off of the release build R44 reads from
+the routed DEFs of both levels hold every spare at exactly these places (420
+at the top, 672 in the partition), and none of them is used by a change.
+Release 1.7 is a full-layer build, so its table of used spares holds the
 header alone. The spare check of the routed levels, which also finds every
 input tied, no output loaded and the spare flops' clocks tied (the 96 of a
-partition and the 60 of the top), passed on release 1.6's release build
-(R42). The 11 spares that
-release 1.2's change used (section Release 1.2) belong to that release
-only. ``make handoff`` writes the same lists from the routed DEFs as
-``howse_eq_spares.csv`` and ``rls_engine_spares.csv``.
+partition and the 60 of the top), passed on release 1.7's release build
+(R44). The 11 spares that release 1.2's change used (section Release 1.2)
+belong to that release only. ``make handoff`` writes the same lists from the
+routed DEFs as ``howse_eq_spares.csv`` and ``rls_engine_spares.csv``.
 Partition spares are given in the partition's own coordinates. In an
 instance placed R0 at (X, Y), a cell at (x, y) lies at (X + x, Y + y). In
 one placed MY, it lies at (X + 118.368 - x - w, Y + y), where w is the
-cell's width, and N and FS become FN and S. The partitions' places are
-given in section Place in the chip.
+cell's width, and N and FS become FN and S. The partitions' places are given
+in section Place in the chip.
 
 .. csv-table:: Spare cells of the top (``flow/howse_eq/spares.csv``)
    :file: ../flow/howse_eq/spares.csv
@@ -852,7 +872,7 @@ that finishes during a copy is not sent, as in 1.1, so it neither changes
 ERRPOW nor sets the bit. The Howse-EQ interface gives the register in
 full.
 
-Releases 1.3 to 1.6 keep the bit and its function, but as full-layer
+Releases 1.3 to 1.7 keep the bit and its function, but as full-layer
 builds from RTL that holds the bit, not as a change in metal. In each of
 them the ERR_NEW register is an ordinary flop of the APB registers on
 chain 17, and no spare is used.
@@ -921,7 +941,7 @@ cycle sees that unknown state, so a test program for 1.2 must treat that
 bit as unknown there, or write STATUS with bit 3 set and clock once before
 capture. Patterns of release 1.1 that do not read STATUS in their capture
 cycle capture the same values on 1.2 as before. None of this applies to
-releases 1.3 to 1.6, whose scan chains hold the register.
+releases 1.3 to 1.7, whose scan chains hold the register.
 
 The change rerouted 22 nets, the 11 of 1.1 whose pins it joined or left
 and the 11 new ones, incrementally on 1.1's routed top, and the rest of
@@ -929,7 +949,7 @@ the wiring stayed as it was. The GDS of 1.2 differs from 1.1's in these
 masks alone, from ``scripts/mask_list.py``, which compares the two files
 layer by layer (run R26). Every base layer, M1 and the layers above M7 are
 unchanged, so a mask set of 1.1 took the change with these 12 masks.
-Releases 1.3 to 1.6, as full-layer builds, need a full mask set.
+Releases 1.3 to 1.7, as full-layer builds, need a full mask set.
 
 .. list-table::
    :header-rows: 1
@@ -945,59 +965,62 @@ Releases 1.3 to 1.6, as full-layer builds, need a full mask set.
 Known limits and open items
 ===========================
 
-Release 1.6 meets every target of release 1.5 but one. Flat hold at FF
-is +10.7 ps against 10 ps, and the returns keep at least +12.4 ps of hold
-margin at FF in flat timing (R41). Every bus channel of the top keeps its
-fullest 2.3 um square within 90% of what detailed routing can fill on the
-global route (west spine 83.3%, trunk 83.4%, column channel 84.5%,
-southeast spine 66.7%), and neither level starts detailed routing with
-overflow (R41, and the same in R42). ``make signoff`` checks every bus
-channel of the release top's global route against 90% and fails above it.
+Release 1.7 meets every target that sign-off and flat timing check in R43.
+Flat hold at FF is +10.7 ps against 10 ps, and the returns keep at least
++10.5 ps of hold margin at FF in flat timing. The top has 2,768 hold buffers
+against at most 2,950, 2 from the repair behind the clock tree, 2,706 from
+the one behind global routing and 60 from the one after detailed routing.
+Every bus channel of the top keeps its fullest 2.3 um square within 90% of
+what detailed routing can fill on the global route (west spine 83.7%, trunk
+84.3%, column channel 87.3%, southeast spine 65.0%), and neither level
+starts detailed routing with overflow (R43). ``make signoff`` checks every
+bus channel of the release top's global route against 90% and fails above
+it.
 
-The target that release 1.6 misses is the top's count of hold buffers. It
-has 3,061 against 2,950, 1 from the repair behind the clock tree, 3,039
-from the one behind global routing and 21 from the one after detailed
-routing (R41). Release 1.5's layout has 2,808 on the same count (R41),
-which this guide gave as 2,796 without the 12 behind the tree. The new
-netlist places every cell afresh, and the clock tree comes out
-differently. The ingress's broadcast registers, behind their clock gate,
-are clocked 13.4 ps after the skid entries that feed them at FF (section
-Clocks) and take 160 buffers more, the returns into pair 3's stage take 80
-more and the scan shift into the gather's output register 41 more (R41).
-The cause in the tree was not traced further. Timing meets every target
-with them, and the top's own power has grown by 0.246 mW, most of it in
-the clock tree (section Power).
+Three items stay open at sign-off. Two concern the mutant draws and are
+given below with the other limits of the checks. The third is the build
+option with three MAC units, which retires a bin up to three cycles late
+and takes 4.19 cycles a bin against the 4 that the requirements give for
+that option. The released block has two MAC units in each partition, so
+the option does not affect it. The following weaknesses of release 1.7
+were found and left, and the rest of the list gives the limits of the
+checks.
 
-Four items stay open at sign-off. One is the hold buffers above, and two
-concern the mutant draws and are given below with the other limits of the
-checks. The fourth is the build option with three MAC units, which retires
-a bin up to three cycles late and takes 4.19 cycles a bin against the 4
-that the requirements give for that option. The released block has two MAC
-units in each partition, so the option does not affect it. The following
-weaknesses of release 1.6 were found and left, and the rest of the list
-gives the limits of the checks.
-
+- At the clock tree stage the pair stages' register taps, which capture
+  the returns, come 3.4 to 4.7 ps after their partitions at FF, because
+  the taps' pads follow SS and the top's register taps and the partitions'
+  trees do not scale alike from SS to FF. Pair 3's returns
+  (``u_stage3.root_rt_y``) are clocked 6.4 ps after their partitions in
+  flat timing and take 185 hold buffers, against 160 in release 1.5 (R43).
+- The scan shift into the gather's output register (``eq_out_data``)
+  takes 63 hold buffers, against 28 in release 1.5. They follow the spread
+  of that register's own tree below the junction's register tap (377.9 to
+  380.9 ps at FF), which the clock tree builder lays out and the flow
+  leaves as it is (R43).
 - The top's hold buffers vary from build to build. Five builds of release
-  1.6 with a changed placement (placer seeds 2 to 5 and a target density
-  of 0.55) inserted 2,827 to 3,270 behind global routing, so the target of
-  2,950 is met by some placements and missed by others (R41). None of them
-  overflowed, and every bus channel stayed within 86.9%.
+  1.7 with a changed placement (placer seeds 2 to 5 and a target density
+  of 0.55) inserted 2,387 to 2,877 behind global routing, against 2,706 in
+  the released layout (R43). These builds stop after global routing, so
+  their full counts were not taken. None of them overflowed, and every bus
+  channel stayed within 87.7%.
 - An order error that comes while a dropped error-power crossing is open
   waits in the core and is sent by the next crossing, so it still sets
   ORDER_ERR after the APB reset (Howse-EQ interface, section Resets).
 - No spare group stands inside the west spine's fullest band
   (y = 140 to 160 um). A metal-only change of two bits that cross the band
-  was made on a copy of release 1.6's routed top. It routed with no router
-  violation and passed sign-off's DRC on the windows that DRC samples. Its
-  inverters came from the nearest free spare groups, 8.2 and 20.9 um
-  outside the band, and their nets cross it (R41).
+  was made on a copy of release 1.7's routed top. It changed M2 to M7 and
+  V1 to V6 alone, routed with no router violation, was proved equivalent
+  to the base, met flat timing as the base does and passed sign-off's DRC
+  on the windows that DRC samples. Its inverters came from the nearest free
+  spare groups, 8.2 and 20.9 um outside the band, and their nets cross it
+  (R43).
 - The resets case of the testbench places its crossings for a ``clk`` of
   1.176 ns. At 1.000 ns its group of a core reset 0 to 10 ns after four
   writes passes on release 1.5's RTL too, so that group tests the mend at
   1.176 ns only, and at 10 ns the case does not hold.
 - One layout of release 1.5 (layout B of R38) read +4.5 ps of flat setup at
-  SS, which was not traced before the next layout replaced it. Release 1.6
-  reads +31.2 ps (R41).
+  SS, which was not traced before the next layout replaced it. Release 1.7
+  reads +43.5 ps (R43).
 - No constraint limits the slew on the clock paths, so the clock-pin slew is
   judged by sign-off's clock check alone.
 - The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal
@@ -1011,9 +1034,9 @@ gives the limits of the checks.
   state of 4,082 of its 4,418 registers. The other 336, bits of the MAC
   accumulators among them, rest on 64 random runs of 20,000 cycles that
   found no difference. At the top every register's next state was
-  proved (4,659 registers, R41).
+  proved (4,659 registers, R43).
   The chains are checked by a shift simulation of all 18 chains on the
-  routed netlists, which passed on release 1.6's release build (R42). It
+  routed netlists, which passed on release 1.7's release build (R44). It
   runs without cell delays, so a hold fault on a chain link is left to
   flat timing of the shift mode.
 - Some mutants of the testbench's draws survive, which stays open. The
@@ -1021,14 +1044,14 @@ gives the limits of the checks.
   traces and reading, and a proof attempt settled none. The partition's
   draw in R34 leaves the same survivors as in R29, and two of them (97 and
   98 of the control draw) were not argued (run record R29). At the top the
-  draw of the release build R42 catches 93.3% of 30 mutants and 85% of 20
-  in control, against 93.3% and 90% in release 1.5 (R39). The new survivor
-  is mutant 111 (``u_mon_sync.stale`` stuck at 1 in its own next state),
-  which ended undecided within sign-off's proof time in R41 and R42 and
-  counts as a survivor. The same draw run on its own proved it equivalent
-  (run record R42). Mutant 112, in the core's wait, survived the draw of
-  R41 and is caught in R42 by the resets case, whose last group of trials
-  was written for it. The top's draw reaches the set term of
+  draw of the record run R43 catches 93.3% of 30 mutants and 85% of 20 in
+  control, against 93.3% and 90% in release 1.5 (R39). Release 1.6 added
+  the survivor mutant 111 (``u_mon_sync.stale`` stuck at 1 in its own next
+  state), which ended undecided within sign-off's proof time in R41 to R44
+  and counts as a survivor. The same draw run on its own proved it
+  equivalent (run record R42). Mutant 112, in the core's wait, is caught by
+  the resets case, whose last group of trials was written for it (R42 and
+  R43). The top's draw reaches the set term of
   ``STATUS.ERR_NEW`` in ``mon_sync`` but draws no mutant in the lines of
   its register in ``apb_regs``, where three planted faults stand in. This
   too stays open.
@@ -1043,7 +1066,7 @@ gives the limits of the checks.
   limit, and leave the pins as they are. Below that point the timer
   extrapolates the delay, which errs by about a picosecond. In R16 every
   hold path through these pins kept at least 18.4 ps at FF, and the pins
-  are listed by cell in that run. R41 has 10,929 such pins (1,049 in the
+  are listed by cell in that run. R43 has 10,946 such pins (1,066 in the
   top and 1,235 in each partition), whose hold paths were not traced one
   by one. Its worst hold slack at FF is +10.7 ps over all paths.
 
@@ -1103,4 +1126,4 @@ Hand-off files
      - Worst slack of each mode's SDC against its written-out copy
    * - ``howse_eq/howse_eq_eco_connections.csv``
      - Every pin that metal changes connect, with its net. It holds the
-       header alone in release 1.6, which no metal change has touched
+       header alone in release 1.7, which no metal change has touched

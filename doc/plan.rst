@@ -1852,7 +1852,10 @@ Release 1.7 is release 1.6 with the top laid out again. The RTL, the
 partition, the floorplan, the clocks, modes, pins and budget groups are
 those of 1.6. In the top's clock tree each clock gate has a clock tap of
 its own, so that the registers behind each gate are balanced with the rest
-of the top and with the partitions, and the hold repair after routing
+of the top and with the partitions (section Clocks, resets and scan), and
+the sizes of the taps and their last buffers are chosen to make the larger
+of the two spreads over the taps, together with each tap's mean distance
+from their average, as small as possible. The hold repair after routing
 keeps the setup margin that the repair behind global routing keeps.
 
 Release 1.7 keeps the targets of 1.6, among them at most 2,950 hold

@@ -506,6 +506,8 @@ Records
 - `R40, release 1.5 <r40_release.rst>`_
 - `R41, release 1.6 laid out, and its record run <r41_record.rst>`_
 - `R42, release 1.6 <r42_release.rst>`_
+- `R43, release 1.7 laid out on the top's clock taps, and its record run <r43_record.rst>`_
+- `R44, release 1.7 <r44_release.rst>`_
 
 RTL freeze
 ----------

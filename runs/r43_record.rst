@@ -18,8 +18,8 @@ each site. At the junction that one tap fed eleven clock gates: the two
 skid entries, the broadcast registers and the eight gather slots, 1,630
 registers in all. The tap balance measured the mean of all 1,630, so each
 gate's own tree set its group's arrival, and nothing balanced one gated
-group against another. On R41's routed top (top alone, extracted, with
-the partition views; in ps):
+group against another. On R41's routed top (``make clock-groups``, top
+alone, extracted, with the partition views; mean arrival in ps):
 
 .. list-table::
    :header-rows: 1
@@ -36,10 +36,10 @@ the partition views; in ps):
      - 765.8, 765.9
      - 793.7, 793.6
    * - Skid entries, which feed them
-     - 371.4
-     - 371.2
-     - 766.3
-     - 766.4
+     - 371.8
+     - 371.6
+     - 767.2
+     - 767.3
    * - Eight gather slots, slot means
      - 366.8 to 374.7
      - 366.4 to 380.1
@@ -52,7 +52,7 @@ the partition views; in ps):
      - 774.8
 
 The tap's mean sat in the middle while the broadcast registers came 13 ps
-after the skid entries at FF and 27 ps at SS. In 1.5 the same flow had put
+after the skid entries at FF and 26 ps at SS. In 1.5 the same flow had put
 the two groups together by chance, and its gather slots spread over 8 ps
 at FF as well. The sizing passes of the tap balance had a second
 weakness: a change was kept only if it narrowed the spread between the
@@ -75,9 +75,9 @@ each gate's tap. The pair stages' single gates keep their tap at the site.
 The sizing passes now add each tap's mean distance from the average at SS
 and FF to the spread they minimize. Commits 6fece83 and 0146218 make the
 hold repair after routing keep the flow's setup margin of 35 ps, as the
-repair behind global routing does: on the new tree it padded 60 ends with
-HB1xp67 cells, some of them bin outputs, and without the margin flat setup
-at SS fell to +8.4 ps (``eq_out_data[49]``).
+repair behind global routing does. On the new tree it inserted 60
+HB1xp67 cells as hold buffers, some on bin outputs, and without the margin
+flat setup at SS fell to +8.4 ps (``eq_out_data[49]``).
 
 Trials of release 1.6's netlist to GDS on the partition snapshot of R41,
 each counting every hold buffer of the routed top:
@@ -160,9 +160,11 @@ clock tree has 36 trunk buffers and 256 pads (R41: 35 and 238).
    flat howse_eq_func fast rt: 1568 of 1568 ports checked at 60% in 8 places, 0 over, worst 10.5 at u_engine1/rt_err[13]
    flat howse_eq_shift fast scan_out: 16 of 16 ports checked at 60% in 8 places, 0 over, worst 46.2 at u_engine0/scan_out[1]
 
-The hold buffers, counted as R41 counts them (every hold buffer of the
-routed top; the repairs' own lines: 2 behind the tree, 2,706 behind global
-routing, 59 and 1 in the two rounds after routing):
+The hold buffers, counted as R41 counts them, every hold buffer of the
+routed top (``make hold-buffers``, which sorts them by the register bank or
+port where their chains end and fails above 2,950; on R41's netlist it
+fails with 3,061). The repairs' own lines give 2 behind the tree, 2,706
+behind global routing and 59 and 1 in the two rounds after routing.
 
 .. list-table::
    :header-rows: 1
@@ -202,8 +204,8 @@ routing, 59 and 1 in the two rounds after routing):
      - 1,072
 
 At FF, top alone on the routed layout, the broadcast registers are now
-clocked at 382.2 and 382.0 ps and the skid entries at 379.2 and 380.9 ps
-(their two gates), the gather slots at 377.6 to 380.3 ps and the four
+clocked at 382.2 and 382.0 ps and the skid entries at 380.0 ps (379.2 and
+380.9 ps behind their two gates), the gather slots at 377.6 to 380.3 ps and the four
 stages' gated registers at 376.5 to 377.9 ps. The returns into pair 3's
 stage (``u_stage3.root_rt_y``) are clocked at 382.6 ps at FF, 6.4 ps after
 the mean of their partitions u_engine6 and u_engine7 in flat timing (376.2
@@ -307,7 +309,9 @@ inverter bypassed, the cell comparison and its test, the mask list and the
 release build's sums after the run passed. The trial changed M2 to M7 and
 V1 to V6, and no other layer. Flat timing of the trial met setup at SS by
 43.5 ps and hold at FF by 10.7 ps in the functional mode, as the base, and
-the shift mode was unchanged. ``flow/howse_eq/spine_trial.csv`` is this
+the shift mode was unchanged. Sign-off's DRC of the trial's layout (``make
+trial-signoff-drc``, four jobs, 73 minutes beside other runs) passed on
+the 551 of the die's 2,754 windows that it samples. ``flow/howse_eq/spine_trial.csv`` is this
 trial's table.
 
 Record run
