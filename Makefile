@@ -8,7 +8,7 @@ include tools/tools.mk
 .PHONY: synth-rls_engine gpl-rls_engine place-rls_engine route-rls_engine final-rls_engine views-rls_engine equiv-rls_engine early-rls_engine \
   bench-rls_engine mutants-howse_eq mutants-rls_engine synth-howse_eq plan-howse_eq gpl-howse_eq place-howse_eq grt-howse_eq channel-congestion route-howse_eq final-howse_eq partition-snapshot clock-pins clock-offset flat-timing port-reference early-howse_eq bench-howse_eq \
   floorplan-check spares-plan spares-rls_engine spares-howse_eq spares-used-test scan-sim-rls_engine scan-sim-howse_eq scan-ports-rls_engine \
-  scan-ports-howse_eq xcheck-howse_eq mask-list-test model-test bound-study ci mutant-proof mutant-proofs spacing-files spacing-run spacing-sweep
+  scan-ports-howse_eq xcheck-howse_eq bench-units-files bench-units-run bench-units bench-units-test mask-list-test model-test bound-study ci mutant-proof mutant-proofs spacing-files spacing-run spacing-sweep
 
 design_files = $(shell python3 -c 'import json; print(*json.load(open("designs/$(1).json"))["files"])')
 
@@ -488,6 +488,54 @@ xcheck-howse_eq:
 	$(call simulate,$(DFT_BUILD)/xcheck-howse_eq/files.f,howse_eq_xcheck_tb,1,$(DFT_BUILD)/xcheck-howse_eq/sim.log)
 	grep -E '^(reset|bin_in_ready|note)' $(DFT_BUILD)/xcheck-howse_eq/sim.log
 
+# The top's testbench at another unit count, three in CI
+# Sign-off's bench builds the package as it stands, at two units, and MAC_UNITS is a
+# package constant. So another build option runs the same twelve runs here, from a copy
+# of the package, at the clk period that sign-off gives them. A run passes when its
+# last line is BENCH PASS.
+BENCH_UNITS ?= 3
+UNITS_BUILD = build/bench-units$(BENCH_UNITS)
+UNITS_DIR ?= $(UNITS_BUILD)/base
+UNITS_SEQUENCER ?= rtl/engine_sequencer.sv
+bench_design = python3 -c 'import json, sys; design = json.load(open("designs/howse_eq.json")); $(1)'
+BENCH_PERIOD_NS = $(shell $(call bench_design,print(design["clocks"][0]["period_ns"])))
+
+bench-units-files:
+	mkdir -p $(UNITS_DIR)
+	sed 's/\(localparam int MAC_UNITS =\) [0-9]*;/\1 $(BENCH_UNITS);/' rtl/howse_pkg.sv >$(UNITS_DIR)/howse_pkg.sv
+	grep -q 'MAC_UNITS = $(BENCH_UNITS);' $(UNITS_DIR)/howse_pkg.sv
+	printf '%s\n' $(abspath $(CELL_MODELS) tb/models/fakeram7_64x256.sv \
+	  $(patsubst rtl/engine_sequencer.sv,$(UNITS_SEQUENCER),$(patsubst rtl/howse_pkg.sv,$(UNITS_DIR)/howse_pkg.sv,$(TOP_SOURCES))) \
+	  tb/howse_eq_tb.sv) >$(UNITS_DIR)/files.f
+
+# One run, BENCH_NAME its log's name and BENCH_ARGS its plusargs
+bench-units-run:
+	$(call simulate,$(UNITS_DIR)/files.f,howse_eq_tb,1,$(UNITS_DIR)/$(BENCH_NAME).log,$(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS))
+	grep -h '^$(BENCH_NAME): [0-9]* bins' $(UNITS_DIR)/$(BENCH_NAME).log
+	! grep -q 'BENCH FAIL' $(UNITS_DIR)/$(BENCH_NAME).log
+	[ "$$(tail -n 1 $(UNITS_DIR)/$(BENCH_NAME).log)" = "BENCH PASS" ]
+
+bench-units: bench-units-files
+	status=0; while read -r args; do \
+	  name=$${args%% *}; name=$${name#+test=}; \
+	  if $(MAKE) --no-print-directory -s bench-units-run BENCH_NAME=$$name BENCH_ARGS="$$args"; then \
+	    echo "units $(BENCH_UNITS) $$name: PASS"; else echo "units $(BENCH_UNITS) $$name: FAIL"; status=1; fi; \
+	done < <($(call bench_design,print("\n".join(design["bench"]["plusargs"])))); \
+	[ $$status = 0 ]
+
+# The workload run at three units must fail on a copy of the sequencer whose
+# three-unit program is wrong in unit 1's first y terms alone
+bench-units-test: override BENCH_UNITS = 3
+bench-units-test:
+	mkdir -p $(UNITS_BUILD)/fault
+	python3 tests/faults/sequencer_fault.py unit1_y_window --out $(UNITS_BUILD)/fault/engine_sequencer.sv
+	$(MAKE) --no-print-directory -s bench-units-files BENCH_UNITS=3 UNITS_DIR=$(UNITS_BUILD)/fault \
+	  UNITS_SEQUENCER=$(UNITS_BUILD)/fault/engine_sequencer.sv
+	grep -q '$(UNITS_BUILD)/fault/engine_sequencer.sv' $(UNITS_BUILD)/fault/files.f
+	! $(MAKE) --no-print-directory -s bench-units-run BENCH_UNITS=3 UNITS_DIR=$(UNITS_BUILD)/fault BENCH_NAME=workload \
+	  BENCH_ARGS=+test=workload
+	grep -E '^BENCH FAIL: [0-9]+ errors, [1-9][0-9]* of them wrong outputs' $(UNITS_BUILD)/fault/workload.log
+
 # Partition sweep over bin spacings from OCCUPANCY to SPACING_LAST and random gaps, a line each
 # in build/spacing/summary.log. The unit count is set in a copy of the package, since
 # MAC_UNITS is a package constant.
@@ -894,7 +942,7 @@ trial-release-unchanged:
 	echo "trial: $(TRIAL_RELEASE) unchanged"
 
 # Continuous integration
-CI_TARGETS = model-test bench-howse_eq bench-rls_engine mutants-howse_eq mutants-rls_engine gpl-rls_engine equiv-rls_engine \
+CI_TARGETS = model-test bench-howse_eq bench-units bench-units-test bench-rls_engine mutants-howse_eq mutants-rls_engine gpl-rls_engine equiv-rls_engine \
   early-rls_engine plan-howse_eq spares-plan gpl-howse_eq place-howse_eq floorplan-check spares-rls_engine spares-howse_eq early-howse_eq \
   scan-sim-rls_engine scan-sim-howse_eq scan-ports-rls_engine scan-ports-howse_eq xcheck-howse_eq
 

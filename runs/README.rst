@@ -508,6 +508,7 @@ Records
 - `R42, release 1.6 <r42_release.rst>`_
 - `R43, release 1.7 laid out on the top's clock taps, and its record run <r43_record.rst>`_
 - `R44, release 1.7 <r44_release.rst>`_
+- `Testbench at three and one MAC units <bench_units.rst>`_
 
 RTL freeze
 ----------
